@@ -1,0 +1,693 @@
+Gregale-RIU interface specification
+===================================
+
+Gregale-RIU has three valid/ready links on the core clock ``clk``: the sampler link in, and the local-edge
+and unique-list links out. It is configured through an AHB-Lite slave on the fabric clock ``hclk``, and it
+drives a ``throttle`` output from its droop and thermal sensor. This document gives everything that can be
+seen at those ports and in the registers. The design behind them is in the Gregale-RIU implementation plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - while its logic is in reset
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     -
+     - core data reset, active low, asynchronous to ``clk``
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - ignored
+     - sampler beat valid
+   * - ``smp_data``
+     - in
+     - 128
+     - ``clk``
+     - ignored
+     - two edges, see Sampler beats
+   * - ``smp_ready``
+     - out
+     - 1
+     - ``clk``
+     - low
+     - beat accepted at this edge if ``smp_valid`` is high
+   * - ``edge_valid``
+     - out
+     - 1
+     - ``clk``
+     - low
+     - local-edge beat valid
+   * - ``edge_data``
+     - out
+     - 64
+     - ``clk``
+     - not defined
+     - two local edges
+   * - ``edge_last``
+     - out
+     - 1
+     - ``clk``
+     - low
+     - last local-edge beat of the batch
+   * - ``edge_ready``
+     - in
+     - 1
+     - ``clk``
+     - ignored
+     - receiver takes the beat
+   * - ``uniq_valid``
+     - out
+     - 1
+     - ``clk``
+     - low
+     - unique-list beat valid
+   * - ``uniq_data``
+     - out
+     - 128
+     - ``clk``
+     - not defined
+     - four unique IDs
+   * - ``uniq_last``
+     - out
+     - 1
+     - ``clk``
+     - low
+     - last unique-list beat of the batch
+   * - ``uniq_ready``
+     - in
+     - 1
+     - ``clk``
+     - ignored
+     - receiver takes the beat
+   * - ``throttle``
+     - out
+     - 1
+     - ``clk``
+     - low (core control reset)
+     - alarm seen and not masked
+   * - ``hclk``
+     - in
+     - 1
+     -
+     -
+     - fabric clock, 500 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     -
+     - fabric reset, active low, asserted and released on ``hclk`` edges
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
+       ``hmastlock``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``hclk``
+     - ignored
+     - AHB-Lite slave inputs; ``hburst``, ``hprot`` and ``hmastlock`` have no effect
+   * - ``hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - high
+     - AHB-Lite
+   * - ``hresp``
+     - out
+     - 1
+     - ``hclk``
+     - low
+     - AHB-Lite, 1 = ERROR
+   * - ``hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - not defined
+     - AHB-Lite read data, defined in the data phase of an OKAY read
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - low
+     - interrupt, active high
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     -
+     - scan shift enable; test mode (reset bypass, clock-gate test enable); both low in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9 each
+     -
+     -
+     - scan chains; chain 8 is the ``hclk`` chain
+
+Every output comes from a flop. ``smp_ready``, ``edge_valid`` and ``uniq_valid`` are also gated by the core
+data reset, so they are low in every ``clk`` cycle in which that reset is asserted inside (see Resets).
+
+Links
+-----
+
+The three links follow the same rules.
+
+- A beat transfers at a rising ``clk`` edge at which valid and ready are both high.
+- Once valid is high, valid stays high and data and last stay unchanged until the beat transfers. The only
+  exception is a core data reset, which drops the design's output valids at once.
+- The design's ready never depends on valid in the same cycle, nor its valid on ready. A receiver's ready may
+  change at any time.
+- The sampler may raise ``smp_valid`` before the batch starts. ``smp_ready`` stays low until a start is
+  accepted, then rises within 4 ``clk`` cycles.
+
+Sampler beats
+~~~~~~~~~~~~~
+
+Edge ``k`` of the batch (``k`` from 0) is in beat ``floor(k/2)``, as edge ``k mod 2`` of that beat. The design takes
+exactly ``ceil(EDGE_COUNT/2)`` beats, then holds ``smp_ready`` low until the next accepted start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``smp_data`` bits
+     - content
+   * - [29:0]
+     - ``src`` of edge 0 of the beat
+   * - [61:32]
+     - ``dst`` of edge 0
+   * - [93:64]
+     - ``src`` of edge 1
+   * - [125:96]
+     - ``dst`` of edge 1
+   * - [31:30], [63:62], [95:94], [127:126]
+     - ignored
+   * - [127:64] of the last beat when ``EDGE_COUNT`` is odd
+     - ignored
+
+Keys, slices and local IDs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four IDs of a beat are lanes 0 to 3: ``src0``, ``dst0``, ``src1``, ``dst1``. With ``S = SLICE_SHIFT`` of the
+running batch:
+
+- the slice of an ID is ``id[S+1:S]``
+- its key is the ID with those two bits removed, ``{id[29:S+2], id[S-1:0]}`` (``id[29:2]`` for ``S = 0``,
+  ``id[27:0]`` for ``S = 28``)
+- a slice's key stream is, for each beat in order and lanes 0 to 3 in order, the keys whose slice it is
+- a key's offset is its place in the order of first arrival in its slice's key stream, counting only keys that
+  were inserted (from 0)
+- ``UNIQUE_COUNT_s`` is the number of keys inserted in slice ``s``, ``BASE_0 = 0`` and
+  ``BASE_s = BASE_(s-1) + UNIQUE_COUNT_(s-1)``
+- the local ID of an ID is ``BASE_s + offset`` (0 to 4,095), or ``16'hFFFF`` if its key was not inserted (see
+  Capacity errors)
+
+Local-edge beats
+~~~~~~~~~~~~~~~~
+
+Beat ``b`` carries edges ``2b`` and ``2b + 1``. There are ``ceil(EDGE_COUNT/2)`` beats, in edge order, and
+``edge_last`` is high on the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``edge_data`` bits
+     - content
+   * - [15:0]
+     - local ID of ``src`` of edge ``2b``
+   * - [31:16]
+     - local ID of ``dst`` of edge ``2b``
+   * - [47:32]
+     - local ID of ``src`` of edge ``2b + 1``, ``16'hFFFF`` when ``EDGE_COUNT`` is odd and this is the last beat
+   * - [63:48]
+     - local ID of ``dst`` of edge ``2b + 1``, likewise
+
+Unique-list beats
+~~~~~~~~~~~~~~~~~
+
+Word ``w`` of a beat is ``uniq_data[32w+31:32w]``. A valid word is ``{2'b00, id[29:0]}`` and an empty word is
+``32'hFFFF_FFFF``.
+
+- The list is sent slice 0 first, then slices 1, 2 and 3.
+- Each slice's list starts on a new beat. Word ``w`` of the slice's beat ``b`` holds the ID with local ID
+  ``BASE_s + 4b + w``.
+- The last beat of a slice is padded with empty words. A slice with no unique IDs sends no beat.
+- There are ``ceil(UNIQUE_COUNT_0/4) + ... + ceil(UNIQUE_COUNT_3/4)`` beats, and ``uniq_last`` is high on the
+  last.
+
+Order of a batch
+~~~~~~~~~~~~~~~~
+
+1. The start is accepted, and the sampler beats are taken.
+2. After the last sampler beat, the slices finish deduplication and the design computes the bases. Nothing
+   is sent.
+3. All local-edge beats are sent. The first is sent only after the last sampler beat has been taken.
+4. All unique-list beats are sent, the first only after the beat with ``edge_last`` has transferred.
+5. The batch is done at the edge at which the beat with ``uniq_last`` transfers.
+
+The two output links are never active at once, and either receiver may hold ready low for any time without
+loss.
+
+Example: ``EDGE_COUNT = 1``, ``SLICE_SHIFT = 0``, one beat with ``src = 30'h5`` (slice 1, key 1) and
+``dst = 30'hA`` (slice 2, key 2). Then ``UNIQUE_COUNT = 0, 1, 1, 0``, ``BASE = 0, 0, 1, 2``, the edge beat is
+``64'hFFFF_FFFF_0001_0000`` with ``edge_last``, and the unique list is two beats,
+``128'hFFFF_FFFF_FFFF_FFFF_FFFF_FFFF_0000_0005`` and ``128'hFFFF_FFFF_FFFF_FFFF_FFFF_FFFF_0000_000A``, the second
+with ``uniq_last``.
+
+The reference model ``model/riu_ref.py`` computes every output of a batch from its ``EDGE_COUNT``,
+``SLICE_SHIFT`` and sampler beats, capacity errors included, and writes them as hex files for the testbench
+(``python3 model/riu_ref.py --seed 1 --edges 300 --unique 200 --out tests/cases/NAME``). The files are
+``batch.hex`` (32-bit words: ``EDGE_COUNT``, ``SLICE_SHIFT``, sampler beats, edge beats, unique beats,
+``STATUS``, ``UNIQUE_COUNT0`` to ``3``, ``BASE0`` to ``3``, ``IRQ_STATUS``, local IDs equal to ``16'hFFFF``
+outside the odd padding), ``smp.hex``, ``edge.hex`` and ``uniq.hex``, each with a first comment line naming
+the command. ``--pattern one_slice``, ``one_set`` and ``full_list`` crowd one slice (``--slice N``), one set,
+or every set evenly past 1,024 keys.
+
+Registers
+---------
+
+Registers are 32-bit words on ``haddr[11:0]``. Bits not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - W, reads 0
+     - 0
+     - [0] ``START``: writing 1 requests a batch start
+   * - 0x004
+     - ``STATUS``
+     - R
+     - 0
+     - [0] ``BUSY``, [1] ``DONE``, [2] ``ERR_TABLE``, [3] ``ERR_LIST``, [4] ``START_REFUSED``
+   * - 0x008
+     - ``EDGE_COUNT``
+     - RW
+     - 0
+     - [12:0] edges in the batch
+   * - 0x00C
+     - ``SLICE_SHIFT``
+     - RW
+     - 0
+     - [4:0] position of the two slice bits
+   * - 0x010, 0x014, 0x018, 0x01C
+     - ``UNIQUE_COUNT0`` to ``3``
+     - R
+     - 0
+     - [10:0] unique IDs of slice 0 to 3
+   * - 0x020
+     - ``BATCH_CYCLES``
+     - R
+     - 0
+     - [31:0] ``clk`` cycles of the batch
+   * - 0x024
+     - ``SENSOR_CTRL``
+     - RW
+     - 0
+     - [0] ``ENABLE``, [13:8] ``TRIM``
+   * - 0x028
+     - ``SENSOR_CODE``
+     - R
+     - 0
+     - [7:0] last sensor code
+   * - 0x02C
+     - ``THROTTLE_MASK``
+     - RW
+     - 0
+     - [0] ``MASK``: 1 = the alarm does not raise ``throttle``
+   * - 0x030
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [0] ``DONE``, [1] ``ALARM``, [2] ``ERROR``
+   * - 0x034
+     - ``IRQ_STATUS``
+     - R/W1C
+     - 0
+     - [0] ``DONE``, [1] ``ALARM``, [2] ``ERROR``; writing 1 clears a bit
+
+``CTRL``, ``STATUS``, ``UNIQUE_COUNT0`` to ``3`` and ``BATCH_CYCLES`` are core registers: their values live
+in the core data domain. The others are fabric registers, reset by ``hresetn`` alone.
+
+Fields
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - meaning
+   * - ``START``
+     - A start with ``EDGE_COUNT`` from 1 to 4,096 and ``SLICE_SHIFT`` from 0 to 28 is accepted when the core is
+       idle. The batch uses the two values as they were at the ``CTRL`` write. Otherwise the start is refused.
+   * - ``BUSY``
+     - From the accepted start to the edge at which the last unique beat transfers.
+   * - ``DONE``
+     - Set when the last unique beat transfers, cleared by an accepted start.
+   * - ``ERR_TABLE``, ``ERR_LIST``
+     - Set by the first key that meets the condition (see Capacity errors), cleared by an accepted start.
+   * - ``START_REFUSED``
+     - Set by a refused start, cleared by an accepted start. A refused start changes nothing else.
+   * - ``UNIQUE_COUNTs``
+     - Keys inserted in slice ``s`` so far. Final once relabel begins, kept until the next accepted start.
+   * - ``BATCH_CYCLES``
+     - ``clk`` edges from the edge that accepts the start to the edge at which the last unique beat transfers.
+       While ``BUSY`` it reads a running count from the last snapshot. Kept until the next accepted start.
+   * - ``ENABLE``, ``TRIM``
+     - Drive the sensor's ``enable`` and ``trim[5:0]`` pins.
+   * - ``SENSOR_CODE``
+     - The sensor's ``code[7:0]``, sampled every ``clk`` cycle.
+   * - ``MASK``
+     - Holds ``throttle`` low while 1.
+
+Bus responses
+~~~~~~~~~~~~~
+
+An access is decided at the ``hclk`` edge that ends its address phase. OKAY responses have no wait state,
+except for the waits in the table, and a read that directly follows a write to the same register returns
+the written value. An ERROR response takes two cycles: ``hreadyout`` low with ``hresp`` high, then both high.
+A transfer whose address phase falls in the second ERROR cycle is handled normally, and one that the master
+turns into IDLE there is ignored. The first row of the table that matches an access applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - response
+   * - ``hsel`` low, or ``htrans`` IDLE or BUSY
+     - OKAY, no effect
+   * - ``hsize`` other than 2 (word), or ``haddr[1:0]`` not 0
+     - ERROR, no effect
+   * - offset 0x038 to 0xFFC
+     - ERROR, no effect
+   * - core register while the core data reset is seen asserted (below), also when it is seen asserted during
+       a wait
+     - ERROR, no effect (a ``START`` is not sent)
+   * - read of ``STATUS``, ``UNIQUE_COUNTn`` or ``BATCH_CYCLES``
+     - waits until the fabric holds a fresh snapshot (below), then OKAY
+   * - read of ``SENSOR_CODE``
+     - after ``hresetn``, waits until the first sensor report has arrived, then OKAY
+   * - write to ``CTRL``
+     - waits while an earlier ``START`` is still in transfer, and after ``hresetn`` until the transfer logic
+       has left reset, then OKAY
+   * - write to ``STATUS``, ``UNIQUE_COUNTn``, ``BATCH_CYCLES`` or ``SENSOR_CODE``
+     - OKAY, ignored
+   * - read of ``CTRL``
+     - OKAY, 0
+   * - any other access
+     - OKAY
+
+The fabric sees the core data reset through a two-flop synchronizer, 2 to 3 ``hclk`` edges after it asserts
+and after it releases.
+
+Transfers between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While neither reset is asserted:
+
+- A ``START`` is accepted or refused within 32 ``clk`` cycles after the data phase of its ``CTRL`` write.
+- ``SENSOR_CTRL`` and ``THROTTLE_MASK`` travel together as one value to the sensor pins and the mask stage.
+  Values arrive in the order written, each whole. A value that is followed by another write before its own
+  transfer has begun may be skipped, and the last value written arrives within 32 ``clk`` cycles after the
+  data phase of its write.
+- The core sends its batch status (``STATUS`` fields, unique counts, ``BATCH_CYCLES`` and batch events) as one
+  snapshot, and the sensor's code and alarm events as another. A change in the core shows in the registers
+  within 16 ``hclk`` cycles. A read returns fields of one snapshot. A snapshot that is loaded at the edge that
+  ends a read's address phase is not seen by that read.
+- A snapshot is fresh when it was taken after the last reset of either domain and after the core handled
+  every ``START`` whose ``CTRL`` write completed before the read. So a ``STATUS`` read right after ``START``
+  never shows the previous batch's ``DONE``. A read waits at most 32 ``hclk`` cycles for a fresh snapshot,
+  and at most 16 ``hclk`` cycles after a reset ends.
+
+Interrupts
+~~~~~~~~~~
+
+``irq`` is a flop loaded with ``|(IRQ_STATUS & IRQ_ENABLE)`` of the values that both registers take at the
+same edge, so it changes together with them.
+
+- ``DONE`` is set once for every batch that ends, within 16 ``hclk`` cycles of its last unique beat, even for
+  a batch shorter than one status transfer.
+- ``ERROR`` is set together with ``DONE`` when that batch ended with ``ERR_TABLE`` or ``ERR_LIST``.
+- ``ALARM`` is set within 16 ``hclk`` cycles when the captured alarm rises, whether ``MASK`` is set or not. An
+  alarm of one ``clk`` cycle is enough.
+- A refused start raises no interrupt. Events while the fabric reset or the core control reset is asserted
+  are lost.
+- A W1C write and an event that sets the same bit at the same ``hclk`` edge leave the bit set.
+
+Sensor and throttle
+-------------------
+
+The sensor's ``enable`` and ``trim`` pins follow ``SENSOR_CTRL``. Its ``alarm`` and ``code`` outputs change
+300 ps after a ``clk`` edge. If ``alarm`` rises after edge ``n``, the capture flop takes it at edge ``n + 1``,
+the mask stage at edge ``n + 2`` (with the core's copy of ``MASK`` at that edge), and ``throttle`` rises after
+edge ``n + 3``. It falls the same way, 3 cycles after ``alarm`` falls. The bench reports this delay as
+``alarm_cycles``, whose limit is 3.
+
+``throttle`` and the alarm path are reset only by the core control reset (from ``hresetn``). A core data
+reset leaves them working.
+
+Capacity errors
+---------------
+
+Each slice holds at most 1,024 unique keys in a table of 512 sets of two ways, a 16-entry overflow store and
+displacement into the next 7 sets (Gregale-RIU implementation plan, Displacement and the slow path). A new
+key that finds no place is not inserted. It and every later arrival of it relabel to ``16'hFFFF``, the unique
+list does not contain it, and the batch completes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - error
+     - condition
+   * - ``ERR_LIST``
+     - a new key arrives in a slice that already lists 1,024 keys (checked first)
+   * - ``ERR_TABLE``
+     - a new key finds both home ways, the overflow store and both ways of each of the next 7 sets full
+
+Rates, from the model's Monte Carlo mode with 1,024 distinct, uniformly spread 30-bit IDs per batch in a random
+order of first arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - batches
+     - command
+     - batches that needed displacement
+     - batches with ``ERR_TABLE``
+   * - 20,000
+     - ``python3 model/riu_ref.py --monte-carlo 20000 --seed 1 --margin 550``
+     - 834 (4.17%)
+     - 0
+   * - 200,000
+     - ``python3 model/riu_ref.py --monte-carlo 200000 --seed 2 --margin 550``
+     - 8,254 (4.13%)
+     - 0
+
+So ``ERR_TABLE`` in such batches is rarer than 1.5 in 100,000 (95% confidence), and ``ERR_LIST`` cannot occur.
+Without displacement the batches that needed it would have lost keys. Displaced keys cost cycles, which the
+Gregale-RIU implementation plan, Cycle budget, counts.
+
+When IDs crowd one slice (a poor ``SLICE_SHIFT``), errors become likely (``python3 model/riu_ref.py
+--monte-carlo 2000 --seed 3 --unique N --one-slice``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - distinct IDs, all in one slice
+     - batches with ``ERR_TABLE`` (of 2,000)
+     - dropped keys per batch, mean and max
+   * - 256
+     - 0 (8 needed displacement)
+     - 0, 0
+   * - 512
+     - 64 (3.2%)
+     - 0.04, 4
+   * - 768
+     - 1,989 (99.45%)
+     - 7.1, 23
+   * - 1,024
+     - 2,000 (100%)
+     - 75.6, 104
+
+Resets
+------
+
+There are three resets. The core data reset comes from ``rst_n``, and the fabric reset and the core control
+reset both come from ``hresetn``. ``rst_n`` is taken into ``clk`` by two flops, in assertion and in release,
+so the core data reset is asserted inside from 2 to 3 ``clk`` edges after ``rst_n`` falls until 2 to 3 edges
+after it rises. ``hresetn`` acts directly on the fabric logic at ``hclk`` edges, and through two flops on
+``clk`` for the core control reset.
+
+.. list-table:: Minimum lengths
+   :header-rows: 1
+
+   * - reset
+     - low for at least
+     - clocks that must run
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - ``clk``; ``hclk`` for the ERROR window to appear
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - ``hclk`` and ``clk``
+
+.. list-table:: What each reset clears and keeps
+   :header-rows: 1
+
+   * - state
+     - ``rst_n`` alone
+     - ``hresetn`` alone
+   * - batch in progress, links, slices
+     - aborted and cleared
+     - kept, the batch runs on
+   * - batch copies of ``EDGE_COUNT`` and ``SLICE_SHIFT``
+     - cleared
+     - kept
+   * - ``STATUS``, ``UNIQUE_COUNTn``, ``BATCH_CYCLES``
+     - cleared to 0
+     - kept in the core; the fabric's copy is sent again
+   * - ``EDGE_COUNT``, ``SLICE_SHIFT``, ``SENSOR_CTRL``, ``THROTTLE_MASK``, ``IRQ_ENABLE``, ``IRQ_STATUS``
+     - kept
+     - cleared to 0
+   * - sensor ``enable`` and ``trim`` pins, core copy of ``MASK``
+     - kept
+     - cleared to 0
+   * - alarm path and ``throttle``
+     - kept and working
+     - cleared; ``throttle`` low
+   * - ``SENSOR_CODE``
+     - kept
+     - cleared, then sent again
+   * - a ``START`` in transfer
+     - lost if it reaches the core while the core data reset is asserted
+     - may or may not start a batch; ``STATUS`` tells
+
+Both resets together clear everything. They may be released in either order, and each domain then follows
+its own row.
+
+.. list-table:: Ports while a reset is asserted
+   :header-rows: 1
+
+   * - ports
+     - ``rst_n``
+     - ``hresetn``
+   * - ``smp_ready``, ``edge_valid``, ``uniq_valid``
+     - low in every cycle of the core data reset
+     - not affected
+   * - ``edge_last``, ``uniq_last``
+     - low from the first edge of the core data reset
+     - not affected
+   * - AHB-Lite
+     - core registers answer ERROR while the fabric sees the core data reset; fabric registers answer
+       normally
+     - from the first ``hclk`` edge of the reset: ``hreadyout`` high, ``hresp`` low, no transfer taken
+   * - ``irq``
+     - not affected
+     - low
+   * - ``throttle``
+     - follows the alarm, 3 cycles
+     - low from at most 4 ``clk`` cycles after ``hresetn`` falls
+   * - sensor ``enable``, ``trim``
+     - not affected
+     - 0 from at most 4 ``clk`` cycles after ``hresetn`` falls
+
+.. list-table:: First accesses after a reset
+   :header-rows: 1
+
+   * - reset that ended
+     - access
+     - outcome
+   * - ``rst_n``
+     - core register, address phase in the first ``hclk`` cycle after ``rst_n`` rises
+     - ERROR
+   * - ``rst_n``
+     - core register, 6 ``hclk`` cycles or more after ``rst_n`` rises
+     - no ERROR; a read may wait and completes within 16 ``hclk`` cycles after ``rst_n`` rises, with
+       ``STATUS``, unique counts and ``BATCH_CYCLES`` at 0
+   * - ``rst_n``
+     - fabric register, any time
+     - OKAY, values kept
+   * - ``rst_n``
+     - ``smp_valid`` high in the first ``clk`` cycle after ``rst_n`` rises
+     - not taken; the beat waits and is the first beat of the next accepted batch
+   * - ``hresetn``
+     - fabric register, address phase in the first ``hclk`` cycle after ``hresetn`` rises
+     - OKAY; reads the reset value, a write takes effect
+   * - ``hresetn``
+     - read of a core register in the first ``hclk`` cycle, core data reset not asserted
+     - waits, then OKAY within 16 ``hclk`` cycles after ``hresetn`` rises, with the values of the running or
+       last batch
+   * - ``hresetn``
+     - ``CTRL`` write with ``START`` in the first ``hclk`` cycle
+     - waits until the transfer logic has left reset, then OKAY; the start is handled as usual
+   * - ``hresetn``
+     - ``SENSOR_CTRL`` or ``THROTTLE_MASK`` write in the first ``hclk`` cycle
+     - OKAY; the value reaches the core within 40 ``clk`` cycles after the write's data phase
+
+Requests that meet
+------------------
+
+Each case gives the outcome, or says that the order is free and how to tell the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``START`` while ``BUSY``
+     - refused: ``START_REFUSED`` set, the running batch, ``DONE`` and the errors are untouched, no interrupt
+   * - ``START`` while an earlier ``START`` is still in transfer
+     - the second ``CTRL`` write waits until the first has been handled, then is sent; it is refused if the
+       first started a batch
+   * - ``START`` reaching the core at the edge at which its batch ends
+     - free order: refused, or accepted as a new batch; ``STATUS`` tells which
+   * - ``EDGE_COUNT`` or ``SLICE_SHIFT`` written while a start is in transfer or a batch runs
+     - the register takes the value at once; the batch keeps the values it started with
+   * - two writes to ``SENSOR_CTRL`` back to back
+     - the register reads the second at once; the pins may show the first, then take the second within 32
+       ``clk`` cycles
+   * - ``SENSOR_CTRL`` then ``THROTTLE_MASK`` back to back
+     - both arrive, in that order
+   * - read directly after a write to the same register
+     - returns the written value
+   * - ``STATUS`` read while a snapshot is being loaded
+     - the whole old snapshot if the load is at the edge that ends the address phase and the old one is
+       fresh, otherwise the whole new one; never a mix
+   * - W1C of an ``IRQ_STATUS`` bit at the edge at which an event sets it
+     - the bit stays set
+   * - alarm during a core data reset
+     - ``throttle`` rises 3 cycles later (unless masked) and ``ALARM`` is set
+   * - alarm during a fabric reset
+     - ``throttle`` stays low and no interrupt is raised; after the reset the sensor is disabled until
+       software enables it
+   * - ``MASK`` changed while the alarm is high
+     - ``throttle`` follows the new value 2 cycles after the core's copy changes
+   * - ``rst_n`` falls while a sampler beat is offered
+     - taken only in cycles before the core data reset is asserted inside, and then lost with the batch
+   * - ``rst_n`` falls while an output beat waits for ready
+     - valid drops in the first cycle of the core data reset and the beat is lost
+   * - ``rst_n`` while a ``START`` is in transfer
+     - free order: lost if it reaches the core in reset, else accepted; ``STATUS`` tells
+   * - ``hresetn`` while a ``START`` is in transfer
+     - free order: the batch starts or not; ``STATUS`` tells after the reset
+   * - two keys of one set in consecutive cycles, or relabel keys of one table bank
+     - no effect on results: offsets and local IDs are exactly those of the key-stream order
