@@ -1,0 +1,51 @@
+export PLATFORM        = asap7
+export DESIGN_NAME     = riu_slice
+export DESIGN_NICKNAME = riu_slice
+export WORK_HOME       = build/riu_slice/orfs
+
+# NETLIST AND CONSTRAINTS
+# The netlist comes from synthesis (synth-slice) as 1_2_yosys.v; the stock synthesis is skipped
+export SDC_FILE = sdc/riu_slice.sdc
+
+# LIBRARIES
+# The first threshold gives flops, clock buffers, taps and ties; the cells barred are given on
+# make's command line, because the platform sets its own list after this file
+export ASAP7_USE_VT    = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# Two 84 um banks stand in each ID-buffer column, which sets the core's height (176.04 um). Its
+# width (122.04 um) gives 53% utilization after placement: 8,146 um2 of macros, about 100 um2
+# of taps, and the synthesized cells (2,425 um2 at INGRESS_DEPTH 12, 2,570 at 16) grown by 26%,
+# by floorplan repair (7%), the scan swap (12%) and placement repair (5%). The core keeps
+# 1.08 um from the die edge, so the pins on the die edge stay clear of the grid's straps.
+export DIE_AREA  = 0 0 124.200 178.200
+export CORE_AREA = 1.080 1.080 123.120 177.120
+export FOOTPRINT_TCL = flow/riu_slice/pins.tcl
+
+# Macros: channel widths between the macro columns, in um
+export MACRO_PLACEMENT_TCL   = flow/riu_slice/macros.tcl
+export SLICE_SCATTER_CHANNEL = 20
+export SLICE_DEDUP_CHANNEL   = 30
+export MACRO_ROWS_HALO_X     = 2.16
+export MACRO_ROWS_HALO_Y     = 1.08
+
+# Power grid to M6; routing M2 to M6, so the top alone uses M7 above the slice
+export PDN_TCL           = flow/riu_slice/pdn.tcl
+export POST_PDN_TCL      = flow/riu_slice/floorplan_done.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# SCAN
+# Flops are swapped for scan flops after the floorplan and stitched after global placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/riu_slice/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL        = flow/riu_slice/scan_stitch.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.45

@@ -1,0 +1,119 @@
+include flow/common/asap7.mk
+
+# RIU SLICE
+SLICE_BUILD    := build/riu_slice
+SLICE_SYNTH    ?= $(SLICE_BUILD)/synth
+SLICE_VIEWS    := $(SLICE_BUILD)/views
+SLICE_REPORTS  := $(SLICE_BUILD)/reports
+SLICE_CONFIG   := flow/riu_slice/config.mk
+SLICE_RESULTS  := $(SLICE_BUILD)/orfs/results/asap7/riu_slice/base
+SLICE_RTL_LIST ?= build/slice_rtl/READY
+SLICE_SOURCES  ?= $(filter-out views/models/%,$(shell cat $(SLICE_RTL_LIST) 2>/dev/null))
+SLICE_SDC      := sdc/riu_slice.sdc
+
+# INGRESS_DEPTH=N overrides the RTL's default
+INGRESS_DEPTH ?=
+SLICE_DEPTHS  ?= 4 8 12 16
+
+SLICE_SLOW_LIBERTY := $(call asap7_libs,SS) $(ASAP7_MACRO_LIBS)
+SLICE_TYPICAL_LIBERTY := $(call asap7_libs,TT) $(ASAP7_MACRO_LIBS)
+SLICE_FAST_LIBERTY := $(call asap7_libs,FF) $(ASAP7_MACRO_LIBS)
+
+.PHONY: synth-slice slice-depths place-slice slice-reports slice-pictures slice-views slice
+
+slice: place-slice slice-views
+
+# SYNTHESIS
+synth-slice: $(SLICE_SYNTH)/riu_slice.v
+
+$(SLICE_SYNTH)/riu_slice.v: $(SLICE_RTL_LIST) $(SLICE_SOURCES) $(SLICE_SDC) tools/synth.tcl flow/common/asap7.mk
+	$(call synthesis,riu_slice,$(SLICE_SOURCES),$(SLICE_SDC),$(SLICE_SYNTH),$(if $(INGRESS_DEPTH),INGRESS_DEPTH=$(INGRESS_DEPTH)),$(SLICE_SLOW_LIBERTY),$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS),$(ASAP7_DONT_USE_SYNTH))
+	python3 flow/common/cell_counts.py $@ > $(SLICE_SYNTH)/counts.txt
+	cat $(SLICE_SYNTH)/counts.txt
+
+# Cell counts for each ingress depth the plan allows, one synthesis after the other
+slice-depths:
+	for depth in $(SLICE_DEPTHS); do \
+	  $(MAKE) --no-print-directory synth-slice INGRESS_DEPTH=$$depth SLICE_SYNTH=$(SLICE_BUILD)/depth_$$depth || exit 1; \
+	done
+	for depth in $(SLICE_DEPTHS); do echo "INGRESS_DEPTH $$depth: $$(head -1 $(SLICE_BUILD)/depth_$$depth/counts.txt)"; done
+
+# LAYOUT
+# Floorplan (macros, taps, grid), scan swap, then global placement, scan stitch, repair of
+# slew and load, and detailed placement. The flow's make is told that the netlist is old, so
+# a new netlist or SDC restarts it here from the first stage; a stage is also made again, with
+# all after it, when one of its scripts is newer than its database; FROM=STAGE makes it again
+# from that stage on.
+SLICE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp
+SLICE_SCRIPTS.2_1_floorplan        := flow/riu_slice/pins.tcl
+SLICE_SCRIPTS.2_2_floorplan_macro  := flow/riu_slice/macros.tcl
+SLICE_SCRIPTS.2_4_floorplan_pdn    := flow/riu_slice/pdn.tcl flow/riu_slice/floorplan_done.tcl
+SLICE_SCRIPTS.3_1_place_gp_skip_io := flow/riu_slice/scan_swap.tcl flow/common/scan_swap.tcl
+SLICE_SCRIPTS.3_3_place_gp         := flow/riu_slice/scan_stitch.tcl flow/common/scan_stitch.tcl
+
+SLICE_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(SLICE_CONFIG) DONT_USE_CELLS="$(ASAP7_DONT_USE_LAYOUT)" \
+  -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+
+place-slice: $(SLICE_SYNTH)/riu_slice.v
+	mkdir -p $(SLICE_RESULTS) $(SLICE_REPORTS)
+	cmp -s $< $(SLICE_RESULTS)/1_2_yosys.v || { cp $< $(SLICE_RESULTS)/1_2_yosys.v; rm -f $(SLICE_RESULTS)/1_synth.odb; }
+	cmp -s $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc || { cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc; rm -f $(SLICE_RESULTS)/1_synth.odb; }
+	$(foreach stage,$(SLICE_STAGES),$(if $(SLICE_SCRIPTS.$(stage)),\
+	  if [ -n "$$(find $(SLICE_SCRIPTS.$(stage)) -newer $(SLICE_RESULTS)/$(stage).odb 2>/dev/null)" ]; then \
+	    rm -f $(SLICE_RESULTS)/$(stage).odb; fi;))
+	$(if $(FROM),rm -f $(SLICE_RESULTS)/$(FROM).odb)
+	$(SLICE_ORFS) $(SLICE_RESULTS)/3_place.odb > $(SLICE_BUILD)/place.log 2>&1
+	$(MAKE) --no-print-directory slice-reports
+
+# Reports and DEF of the three saved stages: floorplan, scan swap, placement
+slice-reports:
+	$(call slice_report,floorplan,2_floorplan,0)
+	$(call slice_report,scan,3_1_place_gp_skip_io,0)
+	$(call slice_report,place,3_place,1)
+	cat $(SLICE_REPORTS)/place.summary
+
+# $(call slice_report,NAME,DATABASE,PLACED)
+define slice_report
+@echo "report: $(1) from $(2).odb"
+@REPORT_STAGE=$(1) REPORT_DIR=$(SLICE_REPORTS) REPORT_DB=$(SLICE_RESULTS)/$(2).odb \
+REPORT_DEF=$(SLICE_RESULTS)/$(2).def REPORT_PLACED=$(3) REPORT_LIBERTY='$(SLICE_SLOW_LIBERTY)' \
+$(LAYOUT_SCRIPT) flow/riu_slice/report.tcl > $(SLICE_REPORTS)/$(1).log 2>&1
+endef
+
+# PICTURES
+# One OpenROAD session for each DEF: the floorplan and the placement
+slice-pictures:
+	$(call slice_picture,2_floorplan,floorplan)
+	$(call slice_picture,3_place,place)
+
+# $(call slice_picture,DATABASE,NAME)
+define slice_picture
+@echo "picture: $(2)"
+@PICTURE_LEF='$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ASAP7_MACRO_LEFS)' \
+PICTURE_DEF=$(SLICE_RESULTS)/$(1).def PICTURE_PNG=$(SLICE_REPORTS)/riu_slice_$(2).png \
+$(OPENROAD_PICTURE) flow/common/pictures.tcl > $(SLICE_REPORTS)/picture_$(2).log 2>&1
+endef
+
+# VIEWS
+# The abstract LEF from the latest stage (VIEW_STAGE=2_floorplan before placement), and a slow,
+# a typical and a fast Liberty model of the placed slice, each in a session of its own
+VIEW_STAGE ?= 3_place
+slice-views:
+	mkdir -p $(SLICE_VIEWS)
+	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/riu_slice_views.sdc
+	VIEW_DB=$(SLICE_RESULTS)/$(VIEW_STAGE).odb VIEW_LEF=$(SLICE_VIEWS)/riu_slice.lef \
+	$(LAYOUT_SCRIPT) flow/riu_slice/abstract.tcl > $(SLICE_VIEWS)/lef.log 2>&1
+	$(if $(filter 3_place,$(VIEW_STAGE)), \
+	  $(call slice_model,ss,$(SLICE_SLOW_LIBERTY)) && \
+	  $(call slice_model,tt,$(SLICE_TYPICAL_LIBERTY)) && \
+	  $(call slice_model,ff,$(SLICE_FAST_LIBERTY)))
+	touch $(SLICE_VIEWS)/READY
+
+# $(call slice_model,CORNER,LIBERTY)
+define slice_model
+echo "timing model: $(1)" && \
+VIEW_DB=$(SLICE_RESULTS)/$(VIEW_STAGE).odb VIEW_SDC=$(SLICE_VIEWS)/riu_slice_views.sdc \
+VIEW_LIBERTY='$(2)' VIEW_MODEL=$(SLICE_VIEWS)/riu_slice_$(1).lib \
+$(LAYOUT_SCRIPT) flow/riu_slice/model.tcl > $(SLICE_VIEWS)/model_$(1).log 2>&1
+endef

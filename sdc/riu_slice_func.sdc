@@ -1,0 +1,4 @@
+# FUNCTIONAL MODE
+# Scan shift and test mode are off in functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
