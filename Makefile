@@ -13,3 +13,4 @@ include tools/tools.mk
 include flow/riu_slice/slice.mk
 include flow/riu/top.mk
 include model/model.mk
+include scripts/checks.mk
