@@ -64,18 +64,22 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=3",
       "+test=small_odd",
       "+test=back_to_back",
-      "+test=skew",
+      "+test=skew +seed=5",
       "+test=overflow",
       "+test=registers",
       "+test=alarm",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_both",
-      "+test=reset_sweep +seed=3"
-    ]
+      "+test=reset_core +seed=2",
+      "+test=reset_fabric +seed=4",
+      "+test=reset_both +seed=6",
+      "+test=reset_sweep +seed=7"
+    ],
+    "data": [
+      "tests/cases/bench"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/riu_ref.py",

@@ -1,0 +1,2489 @@
+module riu_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import riu_tb_pkg::*;
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real clk_period = 1.0;
+  real hclk_high = 1.003;  // fabric clock 0.35% off 2 ns, so the phase between the clocks drifts
+  real hclk_low = 1.004;
+  real hclk_phase = 0.377;
+  real watchdog_ns = 150000.0;
+
+  // DUT PORTS
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         smp_valid = 1'b0;
+  logic [127:0] smp_data = '0;
+  logic         smp_ready;
+  logic         edge_valid;
+  logic [63:0]  edge_data;
+  logic         edge_last;
+  logic         edge_ready = 1'b0;
+  logic         uniq_valid;
+  logic [127:0] uniq_data;
+  logic         uniq_last;
+  logic         uniq_ready = 1'b0;
+  logic         hclk = 1'b0;
+  logic         hresetn = 1'b0;
+  logic         hsel = 1'b0;
+  logic [11:0]  haddr = '0;
+  logic [1:0]   htrans = 2'b00;
+  logic         hwrite = 1'b0;
+  logic [2:0]   hsize = 3'd2;
+  logic [2:0]   hburst = 3'd0;
+  logic [3:0]   hprot = 4'b0011;
+  logic         hmastlock = 1'b0;
+  logic [31:0]  hwdata = '0;
+  logic         hready;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic         irq;
+  logic         throttle;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [8:0]   scan_in = '0;
+  logic [8:0]   scan_out;
+
+  // single slave, so the bus ready is the slave's own
+  assign hready = hreadyout;
+
+  riu dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .smp_valid  (smp_valid),
+    .smp_data   (smp_data),
+    .smp_ready  (smp_ready),
+    .edge_valid (edge_valid),
+    .edge_data  (edge_data),
+    .edge_last  (edge_last),
+    .edge_ready (edge_ready),
+    .uniq_valid (uniq_valid),
+    .uniq_data  (uniq_data),
+    .uniq_last  (uniq_last),
+    .uniq_ready (uniq_ready),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hburst     (hburst),
+    .hprot      (hprot),
+    .hmastlock  (hmastlock),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .hrdata     (hrdata),
+    .irq        (irq),
+    .throttle   (throttle),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ERRORS
+  int errors = 0;
+  string first_errors [$];
+  longint cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25) begin
+      $display("CHECK FAILED at %0.3f ns (clk cycle %0d): %s", $realtime, cycle, message);
+    end
+    if (first_errors.size() < 5) begin
+      first_errors.push_back(message);
+    end
+    if (errors >= 200) begin
+      finish_run();
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f ns, cycle %0d] %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      foreach (first_errors[index]) begin
+        $display("first failure %0d: %s", index + 1, first_errors[index]);
+      end
+      $display("BENCH FAIL test=%s: %0d failed checks", test_name, errors);
+    end
+    $finish;
+  endfunction
+
+  // SHARED STATE OF THE CLK DOMAIN
+  // Agents and monitors of the clk domain run in one block, in a fixed order
+  riu_random agent_random;
+  bit           monitors_on = 1'b0;
+  logic [127:0] smp_queue [$];
+  bit           smp_showing = 1'b0;
+  bit           smp_flush = 1'b0;
+  int           smp_gap_percent = 0;
+  bit           smp_idle_valid = 1'b0;
+  int           smp_taken = 0;
+  longint       smp_first_cycle = -1;
+  longint       smp_last_cycle = -1;
+  logic [63:0]  exp_edge [$];
+  logic [127:0] exp_uniq [$];
+  int           exp_edge_total = 0;
+  int           exp_uniq_total = 0;
+  int           edge_seen = 0;
+  int           uniq_seen = 0;
+  longint       last_uniq_cycle = -1;
+  int           edge_ready_percent = 100;
+  int           uniq_ready_percent = 100;
+  int           long_stall_per_mille = 0;
+  int           edge_stall_left = 0;
+  int           uniq_stall_left = 0;
+  bit           edge_hold = 1'b0;
+  logic [64:0]  edge_held = '0;
+  bit           uniq_hold = 1'b0;
+  logic [128:0] uniq_held = '0;
+  bit           rst_seen1 = 1'b0;
+  bit           rst_seen2 = 1'b0;
+  bit           rst_seen3 = 1'b0;
+  bit           core_reset_active = 1'b1;
+  longint       ready_first_cycle = -1;
+  real          last_uniq_time = 0.0;
+  riu_batch     armed = null;
+  bit           rearm_on_reset = 1'b0;
+  int           alarm_quiet = 0;
+
+  // load the expectations of a batch
+  function automatic void arm(riu_batch batch);
+    armed = batch;
+    smp_queue = batch.smp_beats;
+    exp_edge = batch.edge_beats;
+    exp_uniq = batch.uniq_beats;
+    exp_edge_total = exp_edge.size();
+    exp_uniq_total = exp_uniq.size();
+    smp_taken = 0;
+    edge_seen = 0;
+    uniq_seen = 0;
+    smp_first_cycle = -1;
+    smp_last_cycle = -1;
+    last_uniq_cycle = -1;
+    ready_first_cycle = -1;
+  endfunction
+
+  function automatic void disarm();
+    armed = null;
+    smp_queue.delete();
+    smp_flush = 1'b1;
+    exp_edge.delete();
+    exp_uniq.delete();
+  endfunction
+
+  function automatic bit batch_drained();
+    return smp_queue.size() == 0 && exp_edge.size() == 0 && exp_uniq.size() == 0;
+  endfunction
+
+  // CLK DOMAIN: RESET TRACKING, SAMPLER, SINKS, MONITORS
+  always @(posedge clk) begin : clk_domain
+    bit in_reset;
+    bit last_cleared;
+    bit advance;
+    logic [63:0] expected_edge;
+    logic [127:0] expected_uniq;
+
+    cycle <= cycle + 1;
+
+    // rst_n changes between edges here, so its two synchronizer flops assert the core data reset exactly two edges later
+    in_reset = !rst_seen2;
+    last_cleared = !rst_seen2 && !rst_seen3;
+
+    if (monitors_on && in_reset) begin
+      if (smp_ready !== 1'b0 || edge_valid !== 1'b0 || uniq_valid !== 1'b0) begin
+        fail($sformatf("link handshake high in a core data reset (smp_ready %b, edge_valid %b, uniq_valid %b)",
+                       smp_ready, edge_valid, uniq_valid));
+      end
+      if (last_cleared && (edge_last !== 1'b0 || uniq_last !== 1'b0)) begin
+        fail($sformatf("edge_last %b, uniq_last %b in a core data reset", edge_last, uniq_last));
+      end
+    end
+
+    // sampler transfer
+    advance = 1'b0;
+    if (monitors_on && !in_reset) begin
+      if (smp_ready === 1'b1 && ready_first_cycle < 0) begin
+        ready_first_cycle = cycle;
+      end
+      if (smp_ready === 1'b1 && smp_queue.size() == 0) begin
+        fail("smp_ready high with every beat of the batch taken");
+      end
+      if (smp_valid && smp_ready === 1'b1) begin
+        advance = 1'b1;
+        if (smp_showing) begin
+          void'(smp_queue.pop_front());
+          smp_taken++;
+          if (smp_first_cycle < 0) begin
+            smp_first_cycle = cycle;
+          end
+          smp_last_cycle = cycle;
+        end else begin
+          fail($sformatf("sampler beat taken beyond the batch (data %h)", smp_data));
+        end
+      end
+    end
+
+    // edge stream
+    if (monitors_on && !in_reset) begin
+      if (edge_hold) begin
+        if (edge_valid !== 1'b1) begin
+          fail("edge_valid fell while edge_ready was low");
+        end else if ({edge_last, edge_data} !== edge_held) begin
+          fail($sformatf("edge beat changed while stalled: %h to %h", edge_held, {edge_last, edge_data}));
+        end
+      end
+      if (edge_valid === 1'b1 && uniq_valid === 1'b1) begin
+        fail("edge_valid and uniq_valid high together");
+      end
+      if (edge_valid === 1'b1 && edge_ready) begin
+        if (exp_edge.size() == 0) begin
+          fail($sformatf("edge beat %h (last %b) with none expected", edge_data, edge_last));
+        end else begin
+          if (smp_queue.size() != 0) begin
+            fail($sformatf("edge beat sent with %0d sampler beats still to take", smp_queue.size()));
+          end
+          expected_edge = exp_edge.pop_front();
+          if (edge_data !== expected_edge) begin
+            fail($sformatf("edge beat %0d of %0d: expected %h, seen %h", edge_seen, exp_edge_total,
+                           expected_edge, edge_data));
+          end
+          if (edge_last !== (exp_edge.size() == 0)) begin
+            fail($sformatf("edge beat %0d of %0d: edge_last %b", edge_seen, exp_edge_total, edge_last));
+          end
+          edge_seen++;
+        end
+      end
+    end
+
+    // unique list
+    if (monitors_on && !in_reset) begin
+      if (uniq_hold) begin
+        if (uniq_valid !== 1'b1) begin
+          fail("uniq_valid fell while uniq_ready was low");
+        end else if ({uniq_last, uniq_data} !== uniq_held) begin
+          fail($sformatf("unique beat changed while stalled: %h to %h", uniq_held, {uniq_last, uniq_data}));
+        end
+      end
+      if (uniq_valid === 1'b1 && exp_edge.size() != 0) begin
+        fail($sformatf("uniq_valid before the edge stream ended (%0d edge beats left)", exp_edge.size()));
+      end
+      if (uniq_valid === 1'b1 && uniq_ready) begin
+        last_uniq_cycle = cycle;
+        last_uniq_time = $realtime;
+        if (exp_uniq.size() == 0) begin
+          fail($sformatf("unique beat %h (last %b) with none expected", uniq_data, uniq_last));
+        end else begin
+          expected_uniq = exp_uniq.pop_front();
+          if (uniq_data !== expected_uniq) begin
+            fail($sformatf("unique beat %0d of %0d: expected %h, seen %h", uniq_seen, exp_uniq_total,
+                           expected_uniq, uniq_data));
+          end
+          if (uniq_last !== (exp_uniq.size() == 0)) begin
+            fail($sformatf("unique beat %0d of %0d: uniq_last %b", uniq_seen, exp_uniq_total, uniq_last));
+          end
+          uniq_seen++;
+        end
+      end
+    end
+
+    edge_hold = edge_valid === 1'b1 && !edge_ready;
+    edge_held = {edge_last, edge_data};
+    uniq_hold = uniq_valid === 1'b1 && !uniq_ready;
+    uniq_held = {uniq_last, uniq_data};
+
+    // a core data reset ends the batch in flight
+    if (in_reset && !core_reset_active) begin
+      smp_taken = 0;
+      ready_first_cycle = -1;
+      exp_edge.delete();
+      exp_uniq.delete();
+      smp_queue.delete();
+      smp_flush = 1'b1;
+      if (rearm_on_reset && armed != null) begin
+        arm(armed);
+        smp_flush = 1'b0;
+      end
+    end
+    core_reset_active = in_reset;
+
+    // throttle only follows an alarm
+    if (riu_sensor_stim::alarm_level) begin
+      alarm_quiet = 0;
+    end else if (alarm_quiet < 1000) begin
+      alarm_quiet++;
+    end
+    if (monitors_on && throttle === 1'b1 && alarm_quiet > 6) begin
+      fail("throttle high with no alarm in the last six cycles");
+    end
+
+    // next sampler beat
+    if (smp_flush) begin
+      smp_flush = 1'b0;
+      if (smp_showing) begin
+        advance = 1'b1;
+      end
+    end
+    if (advance || !smp_valid || (!smp_showing && smp_queue.size() > 0)) begin
+      if (smp_queue.size() > 0) begin
+        if (!advance && smp_valid) begin
+          smp_data <= smp_queue[0];
+          smp_showing = 1'b1;
+        end else if (agent_random.chance(smp_gap_percent)) begin
+          smp_valid <= 1'b0;
+          smp_showing = 1'b0;
+        end else begin
+          smp_valid <= 1'b1;
+          smp_data <= smp_queue[0];
+          smp_showing = 1'b1;
+        end
+      end else begin
+        smp_valid <= smp_idle_valid;
+        smp_data <= agent_random.wide();
+        smp_showing = 1'b0;
+      end
+    end
+
+    // receivers
+    if (edge_stall_left > 0) begin
+      edge_stall_left--;
+      edge_ready <= 1'b0;
+    end else if (agent_random.below(1000) < long_stall_per_mille) begin
+      edge_stall_left = agent_random.range(20, 400);
+      edge_ready <= 1'b0;
+    end else begin
+      edge_ready <= agent_random.chance(edge_ready_percent);
+    end
+    if (uniq_stall_left > 0) begin
+      uniq_stall_left--;
+      uniq_ready <= 1'b0;
+    end else if (agent_random.below(1000) < long_stall_per_mille) begin
+      uniq_stall_left = agent_random.range(20, 400);
+      uniq_ready <= 1'b0;
+    end else begin
+      uniq_ready <= agent_random.chance(uniq_ready_percent);
+    end
+
+    rst_seen3 = rst_seen2;
+    rst_seen2 = rst_seen1;
+    rst_seen1 = rst_n;
+  end
+
+  // HCLK DOMAIN: AHB RESPONSE RULES AND FABRIC RESET
+  bit ahb_monitor_on = 1'b0;
+  bit hresetn_seen = 1'b0;
+  bit error_first = 1'b0;
+
+  always @(posedge hclk) begin : hclk_domain
+    if (ahb_monitor_on) begin
+      if (!hresetn_seen) begin
+        if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+          fail($sformatf("AHB outputs not idle in fabric reset (hreadyout %b, hresp %b)", hreadyout, hresp));
+        end
+        if (irq !== 1'b0) begin
+          fail("irq high in fabric reset");
+        end
+      end else begin
+        if (error_first && !(hresp === 1'b1 && hreadyout === 1'b1)) begin
+          fail("ERROR response without its second cycle");
+        end
+        if (!error_first && hresp === 1'b1 && hreadyout === 1'b1) begin
+          fail("ERROR response without its first cycle");
+        end
+      end
+    end
+    error_first = hresetn_seen && hresp === 1'b1 && hreadyout === 1'b0;
+    hresetn_seen = hresetn;
+  end
+
+  // INPUT DRIVERS
+  // Only module processes change the design's inputs, because the simulator wakes no logic on a write from a class
+  localparam int OP_ACCESS = 0;
+  localparam int OP_IDLE_WRITES = 1;
+  localparam int OP_READ_BEHIND_WRITE = 2;
+  localparam int OP_SECOND_ERROR_CYCLE = 3;
+  localparam int OP_WRITE_IN_RESET = 4;
+
+  real         rst_n_rise_time = 0.0;
+  real         hresetn_rise_time = 0.0;
+  real         hresetn_fall_time = 0.0;
+  real         hclk_period = 2.007;
+  int          bus_op = OP_ACCESS;
+  bit          bus_write = 1'b0;
+  logic [11:0] bus_address = '0;
+  logic [31:0] bus_write_data = '0;
+  logic [2:0]  bus_size = 3'd2;
+  bit          bus_at_edge = 1'b0;
+  logic [31:0] bus_read_data = '0;
+  int          bus_response = 0;
+  int          bus_requested = 0;
+  int          bus_completed = 0;
+  event        bus_go;
+  event        bus_finished;
+  int          core_reset_periods = 0;
+  int          core_reset_requested = 0;
+  int          core_reset_completed = 0;
+  event        core_reset_go;
+  event        core_reset_finished;
+  int          fabric_reset_periods = 0;
+  int          fabric_reset_requested = 0;
+  int          fabric_reset_completed = 0;
+  event        fabric_reset_go;
+  event        fabric_reset_finished;
+
+  // one AHB transfer; inputs change and outputs are sampled at the falling hclk edge
+  task automatic bus_access();
+    bit taken;
+    int waits;
+    bus_read_data = '0;
+    bus_response = RESP_RESET;
+    if (!bus_at_edge) begin
+      @(negedge hclk);
+    end
+
+    // address phase; hburst, hprot and hmastlock have no effect
+    hsel = 1'b1;
+    haddr = bus_address;
+    hwrite = bus_write;
+    hsize = bus_size;
+    hburst = agent_random.chance(50) ? 3'd0 : 3'd1;
+    hprot = 4'(agent_random.below(16));
+    hmastlock = agent_random.chance(10);
+    htrans = 2'b10;
+    forever begin
+      if (!hresetn) begin
+        htrans = 2'b00;
+        return;
+      end
+      taken = hready === 1'b1;
+      @(negedge hclk);
+      if (taken) begin
+        break;
+      end
+    end
+
+    // data phase
+    htrans = 2'b00;
+    hmastlock = 1'b0;
+    hwdata = bus_write ? bus_write_data : agent_random.next32();
+    waits = 0;
+    forever begin
+      if (!hresetn) begin
+        return;
+      end
+      if (hready === 1'b1) begin
+        bus_read_data = hrdata;
+        bus_response = (hresp === 1'b1) ? RESP_ERROR : RESP_OKAY;
+        @(negedge hclk);
+        return;
+      end
+      waits++;
+      if (waits == 40) begin
+        fail($sformatf("%s of %h waits more than 40 hclk cycles", bus_write ? "write" : "read", bus_address));
+      end
+      @(negedge hclk);
+    end
+  endtask
+
+  // idle, busy and unselected write transfers to EDGE_COUNT
+  task automatic bus_idle_writes();
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = ADDR_EDGE_COUNT;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    htrans = 2'b00;
+    @(negedge hclk);
+    hwdata = 32'h0000_0FFF;
+    hsel = 1'b0;
+    htrans = 2'b10;
+    @(negedge hclk);
+    htrans = 2'b01;
+    hsel = 1'b1;
+    hwdata = 32'h0000_0EEE;
+    @(negedge hclk);
+    htrans = 2'b00;
+    hwdata = 32'h0000_0DDD;
+    @(negedge hclk);
+  endtask
+
+  // a read of one register in the data phase of a write to it
+  task automatic bus_read_behind_write();
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = bus_address;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    htrans = 2'b10;
+    while (hready !== 1'b1) begin
+      @(negedge hclk);
+    end
+    @(negedge hclk);
+    hwrite = 1'b0;
+    hwdata = bus_write_data;
+    while (hready !== 1'b1) begin
+      @(negedge hclk);
+    end
+    @(negedge hclk);
+    htrans = 2'b00;
+    while (hready !== 1'b1) begin
+      @(negedge hclk);
+    end
+    bus_read_data = hrdata;
+    bus_response = (hresp === 1'b1) ? RESP_ERROR : RESP_OKAY;
+    @(negedge hclk);
+  endtask
+
+  // a write to bus_address presented in the second cycle of an ERROR; bus_write low turns it into IDLE there
+  task automatic bus_second_error_cycle();
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = 12'h100;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    htrans = 2'b10;
+    @(negedge hclk);
+    haddr = bus_address;
+    hwdata = 32'h0;
+    while (!(hready === 1'b1 && hresp === 1'b1)) begin
+      @(negedge hclk);
+    end
+    if (!bus_write) begin
+      htrans = 2'b00;
+    end
+    @(negedge hclk);
+    htrans = 2'b00;
+    hwdata = bus_write_data;
+    while (hready !== 1'b1) begin
+      @(negedge hclk);
+    end
+    bus_response = (hresp === 1'b1) ? RESP_ERROR : RESP_OKAY;
+    @(negedge hclk);
+  endtask
+
+  // a write driven while hresetn is low
+  task automatic bus_write_in_reset();
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = bus_address;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    htrans = 2'b10;
+    @(negedge hclk);
+    htrans = 2'b00;
+    hwdata = bus_write_data;
+    @(negedge hclk);
+  endtask
+
+  initial begin : bus_driver
+    forever begin
+      while (bus_completed == bus_requested) begin
+        @(bus_go);
+      end
+      case (bus_op)
+        OP_IDLE_WRITES: bus_idle_writes();
+        OP_READ_BEHIND_WRITE: bus_read_behind_write();
+        OP_SECOND_ERROR_CYCLE: bus_second_error_cycle();
+        OP_WRITE_IN_RESET: bus_write_in_reset();
+        default: bus_access();
+      endcase
+      bus_completed++;
+      -> bus_finished;
+    end
+  end
+
+  // rst_n low for exactly a number of clk periods from a random point of the cycle; 0 releases it
+  initial begin : core_reset_driver
+    real offset;
+    forever begin
+      while (core_reset_completed == core_reset_requested) begin
+        @(core_reset_go);
+      end
+      if (core_reset_periods == 0) begin
+        @(negedge clk);
+      end else begin
+        @(posedge clk);
+        offset = clk_period * (0.1 + 0.8 * real'(agent_random.below(1000)) / 1000.0);
+        #(offset);
+        rst_n = 1'b0;
+        repeat (core_reset_periods) @(posedge clk);
+        #(offset);
+      end
+      rst_n = 1'b1;
+      rst_n_rise_time = $realtime;
+      core_reset_completed++;
+      -> core_reset_finished;
+    end
+  end
+
+  // hresetn low for a number of hclk periods, changed at falling hclk edges like every AHB input; 0 releases it
+  initial begin : fabric_reset_driver
+    forever begin
+      while (fabric_reset_completed == fabric_reset_requested) begin
+        @(fabric_reset_go);
+      end
+      @(negedge hclk);
+      if (fabric_reset_periods != 0) begin
+        hresetn = 1'b0;
+        hresetn_fall_time = $realtime;
+        repeat (fabric_reset_periods) @(negedge hclk);
+      end
+      hresetn = 1'b1;
+      hresetn_rise_time = $realtime;
+      fabric_reset_completed++;
+      -> fabric_reset_finished;
+    end
+  end
+
+  // REFERENCE MODEL CASES, read from files that the reference model writes
+  logic [31:0]  case_summary [0:15];
+  logic [127:0] case_smp [0:2047];
+  logic [63:0]  case_edge [0:2047];
+  logic [127:0] case_uniq [0:2047];
+
+  // TEST PROGRAM
+  // A class, so that the simulator compiles every task once instead of at each call
+  riu_random test_random;
+
+  class riu_tb_program;
+
+    // AHB MASTER
+    task automatic bus_request(int op, bit write, logic [11:0] address, logic [31:0] write_data, logic [2:0] size,
+                               bit at_edge, output logic [31:0] read_data, output int response);
+      bus_op = op;
+      bus_write = write;
+      bus_address = address;
+      bus_write_data = write_data;
+      bus_size = size;
+      bus_at_edge = at_edge;
+      bus_requested++;
+      -> bus_go;
+      while (bus_completed < bus_requested) begin
+        @(bus_finished);
+      end
+      read_data = bus_read_data;
+      response = bus_response;
+    endtask
+
+    // at_edge: the caller is at a falling hclk edge and the address phase starts there
+    task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              input logic [2:0] size, output logic [31:0] read_data, output int response,
+                              input bit at_edge = 1'b0);
+      bus_request(OP_ACCESS, write, address, write_data, size, at_edge, read_data, response);
+    endtask
+
+    task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input bit at_edge = 1'b0);
+      logic [31:0] unused;
+      int response;
+      ahb_access(1'b1, address, data, 3'd2, unused, response, at_edge);
+      if (response != RESP_OKAY) begin
+        fail($sformatf("write of %h to %h: response %0d, expected OKAY", data, address, response));
+      end
+    endtask
+
+    task automatic reg_read(input logic [11:0] address, output logic [31:0] data, input bit at_edge = 1'b0);
+      int response;
+      ahb_access(1'b0, address, 32'h0, 3'd2, data, response, at_edge);
+      if (response != RESP_OKAY) begin
+        fail($sformatf("read of %h: response %0d, expected OKAY", address, response));
+      end
+    endtask
+
+    task automatic reg_check(input logic [11:0] address, input logic [31:0] expected, input string what);
+      logic [31:0] data;
+      reg_read(address, data);
+      if (data !== expected) begin
+        fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+      end
+    endtask
+
+    // CLOCK AND RESET HELPERS
+    task automatic wait_clk(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_hclk(int count);
+      repeat (count) @(posedge hclk);
+    endtask
+
+    task automatic wait_until_time(real time_ns);
+      if ($realtime < time_ns) begin
+        #(time_ns - $realtime);
+      end
+    endtask
+
+    task automatic core_reset(int periods);
+      core_reset_periods = periods;
+      core_reset_requested++;
+      -> core_reset_go;
+      while (core_reset_completed < core_reset_requested) begin
+        @(core_reset_finished);
+      end
+    endtask
+
+    // ends at the falling hclk edge where hresetn rises
+    task automatic fabric_reset(int periods);
+      fabric_reset_periods = periods;
+      fabric_reset_requested++;
+      -> fabric_reset_go;
+      while (fabric_reset_completed < fabric_reset_requested) begin
+        @(fabric_reset_finished);
+      end
+    endtask
+
+    task automatic power_on();
+      monitors_on = 1'b0;
+      ahb_monitor_on = 1'b0;
+      wait_clk(24);
+      ahb_monitor_on = 1'b1;
+      fabric_reset(0);
+      core_reset(0);
+      wait_clk(4);
+      @(negedge clk);
+      monitors_on = 1'b1;
+      wait_hclk(16);
+    endtask
+
+    // REGISTER SHADOWS
+    logic [31:0] shadow_edge_count = 0;
+    logic [31:0] shadow_slice_shift = 0;
+    logic [31:0] shadow_sensor_ctrl = 0;
+    logic [31:0] shadow_mask = 0;
+    int irq_enable_shadow = 0;
+
+    // sensor settings and the mask reach the core within 32 clk cycles
+    task automatic write_settings(logic [31:0] sensor_ctrl, logic [31:0] mask, logic [31:0] irq_enable);
+      reg_write(ADDR_SENSOR_CTRL, sensor_ctrl);
+      reg_write(ADDR_THROTTLE_MASK, mask);
+      reg_write(ADDR_IRQ_ENABLE, irq_enable);
+      shadow_sensor_ctrl = sensor_ctrl & 32'h3F01;
+      shadow_mask = mask & 32'h1;
+      irq_enable_shadow = int'(irq_enable & 32'h7);
+      wait_clk(34);
+    endtask
+
+    task automatic forget_fabric_registers();
+      shadow_edge_count = 0;
+      shadow_slice_shift = 0;
+      shadow_sensor_ctrl = 0;
+      shadow_mask = 0;
+      irq_enable_shadow = 0;
+    endtask
+
+    task automatic check_fabric_registers(string what);
+      reg_check(ADDR_EDGE_COUNT, shadow_edge_count, {what, ": EDGE_COUNT"});
+      reg_check(ADDR_SLICE_SHIFT, shadow_slice_shift, {what, ": SLICE_SHIFT"});
+      reg_check(ADDR_SENSOR_CTRL, shadow_sensor_ctrl, {what, ": SENSOR_CTRL"});
+      reg_check(ADDR_THROTTLE_MASK, shadow_mask, {what, ": THROTTLE_MASK"});
+      reg_check(ADDR_IRQ_ENABLE, 32'(irq_enable_shadow), {what, ": IRQ_ENABLE"});
+    endtask
+
+    // irq follows IRQ_STATUS and IRQ_ENABLE at the same edge
+    task automatic check_irq_line(string what);
+      logic [31:0] pending;
+      reg_read(ADDR_IRQ_STATUS, pending);
+      if (irq !== |(pending[2:0] & 3'(irq_enable_shadow))) begin
+        fail($sformatf("%s: irq %b with IRQ_STATUS %h and IRQ_ENABLE %h", what, irq, pending, irq_enable_shadow));
+      end
+    endtask
+
+    // core registers after a core data reset: OKAY and 0
+    task automatic check_core_cleared(string what);
+      logic [31:0] data;
+      reg_check(ADDR_STATUS, 32'h0, {what, ": STATUS"});
+      for (int slice = 0; slice < 4; slice++) begin
+        reg_check(ADDR_UNIQUE_COUNT0 + 12'(4 * slice), 32'h0, $sformatf("%s: UNIQUE_COUNT%0d", what, slice));
+      end
+      reg_check(ADDR_BATCH_CYCLES, 32'h0, {what, ": BATCH_CYCLES"});
+      reg_check(ADDR_CTRL, 32'h0, {what, ": CTRL"});
+    endtask
+
+    // BATCH HELPERS
+    longint start_cycle = 0;
+
+    task automatic configure(riu_batch batch);
+      reg_write(ADDR_EDGE_COUNT, 32'(batch.edge_count));
+      reg_write(ADDR_SLICE_SHIFT, 32'(batch.slice_shift));
+      shadow_edge_count = 32'(batch.edge_count) & 32'h1FFF;
+      shadow_slice_shift = 32'(batch.slice_shift) & 32'h1F;
+    endtask
+
+    // STATUS right after an accepted START shows the new batch, and smp_ready rises in time
+    task automatic check_started(riu_batch batch, longint write_end);
+      logic [31:0] status;
+      longint deadline;
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_START_REFUSED] !== 1'b0 || status[STATUS_BUSY] === status[STATUS_DONE]) begin
+        fail($sformatf("%s: STATUS %h right after START, expected BUSY or DONE alone", batch.name, status));
+      end else if (status[STATUS_DONE] && !batch_drained()) begin
+        fail($sformatf("%s: STATUS right after START shows DONE before the batch ended", batch.name));
+      end
+      deadline = write_end + 37;
+      while (ready_first_cycle < 0 && cycle <= deadline) begin
+        @(negedge clk);
+      end
+      if (ready_first_cycle < 0 || ready_first_cycle > deadline) begin
+        fail($sformatf("%s: smp_ready rose %0d cycles after the START write (limit 32 + 4)", batch.name,
+                       ready_first_cycle < 0 ? -1 : ready_first_cycle - write_end));
+      end
+    endtask
+
+    task automatic start(riu_batch batch);
+      @(negedge clk);
+      arm(batch);
+      start_cycle = cycle;
+      reg_write(ADDR_CTRL, 32'h1);
+      check_started(batch, cycle);
+    endtask
+
+    task automatic launch(riu_batch batch);
+      batch.predict();
+      configure(batch);
+      start(batch);
+    endtask
+
+    task automatic wait_drained(riu_batch batch, int timeout_cycles);
+      longint deadline;
+      deadline = cycle + timeout_cycles;
+      while (!batch_drained() && cycle < deadline) begin
+        @(negedge clk);
+      end
+      if (!batch_drained()) begin
+        fail($sformatf("%s: not finished after %0d cycles: %0d sampler beats, %0d edge beats and %0d unique beats left",
+                       batch.name, timeout_cycles, smp_queue.size(), exp_edge.size(), exp_uniq.size()));
+        disarm();
+      end
+    endtask
+
+    // a change in the core shows within 16 hclk cycles
+    task automatic wait_status_done(output logic [31:0] status);
+      real issued;
+      bit late;
+      late = 1'b0;
+      for (int attempt = 0; attempt < 60; attempt++) begin
+        issued = $realtime;
+        reg_read(ADDR_STATUS, status);
+        if (status[STATUS_DONE] && !status[STATUS_BUSY]) begin
+          return;
+        end
+        if (!late && issued - last_uniq_time > 17.0 * hclk_period) begin
+          fail($sformatf("STATUS %h without DONE more than 16 hclk cycles after the last unique beat", status));
+          late = 1'b1;
+        end
+      end
+      fail($sformatf("STATUS never showed DONE (last %h)", status));
+    endtask
+
+    task automatic check_counts(riu_batch batch, string what);
+      logic [31:0] data;
+      for (int slice = 0; slice < 4; slice++) begin
+        reg_read(ADDR_UNIQUE_COUNT0 + 12'(4 * slice), data);
+        if (data !== 32'(batch.unique_count[slice])) begin
+          fail($sformatf("%s %s: UNIQUE_COUNT%0d %0d, expected %0d", batch.name, what, slice, data,
+                         batch.unique_count[slice]));
+        end
+      end
+    endtask
+
+    // BATCH_CYCLES counts from the accepting edge, which is 1 to 5 edges before smp_ready is seen high
+    function automatic bit cycles_plausible(logic [31:0] value);
+      longint lower;
+      longint upper;
+      lower = last_uniq_cycle - ready_first_cycle + 1;
+      upper = last_uniq_cycle - ready_first_cycle + 5;
+      return longint'(value) >= lower && longint'(value) <= upper;
+    endfunction
+
+    task automatic check_end(riu_batch batch, bit refused_expected = 1'b0);
+      logic [31:0] status;
+      logic [31:0] data;
+      logic [31:0] expected;
+      wait_status_done(status);
+      expected = batch.expected_status_end();
+      expected[STATUS_START_REFUSED] = refused_expected;
+      if (status !== expected) begin
+        fail($sformatf("%s: STATUS %h, expected %h", batch.name, status, expected));
+      end
+      check_counts(batch, "at the end");
+      reg_read(ADDR_BATCH_CYCLES, data);
+      last_batch_cycles = data;
+      if (!cycles_plausible(data)) begin
+        fail($sformatf("%s: BATCH_CYCLES %0d, expected %0d to %0d", batch.name, data,
+                       last_uniq_cycle - ready_first_cycle + 1, last_uniq_cycle - ready_first_cycle + 5));
+      end
+      reg_read(ADDR_IRQ_STATUS, data);
+      expected = 32'h0;
+      expected[IRQ_DONE] = 1'b1;
+      expected[IRQ_ERROR] = batch.err_table || batch.err_list;
+      if ((data & 32'h5) !== expected) begin
+        fail($sformatf("%s: IRQ_STATUS %h, expected DONE and ERROR bits %h", batch.name, data, expected));
+      end
+      if (irq !== |(data[2:0] & 3'(irq_enable_shadow))) begin
+        fail($sformatf("%s: irq %b with IRQ_STATUS %h and IRQ_ENABLE %h", batch.name, irq, data, irq_enable_shadow));
+      end
+      reg_write(ADDR_IRQ_STATUS, 32'h5);
+      check_irq_line({batch.name, " after W1C"});
+      reg_read(ADDR_IRQ_STATUS, data);
+      if ((data & 32'h5) != 0) begin
+        fail($sformatf("%s: IRQ_STATUS %h after W1C", batch.name, data));
+      end
+    endtask
+
+    logic [31:0] last_batch_cycles = 0;
+
+    task automatic run_batch(riu_batch batch, int timeout_cycles = 40000);
+      launch(batch);
+      note(batch.summary());
+      wait_drained(batch, timeout_cycles);
+      check_end(batch);
+    endtask
+
+    task automatic traffic(int gap_percent, bit idle_valid, int edge_percent, int uniq_percent, int stall_per_mille);
+      smp_gap_percent = gap_percent;
+      smp_idle_valid = idle_valid;
+      edge_ready_percent = edge_percent;
+      uniq_ready_percent = uniq_percent;
+      long_stall_per_mille = stall_per_mille;
+    endtask
+
+    // BATCH BUILDERS
+
+    function automatic riu_batch random_batch(string name, int edge_count, int shift, int unique_ids);
+      riu_batch batch;
+      logic [29:0] pool [$];
+      batch = new(name, edge_count, shift);
+      random_pool(pool, unique_ids, test_random);
+      fill_from_pool(batch, pool, test_random);
+      batch.make_beats(test_random);
+      batch.predict();
+      return batch;
+    endfunction
+
+    function automatic riu_batch uniform_batch(string name, int edge_count, int shift, int unique_ids);
+      riu_batch batch;
+      logic [29:0] pool [$];
+      batch = new(name, edge_count, shift);
+      uniform_pool(pool, unique_ids, shift, test_random);
+      fill_from_pool(batch, pool, test_random);
+      batch.make_beats(test_random);
+      batch.predict();
+      return batch;
+    endfunction
+
+    // edges straight from an endpoint list, in order
+    function automatic riu_batch listed_batch(string name, int shift, logic [29:0] endpoints [$]);
+      riu_batch batch;
+      if (endpoints.size() % 2 != 0) begin
+        endpoints.push_back(endpoints[0]);
+      end
+      batch = new(name, endpoints.size() / 2, shift);
+      for (int index = 0; index < batch.edge_count; index++) begin
+        batch.src[index] = endpoints[2 * index];
+        batch.dst[index] = endpoints[2 * index + 1];
+      end
+      batch.make_beats(test_random);
+      batch.predict();
+      return batch;
+    endfunction
+
+    // PROGRESS
+    localparam int PHASE_SCATTER = 0;
+    localparam int PHASE_RELABEL = 1;
+    localparam int PHASE_UNIQUE = 2;
+
+    task automatic wait_progress(int phase, int amount, int timeout_cycles = 20000);
+      longint deadline;
+      deadline = cycle + timeout_cycles;
+      forever begin
+        @(negedge clk);
+        if (phase == PHASE_SCATTER && smp_taken >= amount) begin
+          return;
+        end
+        if (phase == PHASE_RELABEL && edge_seen >= amount) begin
+          return;
+        end
+        if (phase == PHASE_UNIQUE && uniq_seen >= amount) begin
+          return;
+        end
+        if (cycle > deadline) begin
+          fail($sformatf("no progress to %0d beats in phase %0d after %0d cycles", amount, phase, timeout_cycles));
+          return;
+        end
+      end
+    endtask
+
+    function automatic int phase_amount(int phase);
+      case (phase)
+        PHASE_SCATTER: return 150;
+        PHASE_RELABEL: return 120;
+        default: return 12;
+      endcase
+    endfunction
+
+    // ALARM HELPERS
+    // The sensor output follows alarm_level at the next clk edge, so the level changes between edges
+    int alarm_worst = 0;
+
+    task automatic set_alarm(bit level);
+      @(negedge clk);
+      riu_sensor_stim::alarm_level = level;
+    endtask
+
+    // edges from the sensor output changing to throttle following it, or -1
+    task automatic throttle_delay(bit level, output int delay, input int limit = 12);
+      set_alarm(level);
+      @(posedge clk);
+      delay = -1;
+      for (int count = 0; count <= limit; count++) begin
+        @(negedge clk);
+        if (throttle === level) begin
+          delay = count;
+          break;
+        end
+      end
+    endtask
+
+    task automatic measure_alarm(string what, output int latency);
+      throttle_delay(1'b1, latency);
+      note($sformatf("%s: alarm to throttle %0d cycles", what, latency));
+      if (latency != 3) begin
+        fail($sformatf("%s: alarm to throttle %0d cycles, expected 3 (-1 is never)", what, latency));
+      end
+      alarm_worst = (latency < 0) ? 99 : ((latency > alarm_worst) ? latency : alarm_worst);
+    endtask
+
+    task automatic measure_fall(string what);
+      int delay;
+      throttle_delay(1'b0, delay);
+      if (delay != 3) begin
+        fail($sformatf("%s: throttle fell %0d cycles after the alarm, expected 3", what, delay));
+      end
+    endtask
+
+    task automatic expect_throttle_low(int cycles, string what);
+      for (int count = 0; count < cycles; count++) begin
+        @(negedge clk);
+        if (throttle !== 1'b0) begin
+          fail($sformatf("%s: throttle high", what));
+          return;
+        end
+      end
+    endtask
+
+
+    // REFERENCE MODEL CASES
+    // The bench's model must agree with the reference model on every beat, then the design runs the case
+    task automatic run_reference_case(string name, int timeout_cycles = 40000);
+      riu_batch batch;
+      string folder;
+      logic [127:0] beat;
+      int beats;
+      int edge_beats;
+      int uniq_beats;
+      folder = {"tests/cases/bench/", name};
+      for (int index = 0; index < 16; index++) begin
+        case_summary[index] = 32'h0;
+      end
+      $readmemh({folder, "/batch.hex"}, case_summary);
+      $readmemh({folder, "/smp.hex"}, case_smp);
+      $readmemh({folder, "/edge.hex"}, case_edge);
+      $readmemh({folder, "/uniq.hex"}, case_uniq);
+      if (case_summary[0] == 32'h0) begin
+        fail($sformatf("bench: reference case %s not read", folder));
+        return;
+      end
+      beats = int'(case_summary[2]);
+      edge_beats = int'(case_summary[3]);
+      uniq_beats = int'(case_summary[4]);
+      batch = new(name, int'(case_summary[0]), int'(case_summary[1]));
+      for (int index = 0; index < beats; index++) begin
+        beat = case_smp[index];
+        batch.src[2 * index] = beat[29:0];
+        batch.dst[2 * index] = beat[61:32];
+        if (2 * index + 1 < batch.edge_count) begin
+          batch.src[2 * index + 1] = beat[93:64];
+          batch.dst[2 * index + 1] = beat[125:96];
+        end
+      end
+      batch.predict();
+
+      // two models written apart
+      if (batch.edge_beats.size() != edge_beats || batch.uniq_beats.size() != uniq_beats) begin
+        fail($sformatf("bench: %s: the models disagree on beat counts (%0d/%0d against %0d/%0d)", name,
+                       batch.edge_beats.size(), batch.uniq_beats.size(), edge_beats, uniq_beats));
+        return;
+      end
+      for (int index = 0; index < edge_beats; index++) begin
+        if (batch.edge_beats[index] !== case_edge[index]) begin
+          fail($sformatf("bench: %s: the models disagree on edge beat %0d", name, index));
+        end
+      end
+      for (int index = 0; index < uniq_beats; index++) begin
+        if (batch.uniq_beats[index] !== case_uniq[index]) begin
+          fail($sformatf("bench: %s: the models disagree on unique beat %0d", name, index));
+        end
+      end
+      if (batch.expected_status_end() !== case_summary[5]) begin
+        fail($sformatf("bench: %s: the models disagree on STATUS (%h against %h)", name, batch.expected_status_end(),
+                       case_summary[5]));
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        if (32'(batch.unique_count[slice]) !== case_summary[6 + slice] || 32'(batch.base[slice]) !== case_summary[10 + slice]) begin
+          fail($sformatf("bench: %s: the models disagree on slice %0d's count or base", name, slice));
+        end
+      end
+
+      // the design runs the reference model's beats, noise bits included, against its expected beats
+      batch.smp_beats.delete();
+      batch.edge_beats.delete();
+      batch.uniq_beats.delete();
+      for (int index = 0; index < beats; index++) begin
+        batch.smp_beats.push_back(case_smp[index]);
+      end
+      for (int index = 0; index < edge_beats; index++) begin
+        batch.edge_beats.push_back(case_edge[index]);
+      end
+      for (int index = 0; index < uniq_beats; index++) begin
+        batch.uniq_beats.push_back(case_uniq[index]);
+      end
+      configure(batch);
+      start(batch);
+      note({batch.summary(), " (reference model case)"});
+      wait_drained(batch, timeout_cycles);
+      check_end(batch);
+    endtask
+
+    // WORKLOAD
+    task automatic test_workload();
+      riu_batch batch;
+      int latency;
+      real rate;
+      power_on();
+      traffic(0, 1'b1, 100, 100, 0);
+      write_settings({18'h0, 6'h15, 7'h0, 1'b1}, 32'h0, 32'h7);
+      batch = uniform_batch("workload", 4096, 6, 1024);
+      launch(batch);
+      note(batch.summary());
+
+      // one alarm in the middle of scatter
+      wait_progress(PHASE_SCATTER, 700);
+      measure_alarm("workload", latency);
+      wait_clk(20);
+      measure_fall("workload");
+      wait_drained(batch, 20000);
+      check_end(batch);
+
+      rate = real'(2 * batch.edge_count) / real'(smp_last_cycle - smp_first_cycle + 1);
+      note($sformatf("batch_cycles is BATCH_CYCLES after DONE; the bench saw %0d edges from the START write to the last unique beat",
+                     last_uniq_cycle - start_cycle));
+      note($sformatf("scatter_ids_per_cycle: %0d IDs over the sampler transfers at cycles %0d to %0d",
+                     2 * batch.edge_count, smp_first_cycle, smp_last_cycle));
+      $display("FIGURE batch_cycles %0d", last_batch_cycles);
+      $display("FIGURE scatter_ids_per_cycle %0.3f", rate);
+      $display("FIGURE alarm_cycles %0d", latency);
+      if (last_batch_cycles > 5400) begin
+        fail($sformatf("BATCH_CYCLES %0d above the 5,400-cycle limit", last_batch_cycles));
+      end
+      if (rate < 3.5) begin
+        fail($sformatf("scatter rate %0.3f below 3.5 IDs a cycle", rate));
+      end
+    endtask
+
+    // BACKPRESSURE
+    task automatic test_backpressure();
+      riu_batch batch;
+      power_on();
+      write_settings(32'h0, 32'h0, 32'h1);
+      traffic(35, 1'b1, 55, 45, 4);
+      run_batch(random_batch("stalls_a", 1537, int'(test_random.below(29)), 700), 60000);
+      traffic(75, 1'b0, 20, 90, 2);
+      run_batch(random_batch("stalls_b", 600, int'(test_random.below(29)), 350), 60000);
+      traffic(5, 1'b1, 97, 4, 0);
+      run_batch(random_batch("stalls_c", 410, int'(test_random.below(29)), 700), 60000);
+      traffic(60, 1'b1, 10, 10, 6);
+      run_batch(random_batch("stalls_d", 256, int'(test_random.below(29)), 300), 60000);
+    endtask
+
+    // SMALL AND ODD BATCHES
+    task automatic test_small_odd();
+      riu_batch batch;
+      int counts [4] = '{1, 2, 3, 7};
+      power_on();
+      write_settings(32'h0, 32'h0, 32'h5);
+      traffic(10, 1'b1, 80, 80, 0);
+
+      // the interface specification's example
+      batch = new("example", 1, 0);
+      batch.src[0] = 30'h5;
+      batch.dst[0] = 30'hA;
+      batch.make_beats(test_random);
+      batch.predict();
+      if (batch.edge_beats.size() != 1 || batch.edge_beats[0] !== 64'hFFFF_FFFF_0001_0000 ||
+          batch.uniq_beats.size() != 2 || batch.uniq_beats[0] !== 128'hFFFF_FFFF_FFFF_FFFF_FFFF_FFFF_0000_0005 ||
+          batch.uniq_beats[1] !== 128'hFFFF_FFFF_FFFF_FFFF_FFFF_FFFF_0000_000A) begin
+        fail("bench: the reference model disagrees with the specification's example");
+      end
+      run_batch(batch, 4000);
+
+      foreach (counts[index]) begin
+        run_batch(random_batch($sformatf("count_%0d_shift_0", counts[index]), counts[index], 0,
+                               counts[index] + 1), 4000);
+        run_batch(random_batch($sformatf("count_%0d_shift_28", counts[index]), counts[index], 28,
+                               2 * counts[index]), 4000);
+      end
+      traffic(3, 1'b1, 95, 95, 0);
+      run_batch(random_batch("count_4095_shift_28", 4095, 28, 1000), 20000);
+      run_batch(random_batch("count_4093_shift_0", 4093, 0, 1500), 20000);
+      run_reference_case("uniform_odd");
+    endtask
+
+    // BACK TO BACK BATCHES
+    task automatic test_back_to_back();
+      riu_batch first;
+      riu_batch second;
+      riu_batch third;
+      riu_batch fourth;
+      logic [29:0] pool [$];
+      logic [29:0] mixed [$];
+      logic [29:0] id;
+      logic [27:0] key;
+      logic [31:0] status;
+      power_on();
+      write_settings(32'h0, 32'h0, 32'h0);
+      traffic(0, 1'b1, 100, 100, 0);
+
+      // a full first batch
+      first = new("first", 2000, 3);
+      uniform_pool(pool, 1000, 3, test_random);
+      fill_from_pool(first, pool, test_random);
+      first.make_beats(test_random);
+      run_batch(first, 20000);
+
+      // old IDs in a new order, and new IDs in the sets that the first batch filled
+      for (int index = 0; index < 150; index++) begin
+        mixed.push_back(pool[index]);
+        key = key_of(pool[index + 300], 3);
+        key[27:9] = key[27:9] ^ 19'(test_random.range(1, 19'h7FFFF));
+        id = make_id(key, slice_of(pool[index + 300], 3), 3);
+        mixed.push_back(id);
+      end
+      second = new("second", 251, 3);
+      fill_from_pool(second, mixed, test_random);
+      second.make_beats(test_random);
+      launch(second);
+      note(second.summary());
+      wait_drained(second, 20000);
+      wait_status_done(status);
+
+      // the first batch's IDs again, reshuffled, at once
+      third = new("third", 1999, 3);
+      fill_from_pool(third, pool, test_random);
+      third.make_beats(test_random);
+      launch(third);
+      note(third.summary());
+      wait_drained(third, 20000);
+      check_end(third);
+
+      // the same IDs with other slice bits
+      fourth = new("fourth", 777, 17);
+      fill_from_pool(fourth, pool, test_random);
+      fourth.make_beats(test_random);
+      run_batch(fourth, 20000);
+    endtask
+
+    // SKEW
+    task automatic test_skew();
+      riu_batch batch;
+      logic [29:0] pool [$];
+      logic [29:0] group [$];
+      logic [29:0] endpoints [$];
+      logic [27:0] key;
+      int home;
+      int pick;
+      power_on();
+      write_settings(32'h0, 32'h0, 32'h0);
+      traffic(0, 1'b1, 90, 90, 0);
+
+      // every ID in slice 2, and fourteen keys in one set
+      home = int'(test_random.below(SETS));
+      while (pool.size() < 500) begin
+        key = 28'(test_random.next32());
+        pool.push_back(make_id(key, 2'd2, 5));
+      end
+      for (int index = 0; index < 14; index++) begin
+        key = {19'(index * 7919 + 1), 9'(home)};
+        group.push_back(make_id(key, 2'd2, 5));
+      end
+      for (int index = 0; index < 300; index++) begin
+        pick = int'(test_random.below(pool.size()));
+        endpoints.push_back(pool[pick]);
+      end
+      for (int index = 0; index < 14; index++) begin
+        endpoints.push_back(group[index]);
+        endpoints.push_back(group[index]);
+        endpoints.push_back(group[index / 2]);
+        endpoints.push_back(group[(index * 5) % 14]);
+      end
+      for (int index = 0; index < 1600; index++) begin
+        if (test_random.chance(30)) begin
+          pick = int'(test_random.below(14));
+          endpoints.push_back(group[pick]);
+        end else begin
+          pick = int'(test_random.below(pool.size()));
+          endpoints.push_back(pool[pick]);
+        end
+      end
+      batch = listed_batch("one_slice", 5, endpoints);
+      run_batch(batch, 40000);
+
+      // eighteen keys in one set of slice 3: both ways and the whole overflow store
+      group.delete();
+      endpoints.delete();
+      home = int'(test_random.below(SETS));
+      for (int index = 0; index < 18; index++) begin
+        key = {19'(index * 104729 + 3), 9'(home)};
+        group.push_back(make_id(key, 2'd3, 28));
+      end
+      for (int index = 0; index < 600; index++) begin
+        pick = (index < 36) ? index / 2 : int'(test_random.below(18));
+        endpoints.push_back(group[pick]);
+      end
+      batch = listed_batch("one_set", 28, endpoints);
+      if (batch.store_used[3] != STORE_DEPTH || batch.displaced[3] != 0 || batch.err_table) begin
+        fail("bench: the one-set batch does not fill the store exactly");
+      end
+      run_batch(batch, 20000);
+
+      // consecutive sets of slice 0, so lanes meet every bank in turn
+      endpoints.delete();
+      for (int index = 0; index < 1000; index++) begin
+        endpoints.push_back(make_id(28'(index % 700), 2'd0, 0));
+      end
+      batch = listed_batch("banks", 0, endpoints);
+      run_batch(batch, 20000);
+
+      // the reference model's one-slice case
+      run_reference_case("one_slice");
+    endtask
+
+    // CAPACITY ERRORS
+    task automatic test_overflow();
+      riu_batch batch;
+      logic [29:0] endpoints [$];
+      logic [29:0] group [$];
+      logic [29:0] neighbours [$];
+      int pick;
+      power_on();
+      write_settings(32'h0, 32'h0, 32'h4);
+      traffic(10, 1'b1, 85, 85, 0);
+
+      // displacement: set 510 past both ways and the store, neighbours partly full, probing across set 511
+      neighbours.push_back(make_id({19'h00011, 9'd511}, 2'd1, 28));
+      neighbours.push_back(make_id({19'h00012, 9'd511}, 2'd1, 28));
+      neighbours.push_back(make_id({19'h00013, 9'd0}, 2'd1, 28));
+      for (int index = 0; index < 27; index++) begin
+        group.push_back(make_id({19'(index * 3001 + 5), 9'd510}, 2'd1, 28));
+      end
+      foreach (neighbours[index]) begin
+        endpoints.push_back(neighbours[index]);
+      end
+      foreach (group[index]) begin
+        endpoints.push_back(group[index]);
+      end
+
+      // keys of the sets that now hold displaced entries, one with a displaced key's tag
+      for (int index = 0; index < 6; index++) begin
+        endpoints.push_back(make_id({19'(index + 40), 9'(index % 3)}, 2'd1, 28));
+      end
+      endpoints.push_back(make_id({19'(5), 9'd2}, 2'd1, 28));
+      for (int index = 0; index < 400; index++) begin
+        if (test_random.chance(50)) begin
+          pick = int'(test_random.below(group.size()));
+          endpoints.push_back(group[pick]);
+        end else begin
+          pick = int'(test_random.below(37));
+          endpoints.push_back(endpoints[pick]);
+        end
+      end
+      batch = listed_batch("displaced", 28, endpoints);
+      if (batch.err_table || batch.err_list || batch.displaced[1] == 0) begin
+        fail("bench: the displacement batch does not displace without error");
+      end
+      run_batch(batch, 20000);
+
+      // past displacement: sets 101 to 107 full, set 100 past ways, store and the next 7 sets
+      group.delete();
+      endpoints.delete();
+      for (int set = 101; set <= 107; set++) begin
+        endpoints.push_back(make_id({19'(set), 9'(set)}, 2'd2, 3));
+        endpoints.push_back(make_id({19'(set + 1000), 9'(set)}, 2'd2, 3));
+      end
+      for (int index = 0; index < 22; index++) begin
+        group.push_back(make_id({19'(index * 17 + 70000), 9'd100}, 2'd2, 3));
+        endpoints.push_back(group[index]);
+      end
+      for (int index = 0; index < 300; index++) begin
+        pick = int'(test_random.below(group.size()));
+        endpoints.push_back(group[pick]);
+        endpoints.push_back(30'(test_random.next32()));
+      end
+      batch = listed_batch("table_full", 3, endpoints);
+      if (!batch.err_table || batch.err_list || batch.table_drops == 0) begin
+        fail("bench: the table batch does not end with ERR_TABLE alone");
+      end
+      run_batch(batch, 20000);
+
+      // more than 1,024 unique keys in slice 0
+      endpoints.delete();
+      for (int index = 0; index < 1100; index++) begin
+        endpoints.push_back(make_id(28'(index), 2'd0, 28));
+      end
+      for (int index = 0; index < 300; index++) begin
+        endpoints.push_back(make_id(28'(test_random.below(1100)), 2'd0, 28));
+        endpoints.push_back(30'(test_random.next32()));
+      end
+      batch = listed_batch("list_full", 28, endpoints);
+      if (batch.err_table || !batch.err_list || batch.unique_count[0] != LIST_DEPTH) begin
+        fail("bench: the list batch does not end with ERR_LIST alone");
+      end
+      run_batch(batch, 20000);
+
+      // both conditions for one key: 1,024 listed with the store full, then keys of a full set
+      endpoints.delete();
+      for (int set = 0; set < 504; set++) begin
+        endpoints.push_back(make_id({19'd1, 9'(set)}, 2'd3, 0));
+        endpoints.push_back(make_id({19'd2, 9'(set)}, 2'd3, 0));
+      end
+      for (int index = 0; index < 16; index++) begin
+        endpoints.push_back(make_id({19'(100 + index), 9'd0}, 2'd3, 0));
+      end
+      for (int index = 0; index < 40; index++) begin
+        endpoints.push_back(make_id({19'(index + 9000), 9'd100}, 2'd3, 0));
+      end
+      batch = listed_batch("list_before_table", 0, endpoints);
+      if (batch.err_table || !batch.err_list || batch.store_used[3] != STORE_DEPTH) begin
+        fail("bench: the list-before-table batch does not end with ERR_LIST alone");
+      end
+      run_batch(batch, 20000);
+
+      // reference model cases past the store and past the list
+      run_reference_case("one_set");
+      run_reference_case("full_list");
+
+      // errors clear with the next accepted start
+      run_batch(random_batch("clean", 99, 12, 150), 20000);
+    endtask
+
+    // REGISTERS
+    task automatic access_error(bit write, logic [11:0] address, logic [2:0] size, string what);
+      logic [31:0] data;
+      int response;
+      ahb_access(write, address, 32'hFFFF_FFFF, size, data, response);
+      if (response != RESP_ERROR) begin
+        fail($sformatf("%s: %s of %h size %0d answered %0d, expected ERROR", what, write ? "write" : "read",
+                       address, size, response));
+      end
+    endtask
+
+    // a refused start changes nothing else and raises no interrupt
+    task automatic check_refused(int edge_count, int shift, string what, logic [31:0] status_before);
+      logic [31:0] status;
+      logic [31:0] pending;
+      reg_write(ADDR_EDGE_COUNT, 32'(edge_count));
+      reg_write(ADDR_SLICE_SHIFT, 32'(shift));
+      shadow_edge_count = 32'(edge_count) & 32'h1FFF;
+      shadow_slice_shift = 32'(shift) & 32'h1F;
+      reg_write(ADDR_CTRL, 32'h1);
+      wait_clk(40);
+      reg_read(ADDR_STATUS, status);
+      if (status !== (status_before | (32'h1 << STATUS_START_REFUSED))) begin
+        fail($sformatf("%s: STATUS %h, expected %h", what, status, status_before | (32'h1 << STATUS_START_REFUSED)));
+      end
+      reg_read(ADDR_IRQ_STATUS, pending);
+      if (pending !== 32'h0) begin
+        fail($sformatf("%s: IRQ_STATUS %h after a refused start", what, pending));
+      end
+    endtask
+
+    task automatic test_registers();
+      logic [31:0] data;
+      logic [31:0] status;
+      logic [31:0] value;
+      logic [31:0] earlier;
+      logic [31:0] unused;
+      int response;
+      logic [11:0] unmapped [6] = '{12'h038, 12'h03C, 12'h040, 12'h400, 12'h7FC, 12'hFFC};
+      riu_batch batch;
+      power_on();
+      traffic(0, 1'b1, 100, 100, 0);
+      riu_sensor_stim::code_value = 8'hA5;
+      wait_clk(20);
+
+      // reset values
+      reg_check(ADDR_CTRL, 32'h0, "reset CTRL");
+      reg_check(ADDR_STATUS, 32'h0, "reset STATUS");
+      reg_check(ADDR_EDGE_COUNT, 32'h0, "reset EDGE_COUNT");
+      reg_check(ADDR_SLICE_SHIFT, 32'h0, "reset SLICE_SHIFT");
+      for (int slice = 0; slice < 4; slice++) begin
+        reg_check(ADDR_UNIQUE_COUNT0 + 12'(4 * slice), 32'h0, "reset UNIQUE_COUNT");
+      end
+      reg_check(ADDR_BATCH_CYCLES, 32'h0, "reset BATCH_CYCLES");
+      reg_check(ADDR_SENSOR_CTRL, 32'h0, "reset SENSOR_CTRL");
+      reg_check(ADDR_SENSOR_CODE, 32'hA5, "SENSOR_CODE with trim 0");
+      reg_check(ADDR_THROTTLE_MASK, 32'h0, "reset THROTTLE_MASK");
+      reg_check(ADDR_IRQ_ENABLE, 32'h0, "reset IRQ_ENABLE");
+      reg_check(ADDR_IRQ_STATUS, 32'h0, "reset IRQ_STATUS");
+      if (irq !== 1'b0 || throttle !== 1'b0) begin
+        fail("irq or throttle high after reset");
+      end
+
+      // field widths and random values
+      reg_write(ADDR_EDGE_COUNT, 32'hFFFF_FFFF);
+      reg_check(ADDR_EDGE_COUNT, 32'h1FFF, "EDGE_COUNT width");
+      reg_write(ADDR_SLICE_SHIFT, 32'hFFFF_FFFF);
+      reg_check(ADDR_SLICE_SHIFT, 32'h1F, "SLICE_SHIFT width");
+      reg_write(ADDR_SENSOR_CTRL, 32'hFFFF_FFFF);
+      reg_check(ADDR_SENSOR_CTRL, 32'h3F01, "SENSOR_CTRL fields");
+      reg_write(ADDR_THROTTLE_MASK, 32'hFFFF_FFFF);
+      reg_check(ADDR_THROTTLE_MASK, 32'h1, "THROTTLE_MASK width");
+      reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+      reg_check(ADDR_IRQ_ENABLE, 32'h7, "IRQ_ENABLE width");
+      for (int round = 0; round < 4; round++) begin
+        value = test_random.next32();
+        reg_write(ADDR_EDGE_COUNT, value);
+        reg_write(ADDR_SLICE_SHIFT, ~value);
+        reg_write(ADDR_SENSOR_CTRL, value ^ 32'h5A5A_5A5A);
+        reg_write(ADDR_THROTTLE_MASK, ~value);
+        reg_write(ADDR_IRQ_ENABLE, value >> 3);
+        reg_check(ADDR_EDGE_COUNT, value & 32'h1FFF, "EDGE_COUNT random");
+        reg_check(ADDR_SLICE_SHIFT, ~value & 32'h1F, "SLICE_SHIFT random");
+        reg_check(ADDR_SENSOR_CTRL, (value ^ 32'h5A5A_5A5A) & 32'h3F01, "SENSOR_CTRL random");
+        reg_check(ADDR_THROTTLE_MASK, ~value & 32'h1, "THROTTLE_MASK random");
+        reg_check(ADDR_IRQ_ENABLE, (value >> 3) & 32'h7, "IRQ_ENABLE random");
+      end
+      reg_write(ADDR_IRQ_ENABLE, 32'h0);
+      reg_write(ADDR_THROTTLE_MASK, 32'h0);
+
+      // two SENSOR_CTRL writes back to back: the register holds the second at once
+      reg_write(ADDR_SENSOR_CTRL, 32'h0000_1101);
+      reg_write(ADDR_SENSOR_CTRL, 32'h0000_2200, 1'b1);
+      reg_check(ADDR_SENSOR_CTRL, 32'h0000_2200, "SENSOR_CTRL after two writes");
+
+      // sensor code through trim
+      for (int round = 0; round < 3; round++) begin
+        value = test_random.next32();
+        riu_sensor_stim::code_value = value[7:0];
+        reg_write(ADDR_SENSOR_CTRL, {18'h0, value[13:8], 8'h0});
+        wait_clk(40);
+        reg_check(ADDR_SENSOR_CODE, 32'(value[7:0] ^ {2'b00, value[13:8]}), "SENSOR_CODE");
+      end
+      reg_write(ADDR_SENSOR_CTRL, 32'h0);
+
+      // read-only registers ignore writes
+      reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+      for (int slice = 0; slice < 4; slice++) begin
+        reg_write(ADDR_UNIQUE_COUNT0 + 12'(4 * slice), 32'hFFFF_FFFF);
+      end
+      reg_write(ADDR_BATCH_CYCLES, 32'hFFFF_FFFF);
+      reg_write(ADDR_SENSOR_CODE, 32'hFFFF_FFFF);
+      reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+      wait_clk(40);
+      reg_check(ADDR_STATUS, 32'h0, "STATUS after writes");
+      for (int slice = 0; slice < 4; slice++) begin
+        reg_check(ADDR_UNIQUE_COUNT0 + 12'(4 * slice), 32'h0, "UNIQUE_COUNT after writes");
+      end
+      reg_check(ADDR_BATCH_CYCLES, 32'h0, "BATCH_CYCLES after writes");
+      reg_check(ADDR_CTRL, 32'h0, "CTRL after a write without START");
+      reg_check(ADDR_SENSOR_CODE, {24'h0, riu_sensor_stim::code_value}, "SENSOR_CODE after a write");
+
+      // unmapped and non-word accesses
+      reg_write(ADDR_EDGE_COUNT, 32'h0000_0123);
+      reg_write(ADDR_SLICE_SHIFT, 32'h0000_0007);
+      foreach (unmapped[index]) begin
+        access_error(1'b0, unmapped[index], 3'd2, "unmapped");
+        access_error(1'b1, unmapped[index], 3'd2, "unmapped");
+      end
+      access_error(1'b0, ADDR_EDGE_COUNT, 3'd0, "byte");
+      access_error(1'b1, ADDR_EDGE_COUNT, 3'd0, "byte");
+      access_error(1'b1, ADDR_SLICE_SHIFT, 3'd1, "halfword");
+      access_error(1'b0, ADDR_STATUS, 3'd1, "halfword");
+      access_error(1'b1, ADDR_EDGE_COUNT, 3'd3, "doubleword");
+      access_error(1'b1, ADDR_EDGE_COUNT + 12'd1, 3'd2, "misaligned");
+      access_error(1'b1, ADDR_SLICE_SHIFT + 12'd2, 3'd2, "misaligned");
+      access_error(1'b0, ADDR_IRQ_STATUS + 12'd3, 3'd2, "misaligned");
+      access_error(1'b1, ADDR_CTRL + 12'd2, 3'd2, "misaligned START");
+      access_error(1'b1, ADDR_CTRL, 3'd0, "byte START");
+      access_error(1'b1, ADDR_IRQ_ENABLE, 3'd1, "halfword");
+      access_error(1'b1, 12'h03A, 3'd0, "unmapped byte");
+      reg_check(ADDR_EDGE_COUNT, 32'h0000_0123, "EDGE_COUNT after refused accesses");
+      reg_check(ADDR_SLICE_SHIFT, 32'h0000_0007, "SLICE_SHIFT after refused accesses");
+      reg_check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after refused accesses");
+      wait_clk(40);
+      reg_check(ADDR_STATUS, 32'h0, "STATUS after refused START accesses");
+
+      // idle, busy and unselected transfers do nothing
+      bus_request(OP_IDLE_WRITES, 1'b1, ADDR_EDGE_COUNT, 32'h0, 3'd2, 1'b0, unused, response);
+      reg_check(ADDR_EDGE_COUNT, 32'h0000_0123, "EDGE_COUNT after idle, busy and unselected writes");
+
+      // a read in the data phase of a write to the same register
+      bus_request(OP_READ_BEHIND_WRITE, 1'b1, ADDR_SLICE_SHIFT, 32'h15, 3'd2, 1'b0, data, response);
+      if (data !== 32'h0000_0015 || response != RESP_OKAY) begin
+        fail($sformatf("read right behind a write of SLICE_SHIFT gave %h (response %0d), expected 15", data, response));
+      end
+
+      // a transfer in the second ERROR cycle is handled normally, and ignored if turned into IDLE there
+      bus_request(OP_SECOND_ERROR_CYCLE, 1'b1, ADDR_IRQ_ENABLE, 32'h6, 3'd2, 1'b0, unused, response);
+      if (response != RESP_OKAY) begin
+        fail("write in the second ERROR cycle answered ERROR");
+      end
+      reg_check(ADDR_IRQ_ENABLE, 32'h6, "IRQ_ENABLE written in the second ERROR cycle");
+      bus_request(OP_SECOND_ERROR_CYCLE, 1'b0, ADDR_IRQ_ENABLE, 32'h1, 3'd2, 1'b0, unused, response);
+      reg_check(ADDR_IRQ_ENABLE, 32'h6, "IRQ_ENABLE after a write turned into IDLE in the second ERROR cycle");
+      reg_write(ADDR_IRQ_ENABLE, 32'h0);
+
+      // DONE interrupt, enable and W1C
+      batch = random_batch("irq_done", 40, 9, 50);
+      reg_write(ADDR_IRQ_ENABLE, 32'h1);
+      irq_enable_shadow = 1;
+      launch(batch);
+      wait_drained(batch, 10000);
+      wait_status_done(status);
+      wait_hclk(16);
+      if (irq !== 1'b1) begin
+        fail("irq low with IRQ_STATUS.DONE and IRQ_ENABLE.DONE");
+      end
+      reg_write(ADDR_IRQ_STATUS, 32'h0);
+      reg_check(ADDR_IRQ_STATUS, 32'h1, "IRQ_STATUS after writing 0");
+      reg_write(ADDR_IRQ_ENABLE, 32'h0);
+      if (irq !== 1'b0) begin
+        fail("irq high right after IRQ_ENABLE 0");
+      end
+      reg_write(ADDR_IRQ_ENABLE, 32'h6);
+      if (irq !== 1'b0) begin
+        fail("irq high with DONE pending but not enabled");
+      end
+      reg_write(ADDR_IRQ_ENABLE, 32'h1);
+      if (irq !== 1'b1) begin
+        fail("irq low right after enabling a pending DONE");
+      end
+      reg_write(ADDR_IRQ_STATUS, 32'h6);
+      if (irq !== 1'b1) begin
+        fail("irq low after W1C of other bits");
+      end
+      reg_write(ADDR_IRQ_STATUS, 32'h1);
+      if (irq !== 1'b0) begin
+        fail("irq high right after W1C of DONE");
+      end
+      reg_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after W1C");
+      check_counts(batch, "after the interrupt");
+
+      // START while busy is refused, batch registers written in a batch leave it alone
+      traffic(0, 1'b1, 30, 30, 0);
+      batch = random_batch("busy", 800, 14, 400);
+      configure(batch);
+      @(negedge clk);
+      arm(batch);
+      start_cycle = cycle;
+      reg_write(ADDR_CTRL, 32'h1);
+      reg_write(ADDR_EDGE_COUNT, 32'd5, 1'b1);
+      reg_write(ADDR_SLICE_SHIFT, 32'd1, 1'b1);
+      shadow_edge_count = 32'd5;
+      shadow_slice_shift = 32'd1;
+      check_started(batch, cycle);
+      reg_check(ADDR_EDGE_COUNT, 32'd5, "EDGE_COUNT written while a START is in transfer");
+      wait_progress(PHASE_RELABEL, 20);
+      check_counts(batch, "in relabel");
+      reg_read(ADDR_BATCH_CYCLES, earlier);
+      reg_write(ADDR_CTRL, 32'h1);
+      wait_clk(40);
+      reg_read(ADDR_STATUS, status);
+      if (status !== 32'h11) begin
+        fail($sformatf("STATUS %h after START while busy, expected BUSY and START_REFUSED", status));
+      end
+      reg_read(ADDR_BATCH_CYCLES, data);
+      if (earlier == 32'h0 || data <= earlier) begin
+        fail($sformatf("BATCH_CYCLES %0d then %0d while busy, expected a running count", earlier, data));
+      end
+      reg_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after a refused start");
+      wait_drained(batch, 20000);
+      check_end(batch, 1'b1);
+
+      // a second START written while the first is in transfer waits and is refused
+      traffic(0, 1'b1, 100, 100, 0);
+      batch = random_batch("double_start", 300, 22, 200);
+      batch.predict();
+      configure(batch);
+      @(negedge clk);
+      arm(batch);
+      start_cycle = cycle;
+      reg_write(ADDR_CTRL, 32'h1);
+      reg_write(ADDR_CTRL, 32'h1, 1'b1);
+      wait_clk(40);
+      reg_read(ADDR_STATUS, status);
+      if (status !== 32'h11 && !(batch_drained() && status === 32'h12)) begin
+        fail($sformatf("STATUS %h after two STARTs, expected BUSY and START_REFUSED", status));
+      end
+      wait_drained(batch, 20000);
+      check_end(batch, 1'b1);
+
+      // out-of-range starts are refused and take no beat
+      check_refused(0, 3, "EDGE_COUNT 0", 32'h2);
+      check_refused(4097, 3, "EDGE_COUNT 4097", 32'h2);
+      check_refused(8191, 28, "EDGE_COUNT 8191", 32'h2);
+      check_refused(10, 29, "SLICE_SHIFT 29", 32'h2);
+      check_refused(4096, 31, "SLICE_SHIFT 31", 32'h2);
+      check_counts(batch, "after refused starts");
+
+      // the next accepted start clears START_REFUSED and DONE
+      batch = random_batch("after_refused", 4096, 28, 64);
+      launch(batch);
+      wait_progress(PHASE_SCATTER, 10);
+      reg_read(ADDR_STATUS, status);
+      if (status !== 32'h1) begin
+        fail($sformatf("STATUS %h during an accepted batch after refusals, expected BUSY alone", status));
+      end
+      wait_drained(batch, 20000);
+      check_end(batch);
+    endtask
+
+    // ALARM AND THROTTLE
+    task automatic test_alarm();
+      logic [31:0] data;
+      int latency;
+      int rise;
+      riu_batch batch;
+      power_on();
+      traffic(0, 1'b1, 100, 100, 0);
+
+      // a disabled sensor raises nothing
+      set_alarm(1'b1);
+      expect_throttle_low(30, "sensor disabled");
+      set_alarm(1'b0);
+      wait_clk(8);
+      reg_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after an alarm of a disabled sensor");
+
+      // rise, fall and interrupt
+      write_settings({18'h0, 6'h2A, 7'h0, 1'b1}, 32'h0, 32'h2);
+      measure_alarm("enabled", latency);
+      wait_clk(10);
+      measure_fall("enabled");
+      wait_hclk(17);
+      reg_check(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after an alarm");
+      if (irq !== 1'b1) begin
+        fail("irq low with IRQ_STATUS.ALARM enabled");
+      end
+      reg_write(ADDR_IRQ_STATUS, 32'h2);
+      if (irq !== 1'b0) begin
+        fail("irq high right after W1C of ALARM");
+      end
+      reg_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after W1C of ALARM");
+
+      // an alarm of one cycle raises throttle for one cycle and the interrupt
+      set_alarm(1'b1);
+      set_alarm(1'b0);
+      rise = -1;
+      for (int count = 0; count < 8; count++) begin
+        @(negedge clk);
+        if (throttle === 1'b1) begin
+          rise = count;
+          @(negedge clk);
+          if (throttle !== 1'b0) begin
+            fail("throttle longer than a one-cycle alarm");
+          end
+          break;
+        end
+      end
+      if (rise != 2) begin
+        fail($sformatf("a one-cycle alarm raised throttle after %0d negative edges, expected 2", rise));
+      end
+      wait_hclk(17);
+      reg_check(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after a one-cycle alarm");
+      reg_write(ADDR_IRQ_STATUS, 32'h2);
+
+      // masked: no throttle, but the interrupt
+      write_settings({18'h0, 6'h2A, 7'h0, 1'b1}, 32'h1, 32'h2);
+      set_alarm(1'b1);
+      expect_throttle_low(30, "masked alarm");
+      reg_check(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after a masked alarm");
+
+      // MASK cleared and set while the alarm is high
+      reg_write(ADDR_THROTTLE_MASK, 32'h0);
+      rise = -1;
+      for (int count = 0; count < 40; count++) begin
+        @(negedge clk);
+        if (throttle === 1'b1) begin
+          rise = count;
+          break;
+        end
+      end
+      if (rise < 0) begin
+        fail("throttle did not follow MASK cleared under a high alarm within 40 cycles");
+      end
+      reg_write(ADDR_THROTTLE_MASK, 32'h1);
+      rise = -1;
+      for (int count = 0; count < 40; count++) begin
+        @(negedge clk);
+        if (throttle === 1'b0) begin
+          rise = count;
+          break;
+        end
+      end
+      if (rise < 0) begin
+        fail("throttle did not follow MASK set under a high alarm within 40 cycles");
+      end
+      set_alarm(1'b0);
+      wait_clk(8);
+      reg_write(ADDR_IRQ_STATUS, 32'h7);
+      write_settings({18'h0, 6'h2A, 7'h0, 1'b1}, 32'h0, 32'h2);
+      measure_alarm("unmasked again", latency);
+      wait_clk(5);
+      measure_fall("unmasked again");
+      wait_clk(8);
+
+      // during a batch
+      batch = random_batch("alarm_batch", 600, 2, 300);
+      launch(batch);
+      wait_progress(PHASE_RELABEL, 30);
+      measure_alarm("during relabel", latency);
+      wait_clk(5);
+      measure_fall("during relabel");
+      wait_drained(batch, 20000);
+      check_end(batch);
+      reg_write(ADDR_IRQ_STATUS, 32'h7);
+
+      // during a core reset alone the alarm path works and ALARM is set
+      batch = random_batch("alarm_reset", 900, 20, 400);
+      launch(batch);
+      wait_progress(PHASE_SCATTER, 100);
+      fork
+        core_reset(20);
+        begin
+          wait_clk(6);
+          measure_alarm("in a core reset", latency);
+          wait_clk(2);
+          measure_fall("in a core reset");
+        end
+      join
+      wait_hclk(17);
+      check_fabric_registers("after a core reset");
+      reg_check(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after an alarm in a core reset");
+      check_core_cleared("after a core reset");
+      reg_write(ADDR_IRQ_STATUS, 32'h7);
+      run_batch(random_batch("alarm_after_reset", 60, 20, 80), 10000);
+
+      // a fabric reset under a high alarm: throttle low within 4 cycles, no interrupt, the sensor disabled
+      set_alarm(1'b1);
+      wait_clk(6);
+      fork
+        fabric_reset(5);
+        begin
+          wait_hclk(2);
+          wait_until_time(hresetn_fall_time + 4.0 * clk_period);
+          if (throttle !== 1'b0) begin
+            fail("throttle high 4 clk cycles after hresetn fell");
+          end
+        end
+      join
+      forget_fabric_registers();
+      reg_read(ADDR_SENSOR_CODE, data, 1'b1);
+      if (data !== {24'h0, riu_sensor_stim::code_value}) begin
+        fail($sformatf("SENSOR_CODE %h right after a fabric reset, expected %h with trim 0", data,
+                       riu_sensor_stim::code_value));
+      end
+      check_fabric_registers("after a fabric reset");
+      expect_throttle_low(20, "alarm after a fabric reset disabled the sensor");
+      reg_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after an alarm in a fabric reset");
+
+      // SENSOR_CTRL written in the first cycle after a fabric reset reaches the core within 40 cycles
+      set_alarm(1'b0);
+      wait_clk(8);
+      fabric_reset(4);
+      reg_write(ADDR_SENSOR_CTRL, {18'h0, 6'h01, 7'h0, 1'b1}, 1'b1);
+      shadow_sensor_ctrl = 32'h0000_0101;
+      wait_clk(40);
+      measure_alarm("after a fabric reset", latency);
+      wait_clk(4);
+      measure_fall("after a fabric reset");
+      wait_clk(8);
+      $display("FIGURE alarm_cycles %0d", alarm_worst);
+    endtask
+
+    // CORE DATA RESET ALONE
+    // the reset falls with a sampler beat offered, or with an output beat waiting for ready
+    task automatic hold_beat(int phase);
+      longint deadline;
+      deadline = cycle + 2000;
+      case (phase)
+        PHASE_SCATTER: traffic(0, 1'b1, edge_ready_percent, uniq_ready_percent, 0);
+        PHASE_RELABEL: traffic(smp_gap_percent, smp_idle_valid, 0, uniq_ready_percent, 0);
+        default: traffic(smp_gap_percent, smp_idle_valid, edge_ready_percent, 0, 0);
+      endcase
+      do begin
+        @(negedge clk);
+      end while (cycle < deadline && !(phase == PHASE_SCATTER ? smp_valid === 1'b1 && smp_showing :
+                                       phase == PHASE_RELABEL ? edge_valid === 1'b1 : uniq_valid === 1'b1));
+      if (cycle >= deadline) begin
+        fail($sformatf("bench: no beat waiting in phase %0d", phase));
+      end
+    endtask
+
+    task automatic first_access_after_core_reset(string what);
+      logic [31:0] data;
+      int response;
+      @(negedge hclk);
+      if ($realtime > rst_n_rise_time + hclk_period) begin
+        fail($sformatf("bench: %s: the first access comes %0.3f ns after rst_n rose", what, $realtime - rst_n_rise_time));
+      end
+      ahb_access(1'b0, ADDR_STATUS, 32'h0, 3'd2, data, response, 1'b1);
+      if (response != RESP_ERROR) begin
+        fail($sformatf("%s: STATUS read in the first hclk cycle after rst_n rose answered %0d, expected ERROR",
+                       what, response));
+      end
+      wait_until_time(rst_n_rise_time + 6.0 * hclk_period);
+      check_core_cleared(what);
+    endtask
+
+    task automatic test_reset_core();
+      riu_batch batch;
+      riu_batch next_batch;
+      logic [31:0] data;
+      int response;
+      power_on();
+      write_settings({18'h0, 6'h33, 7'h0, 1'b1}, 32'h0, 32'h5);
+      for (int phase = 0; phase < 3; phase++) begin
+        traffic(20, 1'b1, 70, 70, 0);
+        batch = random_batch($sformatf("core_reset_%0d", phase), 1200, int'(test_random.below(29)), 500);
+        launch(batch);
+        note(batch.summary());
+        wait_progress(phase, phase_amount(phase));
+        hold_beat(phase);
+        next_batch = random_batch($sformatf("after_core_reset_%0d", phase), batch.edge_count, batch.slice_shift, 300);
+        fork
+          core_reset(int'(24.0 / clk_period) + 8);
+          begin
+            // the next batch's first beat waits on the sampler link through the reset
+            wait_clk(6);
+            traffic(0, 1'b1, 70, 70, 0);
+            @(negedge clk);
+            arm(next_batch);
+            wait_clk(2);
+            ahb_access(1'b0, ADDR_STATUS, 32'h0, 3'd2, data, response);
+            if (response != RESP_ERROR) begin
+              fail($sformatf("STATUS read in a core reset answered %0d, expected ERROR", response));
+            end
+            ahb_access(1'b1, ADDR_CTRL, 32'h1, 3'd2, data, response);
+            if (response != RESP_ERROR) begin
+              fail($sformatf("START in a core reset answered %0d, expected ERROR", response));
+            end
+          end
+        join
+        first_access_after_core_reset($sformatf("after core reset %0d", phase));
+        reg_check(ADDR_EDGE_COUNT, shadow_edge_count, "EDGE_COUNT after a core reset");
+        check_fabric_registers("after a core reset");
+        reg_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after a core reset");
+        if (smp_taken != 0 || ready_first_cycle >= 0) begin
+          fail("smp_ready rose after a core reset without START");
+        end
+        start(next_batch);
+        note(next_batch.summary());
+        wait_drained(next_batch, 40000);
+        check_end(next_batch);
+      end
+
+      // START in the first hclk cycle after a core reset answers ERROR and is not sent
+      batch = random_batch("core_reset_first_start", batch.edge_count, batch.slice_shift, 200);
+      fork
+        core_reset(8);
+        begin
+          wait_clk(6);
+          @(negedge clk);
+          arm(batch);
+        end
+      join
+      @(negedge hclk);
+      ahb_access(1'b1, ADDR_CTRL, 32'h1, 3'd2, data, response, 1'b1);
+      if (response != RESP_ERROR) begin
+        fail($sformatf("START in the first hclk cycle after rst_n rose answered %0d, expected ERROR", response));
+      end
+      wait_clk(50);
+      if (ready_first_cycle >= 0) begin
+        fail("a START answered with ERROR started a batch");
+      end
+      check_core_cleared("after a refused first START");
+      start(batch);
+      wait_drained(batch, 40000);
+      check_end(batch);
+    endtask
+
+    // FABRIC RESET ALONE
+    task automatic test_reset_fabric();
+      riu_batch batch;
+      logic [31:0] data;
+      logic [31:0] status;
+      int response;
+      power_on();
+      for (int phase = 0; phase < 3; phase++) begin
+        write_settings({18'h0, 6'h0C, 7'h0, 1'b1}, 32'(phase & 1), 32'h7);
+        traffic(15, 1'b1, 75, 75, 0);
+        batch = random_batch($sformatf("fabric_reset_%0d", phase), 1300, int'(test_random.below(29)), 600);
+        launch(batch);
+        note(batch.summary());
+        wait_progress(phase, phase_amount(phase));
+
+        // a write during the reset is ignored
+        fork
+          fabric_reset(5 + phase);
+          begin
+            wait_hclk(2);
+            bus_request(OP_WRITE_IN_RESET, 1'b1, ADDR_IRQ_ENABLE, 32'h7, 3'd2, 1'b0, data, response);
+          end
+        join
+        forget_fabric_registers();
+
+        // a core register read in the first cycle waits for a fresh snapshot of the running batch
+        if (phase == 1) begin
+          reg_write(ADDR_IRQ_ENABLE, 32'h4, 1'b1);
+          irq_enable_shadow = 4;
+          reg_read(ADDR_STATUS, status);
+        end else begin
+          reg_read(ADDR_STATUS, status, 1'b1);
+        end
+        if ($realtime > hresetn_rise_time + 17.0 * hclk_period) begin
+          fail("STATUS read after a fabric reset took more than 16 hclk cycles");
+        end
+        if (status !== 32'h1 && !(status === 32'h2 && batch_drained())) begin
+          fail($sformatf("STATUS %h right after a fabric reset in a batch, expected the running batch's", status));
+        end
+        check_fabric_registers("after a fabric reset");
+        reg_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after a fabric reset");
+        wait_drained(batch, 40000);
+        check_end(batch);
+      end
+
+      // after DONE: status and counts are sent again
+      fabric_reset(4);
+      forget_fabric_registers();
+      reg_read(ADDR_SLICE_SHIFT, data, 1'b1);
+      if (data !== 32'h0) begin
+        fail($sformatf("SLICE_SHIFT %h in the first cycle after a fabric reset", data));
+      end
+      reg_check(ADDR_STATUS, 32'h2, "STATUS resent after a fabric reset");
+      check_counts(batch, "after a fabric reset");
+      reg_read(ADDR_BATCH_CYCLES, data);
+      if (data !== last_batch_cycles) begin
+        fail($sformatf("BATCH_CYCLES %0d after a fabric reset, expected %0d", data, last_batch_cycles));
+      end
+
+      // START in the first cycle after a fabric reset is handled as usual: EDGE_COUNT is 0, so refused
+      fabric_reset(4);
+      reg_write(ADDR_CTRL, 32'h1, 1'b1);
+      wait_clk(40);
+      reg_check(ADDR_STATUS, 32'h12, "STATUS after START with the reset EDGE_COUNT");
+      reg_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after a refused start");
+      traffic(0, 1'b1, 100, 100, 0);
+      run_batch(random_batch("after_fabric_reset", 501, 7, 400));
+    endtask
+
+    // BOTH RESETS
+    task automatic test_reset_both();
+      riu_batch batch;
+      logic [31:0] data;
+      int response;
+      power_on();
+      for (int phase = 0; phase < 3; phase++) begin
+        write_settings({18'h0, 6'h3F, 7'h0, 1'b1}, 32'h1, 32'h7);
+        traffic(10, 1'b1, 80, 80, 0);
+        batch = random_batch($sformatf("both_reset_%0d", phase), 1000, int'(test_random.below(29)), 500);
+        launch(batch);
+        note(batch.summary());
+        wait_progress(phase, phase_amount(phase));
+        hold_beat(phase);
+
+        // released in either order
+        fork
+          core_reset((phase == 1) ? 8 : 16);
+          fabric_reset((phase == 1) ? 6 : 4);
+        join
+        forget_fabric_registers();
+        reg_read(ADDR_IRQ_ENABLE, data, 1'b1);
+        if (data !== 32'h0) begin
+          fail($sformatf("IRQ_ENABLE %h in the first cycle after both resets", data));
+        end
+        wait_until_time(rst_n_rise_time + 6.0 * hclk_period);
+        wait_clk(2);
+        if (smp_taken != 0 || ready_first_cycle >= 0) begin
+          fail("smp_ready rose after both resets");
+        end
+        check_fabric_registers("after both resets");
+        check_core_cleared("after both resets");
+        reg_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after both resets");
+        if (throttle !== 1'b0) begin
+          fail("throttle high after both resets");
+        end
+        traffic(0, 1'b1, 100, 100, 0);
+        run_batch(random_batch($sformatf("after_both_%0d", phase), 9 + 2 * phase, 28 - 14 * phase, 15));
+      end
+      run_batch(random_batch("after_both_large", 2047, 11, 900));
+    endtask
+
+    // RESET SWEEP
+    localparam int KIND_CORE = 0;
+    localparam int KIND_FABRIC = 1;
+    localparam int KIND_BOTH = 2;
+
+    function automatic string kind_name(int kind);
+      case (kind)
+        KIND_CORE: return "rst_n";
+        KIND_FABRIC: return "hresetn";
+        default: return "both";
+      endcase
+    endfunction
+
+    // each reset at its minimum length; offset counts clk cycles for rst_n alone, hclk cycles otherwise
+    task automatic apply_reset(int kind, int offset);
+      case (kind)
+        KIND_CORE: begin
+          repeat (offset) @(posedge clk);
+          core_reset(8);
+        end
+        KIND_FABRIC: begin
+          repeat (offset) @(negedge hclk);
+          fabric_reset(4);
+        end
+        default: begin
+          repeat (offset) @(negedge hclk);
+          fork
+            core_reset(8);
+            fabric_reset(4);
+          join
+        end
+      endcase
+    endtask
+
+    // every domain settled: 16 hclk cycles after either reset ends
+    task automatic settle(int kind);
+      if (kind != KIND_FABRIC) begin
+        wait_until_time(rst_n_rise_time + 16.0 * hclk_period);
+      end
+      if (kind != KIND_CORE) begin
+        wait_until_time(hresetn_rise_time + 16.0 * hclk_period);
+      end
+    endtask
+
+    task automatic random_settings();
+      logic [31:0] value;
+      value = test_random.next32();
+      riu_sensor_stim::code_value = value[31:24];
+      write_settings({18'h0, value[13:8], 7'h0, value[0]}, 32'(value[1]), 32'(value[4:2]));
+    endtask
+
+    // SENSOR_CODE shows the trim that reached the sensor pins
+    task automatic check_sensor_code(string what);
+      reg_check(ADDR_SENSOR_CODE, {24'h0, riu_sensor_stim::code_value ^ {2'b00, shadow_sensor_ctrl[13:8]}},
+                {what, ": SENSOR_CODE"});
+    endtask
+
+    function automatic riu_batch sweep_batch(string name, int shift_avoid, int count_avoid);
+      int shift;
+      int count;
+      do begin
+        shift = int'(test_random.below(29));
+      end while (shift == shift_avoid);
+      do begin
+        count = test_random.range(40, 70);
+      end while (count == count_avoid);
+      return random_batch(name, count, shift, test_random.range(20, 2 * count));
+    endfunction
+
+    int config_latency = 0;
+    int status_latency = 0;
+    int sweep_started [3] = '{0, 0, 0};
+    bit previous_cleared = 1'b0;
+    int sweep_lost [3] = '{0, 0, 0};
+
+    // cycles of a configuration transfer and of a status transfer, without resets
+    task automatic calibrate(ref riu_batch previous);
+      riu_batch batch;
+      logic [31:0] status;
+      longint issued;
+      batch = sweep_batch("calibrate", previous.slice_shift, previous.edge_count);
+      configure(batch);
+      @(negedge clk);
+      arm(batch);
+      start_cycle = cycle;
+      @(negedge hclk);
+      issued = cycle;
+      reg_write(ADDR_CTRL, 32'h1, 1'b1);
+      wait_drained(batch, 10000);
+      config_latency = int'(ready_first_cycle - issued);
+      do begin
+        reg_read(ADDR_STATUS, status);
+      end while (!status[STATUS_DONE] && cycle < last_uniq_cycle + 400);
+      status_latency = int'(cycle - last_uniq_cycle);
+      check_end(batch);
+      note($sformatf("configuration transfer: smp_ready %0d clk cycles after the START address phase; status transfer: DONE read %0d clk cycles after the last beat",
+                     config_latency, status_latency));
+      previous = batch;
+    endtask
+
+    task automatic sweep_config(int kind, int offset, ref riu_batch previous);
+      riu_batch batch;
+      logic [31:0] unused;
+      logic [31:0] status;
+      int response;
+      bit started;
+      string what;
+      what = $sformatf("%s at %0d in a configuration transfer", kind_name(kind), offset);
+      random_settings();
+      traffic(0, 1'b1, 100, 100, 0);
+      batch = sweep_batch($sformatf("config_%s_%0d", kind_name(kind), offset), previous.slice_shift, previous.edge_count);
+      configure(batch);
+      @(negedge clk);
+      arm(batch);
+      rearm_on_reset = 1'b1;
+      start_cycle = cycle;
+      @(negedge hclk);
+      fork
+        ahb_access(1'b1, ADDR_CTRL, 32'h1, 3'd2, unused, response, 1'b1);
+        apply_reset(kind, offset);
+      join
+      if (kind != KIND_CORE) begin
+        forget_fabric_registers();
+      end
+      settle(kind);
+      wait_clk(8);
+      rearm_on_reset = 1'b0;
+      started = ready_first_cycle >= 0;
+      check_sensor_code(what);
+      if (response == RESP_ERROR && started) begin
+        fail($sformatf("%s: START answered ERROR but a batch started", what));
+      end
+      check_fabric_registers(what);
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_START_REFUSED] !== 1'b0) begin
+        fail($sformatf("%s: START_REFUSED set, so a value that neither side wrote reached the core", what));
+      end
+      if (started) begin
+        sweep_started[kind]++;
+      end else begin
+        sweep_lost[kind]++;
+      end
+      if (started) begin
+        if (status !== 32'h1 && !(status === batch.expected_status_end() && batch_drained())) begin
+          fail($sformatf("%s: STATUS %h with the batch started", what, status));
+        end
+        wait_drained(batch, 10000);
+        check_end(batch);
+      end else begin
+        if (kind == KIND_FABRIC && !previous_cleared) begin
+          if (status !== previous.expected_status_end()) begin
+            fail($sformatf("%s: STATUS %h, expected the last batch's %h", what, status, previous.expected_status_end()));
+          end
+          check_counts(previous, what);
+        end else begin
+          check_core_cleared(what);
+        end
+        disarm();
+        wait_clk(2);
+        reg_write(ADDR_IRQ_STATUS, 32'h7);
+        launch(batch);
+        wait_drained(batch, 10000);
+        check_end(batch);
+      end
+      previous = batch;
+      previous_cleared = 1'b0;
+    endtask
+
+    task automatic sweep_status(int kind, int offset, ref riu_batch previous);
+      riu_batch batch;
+      logic [31:0] data;
+      logic [31:0] batch_cycles;
+      logic [31:0] expected;
+      int response;
+      string what;
+      what = $sformatf("%s at %0d in a status transfer", kind_name(kind), offset);
+      random_settings();
+      traffic(0, 1'b1, 100, 100, 0);
+      batch = sweep_batch($sformatf("status_%s_%0d", kind_name(kind), offset), previous.slice_shift, previous.edge_count);
+      launch(batch);
+      wait_drained(batch, 10000);
+      apply_reset(kind, offset);
+      if (kind != KIND_CORE) begin
+        forget_fabric_registers();
+      end
+
+      // every read while the domains settle holds one side's value: the batch's after hresetn, 0 after rst_n
+      batch_cycles = 32'h0;
+      for (int round = 0; round < 6; round++) begin
+        ahb_access(1'b0, ADDR_STATUS, 32'h0, 3'd2, data, response);
+        expected = (kind == KIND_FABRIC) ? batch.expected_status_end() : 32'h0;
+        if (!(response == RESP_OKAY && data === expected) && !(response == RESP_ERROR && kind != KIND_FABRIC)) begin
+          fail($sformatf("%s: STATUS read %0d answered %0d with %h, expected %h", what, round, response, data, expected));
+        end
+        ahb_access(1'b0, ADDR_UNIQUE_COUNT0 + 12'(4 * (round % 4)), 32'h0, 3'd2, data, response);
+        expected = (kind == KIND_FABRIC) ? 32'(batch.unique_count[round % 4]) : 32'h0;
+        if (!(response == RESP_OKAY && data === expected) && !(response == RESP_ERROR && kind != KIND_FABRIC)) begin
+          fail($sformatf("%s: UNIQUE_COUNT%0d answered %0d with %h, expected %h", what, round % 4, response, data,
+                         expected));
+        end
+        ahb_access(1'b0, ADDR_BATCH_CYCLES, 32'h0, 3'd2, data, response);
+        if (kind == KIND_FABRIC) begin
+          if (response != RESP_OKAY || !cycles_plausible(data) || (batch_cycles != 0 && data !== batch_cycles)) begin
+            fail($sformatf("%s: BATCH_CYCLES answered %0d with %0d", what, response, data));
+          end
+          batch_cycles = data;
+        end else if (!(response == RESP_OKAY && data === 32'h0) && response != RESP_ERROR) begin
+          fail($sformatf("%s: BATCH_CYCLES answered %0d with %h, expected 0", what, response, data));
+        end
+      end
+      settle(kind);
+
+      // settled values
+      check_fabric_registers(what);
+      check_sensor_code(what);
+      if (kind == KIND_FABRIC) begin
+        reg_check(ADDR_STATUS, batch.expected_status_end(), {what, ": STATUS"});
+        check_counts(batch, what);
+      end else begin
+        check_core_cleared(what);
+      end
+      reg_read(ADDR_IRQ_STATUS, data);
+      expected = 32'h1 | (32'(batch.err_table || batch.err_list) << IRQ_ERROR);
+      if (kind == KIND_CORE ? data !== expected : (data !== expected && data !== 32'h0)) begin
+        fail($sformatf("%s: IRQ_STATUS %h, expected %h%s", what, data, expected, kind == KIND_CORE ? "" : " or 0"));
+      end
+      reg_write(ADDR_IRQ_STATUS, 32'h7);
+      previous = batch;
+      previous_cleared = kind != KIND_FABRIC;
+    endtask
+
+    task automatic test_reset_sweep();
+      riu_batch previous;
+      int config_window;
+      int status_window;
+      power_on();
+      traffic(0, 1'b1, 100, 100, 0);
+      previous = random_batch("sweep_start", 33, 0, 40);
+      run_batch(previous, 10000);
+      calibrate(previous);
+      config_window = config_latency + 12;
+      status_window = status_latency + 4;
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = 0; offset <= ((kind == KIND_CORE) ? config_window : config_window / 2 + 2); offset++) begin
+          sweep_config(kind, offset, previous);
+        end
+        for (int offset = 0; offset <= ((kind == KIND_CORE) ? status_window : status_window / 2 + 2); offset++) begin
+          sweep_status(kind, offset, previous);
+        end
+      end
+      for (int kind = 0; kind < 3; kind++) begin
+        note($sformatf("%s in a configuration transfer: %0d batches started, %0d starts lost", kind_name(kind),
+                       sweep_started[kind], sweep_lost[kind]));
+      end
+      run_batch(random_batch("sweep_end", 1001, 19, 700), 20000);
+    endtask
+
+    // DISPATCH
+    task automatic run_test();
+      case (test_name)
+        "workload": test_workload();
+        "backpressure": test_backpressure();
+        "small_odd": test_small_odd();
+        "back_to_back": test_back_to_back();
+        "skew": test_skew();
+        "overflow": test_overflow();
+        "registers": test_registers();
+        "alarm": test_alarm();
+        "reset_core": test_reset_core();
+        "reset_fabric": test_reset_fabric();
+        "reset_both": test_reset_both();
+        "reset_sweep": test_reset_sweep();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    endtask
+
+  endclass
+
+  riu_tb_program program_run;
+
+  // simulated time limits, about three times what each run needs
+  function automatic real watchdog_for(string name);
+    case (name)
+      "workload": return 20000.0;
+      "backpressure": return 60000.0;
+      "small_odd": return 40000.0;
+      "back_to_back": return 25000.0;
+      "skew": return 30000.0;
+      "overflow": return 40000.0;
+      "registers": return 30000.0;
+      "alarm": return 10000.0;
+      "reset_core": return 35000.0;
+      "reset_fabric": return 25000.0;
+      "reset_both": return 20000.0;
+      default: return 150000.0;
+    endcase
+  endfunction
+
+  // MAIN
+  initial begin : main
+    string period_text;
+    riu_sensor_stim::alarm_level = 1'b0;
+    riu_sensor_stim::code_value = 8'h00;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%s", period_text)) begin
+      clk_period = period_text.atoreal();
+    end
+    if (clk_period <= 0.0) begin
+      clk_period = 1.0;
+    end
+    watchdog_ns = watchdog_for(test_name) * ((clk_period > 1.0) ? clk_period : 1.0);
+    agent_random = new(64'(seed) + 64'h1000);
+    test_random = new(64'(seed));
+    hclk_phase = 0.1 + 0.8 * real'(agent_random.below(1000)) / 1000.0;
+    hclk_period = hclk_high + hclk_low;
+    note($sformatf("test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, clk_period, hclk_high + hclk_low));
+
+    fork
+      forever begin
+        #(clk_period / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(hclk_phase);
+        forever begin
+          hclk = 1'b1;
+          #(hclk_high);
+          hclk = 1'b0;
+          #(hclk_low);
+        end
+      end
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s did not end within %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    program_run = new();
+    program_run.run_test();
+    finish_run();
+  end
+
+endmodule
+
