@@ -7,8 +7,8 @@ SLICE_VIEWS    := $(SLICE_BUILD)/views
 SLICE_REPORTS  := $(SLICE_BUILD)/reports
 SLICE_CONFIG   := flow/riu_slice/config.mk
 SLICE_RESULTS  := $(SLICE_BUILD)/orfs/results/asap7/riu_slice/base
-SLICE_RTL_LIST ?= build/slice_rtl/READY
-SLICE_SOURCES  ?= $(filter-out views/models/%,$(shell cat $(SLICE_RTL_LIST) 2>/dev/null))
+SLICE_RTL_LIST ?= designs/riu_slice.json
+SLICE_SOURCES  ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(SLICE_RTL_LIST)'))['files']))")
 SLICE_SDC      := sdc/riu_slice.sdc
 
 # INGRESS_DEPTH=N overrides the RTL's default
