@@ -404,6 +404,7 @@ module riu (
     .route_release    (route_release),
     .slice_resp_valid (slice_resp_valid),
     .slice_resp_id    (slice_resp_id),
+    .unique_count     (batch_unique_count),
     .edge_valid       (edge_valid),
     .edge_data        (edge_data),
     .edge_last        (edge_last),

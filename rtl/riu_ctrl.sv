@@ -247,6 +247,7 @@ module riu_ctrl
     .clk                (clk),
     .ctl_rst            (ctl_rst),
     .core_rst           (core_rst),
+    .start_req          (start_req),
     .stat_busy          (stat_busy),
     .stat_done          (stat_done),
     .stat_err_table     (stat_err_table),

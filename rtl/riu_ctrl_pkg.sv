@@ -27,10 +27,11 @@ package riu_ctrl_pkg;
   localparam int STATUS_UNIQUE_COUNT  = 5;
   localparam int STATUS_BATCH_CYCLES  = 49;
   localparam int STATUS_EPOCH         = 81;
-  localparam int STATUS_DONE_EVENT    = 82;
-  localparam int STATUS_ERROR_EVENT   = 83;
-  localparam int STATUS_LEVEL_WIDTH   = 82;
-  localparam int STATUS_WIDTH         = 84;
+  localparam int STATUS_START_SEEN    = 82;
+  localparam int STATUS_DONE_EVENT    = 83;
+  localparam int STATUS_ERROR_EVENT   = 84;
+  localparam int STATUS_LEVEL_WIDTH   = 83;
+  localparam int STATUS_WIDTH         = 85;
 
   // SENSOR REPORT WORD, CORE TO FABRIC
   localparam int REPORT_ALARM_EVENT = 8;

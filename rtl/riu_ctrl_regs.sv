@@ -63,6 +63,8 @@ module riu_ctrl_regs
   logic                          status_clk;
   logic [STATUS_LEVEL_WIDTH-1:0] status_copy;
   logic                          status_seen;
+  logic                          start_sent;
+  logic                          start_settled;
   logic [7:0]                    code_copy;
   logic                          report_seen;
 
@@ -114,9 +116,19 @@ module riu_ctrl_regs
   end
 
   // START REQUEST
+  // A start waits for the previous one's outcome in the status copy, so at most one start is
+  // ever unaccounted for and one bit tells whether the copy has seen it
   assign start_send = written[REG_CTRL] && hwdata[0];
   assign start_data = {slice_shift, edge_count};
-  assign start_blocked = start_busy || start_send || link_rst;
+  assign start_blocked = start_busy || start_send || link_rst || !start_settled;
+
+  always_ff @(posedge hclk) begin
+    if (link_rst) begin
+      start_sent <= 1'b0;
+    end else if (start_send && !start_busy) begin
+      start_sent <= !start_sent;
+    end
+  end
 
   // SENSOR SETTINGS, a write while the handshake is busy or in reset is sent once it is free
   assign settings_write = written[REG_SENSOR_CTRL] || written[REG_THROTTLE_MASK];
@@ -151,8 +163,10 @@ module riu_ctrl_regs
     end
   end
 
-  // A copy sent before the last core reset carries the previous epoch
-  assign status_ready = status_seen && (status_copy[STATUS_EPOCH] == epoch_synced);
+  // A copy sent before the last core reset carries the previous epoch, and one sent before the core
+  // acted on the last start carries the previous start bit. A start in its data phase counts as sent.
+  assign start_settled = (status_seen && status_copy[STATUS_START_SEEN]) == start_sent;
+  assign status_ready = status_seen && (status_copy[STATUS_EPOCH] == epoch_synced) && start_settled && !start_send;
 
   // SENSOR CODE COPY, no reset
   always_ff @(posedge hclk) begin

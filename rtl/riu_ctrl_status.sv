@@ -6,6 +6,9 @@ module riu_ctrl_status
   input  logic                    ctl_rst,
   input  logic                    core_rst,
 
+  // START REQUEST, as the sequencer takes it
+  input  logic                    start_req,
+
   // SEQUENCER STATUS
   input  logic                    stat_busy,
   input  logic                    stat_done,
@@ -24,6 +27,8 @@ module riu_ctrl_status
 );
 
   logic [STATUS_EPOCH-1:0]       level;
+  logic                          start_seen;
+  logic                          start_seen_level;
   logic                          done_previous;
   logic                          reset_previous;
   logic                          done_event;
@@ -40,8 +45,21 @@ module riu_ctrl_status
   // arrival. No reset: the registers follow the sequencer in every cycle.
   always_ff @(posedge clk) begin
     level <= {stat_batch_cycles, stat_unique_count, stat_start_refused, stat_err_list, stat_err_table, stat_done, stat_busy};
+    start_seen_level <= start_seen;
     done_previous <= level[STATUS_DONE];
     reset_previous <= core_rst;
+  end
+
+  // START SEEN
+  // The bit flips at the edge where the sequencer acts on a start, accepted, refused or lost in a core
+  // reset, and enters the input registers with the status that this edge produced. The fabric counts
+  // the starts it sent, so a word whose bit disagrees predates a start and is not shown to a read.
+  always_ff @(posedge clk) begin
+    if (ctl_rst) begin
+      start_seen <= 1'b0;
+    end else if (start_req) begin
+      start_seen <= !start_seen;
+    end
   end
 
   // BATCH EVENTS
@@ -62,7 +80,7 @@ module riu_ctrl_status
   assign allowed = !core_rst && !reset_previous;
 
   // SEND DECISION
-  assign data = {error_pending || error_event, done_pending || done_event, epoch, level};
+  assign data = {error_pending || error_event, done_pending || done_event, start_seen_level, epoch, level};
   assign changed = data[STATUS_LEVEL_WIDTH-1:0] != last_sent;
   assign send = allowed && (changed || resend || data[STATUS_DONE_EVENT] || data[STATUS_ERROR_EVENT]);
   assign launch = send && !busy;

@@ -7,13 +7,25 @@ module riu_reset_sync (
 );
 
   logic [1:0] stage;
+  logic       pin_reset;
+  logic       bypass;
 
   // Assertion is synchronized too, so no reset edge reaches data paths between clock edges
   always_ff @(posedge clk) begin
     stage <= {stage[0], rst_n_in};
   end
 
-  // Scan capture drives the reset straight from its pin
-  assign rst_out = test_mode ? !rst_n_in : !stage[1];
+  // Scan capture drives the reset straight from its pin. The pin passes a cell of its own, whose output
+  // is constant while test_mode is low, so synthesis cannot merge the pin into the logic behind the reset
+  // and no functional path leads from the pin past the synchronizer.
+  assign pin_reset = !rst_n_in;
+
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A (test_mode),
+    .B (pin_reset),
+    .Y (bypass)
+  );
+
+  assign rst_out = test_mode ? bypass : !stage[1];
 
 endmodule

@@ -74,6 +74,8 @@ module riu_sequencer (
   logic [11:0] base1;
   logic [11:0] base2;
   logic [11:0] base3;
+  logic [3:0]  slice_started;
+  logic [3:0]  slice_current;
 
   // START CHECK
   assign start_ok = (start_edge_count != 13'd0) && (start_edge_count <= 13'd4096) && (start_slice_shift <= 5'd28);
@@ -199,17 +201,35 @@ module riu_sequencer (
     end
   end
 
-  // STATUS
+  // SLICE STATUS OF THIS BATCH
+  // A slice's counts and errors still show the last batch until it has taken START, and they clear a
+  // cycle after its busy rises. So each slice's status counts from the second cycle after its busy is
+  // seen, and reads as the cleared value before, as an accepted start requires.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
-      stat_err_table <= 1'b0;
-      stat_err_list <= 1'b0;
+    if (core_rst || accept) begin
+      slice_started <= 4'd0;
+      slice_current <= 4'd0;
     end else begin
-      stat_err_table <= |slice_err_table;
-      stat_err_list <= |slice_err_list;
+      slice_started <= slice_started | slice_busy;
+      slice_current <= slice_started;
     end
   end
 
-  assign stat_unique_count = slice_unique_count;
+  // STATUS
+  always_ff @(posedge clk) begin
+    if (core_rst || accept) begin
+      stat_err_table <= 1'b0;
+      stat_err_list <= 1'b0;
+    end else begin
+      stat_err_table <= |(slice_err_table & slice_current);
+      stat_err_list <= |(slice_err_list & slice_current);
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      stat_unique_count[11*s+:11] = slice_current[s] ? slice_unique_count[11*s+:11] : 11'd0;
+    end
+  end
 
 endmodule

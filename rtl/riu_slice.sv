@@ -1,6 +1,6 @@
 // Slice partition: ingress queue, identifier buffer, dedup table, unique list and relabel lanes.
 module riu_slice #(
-  parameter int INGRESS_DEPTH = 12   // 4 to 16
+  parameter int INGRESS_DEPTH = 16   // 4 to 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

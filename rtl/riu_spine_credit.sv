@@ -21,7 +21,7 @@ module riu_spine_credit (
 );
 
   // Equal to the default of riu_slice's INGRESS_DEPTH, which the top never overrides
-  localparam logic [4:0] INGRESS_DEPTH = 5'd12;
+  localparam logic [4:0] INGRESS_DEPTH = 5'd16;
   localparam logic [4:0] RESPONSE_DEPTH = 5'd16;
   localparam logic [4:0] ROUTE_DEPTH = 5'd16;
 

@@ -18,6 +18,9 @@ module riu_spine_reassembly (
   input  logic [7:0]   slice_resp_valid,
   input  logic [127:0] slice_resp_id,
 
+  // UNIQUE COUNTS OF THE BATCH, for the round-trip check alone
+  input  logic [43:0]  unique_count,
+
   // LOCAL EDGES
   output logic         edge_valid,
   output logic [63:0]  edge_data,
@@ -54,6 +57,7 @@ module riu_spine_reassembly (
   logic        assemble;
   logic [63:0] beat;
   logic        skid_valid;
+  logic        edge_loaded;
   logic [63:0] skid_data;
   logic        skid_last;
   logic        output_stall;
@@ -181,11 +185,11 @@ module riu_spine_reassembly (
 
   // EDGE OUTPUT
   // A skid register takes the beat when the output stalls, so edge_ready drives only the output stage
-  assign output_stall = edge_valid && !edge_ready;
+  assign output_stall = edge_loaded && !edge_ready;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      edge_valid <= 1'b0;
+      edge_loaded <= 1'b0;
       edge_data <= 64'd0;
       edge_last <= 1'b0;
       skid_valid <= 1'b0;
@@ -194,18 +198,22 @@ module riu_spine_reassembly (
         skid_valid <= 1'b1;
       end
     end else if (skid_valid) begin
-      edge_valid <= 1'b1;
+      edge_loaded <= 1'b1;
       edge_data <= skid_data;
       edge_last <= skid_last;
       skid_valid <= 1'b0;
     end else begin
-      edge_valid <= assemble;
+      edge_loaded <= assemble;
       if (assemble) begin
         edge_data <= beat;
         edge_last <= head_last;
       end
     end
   end
+
+  // The synchronous reset clears the valid flop only at the next edge, so the synchronized reset also
+  // gates it, and no beat transfers in a cycle in which the core data reset is asserted
+  assign edge_valid = edge_loaded && !core_rst;
 
   // The skid register loads every assembled beat and counts only when the output stalls
   always_ff @(posedge clk) begin
@@ -218,18 +226,26 @@ module riu_spine_reassembly (
   assign edge_done = edge_valid && edge_ready && edge_last;
 
   // RELABEL ROUND-TRIP CHECK
-  // A beat issued into an empty relabel pipeline, with at most two keys for each slice, meets no contention.
-  // Its local IDs must reach the reassembled beat register at most 7 cycles after it entered the landing register.
-  // The route copy arrives one cycle after the landing register, so the count starts at 2.
+  // A beat issued into an empty relabel pipeline, with at most two keys for each slice, meets no contention
+  // but a bank conflict, which costs one cycle and still fits. Its local IDs must reach the reassembled beat
+  // register at most 7 cycles after it entered the landing register. The route copy is loaded with the
+  // landing register and seen a cycle later, so the count starts at 2 and equals the cycle of the beat
+  // register when the beat is assembled.
+  localparam logic [5:0]  ROUND_TRIP = 6'd7;
+  localparam logic [5:0]  SLOW_PATH_MOST = 6'd32;   // two lookups, each holding the lanes 2 + 2 * 7 cycles
+  localparam logic [10:0] SPILL_LEAST = 11'd19;     // two home ways, 16 store entries and the displaced key
+
   logic       probe_armed = 1'b0;
   logic       probe_start;
   logic       probe_pending;
-  logic [3:0] probe_age;
+  logic [5:0] probe_age;
   logic [3:0] light_load;
+  logic [3:0] spill_possible;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       light_load[s] = (route_count[3*s+:3] <= 3'd2) && (response_level[s] == 5'd0);
+      spill_possible[s] = (unique_count[11*s+:11] >= SPILL_LEAST);
     end
   end
 
@@ -238,14 +254,14 @@ module riu_spine_reassembly (
   always_ff @(posedge clk) begin
     if (core_rst) begin
       probe_pending <= 1'b0;
-      probe_age <= 4'd0;
+      probe_age <= 6'd0;
     end else if (probe_start) begin
       probe_pending <= 1'b1;
-      probe_age <= 4'd2;
+      probe_age <= 6'd2;
     end else if (assemble) begin
       probe_pending <= 1'b0;
-    end else if (probe_pending && (probe_age != 4'd15)) begin
-      probe_age <= probe_age + 4'd1;
+    end else if (probe_pending && (probe_age != 6'd63)) begin
+      probe_age <= probe_age + 6'd1;
     end
   end
 
@@ -256,6 +272,14 @@ module riu_spine_reassembly (
     end
   end
 
-  relabel_round_trip : assert property (@(posedge clk) disable iff (core_rst || !probe_armed) (probe_pending && (probe_age >= 4'd7)) |-> assemble);
+  // A slow-path lookup holds its slice's lanes, but the slice's ports show neither its spill flags nor
+  // its probes. A set spills only after both of its ways and the whole overflow store are taken, so a
+  // slice with fewer than 19 unique keys has no spilled set and is held to the 7 cycles. Only a slice
+  // that may hold one may answer later, within two slow-path lookups.
+  relabel_round_trip : assert property (@(posedge clk) disable iff (core_rst || !probe_armed)
+    (probe_pending && (probe_age >= ROUND_TRIP) && !assemble) |-> (&(response_ready | spill_possible)));
+
+  relabel_slow_path : assert property (@(posedge clk) disable iff (core_rst || !probe_armed)
+    (probe_pending && (probe_age >= ROUND_TRIP + SLOW_PATH_MOST)) |-> assemble);
 
 endmodule

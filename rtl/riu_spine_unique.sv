@@ -57,6 +57,7 @@ module riu_spine_unique (
   logic [29:0]  high_field;
   logic [27:0]  word_key;
   logic [127:0] padded;
+  logic         uniq_loaded;
 
   // ROWS PER SLICE
   // The counts hold still from the prefix sum on, so these decodes are registered
@@ -152,7 +153,7 @@ module riu_spine_unique (
 
   // READOUT BUFFER
   // The output ready arrives late, so it only picks between two counts formed in advance
-  assign read_now = filled[read_pointer] && (!uniq_valid || uniq_ready);
+  assign read_now = filled[read_pointer] && (!uniq_loaded || uniq_ready);
   assign allocated_pulled = allocated + {3'd0, pull_now};
 
   always_ff @(posedge clk) begin
@@ -221,17 +222,20 @@ module riu_spine_unique (
   // UNIQUE OUTPUT
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      uniq_valid <= 1'b0;
+      uniq_loaded <= 1'b0;
       uniq_data <= 128'd0;
       uniq_last <= 1'b0;
-    end else if (!uniq_valid || uniq_ready) begin
-      uniq_valid <= read_now;
+    end else if (!uniq_loaded || uniq_ready) begin
+      uniq_loaded <= read_now;
       if (read_now) begin
         uniq_data <= padded;
         uniq_last <= read_meta[4];
       end
     end
   end
+
+  // The synchronized reset also gates the valid flop, so no beat transfers in the first reset cycle
+  assign uniq_valid = uniq_loaded && !core_rst;
 
   // An empty list ends at once, with no beat
   assign unique_done = (uniq_valid && uniq_ready && uniq_last) || (unique_mode && (nonempty == 4'd0));
