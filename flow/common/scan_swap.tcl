@@ -45,3 +45,6 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 921 "swapped $swapped flops for scan flops, $kept kept off the chains"
+
+# The twins are new instances, so their supply pins join the grid's nets again
+global_connect

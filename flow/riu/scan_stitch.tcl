@@ -150,3 +150,6 @@ riu_scan_chain [scan_port_inner_net {scan_in[8]} BUFx2_ASAP7_75t_L] {scan_out[8]
 
 # The buffers that placement had put between a slice's chain and its port now drive nothing
 eliminate_dead_logic
+
+# Buffers added at the chain ports join the grid's nets
+global_connect

@@ -8,3 +8,6 @@ set west [lrange $flops 0 [expr {$half - 1}]]
 set east [lrange $flops $half end]
 scan_stitch {scan_in[0]} {scan_out[0]} [scan_serpentine $west 10.0 0] BUFx2_ASAP7_75t_L
 scan_stitch {scan_in[1]} {scan_out[1]} [scan_serpentine $east 10.0 0] BUFx2_ASAP7_75t_L
+
+# Buffers added at the chain ports join the grid's nets
+global_connect
