@@ -34,7 +34,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # The wrapped clock gates stay as instantiated, also where their enable is constant
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-synthesize -effort high
+# The inner stages guide the equivalence check of this netlist and of its layout; writing
+# them leaves the netlist as it is. Those of an earlier run go first.
+file delete -force $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # REPORTS
 report_results > $out_dir/results.txt
