@@ -1,0 +1,72 @@
+Runs
+====
+
+Every run below is reproducible from the commit it names with the make targets in the README. Figures
+rest on the kit's typical-only SRAM models (derated 10%), so every timing figure through a memory is an
+estimate. Placement-stage timing uses ideal clocks and placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - :doc:`slice-place-depth12`
+     - 67c4381
+     - ``riu_slice``, ``INGRESS_DEPTH`` 12
+     - detailed placement
+     - +56.6
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 19,234 cells, 52.6% of the core
+   * - :doc:`slice-place-depth16`
+     - ca3c165
+     - ``riu_slice``, ``INGRESS_DEPTH`` 16
+     - detailed placement
+     - +69.4
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 20,441 cells, 53.4% of the core
+   * - :doc:`top-place-reset-bypass`
+     - e91dd9c with the reset synchronizer of ca3c165
+     - ``riu``
+     - detailed placement
+     - +79.5
+     - 0
+     - +24.9
+     - not routed
+     - not routed
+     - 21,764 cells
+   * - :doc:`top-place-depth16`
+     - ca3c165
+     - ``riu``
+     - detailed placement
+     - +56.8
+     - 0
+     - +32.7
+     - not routed
+     - not routed
+     - 22,415 cells, 9 macros
+   * - :doc:`bench-first-pass`
+     - 3dc21c6 to ca3c165
+     - RTL, both levels
+     - simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass
+
+Cells are standard cells without taps and end caps. No run has reached the clock tree, routing or GDS yet.
