@@ -50,7 +50,8 @@ PIN_ACCESS = 0.25
 
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDF")
-BUFFER = re.compile(r"^(BUF|HB|INV)")
+BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 SCAN_IN = re.compile(r"^scan_in(\[(\d+)\])?$")
 SCAN_OUT = re.compile(r"^scan_out(\[(\d+)\])?$")
@@ -265,24 +266,30 @@ class Netlist:
         return None
 
     def source_port(self, net, through_clock_gates=False):
-        # The input port behind NET, through buffers (and clock gates)
+        # The input port behind NET, through buffers and inverters (and clock gates)
+        return self.traced_source(net, through_clock_gates)[0]
+
+    def traced_source(self, net, through_clock_gates=False):
+        # The input port behind NET and the number of inverters passed on the way
+        inversions = 0
         for _ in range(256):
             if net is None:
-                return None
+                return None, inversions
             driver = self.driver(net)
             if driver is None:
-                return None
+                return None, inversions
             owner, pin = driver
             if owner == "PIN":
-                return pin
+                return pin, inversions
             master = self.design.components[owner].master
             if self.is_buffer(owner):
+                inversions += 1 if INVERTER.match(master) else 0
                 net = self.net_of(owner, self.buffer_pins(owner)[0])
             elif through_clock_gates and CLOCK_GATE.match(master):
                 net = self.net_of(owner, "CLK")
             else:
-                return None
-        return None
+                return None, inversions
+        return None, inversions
 
     def chain_successors(self, net):
         # Scan elements that NET reaches through buffers: flop SI pins, block scan inputs, scan outputs
@@ -444,8 +451,10 @@ def check_scan(report, design, macros, netlist, reset_paths, sync_paths):
         report.add(True, "scan flops", detail)
 
     # Scan enable
+    # Repair may split the enable's tree with inverter pairs, so the polarity is counted
     wrong = [component.name for component in scan_flops
-             if netlist.source_port(netlist.net_of(component.name, "SE")) != "scan_en"]
+             if netlist.traced_source(netlist.net_of(component.name, "SE")) not in
+             [("scan_en", count) for count in range(0, 256, 2)]]
     report.add(not wrong, "scan enable",
                f"{counted(len(wrong), 'scan flop')} without scan_en on SE: {listing(wrong)}" if wrong else
                f"every scan flop's SE comes from scan_en")

@@ -39,6 +39,7 @@ ROWS = [
     ("riu_slice", "pin layers", "slice_pin_layer.def", "slice.mk"),
     ("riu_slice", "scan flops", "slice_plain_flop.def", "slice.mk"),
     ("riu_slice", "scan enable", "slice_scan_enable.def", "slice.mk"),
+    ("riu_slice", "scan enable", "slice_scan_enable_inverted.def", "slice.mk"),
     ("riu_slice", "SCANCHAINS section", "slice_scanchains.def", "slice.mk"),
     ("riu_slice", "chains", "slice_unstitched.def", "slice.mk"),
     ("riu_slice", "chain scan_in[0]", "slice_swapped_ends.def", "slice.mk"),
@@ -123,3 +124,8 @@ def test_unreadable_settings_fail():
 def test_missing_def_fails():
     code, output, items = run("riu_slice", "missing.def", "slice.mk")
     assert code == 1 and items.get("DEF") == "FAIL", output
+
+
+def test_scan_enable_through_an_inverter_pair_passes():
+    code, output, items = run("riu_slice", "slice_scan_enable_pair.def", "slice.mk")
+    assert items.get("scan enable") == "PASS", output

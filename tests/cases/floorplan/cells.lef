@@ -33,6 +33,15 @@ MACRO BUFx2_TEST
   PIN VSS DIRECTION INOUT ; USE GROUND ; END VSS
 END BUFx2_TEST
 
+MACRO INVx1_TEST
+  CLASS CORE ;
+  SIZE 1 BY 1 ;
+  PIN A DIRECTION INPUT ; USE SIGNAL ; END A
+  PIN Y DIRECTION OUTPUT ; USE SIGNAL ; END Y
+  PIN VDD DIRECTION INOUT ; USE POWER ; END VDD
+  PIN VSS DIRECTION INOUT ; USE GROUND ; END VSS
+END INVx1_TEST
+
 MACRO ICGx1_TEST
   CLASS CORE ;
   SIZE 2 BY 1 ;
