@@ -1,9 +1,9 @@
 Gregale-RIU integration notes
 =============================
 
-Gregale-RIU is delivered as one hardened block, ``riu``, an L-shaped die of about 516 x 344 um with its
-northeast corner (about 232 x 138 um) left free for the tile's router. It contains the four ``riu_slice``
-partitions and the droop and thermal sensor. These notes say what the accelerator tile must provide and
+Gregale-RIU is delivered as one hardened block, ``riu``, an L-shaped die with its northeast corner left free
+for the tile's router (outline in the Gregale-RIU implementation plan, Floorplan). It contains the four
+``riu_slice`` partitions and the droop and thermal sensor. These notes say what the accelerator tile must provide and
 what it receives. The ports and registers are specified in the Gregale-RIU interface specification, and the
 design in the Gregale-RIU implementation plan.
 
@@ -60,8 +60,8 @@ views from the statement of work, in ``views/riu_sensor/``:
   ``alarm_level`` and ``code_value`` of the testbench package ``riu_sensor_stim`` at each ``clk`` edge:
   ``alarm <= enable & alarm_level`` and ``code <= code_value ^ {2'b0, trim}``.
 
-The sensor is placed at mid-spine, x = 248 to 268 um and y = 10 to 26 um, with no cells within 4 um and no M1
-to M5 routing over it. When the analog team's own views arrive they replace these, and the block's
+The sensor is placed at mid-spine (Gregale-RIU implementation plan, Floorplan), with no cells within 4 um and
+no M1 to M5 routing over it. When the analog team's own views arrive they replace these, and the block's
 interface timing and IR drop at the sensor's pins must be checked again.
 
 Hand-off views
@@ -125,30 +125,25 @@ stated delay outside the block. Minimum external delays are 0 ps. Each input is 
      - 1,000 ps
      - 1,000 ps
      - notch, west face
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - ``clk`` or ``hclk``
      - 30% of the period
      - 30% of the period
-     - west edge (hub)
+     - west edge, at the spine's west end
 
 Power feed
 ----------
 
-- Supplies are ``VDD`` and ``VSS``. The block's grid ends in M8 and M9 straps, and M9 straps run under the
-  tile's bump pads.
-- We model the tile's pads as 16 um squares, ``VDD`` centred at (25 + 50i, 25 + 50j) um and ``VSS`` at
-  (50 + 50i, 50 + 50j) um from the die's southwest corner. If the tile's pad grid differs, the IR-drop result
-  must be redone.
-- Static IR drop: 1.5% from the pads to the slices' and the sensor's supply pins, and 1.0% inside a slice,
-  2.5% in all.
-- Power: 152 mW for the 40 memories (6, 4 and 3 mW per 256x256, 256x128 and 128x64 macro), 1.5 mW for the
-  sensor, and the standard cells as the workload run's activity gives.
+- Supplies are ``VDD`` and ``VSS``. The block's grid ends in M8 and M9 straps, and two M9 straps of each
+  pad's net run under every column of the tile's bump pads.
+- The pad grid that we assume, the IR-drop split between the levels and the power figures are in the
+  Gregale-RIU implementation plan, Power. If the tile's pad grid differs, the IR-drop result must be redone.
 
 Scan
 ----
 
-- Nine chains: ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 are on ``clk`` (chain ``2s + c`` runs through
-  slice ``s``'s chain ``c``, then a share of the top's ``clk`` flops), and chain 8 is on ``hclk``.
+- Each chain runs from ``scan_in[k]`` to ``scan_out[k]``. The chains and their domains are given in the
+  Gregale-RIU implementation plan, Test.
 - In shift mode the tester drives ``clk`` and ``hclk`` at 100 MHz with ``scan_en`` and ``test_mode`` high.
   ``test_mode`` stays high during capture too: it takes each internal reset straight from its pin and opens
   every clock gate.

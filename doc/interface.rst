@@ -368,7 +368,8 @@ Fields
    * - ``START_REFUSED``
      - Set by a refused start, cleared by an accepted start. A refused start changes nothing else.
    * - ``UNIQUE_COUNTs``
-     - Keys inserted in slice ``s`` so far. Final once relabel begins, kept until the next accepted start.
+     - 0 from an accepted start, then the keys inserted in slice ``s`` so far. Final once relabel begins, kept
+       until the next accepted start.
    * - ``BATCH_CYCLES``
      - ``clk`` edges from the edge that accepts the start to the edge at which the last unique beat transfers.
        While ``BUSY`` it reads a running count from the last snapshot. Kept until the next accepted start.
@@ -407,8 +408,8 @@ turns into IDLE there is ignored. The first row of the table that matches an acc
    * - read of ``SENSOR_CODE``
      - after ``hresetn``, waits until the first sensor report has arrived, then OKAY
    * - write to ``CTRL``
-     - waits while an earlier ``START`` is still in transfer, and after ``hresetn`` until the transfer logic
-       has left reset, then OKAY
+     - waits until the outcome of the previous ``START`` (accepted or refused) is in the fabric's status
+       snapshot, and after ``hresetn`` until the transfer logic has left reset, then OKAY
    * - write to ``STATUS``, ``UNIQUE_COUNTn``, ``BATCH_CYCLES`` or ``SENSOR_CODE``
      - OKAY, ignored
    * - read of ``CTRL``
@@ -434,9 +435,11 @@ While neither reset is asserted:
   within 16 ``hclk`` cycles. A read returns fields of one snapshot. A snapshot that is loaded at the edge that
   ends a read's address phase is not seen by that read.
 - A snapshot is fresh when it was taken after the last reset of either domain and after the core handled
-  every ``START`` whose ``CTRL`` write completed before the read. So a ``STATUS`` read right after ``START``
-  never shows the previous batch's ``DONE``. A read waits at most 32 ``hclk`` cycles for a fresh snapshot,
-  and at most 16 ``hclk`` cycles after a reset ends.
+  every ``START`` whose ``CTRL`` write has reached its data phase by the end of the read's address phase.
+  So a ``STATUS`` read right after ``START`` never shows the previous batch's ``DONE``, nor its errors or
+  unique counts. A read waits at most 32 ``hclk`` cycles for a fresh snapshot, and at most 16 ``hclk``
+  cycles after a reset ends. A ``CTRL`` write waits in the same way for the snapshot that holds the outcome
+  of the previous ``START``.
 
 Interrupts
 ~~~~~~~~~~
@@ -655,9 +658,9 @@ Each case gives the outcome, or says that the order is free and how to tell the 
      - outcome
    * - ``START`` while ``BUSY``
      - refused: ``START_REFUSED`` set, the running batch, ``DONE`` and the errors are untouched, no interrupt
-   * - ``START`` while an earlier ``START`` is still in transfer
-     - the second ``CTRL`` write waits until the first has been handled, then is sent; it is refused if the
-       first started a batch
+   * - ``START`` before the outcome of an earlier ``START`` is in the status snapshot
+     - the second ``CTRL`` write waits until the snapshot shows the first one's outcome, then is sent; it is
+       refused if the first started a batch
    * - ``START`` reaching the core at the edge at which its batch ends
      - free order: refused, or accepted as a new batch; ``STATUS`` tells which
    * - ``EDGE_COUNT`` or ``SLICE_SHIFT`` written while a start is in transfer or a batch runs

@@ -47,6 +47,11 @@ A batch runs through five phases, in this order: scatter, dedup drain, prefix su
 Commands to the slices travel down the same pipeline as keys, so every slice sees a command in order with
 the keys around it.
 
+The rules below for credits, the ingress queue, the route and response FIFOs and the dedup loop were checked
+before the RTL with two Murphi models in ``model/murphi``, one of the relabel messages and one of the dedup
+pipeline cycle by cycle. Their README gives the sizes that they check, what they leave out, and the
+counterexample that each rule answers.
+
 Hub
 ~~~
 
@@ -62,7 +67,7 @@ The hub fills the west leg of the die.
 - The issue logic at the hub's south edge sends one beat of four keys a cycle down to the spine's landing
   register. It keeps a credit counter per slice (``INGRESS_DEPTH`` at reset) and issues a beat only when every
   slice that the beat addresses has a credit for each of its keys. In relabel it also reserves one entry per
-  key in that slice's response FIFO.
+  key in that slice's response FIFO and one entry in the route FIFO (see Top again).
 - The sequencer (batch phases, batch copies of ``EDGE_COUNT`` and ``SLICE_SHIFT``, status, cycle counter) sits
   beside the issue logic.
 
@@ -112,9 +117,20 @@ pitch, so all four slices see the same stages.
      - output beat, driving ``edge_data``
 
 Without contention, a relabel key's local ID reaches the reassembled beat register at most 7 cycles after the
-key entered the landing register, at every slice. An assertion in ``riu`` checks this for every key that no
-stall has delayed. A stall is a queue that is not empty, a bank conflict, a slow-path lookup (below), a full
-response FIFO or a held ``edge_ready``.
+key entered the landing register, at every slice. Two assertions in the reassembly check this, armed by the
+first core data reset:
+
+- ``relabel_round_trip`` judges only a beat that is issued while the relabel path is empty (every credit and
+  response entry returned, the route FIFO empty, no beat waiting in reassembly) and that has at most two keys
+  for each slice. Such a beat meets no contention but a bank conflict, which costs one cycle and still fits.
+  Its beat must be assembled within 7 cycles, except that a slice with 19 or more unique keys may answer
+  later, because it may hold a spilled set (two home ways, 16 store entries and a displaced key). The
+  slice's ports show neither its spill flags nor its probes.
+- ``relabel_slow_path`` requires that same beat within 7 + 32 cycles, which covers two slow-path lookups of
+  at most ``2 + 2 x 7`` cycles each in one slice.
+
+Every other beat is exempt, because keys ahead of it in a queue, a full response FIFO or a held ``edge_ready``
+can delay it by any amount.
 
 A credit goes back through the slice's credit register, the far-leg return register and the counter at the
 issue logic. The credit loop, from an issue to the first issue that can spend the same credit again, is 7
@@ -128,8 +144,12 @@ Slice
 
 Every slice has the same logic and the same layout. Its ports are listed at the end of this section.
 
-- **Ingress queue.** ``INGRESS_DEPTH`` entries (12, see Sizes). It accepts up to four keys a cycle in lane
-  order and releases up to two.
+- **Ingress queue.** ``INGRESS_DEPTH`` key entries (16, see Sizes) and one more for the single command that
+  can wait in it. It accepts up to four keys a cycle in lane order, with a command of the same cycle after
+  them, and releases up to two keys a cycle. A command leaves alone. A key that arrives at an empty queue is
+  written and read past in the same cycle, and it returns its credit like a queued key, so ``credit`` counts
+  every key that left the queue or passed it. The queue holds a whole beat, so a beat with four keys for one
+  slice can always issue once the queue is empty.
 - **Scatter.** Keys are combined four to a row (112 of 128 bits) and written round-robin into the ID buffer,
   four ``riu_sram_256x128`` banks used as one 1,024-row circular FIFO (4,096 keys). ``SCATTER_END`` flushes a
   partial row. When the ID buffer is full the queue holds its keys, so a skewed batch is slowed but loses
@@ -143,12 +163,21 @@ Every slice has the same logic and the same layout. Its ports are listed at the 
   ``disp == 0``), searches the overflow store, forwards the two inserts not yet written (compared against the
   registered index) and picks a way. The loop's state flops take their enables at D and are never behind a
   clock gate, and LVT cells are allowed on the loop.
+- **Table write.** A decision loads the first forward register, and the register-file write, the valid flops
+  and the spill flag load from it in the next cycle. The second forward register then holds that insert for
+  one more cycle, because a key decided two cycles later read its row in the cycle of the write and got the
+  old word. The register file writes whole rows, so every row write is built from the row that the deciding
+  key compared against (memory word or forward register), with the new entry in the free way.
 - **New key.** A key found nowhere takes offset ``unique_count`` and is appended to the unique list, one
   ``riu_sram_256x128`` written four keys to a row. It is placed in the first free home way (way 0 first),
-  else in the overflow store, else by displacement (below).
+  else in the overflow store, else by displacement (below). The loop itself places a key only in its home
+  set or in the store.
 - **Relabel.** Two lanes, each reading one table bank. The two keys at the queue head go together only if
   their banks differ. A lane compares, searches the store, adds ``BASE`` and answers ``BASE + offset``, or
-  ``16'hFFFF`` for a key that was never inserted. Responses leave in arrival order.
+  ``16'hFFFF`` for a key that was never inserted. Responses leave in arrival order. When the home set of
+  either lane has its spill flag set, both lanes stall, also when the key is then found at home or in the
+  store. The stall is decided on the spill flag alone and not on the compare, to keep the compare off the
+  queue's release path.
 - **Unique readout.** ``UNIQUE`` sets the read pointer to row 0. Each ``ulist_pull`` reads the next row, which
   comes back on ``ulist_valid`` and ``ulist_data`` 4 cycles later at most. The top knows the count and pads
   the last row.
@@ -164,13 +193,21 @@ sets ``home + 1``, ``home + 2`` and so on are read one at a time and compared on
 Probing stops at the first set that holds the key, at the first set with a free way, or after ``home + 7``.
 No key of this home can lie beyond a set with a free way, because a key is displaced only past full sets and
 no entry leaves a set within a batch. In dedup a new key is then placed in the set where probing stopped, if
-that set has a free way. Relabel probes only for a key whose home set has its spill flag set.
+that set has a free way. Only the probes place a displaced key, and its row write is built from the probed
+row.
 
-The cycle budget uses these bounds, where ``n`` (1 to 7) is the number of sets read:
+The key behind the stalled one waits with its table read already issued. Its row is read again in the last
+cycle of the stall, because the row that it read when the stall began can miss the insert written in that
+cycle.
 
-- In dedup a slow-path step holds the loop for at most ``2n`` cycles (a read and a compare per set).
-- In relabel a lookup that probes holds both lanes of its slice for at most ``2 + 2n`` cycles. A lookup
-  found in its home ways or in the store is answered without a stall, also when its set has spilled.
+Relabel probes only for a key whose home set has its spill flag set. The cycle budget uses these costs,
+where ``n`` (1 to 7) is the number of sets read:
+
+- In dedup a slow-path step holds the loop for ``2n`` cycles (a read and a compare per set). With the table
+  write in the cycle after the decision, no insert is left to write when a stall begins.
+- In relabel a pair of lookups whose home set has spilled holds both lanes of its slice for 2 cycles (a stop
+  cycle and an answer cycle) when both keys are found at home or in the store, and for ``2 + 2n`` cycles when
+  a key probes, with the probes of both lanes in turn.
 
 Capacity errors
 ~~~~~~~~~~~~~~~
@@ -184,17 +221,25 @@ A key that is not inserted relabels to ``16'hFFFF`` and the batch still complete
 Both are sticky until the next ``START``. A dropped key takes no offset, and a later arrival of the same key
 is dropped again, because the table never loses an entry within a batch.
 
-With 1,024 uniformly spread unique IDs, about 4% of batches need displacement and none lost a key in
-200,000 modelled batches. The rates are given in the Gregale-RIU interface specification, Capacity errors.
+Displacement is needed in about one batch of 25 with 1,024 uniformly spread unique IDs. The rates and the
+Monte Carlo runs behind them are in the Gregale-RIU interface specification, Capacity errors.
 
 Top again
 ~~~~~~~~~
 
+- **Slice status.** After an accepted ``START`` a slice still shows the last batch's count and errors until
+  it has taken the command, and it clears them a cycle after its ``busy`` rises. The sequencer therefore
+  counts a slice's ``unique_count``, ``err_table`` and ``err_list`` only from the second cycle after it sees
+  that slice's ``busy``, and takes them as 0 before.
 - **Prefix sum.** Once every slice has dropped ``busy`` after ``SCATTER_END``, the sequencer sets
   ``BASE_0 = 0`` and ``BASE_s = BASE_(s-1) + UNIQUE_COUNT_(s-1)``, drives the bases and sends ``RELABEL``.
+  It first waits 8 cycles after ``SCATTER_END``, the round trip of a command and of ``busy``,
+  because in a short batch a slice's ``busy`` can still be low from before it took ``START``.
 - **Relabel reader.** It rereads the edge buffer and issues two edges (four keys) a cycle under the credit and
   response-FIFO rules. A route FIFO records the slice of each lane, and the reassembly builds each output beat
-  from the heads of the response FIFOs in edge order.
+  from the heads of the response FIFOs in edge order. Each response FIFO holds a whole beat. The route FIFO
+  holds 16 beats, as many as the response FIFOs can reserve (four slices of 16 entries over four lanes), so
+  the issue logic's check for a full route FIFO never holds a beat back.
 - **Unique list.** After ``edge_last`` has been accepted, the sequencer sends ``UNIQUE`` and pulls rows from
   slice 0, then 1, 2 and 3. It restores the slice bits, writes ``32'hFFFF_FFFF`` into empty words, and skips a
   slice with no unique IDs. The batch is done when the last unique beat is accepted.
@@ -289,19 +334,27 @@ flops. Every port is on the slice's south edge.
 ``SCATTER_END`` means no more scatter keys. ``RELABEL`` makes the following keys lookups with a valid base.
 ``UNIQUE`` resets the unique-list read pointer.
 
-The slice's budgets split each top-to-slice cycle at the slice pin: inputs arrive 650 ps after the clock,
-leaving 350 ps inside the slice to its boundary register, and outputs must reach the pin 350 ps after the
-clock, leaving 650 ps to the top's register. Scan ports have 30% of the clock period on each side. The top's
-longest slice path, from the far-leg register at mid-spine to the outer corner of ``u_slice0`` or
-``u_slice3``, is about 260 um of M6, at most 53 ps of wire RC unrepeated (11.9 ohm and 0.176 fF per um).
+The slice's port budgets count from the mean clock arrival at the slice's port registers. Every spine input
+and output has 450 ps outside the slice, which leaves the slice about 520 ps to or from its port register
+after uncertainty. ``rst_n`` has 600 ps, because it only loads the slice's reset register. Scan ports have 30%
+of the clock period on each side. The budgets follow from the top's side of each path:
+
+- An input leaves the far-leg register at mid-spine (about 60 ps from clock to output) and crosses up to
+  250 um of repeated M6 and M7 wire to the farthest pin of ``u_slice0`` or ``u_slice3``, about 0.65 ps per um
+  or 170 ps with derate. That register may lie 50 ps off the mean arrival, so the top needs about 280 ps.
+- An output crosses the same wire to the far-leg return register (170 ps, 15 ps setup, 50 ps offset), about
+  235 ps.
+
+The constraints are ``sdc/riu_slice.sdc``, and the sign-off configuration holds the same budgets.
 
 Cycle budget
 ------------
 
 We modelled the credit loops cycle by cycle for a 4,096-edge batch of 1,024 uniformly spread unique IDs, with
-the sampler always valid and both output links always ready, 12 queue entries, a 7-cycle credit loop and
-16-entry response FIFOs. Dedup takes one key a cycle and the slow-path costs above. Command:
-``python3 model/riu_ref.py --throughput --seed N --batches 1`` for each batch, or ``--batches 20``.
+the sampler always valid and both output links always ready, 16 queue entries, a 7-cycle credit loop and
+16-entry response FIFOs. Dedup takes one key a cycle, and the slow-path costs are those of Displacement and
+the slow path, the 2-cycle relabel stall of a key found in a spilled set included. Command, for each seed ``N``
+from 1 to 200: ``python3 model/riu_ref.py --throughput --depth 16 --found-stall 2 --seed N --batches 1``.
 
 .. list-table:: Cycles of a nominal batch, 193 modelled batches without slow path (seeds 1 to 200)
    :header-rows: 1
@@ -309,41 +362,57 @@ the sampler always valid and both output links always ready, 12 queue entries, a
    * - phase
      - mean
      - worst
-   * - scatter (8,192 keys at 3.84 to 3.92 keys a cycle)
-     - 2,106
-     - 2,133
+   * - scatter, 8,192 keys
+     - 2,049
+     - 2,053
    * - dedup drain after the last beat
-     - 102
-     - 296
+     - 154
+     - 361
    * - prefix sum and phase changes (allowance)
      - 20
      - 20
    * - relabel, 2,048 beats
-     - 2,132
-     - 2,162
+     - 2,103
+     - 2,125
    * - unique list, 256 to 259 beats and pull latency
      - 266
      - 267
    * - total (limit 5,400)
-     - 4,626
-     - 4,849
+     - 4,591
+     - 4,812
 
-The dedup drain is the largest variable. Because each ID is used 8 times, one slice can receive up to about
-2,300 keys, and dedup clears one key a cycle.
+The dedup drain is the largest variable. Each ID is used 8 times, so a slice that draws more than its share
+of IDs receives far more than a quarter of the keys, and dedup clears one key a cycle.
 
-The 7 modelled batches that needed the slow path took 4,595 to 4,858 cycles. Over 20,000 batches
-(``python3 model/riu_ref.py --monte-carlo 20000 --seed 1 --margin 550``) the slow-path bounds added at most
-576 cycles to a batch, 144 at the 99th and 288 at the 99.9th percentile, and more than 550 cycles in 1
-batch. Over 200,000 batches (the same command with ``--monte-carlo 200000 --seed 2``) the most was 832, and
-4 batches passed 550. Such a batch can exceed 5,400 cycles only if it is also among the slowest batches
-without slow path, so we expect fewer than 2 in 100,000 nominal batches over the limit.
+The 7 modelled batches that needed the slow path took 4,579 to 4,885 cycles. In them the found-key stall
+added 18 to 62 cycles to the total (against ``--found-stall 0``), while it charged 42 to 128 stall cycles,
+because the other slices go on working while one slice stalls. What the slowest batch without slow path
+leaves of the 5,400 cycles is the margin for slow-path stalls. Batches that need more are a known weakness
+of the relabel stall, and their rate is in the Gregale-RIU design review, P2.
 
-The bench reports three figures from its workload and alarm runs:
+The bench reports three figures from its workload run:
 
-- ``batch_cycles``: ``BATCH_CYCLES`` read after ``DONE`` (limit 5,400)
-- ``scatter_ids_per_cycle``: ``2 x EDGE_COUNT`` over the ``clk`` cycles from the first to the last sampler
-  transfer, both counted (at least 3.5)
-- ``alarm_cycles``: ``clk`` edges from the sensor's alarm rising to ``throttle`` rising (limit 3)
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - limit
+     - commit ca3c165
+   * - ``batch_cycles``
+     - ``BATCH_CYCLES`` read after ``DONE``
+     - at most 5,400
+     - 4,536
+   * - ``scatter_ids_per_cycle``
+     - ``2 x EDGE_COUNT`` over the ``clk`` cycles from the first to the last sampler transfer, both counted
+     - at least 3.5
+     - 4.0
+   * - ``alarm_cycles``
+     - ``clk`` edges from the sensor's alarm rising to ``throttle`` rising
+     - at most 3
+     - 3
+
+The measured figures are those of the run record First passes of the top-level bench.
 
 Control, sensor and throttle
 ----------------------------
@@ -356,11 +425,28 @@ and are copied into the sequencer's batch registers only when the start is accep
 in the core data domain, so a fabric reset leaves a running batch alone. The register map, latencies and
 interrupts are specified in the Gregale-RIU interface specification.
 
+A status word is fresh for the fabric when it was taken after the last reset of either domain and after the
+core acted on the last ``START``. Two bits of the word tell this:
+
+- ``start_seen`` flips at the ``clk`` edge at which the sequencer acts on a ``START``, whether it accepts it,
+  refuses it or loses it in a core data reset. It enters the status word with the status that this edge
+  produced. The fabric flips a bit of its own for every ``START`` that it sends, and a ``START`` in its data
+  phase counts as sent.
+- The epoch flips when a core data reset starts, and no word is sent until the core's status registers hold
+  values taken after the reset. The fabric compares it with the core's epoch bit taken through a two-flop
+  synchronizer.
+
+A read of ``STATUS``, ``UNIQUE_COUNTn`` or ``BATCH_CYCLES`` waits until the fabric's copy is fresh by both
+bits. A ``CTRL`` write waits until the outcome of the previous ``START`` is in the fabric's copy, not only
+while that ``START`` is in transfer. At most one ``START`` is then ever unaccounted for, so one bit on each
+side is enough.
+
 ``u_sensor`` has pins ``clk``, ``enable``, ``trim[5:0]``, ``alarm`` and ``code[7:0]`` on M4 at its south
 edge, and ``VDD`` and ``VSS`` on M5. Its outputs are valid 300 ps after ``clk``. ``enable`` and ``trim``
 need 150 ps setup and 30 ps hold, and come from flops. The alarm is captured in a flop (cycle 1), passes a
 registered mask stage (cycle 2) and sets the ``throttle`` flop (cycle 3). The alarm path is reset only by the
-core control reset.
+core control reset. The capture, enable and trim flops belong to the control pocket with the rest of the
+alarm path, so the sensor's signals cross the slice row (see Floorplan).
 
 Clocks
 ------
@@ -427,7 +513,9 @@ the reset synchronizers sample a reset pin asynchronously.
      - core copies of sensor enable, trim and throttle mask, alarm capture and mask stage, ``throttle``, core
        side of both transfers
 
-In ``test_mode`` each internal reset comes straight from its pin, so scan capture controls it. The link
+In ``test_mode`` each internal reset comes straight from its pin, so scan capture controls it. The pin's leg
+of that bypass passes an instantiated AND cell with ``test_mode``, so that synthesis cannot merge the pin into
+the logic behind the reset and no functional path leads from the pin past the synchronizer. The link
 handshake outputs (``smp_ready``, ``edge_valid``, ``uniq_valid``) are flop outputs gated with ``core_rst``, so
 they are low in every cycle in which the core data reset is asserted.
 
@@ -454,73 +542,139 @@ power. So every signal that crosses a slice runs north-south, and every slice ha
 
 ::
 
-   y=344  +-----------------------------------+
-          | hub                               |
-          | sampler ingress, edge     control |     notch, left to the
-          | buffer, issue logic,      pocket  |     tile's router
-          | sequencer                         |
-   y=206  +--------------+-+--------------+-+-+------------+-+--------------+
-          | u_slice0     | | u_slice1     | | u_slice2     | | u_slice3     |
-          |              | |              | |              | |              |
-   y=30   +--------------+-+--------------+-+--------------+-+--------------+
-          | spine: landing register, far-leg registers, sensor, reassembly  |
-   y=0    +-----------------------------------------------------------------+
+   y=355.05  +---------------------------------+
+             | hub                       |ctl|      notch, left to the
+             | edge buffer (4 banks),    |poc|      tile's router
+             | ingress, issue logic,     |ket|
+             | sequencer                 |   |
+   y=213.03  +------------+-+------------+-+-+----------+-+------------+
+             | u_slice0   | | u_slice1   | | u_slice2   | | u_slice3   |
+             |            | |            | |            | |            |
+   y=34.83   +------------+-+------------+-+------------+-+------------+
+             | spine: landing and far-leg registers, sensor, reassembly |
+   y=0       +---------------------------------------------------------+
+             x=0          x=136.188      x=272.376      x=408.564  x=532.764
 
-Sizes follow from the slice. A slice holds five ``fakeram_256x128`` (16.72 x 84 um, 1,404 um\ :sup:`2` each)
-and four ``fakeregfile_128x64`` (8.36 x 33.6 um, 281 um\ :sup:`2` each), 8,146 um\ :sup:`2` of macros.
-At about 0.12 um\ :sup:`2` a cell on average (a scan flop is 0.36 um\ :sup:`2`, a two-input gate 0.06), its
-25,000 cells take about 3,000 um\ :sup:`2`. At 53% utilization (cells, taps and macros over the slice area) a
-slice needs about 21,100 um\ :sup:`2`.
+Sizes follow from the slice. The flow computes the outline from the slice's LEF (``flow/riu/outline.py``).
 
-- Die width ``W = 4w + 3c`` with slice width ``w`` and channels ``c = 12`` um. The height is ``W / 1.5``. The
-  south leg is 60% of it, and the slice height ``h`` is the south leg less a 30 um spine, so
-  ``h = 0.4W - 30``.
-- ``w x h = 21,100`` um\ :sup:`2` gives ``w`` = 120 um and ``h`` = 176 um, so the die is 516 x 344 um
-  (145,550 um\ :sup:`2`), the notch 232 x 138 um, the hub (west leg) 284 x 138 um and the spine 516 x 30 um.
-- Slices stand at x = 0, 132, 264 and 396 um, from y = 30 to 206 um, with 12 um channels. The hub ends at
-  x = 284 um.
+- **Slice.** The ID buffer stands in two columns of two ``fakeram_256x128`` (16.72 x 84 um), so the core is
+  176.04 um tall: 168 um of banks and a strip under them for the key-lane port registers. The width was set
+  for 53% utilization (cells, taps and macros over the core), from the synthesized cells grown by about 26%
+  for floorplan repair, the scan swap and placement repair. The placed slice has 3,214 um\ :sup:`2` of
+  cells, 102 um\ :sup:`2` of taps and 8,146 um\ :sup:`2` of macros (five ``fakeram_256x128`` and four
+  ``fakeregfile_128x64``) in a 122.04 x 176.04 um core (21,484 um\ :sup:`2`), which is 53.4%. The die keeps
+  1.08 um around the core, so that the pins on its edge stay clear of the grid's straps: 124.2 x 178.2 um.
+- **Row.** The slice pitch is the slice width and a channel of at most 12 um, rounded down to the 0.054 um
+  site: 136.188 um, which leaves 11.988 um channels. The slices stand at x = 0, 136.188, 272.376 and
+  408.564 um, and the die is 532.764 um wide.
+- **Box.** The height is two thirds of the width on the 0.27 um row grid, 355.05 um. The notch is 45.0% by
+  40.0% of the box, from x = 293.004 um and y = 213.03 um.
+- **Legs.** The slices stand from y = 34.83 to 213.03 um, their north edges level with the notch's south face,
+  so the spine is the 532.764 x 34.83 um strip under them. The hub is the west leg above them, 293.004 x
+  142.02 um, and the control pocket is its east 19.98 um (x = 273.024 to 293.004 um).
 
 Placement by unit:
 
-- **Slices.** One row along the south leg, pins on the south edge. Inside, the four ID-buffer macros stand
-  along the north edge in two facing pairs, the west one of each pair mirrored so that both pin edges face a
-  shared 10 to 12 um channel, and the unique-list macro stands at the east end with its own channel. That
-  row takes 114 to 118 um of the 120. The four register files stand in two facing pairs at mid-height, next
-  to the dedup logic, and the queue, write combiner, relabel lanes and port registers lie along the south
-  edge. No macro is rotated by 90 degrees.
-- **Hub.** The four 256x256 macros (33.25 x 84 um) stand in two facing pairs along the hub's north edge from
-  its west end, near the sampler pins. The issue logic and sequencer lie along the hub's south edge above
-  ``u_slice0`` and ``u_slice1``.
-- **Control pocket.** The hub's east end, by the notch's west face, where the AHB-Lite pins and ``hclk``
-  enter. The fabric clock tree stays inside it.
-- **Spine.** Landing register under ``u_slice0`` and ``u_slice1``. Far-leg registers, response FIFOs,
-  reassembly and the output registers at mid-spine (x = 258 um), by the output pins.
-- **Sensor.** At mid-spine, x = 248 to 268 um and y = 10 to 26 um, with a 4 um placement halo and M1 to M5
-  blockages over it. Its capture, enable and trim flops lie just south of its pins. The alarm runs north on
-  M7 over ``u_slice2`` to the ``throttle`` register in the hub's southeast corner.
-- **Pins.** Sampler, ``clk``, ``rst_n`` and scan on the hub's west face, ``clk`` at its south end. Output links
-  on the south edge around mid-spine. AHB-Lite, ``hclk`` and ``irq`` on the notch's west face. ``throttle``
-  on the notch's south face within 10 um of the notch's inner corner, next to its register.
+- **Slices.** One row along the south leg, none turned. Inside a slice the ID-buffer banks hang from the
+  north edge in two columns, the west column mirrored, so that both pin edges face the 20 um channel between
+  them that holds the scatter and readback logic. The four register files stand east of them in two columns
+  of two, mirrored likewise, across a 30 um channel that holds the dedup loop, and start at the top of the
+  unique-list bank, which stands in the southeast corner by the readout and the unique-row pins. Every pin is
+  on the south edge on M5, 0.24 um apart and centred, in the order of the spine: key lanes, commands and
+  reset, ``clk``, responses, credits, unique rows, status and scan. No macro is rotated by 90 degrees.
+- **Hub.** The four ``fakeram7_256x256`` (33.25 x 84 um) stand in one row along the hub's north edge at
+  y = 268.92 um, from x = 19.98 um, unturned with their pins facing west. The first bank leaves 20 um of
+  ingress logic by the sampler pins, and each further bank has a 14 um pin channel on its west side. The
+  issue logic lies along the hub's south edge above ``u_slice1``, and the sequencer beside the pocket.
+- **Control pocket.** The AHB-Lite slave, register bank, handshakes, reset synchronizers and the alarm path
+  with its capture, mask and ``throttle`` flops. The AHB-Lite pins and ``hclk`` enter on its east side, the
+  notch's west face, and the fabric clock tree stays inside it.
+- **Spine.** The landing and far-leg registers, credit return register, response FIFOs, reassembly, unique
+  readout and the output registers. Keys come down from the issue logic to the landing register on M7 over
+  ``u_slice1`` and through the channels beside it. The output registers lie at mid-spine by the output pins.
+- **Sensor.** At (256.392, 9.45) to (276.392, 25.45) um, centred on the die's mid-line under the channel
+  between ``u_slice1`` and ``u_slice2``, with a 4 um placement halo and M1 to M5 blockages over it except for
+  the strip of its own pins. Its signals run north through that channel, or over ``u_slice2`` on M7, to the
+  pocket.
+
+During global placement two fences hold the spine's logic in the spine and the control logic (``u_ctrl``) in
+the pocket, and the hub's logic fills the rest of the west leg. The credit counters stand beside the issue
+check in the hub, and only their return register is in the spine. A gate joins a fence when every register,
+macro pin and port that its output reaches belongs to it, and a gate shared between regions stays free. The
+fences are released after global placement, so that repair and legalization place the cells that they add
+next to the nets that they serve.
+
+.. list-table:: Pins of ``riu``
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - place
+   * - sampler link
+     - west, on M4
+     - centred on the edge-buffer banks, beside the ingress
+   * - ``clk``, ``rst_n``
+     - west, on M4
+     - south end of the hub's west face, ``clk`` nearest the slice row
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - west, on M4
+     - west end of the spine
+   * - local edges and unique list
+     - south, on M5
+     - centred at mid-spine
+   * - AHB-Lite, ``hclk``, ``irq``
+     - the notch's west face, on M4
+     - centred on the pocket
+   * - ``throttle``
+     - the notch's south face, on M7
+     - 6 um east of the notch's inner corner, above ``u_slice2``, next to its flop in the pocket
+
+The test pins are at the spine's west end because the eight core chains start at the slices' scan inputs and
+``scan_en`` and ``test_mode`` reach every slice, all on the slices' south edges along the spine. So all the
+tester's pins (``clk``, ``rst_n`` and scan) are on the west edge. The west edge between the spine and the
+hub is ``u_slice0``'s side, which has no pins.
 
 Layers: slices route on M1 to M6, the top on M1 to M7, and M8 and M9 carry power only. An unrepeated M7 wire
-across a slice (176 um) adds about 22 ps of wire RC (12.5 ohm and 0.147 fF per um). About 250 top signals
-cross the slices, against 1,875 M7 tracks over each slice.
+across a slice (178 um) adds about 22 ps of wire RC (12.5 ohm and 0.147 fF per um). About 250 top signals
+cross the slices, against about 1,700 M7 tracks over each slice that the M7 straps leave free.
 
 Power
 -----
 
-Slices end their grid on M6 straps, which are their supply pins. The top has M7 straps over the slices and
-M8 and M9 straps everywhere. The sensor's M5 pins are reached from M6.
+Static IR drop is shared between the levels, because their drops add: 1.5% at the top (from the feed points
+to the slices' and the sensor's supply pins) and 1.0% inside a slice, so a rail stays within 2.5%. Macro
+power is taken as 6 mW per 256x256, 4 mW per 256x128 and 3 mW per 128x64, 152 mW for the 40 macros, and
+1.5 mW for the sensor. Standard-cell power comes from the workload run's activity.
 
-- Static IR drop is shared between the levels, because their drops add: 1.5% at the top (from the feed points
-  to the slice pins and to the sensor's pins) and 1.0% inside a slice, so a rail stays within 2.5%.
-- Macro power is taken as 6 mW per 256x256, 4 mW per 256x128 and 3 mW per 128x64, 152 mW for the 40 macros,
-  and 1.5 mW for the sensor. Standard-cell power comes from the workload run's activity.
-- The top is fed at the tile's bump pads, modelled as feed points on the M9 straps under each pad: 16 um square
-  pads, VDD centred at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um, so each rail is on a 50 um
-  pitch in both directions. Pads wholly inside the L give 58 VDD and 45 VSS feed points.
-- M9 straps run under every pad column, alternating VDD and VSS on a 25 um pitch, and M8 straps likewise
-  under the pad rows.
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - layer
+     - slice
+     - top
+   * - M1, M2
+     - rails along the rows
+     - rails along the rows
+   * - M5
+     - straps on a 5.4 um pitch, crossing the memories' M4 supply bars
+     - straps on a 5.4 um pitch, and to the edge buffer's M4 pins
+   * - M6
+     - straps on a 5.4 um pitch over the whole slice, which are its supply pins
+     - straps on a 5.4 um pitch, and on a 2.2 um pitch over the sensor to its M5 pins
+   * - M7
+     -
+     - straps on a 10.8 um pitch everywhere, over the slices too, joined to the slices' M6 pins
+   * - M8
+     -
+     - straps on a 12.5 um pitch
+   * - M9
+     -
+     - two straps under each pad column, 4 um each side of the pads' centre line
+
+The top is fed at the tile's bump pads, modelled as feed points on the M9 straps under each pad: 16 um square
+pads, ``VDD`` centred at (25 + 50i, 25 + 50j) um and ``VSS`` at (50 + 50i, 50 + 50j) um from the die's
+southwest corner, so each rail is on a 50 um pitch in both directions. The pads wholly inside the L are 58
+``VDD`` and 50 ``VSS`` pads, each fed at six points on its two straps.
 
 Test
 ----
@@ -548,46 +702,68 @@ Sizes
    :header-rows: 1
 
    * - level
-     - cells (estimate)
+     - estimate (statement of work)
+     - synthesized
+     - placed, taps apart
      - macros
    * - ``riu_slice``
      - 25,000
+     - 18,417
+     - 20,441
      - 5 x ``fakeram_256x128``, 4 x ``fakeregfile_128x64``
    * - ``riu`` own logic
      - 15,000
+     - 17,250
+     - 22,415
      - 4 x ``fakeram7_256x256``, ``riu_sensor``
    * - total
      - 115,000
+     - 90,918
+     - 104,179
      - 40 memories and the sensor
 
-``INGRESS_DEPTH`` is the slice parameter that moves size most. It must cover the credit loop. With the cycle
-model above (7-cycle loop, 20 batches each, command ``python3 model/riu_ref.py --throughput --batches 20
---depth D``):
+The counts are those of the run records Slice placement at INGRESS_DEPTH 16 and Top placement with slices at
+INGRESS_DEPTH 16. We compare the design against the statement of work's estimates, as above. The sign-off
+bars on size use the planned sizes of the locked limits instead, 50,000 cells for ``riu_slice`` and 30,000
+for ``riu``. No logic is added to come nearer an estimate.
 
-.. list-table:: Scatter rate by queue depth
+``INGRESS_DEPTH`` is the slice parameter that moves size most. It must cover the credit loop. The cycle model
+above gives these rates (20 batches each, ``python3 model/riu_ref.py --throughput --batches 20 --depth D
+--found-stall 2``), and synthesis gives the slice's cells at the depths that we synthesized (run record Slice
+trial placement at INGRESS_DEPTH 12):
+
+.. list-table:: Scatter rate and size by queue depth
    :header-rows: 1
 
    * - ``INGRESS_DEPTH``
      - keys a cycle (min to max)
      - batch cycles, mean
+     - slice cells after synthesis
    * - 4
      - 1.20 to 1.24
      - 13,741
+     - 16,151
    * - 8
      - 2.77 to 2.86
      - 6,142
+     - 16,744
    * - 10
      - 3.47 to 3.56
      - 4,996
+     - not synthesized
    * - 11
      - 3.70 to 3.79
      - 4,733
+     - not synthesized
    * - 12
      - 3.85 to 3.92
      - 4,633
+     - 17,298
    * - 16
      - 3.99 to 4.00
      - 4,599
+     - 18,417
 
-Depths of 11 to 16 hold 3.5 keys a cycle with margin. We start at 12 and set the final value after the first
-synthesis to come nearest the cell estimates, within 11 to 16.
+Depths of 11 to 16 hold 3.5 keys a cycle, and no depth reaches 25,000 cells. We set 16, the legal depth
+nearest the estimate that holds the rate. The top's credit counters start from their own constant of 16,
+because the top never overrides the slice's parameter, so a change of depth must change both.
