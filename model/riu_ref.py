@@ -39,7 +39,9 @@ IRQ_ERROR = 1 << 2
 # that probes also holds both lanes for a stop cycle and an answer cycle.
 PROBE_CYCLES = 2
 RELABEL_PROBE_CYCLES = 2
-RELABEL_FOUND_STALL = 0
+# The lanes stall on the spill flag alone, so a key found in a spilled set still costs the stop and
+# answer cycles
+RELABEL_FOUND_STALL = 2
 
 
 def key_of(node_id, shift):
@@ -613,17 +615,18 @@ def main(argv=None):
     parser.add_argument("--one-slice", action="store_true", help="Monte Carlo with every ID in one slice")
     parser.add_argument("--occurrences", type=int, default=8, help="uses of each ID, for slow-path cycles")
     parser.add_argument("--margin", type=int, help="count batches whose slow-path cycles exceed this")
-    parser.add_argument("--found-stall", type=int, default=0,
-                        help="relabel stall of a key found in a spilled set (0 as specified)")
+    parser.add_argument("--found-stall", type=int,
+                        help="relabel stall of a key found in a spilled set (default 2, as the lanes do)")
     parser.add_argument("--throughput", action="store_true", help="cycle model of a nominal batch")
-    parser.add_argument("--depth", type=int, default=12, help="INGRESS_DEPTH")
+    parser.add_argument("--depth", type=int, default=16, help="INGRESS_DEPTH")
     parser.add_argument("--loop", type=int, default=7, help="credit loop in cycles")
     parser.add_argument("--fifo", type=int, default=16, help="response FIFO entries per slice")
     parser.add_argument("--batches", type=int, default=20, help="batches for --throughput")
     args = parser.parse_args(argv)
     command = "python3 model/riu_ref.py " + " ".join(sys.argv[1:] if argv is None else argv)
     global RELABEL_FOUND_STALL
-    RELABEL_FOUND_STALL = args.found_stall
+    if args.found_stall is not None:
+        RELABEL_FOUND_STALL = args.found_stall
 
     if args.monte_carlo:
         figures = monte_carlo(args.monte_carlo, args.unique, args.seed, args.occurrences, args.one_slice,

@@ -144,8 +144,9 @@ def test_err_table_after_seven_neighbours():
     assert table.dedup(keys[-1]) == 14
     assert table.relabel(keys[-1], 100) == (0xFFFF, 16)
     assert table.relabel(keys[31], 100) == (131, 16)
-    # a key found at home is answered at once, even in a spilled set
-    assert table.relabel(keys[0], 100) == (100, 0)
+    # a key found at home in a spilled set still stalls the lanes for the stop and answer cycles
+    assert table.relabel(keys[0], 100) == (100, model.RELABEL_FOUND_STALL)
+    assert model.RELABEL_FOUND_STALL == 2
 
 
 def test_displacement_wraps_around():
