@@ -133,6 +133,7 @@ module riu_tb;
   bit           smp_flush = 1'b0;
   int           smp_gap_percent = 0;
   bit           smp_idle_valid = 1'b0;
+  bit           smp_hold = 1'b0;
   int           smp_taken = 0;
   longint       smp_first_cycle = -1;
   longint       smp_last_cycle = -1;
@@ -340,7 +341,11 @@ module riu_tb;
       end
     end
     if (advance || !smp_valid || (!smp_showing && smp_queue.size() > 0)) begin
-      if (smp_queue.size() > 0) begin
+      if (smp_hold) begin
+        // a held sampler offers nothing; a beat already offered stays until it transfers
+        smp_valid <= 1'b0;
+        smp_showing = 1'b0;
+      end else if (smp_queue.size() > 0) begin
         if (!advance && smp_valid) begin
           smp_data <= smp_queue[0];
           smp_showing = 1'b1;
@@ -833,6 +838,14 @@ module riu_tb;
       end else if (status[STATUS_DONE] && !batch_drained()) begin
         fail($sformatf("%s: STATUS right after START shows DONE before the batch ended", batch.name));
       end
+
+      // the last batch's errors are cleared by the start
+      if (!batch.err_table && status[STATUS_ERR_TABLE] !== 1'b0) begin
+        fail($sformatf("%s: STATUS %h right after START shows ERR_TABLE", batch.name, status));
+      end
+      if (!batch.err_list && status[STATUS_ERR_LIST] !== 1'b0) begin
+        fail($sformatf("%s: STATUS %h right after START shows ERR_LIST", batch.name, status));
+      end
       deadline = write_end + 37;
       while (ready_first_cycle < 0 && cycle <= deadline) begin
         @(negedge clk);
@@ -843,12 +856,57 @@ module riu_tb;
       end
     endtask
 
+    // An accepted START clears the errors, counts and BATCH_CYCLES at once. The sampler is held until they
+    // are read, so the counts must be 0. The register read first rotates, because only that read waits for
+    // the snapshot taken just after the start.
+    bit hold_at_start = 1'b0;
+    int clear_checks = 0;
+
+    task automatic check_cleared(riu_batch batch, longint write_end);
+      logic [31:0] data;
+      int first;
+      int register_index;
+      first = clear_checks % 5;
+      clear_checks++;
+      for (int step = 0; step < 5; step++) begin
+        register_index = (first + step) % 5;
+        if (register_index == 4) begin
+          reg_read(ADDR_STATUS, data);
+          if (data !== 32'h1) begin
+            fail($sformatf("%s: STATUS %h right after an accepted START with no beat taken, expected BUSY alone",
+                           batch.name, data));
+          end
+        end else begin
+          reg_read(ADDR_UNIQUE_COUNT0 + 12'(4 * register_index), data);
+          if (data !== 32'h0) begin
+            fail($sformatf("%s: UNIQUE_COUNT%0d %0d right after an accepted START with no beat taken, expected 0",
+                           batch.name, register_index, data));
+          end
+        end
+      end
+      reg_read(ADDR_BATCH_CYCLES, data);
+      if (longint'(data) > cycle - write_end) begin
+        fail($sformatf("%s: BATCH_CYCLES %0d right after START, %0d cycles after the START write", batch.name, data,
+                       cycle - write_end));
+      end
+      if (smp_taken != 0) begin
+        fail($sformatf("%s: %0d sampler beats taken while the sampler was held", batch.name, smp_taken));
+      end
+      smp_hold = 1'b0;
+    endtask
+
     task automatic start(riu_batch batch);
+      longint write_end;
       @(negedge clk);
+      smp_hold = hold_at_start;
       arm(batch);
       start_cycle = cycle;
       reg_write(ADDR_CTRL, 32'h1);
-      check_started(batch, cycle);
+      write_end = cycle;
+      if (hold_at_start) begin
+        check_cleared(batch, write_end);
+      end
+      check_started(batch, write_end);
     endtask
 
     task automatic launch(riu_batch batch);
@@ -999,6 +1057,88 @@ module riu_tb;
       batch.make_beats(test_random);
       batch.predict();
       return batch;
+    endfunction
+
+    // SPILL CHAIN
+    // Every set of the chain is filled by a key of its own and the key displaced from the set before it,
+    // so every set of the chain spills, and relabel finds each displaced key only by probing.
+    localparam int SPILL_CHAIN = 500;
+
+    function automatic riu_batch spill_batch(string name, int first, int shift);
+      logic [29:0] stream [4][$];
+      logic [29:0] endpoints [$];
+      int salt;
+      salt = int'(test_random.below(30000));
+      for (int slice = 0; slice < 4; slice++) begin
+        // one own key in each later set of the chain
+        for (int step = 1; step <= SPILL_CHAIN; step++) begin
+          stream[slice].push_back(make_id({3'd1, 16'(salt + step), 9'((first + step) % SETS)}, 2'(slice), shift));
+        end
+        // the first set full, then the whole store
+        for (int index = 0; index < WAYS + STORE_DEPTH; index++) begin
+          stream[slice].push_back(make_id({3'd2, 16'(salt + index), 9'(first)}, 2'(slice), shift));
+        end
+        // a key of each set in turn, displaced into the next
+        for (int step = 0; step < SPILL_CHAIN; step++) begin
+          stream[slice].push_back(make_id({3'd3, 16'(salt + step), 9'((first + step) % SETS)}, 2'(slice), shift));
+        end
+      end
+
+      // one key of every slice in each beat, on rotating lanes
+      for (int index = 0; index < stream[0].size(); index++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          endpoints.push_back(stream[(lane + index) % 4][index]);
+        end
+      end
+      return listed_batch(name, shift, endpoints);
+    endfunction
+
+    // STORE BURSTS
+    // A burst of one slice's keys gives its dedup a backlog, so it takes a key every cycle. Each key that
+    // goes to the store is looked up again in the next two cycles, while its insert is still pending.
+    function automatic riu_batch store_batch(string name, int shift, bit spaced);
+      logic [29:0] burst [$];
+      logic [29:0] endpoints [$];
+      logic [29:0] store_key;
+      int home;
+      int salt;
+      int pick;
+      salt = int'(test_random.below(60000));
+      for (int slice = 0; slice < 4; slice++) begin
+        home = int'(test_random.below(SETS));
+        burst.delete();
+
+        // one set full, then every store slot, with a repeat or a store key between the lookups
+        for (int index = 0; index < WAYS; index++) begin
+          burst.push_back(make_id({3'd4, 16'(salt + index), 9'(home)}, 2'(slice), shift));
+        end
+        for (int slot = 0; slot < STORE_DEPTH; slot++) begin
+          store_key = make_id({3'd5, 16'(salt + slot), 9'(home)}, 2'(slice), shift);
+          burst.push_back(store_key);
+          if (!spaced) begin
+            burst.push_back(store_key);
+          end else if (slot == 0) begin
+            burst.push_back(burst[0]);
+          end else begin
+            burst.push_back(burst[burst.size() - 2]);
+          end
+          burst.push_back(store_key);
+        end
+        foreach (burst[index]) begin
+          endpoints.push_back(burst[index]);
+        end
+      end
+
+      // then every key again in a random order, mixed with other slices' traffic
+      for (int index = 0; index < 400; index++) begin
+        if (test_random.chance(70)) begin
+          pick = int'(test_random.below(endpoints.size()));
+          endpoints.push_back(endpoints[pick]);
+        end else begin
+          endpoints.push_back(30'(test_random.next32()));
+        end
+      end
+      return listed_batch(name, shift, endpoints);
     endfunction
 
     // PROGRESS
@@ -1377,6 +1517,17 @@ module riu_tb;
       batch = listed_batch("banks", 0, endpoints);
       run_batch(batch, 20000);
 
+      // every store slot of every slice looked up while its insert is pending
+      for (int spaced = 0; spaced < 2; spaced++) begin
+        batch = store_batch(spaced ? "store_spaced" : "store_repeated", int'(test_random.below(29)), 1'(spaced));
+        for (int slice = 0; slice < 4; slice++) begin
+          if (batch.store_used[slice] != STORE_DEPTH) begin
+            fail($sformatf("bench: the store batch fills %0d store slots of slice %0d", batch.store_used[slice], slice));
+          end
+        end
+        run_batch(batch, 20000);
+      end
+
       // the reference model's one-slice case
       run_reference_case("one_slice");
     endtask
@@ -1391,6 +1542,7 @@ module riu_tb;
       power_on();
       write_settings(32'h0, 32'h0, 32'h4);
       traffic(10, 1'b1, 85, 85, 0);
+      hold_at_start = 1'b1;
 
       // displacement: set 510 past both ways and the store, neighbours partly full, probing across set 511
       neighbours.push_back(make_id({19'h00011, 9'd511}, 2'd1, 28));
@@ -1480,6 +1632,20 @@ module riu_tb;
         fail("bench: the list-before-table batch does not end with ERR_LIST alone");
       end
       run_batch(batch, 20000);
+
+      // every set of every slice spills, in two batches whose chains start half the table apart
+      for (int half = 0; half < 2; half++) begin
+        batch = spill_batch($sformatf("spill_from_%0d", 256 * half), 256 * half, int'(test_random.below(29)));
+        for (int slice = 0; slice < 4; slice++) begin
+          if (batch.displaced[slice] != SPILL_CHAIN || batch.store_used[slice] != STORE_DEPTH) begin
+            fail($sformatf("bench: the spill batch displaces %0d keys in slice %0d", batch.displaced[slice], slice));
+          end
+        end
+        if (batch.err_table || batch.err_list) begin
+          fail("bench: the spill batch ends with a capacity error");
+        end
+        run_batch(batch, 30000);
+      end
 
       // reference model cases past the store and past the list
       run_reference_case("one_set");
@@ -2428,8 +2594,8 @@ module riu_tb;
       "backpressure": return 60000.0;
       "small_odd": return 40000.0;
       "back_to_back": return 25000.0;
-      "skew": return 30000.0;
-      "overflow": return 40000.0;
+      "skew": return 40000.0;
+      "overflow": return 80000.0;
       "registers": return 30000.0;
       "alarm": return 10000.0;
       "reset_core": return 35000.0;
