@@ -68,5 +68,15 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - 
      - 
      - 12 of 12 runs pass
+   * - :doc:`bench-mutants`
+     - ca3c165, 88abc9f
+     - RTL, top
+     - coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29 of 30 and 20 of 20 mutants caught
 
 Cells are standard cells without taps and end caps. No run has reached the clock tree, routing or GDS yet.
