@@ -58,6 +58,16 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - not routed
      - not routed
      - 22,415 cells, 9 macros
+   * - :doc:`slice-route-1`
+     - 7f5a5b2 with the flow of this record
+     - ``riu_slice``, ``INGRESS_DEPTH`` 16
+     - GDS and whole sign-off (all checks pass, ``record`` open)
+     - +62.1 (SS)
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 22,205 cells, 54.2% of the core
    * - :doc:`bench-first-pass`
      - 3dc21c6 to ca3c165
      - RTL, both levels
@@ -79,4 +89,5 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - 
      - 29 of 30 and 20 of 20 mutants caught
 
-Cells are standard cells without taps and end caps. No run has reached the clock tree, routing or GDS yet.
+Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). Only
+the slice has reached the clock tree, routing and GDS so far.

@@ -29,10 +29,12 @@ export DIE_AREA  = 0 0 124.200 178.200
 export CORE_AREA = 1.080 1.080 123.120 177.120
 export FOOTPRINT_TCL = flow/riu_slice/pins.tcl
 
-# Macros: channel widths between the macro columns, in um
+# Macros: channel widths between the macro columns, in um. The dedup channel puts the eastern
+# table banks' pin edge midway between two M5 straps of the grid: at 30 um a strap pair stood
+# 0.3 um inside it, and the detailed router left 700 markers at those dense M4 pins.
 export MACRO_PLACEMENT_TCL   = flow/riu_slice/macros.tcl
 export SLICE_SCATTER_CHANNEL = 20
-export SLICE_DEDUP_CHANNEL   = 30
+export SLICE_DEDUP_CHANNEL   = 33
 export MACRO_ROWS_HALO_X     = 2.16
 export MACRO_ROWS_HALO_Y     = 1.08
 
@@ -49,3 +51,26 @@ export POST_GLOBAL_PLACE_TCL        = flow/riu_slice/scan_stitch.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
+
+# CLOCK TREE
+# The tree is bounded in skew, so that it spends none on data paths and the port registers stay
+# near the mean arrival. The memories' clock pins are taken off before it and hung on its
+# register leaves after it; the constraints are then read again, so that the port delays count
+# from the built tree, and setup and hold are repaired at both corners in that hook.
+export PRE_CTS_TCL            = flow/riu_slice/clock_prepare.tcl
+export POST_CTS_TCL           = flow/riu_slice/clock_finish.tcl
+export SLICE_SDC_FILE         = sdc/riu_slice.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The tree is built of SLVT buffers: with the RVT ones that the tree builder picks, its five
+# levels put the registers 270 ps behind the clock pin at SS (placement estimate), with SLVT
+# 185 ps, and 174 ps once routed. The plan's 150 ps would need a level less, which the gated
+# branches (ICGx1 and a leaf buffer behind it) prevent. The router's bound on skew comes with
+# SLICE_CTS_TOOL_ARGS from the make include of the tools.
+SLICE_CLOCK_BUFFERS = $(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(SLICE_CLOCK_BUFFERS)} $(SLICE_CTS_TOOL_ARGS)
+
+# Hold is repaired to 15 ps beyond the limit, in ps as the constraints are: the slice's hold
+# inside the top's flat timing reads a few ps worse than alone, and routing moves it further
+export HOLD_SLACK_MARGIN = 15
+

@@ -64,12 +64,16 @@ set buffer_height [um [[[lindex $buffers 0] getMaster] getHeight]]
 set table_width [um [[[lindex $tables 0] getMaster] getWidth]]
 set table_height [um [[[lindex $tables 0] getMaster] getHeight]]
 
+# Stacked banks stand one row apart: where they abut, the wire of a pin at the common edge
+# breaks the spacing to the other bank's obstruction
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+
 # ID BUFFER
 # Two columns of two banks, hung from the north edge, with the scatter and readback logic in
 # the channel between them; the strip below them holds the key-lane port registers
 set channel $::env(SLICE_SCATTER_CHANNEL)
 set upper [expr {$core_north - $buffer_height}]
-set lower [expr {$upper - $buffer_height}]
+set lower [expr {$upper - $buffer_height - $row_height}]
 set east_column [expr {$core_west + $buffer_width + $channel}]
 place_fixed [lindex $id_banks 0] $core_west $lower MY
 place_fixed [lindex $id_banks 1] $core_west $upper MY
@@ -87,9 +91,10 @@ set table_west [expr {$east_column + $buffer_width}]
 set table_south [expr {$core_south + $buffer_height}]
 set table_east [expr {$table_west + $table_width + $::env(SLICE_DEDUP_CHANNEL)}]
 place_fixed [lindex $tables 0] $table_west $table_south MY
-place_fixed [lindex $tables 1] $table_west [expr {$table_south + $table_height}] MY
+set table_north [expr {$table_south + $table_height + $row_height}]
+place_fixed [lindex $tables 1] $table_west $table_north MY
 place_fixed [lindex $tables 2] $table_east $table_south R0
-place_fixed [lindex $tables 3] $table_east [expr {$table_south + $table_height}] R0
+place_fixed [lindex $tables 3] $table_east $table_north R0
 
 foreach inst [concat $id_banks [list $unique_list] $tables] {
   set box [$inst getBBox]

@@ -6,7 +6,22 @@ foreach liberty $::env(VIEW_LIBERTY) {
   read_liberty $liberty
 }
 read_db $::env(VIEW_DB)
+
+# A routed slice is timed through its built clock tree on its extracted wires, so its arcs
+# carry the tree's insertion delay; a placed one on estimates with an ideal clock
+set routed $::env(VIEW_ROUTED)
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef [file rootname $::env(VIEW_MODEL)].spef
+  read_spef [file rootname $::env(VIEW_MODEL)].spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name [file rootname [file tail $::env(VIEW_MODEL)]] -cell_name riu_slice $::env(VIEW_MODEL)

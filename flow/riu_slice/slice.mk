@@ -1,4 +1,5 @@
 include flow/common/asap7.mk
+include tools/riu_slice_layout.mk
 
 # RIU SLICE
 SLICE_BUILD    := build/riu_slice
@@ -19,7 +20,8 @@ SLICE_SLOW_LIBERTY := $(call asap7_libs,SS) $(ASAP7_MACRO_LIBS)
 SLICE_TYPICAL_LIBERTY := $(call asap7_libs,TT) $(ASAP7_MACRO_LIBS)
 SLICE_FAST_LIBERTY := $(call asap7_libs,FF) $(ASAP7_MACRO_LIBS)
 
-.PHONY: synth-slice slice-depths place-slice slice-reports slice-pictures slice-views slice
+.PHONY: synth-slice slice-depths place-slice slice-reports slice-pictures slice-views slice \
+  cts-slice grt-slice route-slice final-slice
 
 slice: place-slice slice-views
 
@@ -53,6 +55,7 @@ SLICE_SCRIPTS.3_1_place_gp_skip_io := flow/riu_slice/scan_swap.tcl flow/common/s
 SLICE_SCRIPTS.3_3_place_gp         := flow/riu_slice/scan_stitch.tcl flow/common/scan_stitch.tcl
 
 SLICE_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(SLICE_CONFIG) DONT_USE_CELLS="$(ASAP7_DONT_USE_LAYOUT)" \
+  SLICE_CTS_TOOL_ARGS="$(SLICE_CTS_TOOL_ARGS)" \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
 place-slice: $(SLICE_SYNTH)/riu_slice.v
@@ -81,11 +84,55 @@ REPORT_DEF=$(SLICE_RESULTS)/$(2).def REPORT_PLACED=$(3) REPORT_LIBERTY='$(SLICE_
 $(LAYOUT_SCRIPT) flow/riu_slice/report.tcl > $(SLICE_REPORTS)/$(1).log 2>&1
 endef
 
+# CLOCK TREE, ROUTING AND GDS
+# Each target takes the one before it: the clock tree with the memories hung on it and the
+# repair behind it (cts-slice), global routing with its repair (grt-slice), detailed routing and
+# fill cells (route-slice), then the final database, DEF and GDS (final-slice). A stage is made
+# again, with all after it, when one of its scripts is newer than its database, or with
+# FROM=STAGE. Each stage gets a report at the three corners, which also writes its DEF.
+SLICE_SCRIPTS.4_1_cts := flow/riu_slice/clock_prepare.tcl flow/riu_slice/clock_finish.tcl
+
+cts-slice: place-slice
+	$(call slice_stale,4_1_cts)
+	$(SLICE_ORFS) $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc > $(SLICE_BUILD)/cts.log 2>&1
+	$(call slice_tree_report,cts,4_cts,placement,$(SLICE_RESULTS)/4_cts.def)
+
+grt-slice: cts-slice
+	$(SLICE_ORFS) $(SLICE_RESULTS)/5_1_grt.odb > $(SLICE_BUILD)/grt.log 2>&1
+	$(call slice_tree_report,grt,5_1_grt,global,$(SLICE_RESULTS)/5_1_grt.def)
+
+route-slice: grt-slice
+	$(SLICE_ORFS) $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc > $(SLICE_BUILD)/route.log 2>&1
+	$(call slice_tree_report,route,5_route,extracted,$(SLICE_RESULTS)/5_route.def)
+
+# The flow writes 6_final.odb and its DEF before it extracts the parasitics
+final-slice: route-slice
+	$(SLICE_ORFS) $(SLICE_RESULTS)/6_final.gds > $(SLICE_BUILD)/final.log 2>&1
+	$(call slice_tree_report,final,6_final,extracted,)
+	cat $(SLICE_REPORTS)/final.summary
+
+# $(call slice_stale,STAGE): the stage's database goes when one of its scripts is newer; FROM
+# is taken once, by place-slice, which every stage behind it makes first
+define slice_stale
+$(if $(SLICE_SCRIPTS.$(1)),if [ -n "$$(find $(SLICE_SCRIPTS.$(1)) -newer $(SLICE_RESULTS)/$(1).odb 2>/dev/null)" ]; then \
+  rm -f $(SLICE_RESULTS)/$(1).odb; fi)
+endef
+
+# $(call slice_tree_report,NAME,DATABASE,PARASITICS,DEF)
+define slice_tree_report
+@echo "report: $(1) from $(2).odb"
+@REPORT_STAGE=$(1) REPORT_DIR=$(SLICE_REPORTS) REPORT_DB=$(SLICE_RESULTS)/$(2).odb \
+REPORT_DEF='$(4)' REPORT_PARASITICS=$(3) REPORT_SLOW_LIBERTY='$(SLICE_SLOW_LIBERTY)' \
+REPORT_TYPICAL_LIBERTY='$(SLICE_TYPICAL_LIBERTY)' REPORT_FAST_LIBERTY='$(SLICE_FAST_LIBERTY)' \
+$(LAYOUT_SCRIPT) flow/riu_slice/tree_report.tcl > $(SLICE_REPORTS)/$(1).log 2>&1
+endef
+
 # PICTURES
-# One OpenROAD session for each DEF: the floorplan and the placement
+# One OpenROAD session for each DEF: the floorplan, the placement and, once routed, the final layout
 slice-pictures:
 	$(call slice_picture,2_floorplan,floorplan)
 	$(call slice_picture,3_place,place)
+	$(if $(wildcard $(SLICE_RESULTS)/6_final.def),$(call slice_picture,6_final,routed))
 
 # $(call slice_picture,DATABASE,NAME)
 define slice_picture
@@ -96,24 +143,29 @@ $(OPENROAD_PICTURE) flow/common/pictures.tcl > $(SLICE_REPORTS)/picture_$(2).log
 endef
 
 # VIEWS
-# The abstract LEF from the latest stage (VIEW_STAGE=2_floorplan before placement), and a slow,
-# a typical and a fast Liberty model of the placed slice, each in a session of its own
-VIEW_STAGE ?= 3_place
+# The abstract LEF and a slow, a typical and a fast Liberty model of the slice, each in a session
+# of its own: from the routed slice (6_final) when it is newer than the placement, else from the
+# placement (VIEW_STAGE=2_floorplan gives the LEF alone, before placement). The routed models are
+# timed through the built clock tree on extracted wires.
+VIEW_STAGE ?= $(if $(shell test $(SLICE_RESULTS)/6_final.odb -nt $(SLICE_RESULTS)/3_place.odb && echo routed),6_final,3_place)
 slice-views:
 	mkdir -p $(SLICE_VIEWS)
+	@echo "views from $(VIEW_STAGE).odb"
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/riu_slice_views.sdc
 	VIEW_DB=$(SLICE_RESULTS)/$(VIEW_STAGE).odb VIEW_LEF=$(SLICE_VIEWS)/riu_slice.lef \
 	$(LAYOUT_SCRIPT) flow/riu_slice/abstract.tcl > $(SLICE_VIEWS)/lef.log 2>&1
-	$(if $(filter 3_place,$(VIEW_STAGE)), \
+	$(if $(filter 3_place 6_final,$(VIEW_STAGE)), \
 	  $(call slice_model,ss,$(SLICE_SLOW_LIBERTY)) && \
 	  $(call slice_model,tt,$(SLICE_TYPICAL_LIBERTY)) && \
 	  $(call slice_model,ff,$(SLICE_FAST_LIBERTY)))
+	echo "$(VIEW_STAGE)" > $(SLICE_VIEWS)/STAGE
 	touch $(SLICE_VIEWS)/READY
 
 # $(call slice_model,CORNER,LIBERTY)
 define slice_model
 echo "timing model: $(1)" && \
 VIEW_DB=$(SLICE_RESULTS)/$(VIEW_STAGE).odb VIEW_SDC=$(SLICE_VIEWS)/riu_slice_views.sdc \
+VIEW_ROUTED=$(if $(filter 6_final,$(VIEW_STAGE)),1,0) \
 VIEW_LIBERTY='$(2)' VIEW_MODEL=$(SLICE_VIEWS)/riu_slice_$(1).lib \
 $(LAYOUT_SCRIPT) flow/riu_slice/model.tcl > $(SLICE_VIEWS)/model_$(1).log 2>&1
 endef
