@@ -1,0 +1,16 @@
+name,figure,value
+riu_slice,bench_alarm_cycles,3
+riu_slice,bench_batch_cycles,4536
+riu_slice,bench_scatter_ids_per_cycle,4
+riu_slice,cell_area_um2,3401.35
+riu_slice,core_area_um2,21483.9
+riu_slice,die_area_um2,22132.4
+riu_slice,excepted_endpoints,0
+riu_slice,exceptions,4
+riu_slice,hold_slack_ns,0.011228
+riu_slice,period_ns,1
+riu_slice,power_mw,44.4223
+riu_slice,setup_slack_ns,0.062073
+riu_slice,synth_cells,18417
+riu_slice,timed_endpoints,19096
+riu_slice,wire_length_um,210000
