@@ -88,6 +88,16 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - 
      - 
      - 29 of 30 and 20 of 20 mutants caught
+   * - :doc:`slice-signoff-pass`
+     - 3ae16c7
+     - ``riu_slice``
+     - sign-off, SIGNOFF PASS
+     - +62.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 22,205 cells, 54.2% of the core
 
 Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). Only
 the slice has reached the clock tree, routing and GDS so far.
