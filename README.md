@@ -10,26 +10,31 @@ unique list: 40 SRAM macros in all.
 
 ![Placed top level: slices in the south leg, hub with the edge buffer to the north, notch at the northeast](runs/riu_placed.png)
 
-The design is **not signed off**. Both levels are placed on their own floorplans; the clock tree,
-routing, GDS and the sign-off runs on the layout are the next work, and every check that needs them is
-listed in `signoff/pending`.
+The design is **not signed off**. The slice partition `riu_slice` has passed its whole sign-off run
+(SIGNOFF PASS, [slice-signoff-pass](runs/slice-signoff-pass.rst), commit 3ae16c7). The top level is placed
+on its L-shaped floorplan; its clock tree, routing and sign-off are the next work, and every top-level
+check that needs them is listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, 1.0 GHz, slice | slack >= 0 | +69.4 ps at placement, ideal clocks | [slice-place-depth16](runs/slice-place-depth16.rst) | ca3c165 |
+| setup at SS, 1.0 GHz, slice | slack >= 0 | +62.1 ps at sign-off, extracted, 5% OCV | [slice-signoff-pass](runs/slice-signoff-pass.rst) | 3ae16c7 |
+| hold at FF, slice | slack >= 0 | +11.2 ps at sign-off | [slice-signoff-pass](runs/slice-signoff-pass.rst) | 3ae16c7 |
 | setup at SS, 1.0 GHz, top | slack >= 0 | +56.8 ps at placement, ideal clocks | [top-place-depth16](runs/top-place-depth16.rst) | ca3c165 |
-| hold at FF | slack >= 0 | not measured: no clock tree yet | | |
+| hold at FF, top | slack >= 0 | not measured: no clock tree yet | | |
+| flat timing across both levels | slack >= 0 | not run yet | | |
 | batch of 4,096 edges, 1,024 unique IDs | <= 5,400 cycles | 4,536 cycles (`bench_batch_cycles`) | [bench-first-pass](runs/bench-first-pass.rst) | ca3c165 |
 | scatter rate | >= 3.5 keys a cycle | 4.0 (`bench_scatter_ids_per_cycle`) | [bench-first-pass](runs/bench-first-pass.rst) | ca3c165 |
 | alarm to `throttle` | <= 3 cycles | 3 (`bench_max_alarm_cycles`) | [bench-first-pass](runs/bench-first-pass.rst) | ca3c165 |
-| slice utilization | 53% | 53.4% of the core | [slice-place-depth16](runs/slice-place-depth16.rst) | ca3c165 |
+| slice utilization | 53% | 54.2% of the core, routed | [slice-signoff-pass](runs/slice-signoff-pass.rst) | 3ae16c7 |
 | channels between slices | <= 12 um | 11.988 um | [top-place-depth16](runs/top-place-depth16.rst) | ca3c165 |
-| SLVT share | <= 32% of cells | slice 5.4%, top 3.7% (placed) | both placement runs | ca3c165 |
-| static IR drop | 2.5% per rail, 1.5% at the sensor | not measured: no routed layout | | |
-| size | about 115,000 cells | 104,179 placed cells before the clock tree (4 x 20,441 + 22,415) | both placement runs | ca3c165 |
-| sign-off | SIGNOFF PASS at both levels | not run on a layout; function checks pass (lock, design, bench, coverage, mutants) | [bench-first-pass](runs/bench-first-pass.rst) | ca3c165 |
+| SLVT share | <= 32% of cells | slice 3.6% (routed), top 3.7% (placed) | [slice-route-1](runs/slice-route-1.rst), [top-place-depth16](runs/top-place-depth16.rst) | 1858697, ca3c165 |
+| static IR drop in a slice | 1.0% of the 2.5% per rail | 0.57% | [slice-signoff-pass](runs/slice-signoff-pass.rst) | 3ae16c7 |
+| static IR drop, top and sensor pins | 1.5% each | not measured: no routed top | | |
+| size | about 115,000 cells | 4 x 22,205 routed slice cells + 22,415 placed top cells = 111,235 | slice and top runs | 3ae16c7, ca3c165 |
+| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 at the top | [bench-mutants](runs/bench-mutants.rst) | 88abc9f |
+| sign-off | SIGNOFF PASS at both levels | `riu_slice` PASS; `riu` function checks pass, layout checks not run | [slice-signoff-pass](runs/slice-signoff-pass.rst) | 3ae16c7 |
 
 Timing through the memories rests on the kit's typical-only SRAM models with a 10% derate, so those
 figures are estimates. The run table is [runs/index.rst](runs/index.rst).
