@@ -1,0 +1,10 @@
+# FOUR-STATE SIMULATION
+# poppy compiles and runs a bench at once in four states, and exits 1 on $error or a failed
+# assertion. The kit's cell models run without their timing (-nospecify), and files without a
+# time scale get 1ns/1ps. VERIFY_CPUS and VERIFY_THREADS come from scripts/verify.mk.
+POPPY ?= poppy
+
+# $(call four_state,FILE_LIST,TOP,SEED,PARAMETERS)
+four_state = taskset -c $(VERIFY_CPUS) $(POPPY) sim -f $(1) --top $(2) --seed $(3) \
+  $(foreach parameter,$(4),-G$(parameter)) -nospecify --timescale 1ns/1ps \
+  --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS)
