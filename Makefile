@@ -15,6 +15,7 @@ include flow/riu/top.mk
 include model/model.mk
 include scripts/checks.mk
 include tools/equivalence.mk
+include scripts/verify.mk
 
 # CONTINUOUS INTEGRATION
 # The README's test command: the model and check tests, the bench at both levels with coverage

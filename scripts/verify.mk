@@ -1,0 +1,137 @@
+# PROJECT'S OWN VERIFICATION
+# A scan shift through every chain of the placed netlists, a four-state simulation of the RTL in
+# which no control output is unknown after reset, and the SLVT share of the layouts. Each target
+# has a self-test on a bad input that must fail. Runs are pinned to cores of their own, away from
+# the layout runs. Include this file after the level fragments and tools/tools.mk.
+include tools/four_state.mk
+
+VERIFY         := $(BUILD)/verify
+VERIFY_CPUS    ?= 8-11
+VERIFY_THREADS ?= 4
+VERIFY_PINNED   = taskset -c $(VERIFY_CPUS)
+VERILATOR      ?= verilator
+YOSYS          ?= yosys
+
+.PHONY: verify verify-selftest scan-shift-slice scan-shift-slice-selftest scan-shift-top \
+  scan-shift-top-selftest four-state four-state-selftest slvt-share slvt-share-selftest
+
+verify: scan-shift-slice scan-shift-top four-state slvt-share
+verify-selftest: scan-shift-slice-selftest scan-shift-top-selftest four-state-selftest slvt-share-selftest
+
+# SCAN SHIFT
+# The placed netlist, with its chains stitched, shifts a pseudo-random pattern of the chain length
+# and 16 bits more through every chain at 10 ns, with scan_en and test_mode high. The length of each
+# chain comes from the stitch report and must equal the one traced in the netlist; the scan flops
+# have only QN, so a chain inverts when it has an odd number of flops and inverters. Cells are the
+# kit's Liberty functions at TT, and the memories the project's models.
+SCAN_SLICE_DB    ?= $(SLICE_RESULTS)/3_place.odb
+SCAN_SLICE_LOG   ?= $(SLICE_BUILD)/orfs/logs/asap7/riu_slice/base/3_3_place_gp.log
+SCAN_TOP_DB      ?= $(RIU_RESULTS)/3_place.odb
+SCAN_TOP_LOG     ?= $(RIU_ORFS)/logs/asap7/riu/base/3_3_place_gp.log
+SCAN_SLICE_DIR   := $(VERIFY)/scan_slice
+SCAN_TOP_DIR     := $(VERIFY)/scan_top
+SCAN_SLICE_NET    = $(SCAN_SLICE_DIR)/$(notdir $(basename $(SCAN_SLICE_DB))).v
+SCAN_TOP_NET      = $(SCAN_TOP_DIR)/$(notdir $(basename $(SCAN_TOP_DB))).v
+SCAN_SEED        ?= 1
+SCAN_MODELS      := $(wildcard views/models/*.sv) views/riu_sensor/riu_sensor_stim.sv \
+  views/riu_sensor/riu_sensor_model.sv
+
+SCAN_SHIFT = $(VERIFY_PINNED) python3 scripts/scan_shift/scan_shift.py
+SCAN_OPTIONS = --liberty $(call asap7_libs,TT) $(foreach model,$(SCAN_MODELS),--model $(model)) \
+  --verilator '$(VERILATOR)' --yosys '$(YOSYS)' --threads $(VERIFY_THREADS) --seed $(SCAN_SEED)
+
+# Each netlist is written from its database, named after it, in a session pinned like the rest
+$(SCAN_SLICE_NET): $(SCAN_SLICE_DB)
+	$(call scan_netlist,$<,$@)
+
+$(SCAN_TOP_NET): $(SCAN_TOP_DB)
+	$(call scan_netlist,$<,$@)
+
+$(SCAN_SLICE_NET) $(SCAN_TOP_NET): TOOL_CPUS = $(VERIFY_CPUS)
+$(SCAN_SLICE_NET) $(SCAN_TOP_NET): TOOL_THREADS = $(VERIFY_THREADS)
+
+# $(call scan_netlist,DATABASE,NETLIST)
+define scan_netlist
+@mkdir -p $(dir $(2))
+@echo "scan shift: netlist of $(1)"
+@SCAN_DB=$(1) SCAN_NETLIST=$(2) $(LAYOUT_SCRIPT) scripts/scan_shift/netlist.tcl > $(basename $(2)).log 2>&1 \
+  || { cat $(basename $(2)).log; exit 1; }
+endef
+
+scan-shift-slice: $(SCAN_SLICE_NET)
+	$(SCAN_SHIFT) run --netlist $< --top riu_slice --report $(SCAN_SLICE_LOG) $(SCAN_OPTIONS) \
+	  --work $(SCAN_SLICE_DIR)/run_$(notdir $(basename $(SCAN_SLICE_DB)))
+
+# A copy with two connections of chain 0 swapped and an SI of chain 1 tied low must fail
+scan-shift-slice-selftest: $(SCAN_SLICE_NET)
+	$(SCAN_SHIFT) selftest --netlist $< --top riu_slice --report $(SCAN_SLICE_LOG) $(SCAN_OPTIONS) \
+	  --work $(SCAN_SLICE_DIR)/selftest_$(notdir $(basename $(SCAN_SLICE_DB)))
+
+# The top's netlist with the slice's in each of its four copies. Only the cells that act in shift
+# are simulated (the shift cone), since the whole of both would take several minutes to build.
+scan-shift-top: $(SCAN_TOP_NET) $(SCAN_SLICE_NET)
+	$(SCAN_SHIFT) run --prune --netlist $< --block $(SCAN_SLICE_NET) --top riu \
+	  --report $(SCAN_TOP_LOG) $(SCAN_OPTIONS) --work $(SCAN_TOP_DIR)/run_$(notdir $(basename $(SCAN_TOP_DB)))
+
+scan-shift-top-selftest: $(SCAN_TOP_NET) $(SCAN_SLICE_NET)
+	$(SCAN_SHIFT) selftest --prune --netlist $< --block $(SCAN_SLICE_NET) --top riu \
+	  --report $(SCAN_TOP_LOG) $(SCAN_OPTIONS) --work $(SCAN_TOP_DIR)/selftest_$(notdir $(basename $(SCAN_TOP_DB)))
+
+# FOUR-STATE SIMULATION
+# The whole design's RTL from an unknown state, both clocks running and both resets held for their
+# minimum lengths; every control output must be 0 or 1 from 4 cycles after the release, for 200
+# idle cycles and through one short batch. The sensor and memories run on their models, and the
+# kit cells behind the reset bypass and clock-gate wrappers on the kit's own models.
+FOUR_STATE       := $(VERIFY)/four_state
+FOUR_STATE_SEED  ?= 1
+FOUR_STATE_LIST   = python3 scripts/four_state/file_list.py --design designs/riu.json \
+  --model views/riu_sensor/riu_sensor_stim.sv --model views/riu_sensor/riu_sensor_model.sv \
+  $(foreach model,$(wildcard views/models/*.sv),--model $(model)) \
+  --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --bench scripts/four_state/four_state_tb.sv
+
+# A variant fails the self-test unless the simulator ends with an error on an unknown control output
+# $(call four_state_must_fail,NAME,FILE_LIST,PARAMETERS)
+define four_state_must_fail
+$(call four_state,$(2),four_state_tb,$(FOUR_STATE_SEED),$(3)) > $(FOUR_STATE)/$(1).log 2>&1; \
+status=$$?; grep -h 'four-state: .* at .* ns' $(FOUR_STATE)/$(1).log | head -3; \
+if [ $$status -ne 0 ] && grep -q 'unknown control output values' $(FOUR_STATE)/$(1).log; then \
+  echo "four-state self-test $(1): PASS, the variant fails (exit $$status)"; \
+else \
+  echo "four-state self-test $(1): FAIL, exit $$status without an unknown control output"; exit 1; \
+fi
+endef
+
+four-state:
+	mkdir -p $(FOUR_STATE)
+	$(FOUR_STATE_LIST) --out $(FOUR_STATE)/files.f
+	$(call four_state,$(FOUR_STATE)/files.f,four_state_tb,$(FOUR_STATE_SEED),) > $(FOUR_STATE)/run.log 2>&1; \
+	status=$$?; grep -h '^four-state\|ERROR' $(FOUR_STATE)/run.log | head -40; \
+	echo "four-state: exit $$status, log $(FOUR_STATE)/run.log"; test $$status -eq 0
+
+# Two variants must fail: the bench checking from the first cycle, before the resets have acted,
+# and a scratch copy of the RTL whose edge output register keeps edge_last through reset
+four-state-selftest:
+	mkdir -p $(FOUR_STATE)/scratch
+	$(FOUR_STATE_LIST) --out $(FOUR_STATE)/files.f
+	$(call four_state_must_fail,early,$(FOUR_STATE)/files.f,EARLY_CHECK=1)
+	$(FOUR_STATE_LIST) --out $(FOUR_STATE)/files_no_reset.f --scratch $(FOUR_STATE)/scratch \
+	  --remove-reset rtl/riu_spine_reassembly.sv "edge_last <= 1'b0;"
+	$(call four_state_must_fail,no_reset,$(FOUR_STATE)/files_no_reset.f,)
+
+# SLVT SHARE
+# The slice's DEF counts four times; the final DEF of a level when it is newer than its placement
+SLVT_SLICE_DEF ?= $(if $(shell test $(SLICE_RESULTS)/6_final.def -nt $(SLICE_RESULTS)/3_place.def && echo final),$(SLICE_RESULTS)/6_final.def,$(SLICE_RESULTS)/3_place.def)
+SLVT_TOP_DEF   ?= $(firstword $(wildcard $(RIU_RESULTS)/6_final.def) $(RIU_BUILD)/def/3_5_place_dp.def)
+
+slvt-share:
+	python3 scripts/slvt_share.py --def $(SLVT_SLICE_DEF):4 --def $(SLVT_TOP_DEF)
+
+# Over the limit once taps are set apart must fail with its figure; exactly at the limit once fill
+# is set apart passes
+slvt-share-selftest:
+	mkdir -p $(VERIFY)/slvt
+	python3 scripts/slvt_share.py --def tests/cases/slvt/over.def > $(VERIFY)/slvt/over.log; \
+	status=$$?; cat $(VERIFY)/slvt/over.log; \
+	test $$status -eq 1 && grep -q 'SLVT share: FAIL 40.00%' $(VERIFY)/slvt/over.log
+	python3 scripts/slvt_share.py --def tests/cases/slvt/limit.def
+	@echo "SLVT share self-test: PASS"
