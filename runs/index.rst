@@ -58,6 +58,16 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - not routed
      - not routed
      - 22,415 cells, 9 macros
+   * - :doc:`top-route-1`
+     - 3ae16c7 with the flow of this record
+     - ``riu``
+     - GDS and a whole sign-off without DRC (FAIL)
+     - +54.7 (+62.8 at sign-off)
+     - 0
+     - +11.5 at FF
+     - none over capacity (6 edges into the reserve)
+     - 0 at sign-off; the router's 196 notch-pin markers are not counted; KLayout DRC not run
+     - 25,859 cells, 9 macros, 55.1% of the core
    * - :doc:`slice-route-1`
      - 7f5a5b2 with the flow of this record
      - ``riu_slice``, ``INGRESS_DEPTH`` 16
@@ -99,5 +109,5 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - 0
      - 22,205 cells, 54.2% of the core
 
-Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). Only
-the slice has reached the clock tree, routing and GDS so far.
+Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). Both
+levels have reached GDS; the top's first sign-off fails in the items of :doc:`top-route-1`.

@@ -44,7 +44,7 @@ read from the router's messages and the congestion map before anything was chang
      - sensor straps on the core's 5.4 um pitch (``pdn.tcl``)
    * - 5
      - GDS
-     - 
+     - routed; global routing within the real capacity, detailed routing clean between wires
      - 
 
 Stage figures of attempt 5 (setup at SS, hold at FF; ``make grt-top`` and later as listed):
@@ -113,4 +113,60 @@ sensor, which is a black box.
 Sign-off
 --------
 
-To follow.
+``signoff run signoff/riu.toml -j 8 --out build/riu/signoff_full`` with ``--only`` naming every check but
+``drc``, after the slice's own whole run had passed (``build/signoff/riu_slice``). ``drc`` was left out:
+the top's die has about 1,900 windows of 10 um and the deck takes a fifth of them, about 380, which at the
+slice's rate (47 windows in 6.5 minutes on 7 cores) would have run near an hour, past the time available.
+The run took 17 minutes and ended ``SIGNOFF FAIL`` (a partial run in any case).
+
+These checks pass: lock, design, size, bench, coverage, mutants, exceptions, constrained, sdc, goals, and,
+once their stale pending rows go, equiv, rtl, crossings, placement, macros, grid, routing (0 router
+markers: the notch-pin markers of the router are not counted), antenna, power, lvs, corners, parasitics,
+clocks and levels. Figures: ``clock_latency_ns`` 0.547, ``clock_skew_ns`` 0.038, ``port_skew_ns`` 0.026
+(at most 0.030), ``clock_slew_ps`` 29.7, setup in ``func`` +62.8 ps at SS, +162.9 at TT and +208.5 at FF,
+hold +35.2, +23.0 and +11.5 ps, ``power_mw`` 228.8 (216.1 of it macros), ``utilisation_pct`` 55.1,
+``router_violations`` 0.
+
+What fails:
+
+.. code-block:: text
+
+   OPEN  gatesim      0 of 24 items passed
+           fail synth/test=workload: fails from seed1, seed2, seed3: %Error: riu_slice_ingress.sv:192:
+           Assertion failed in riu_tb.dut.u_u_slice0.u_ingress
+   OPEN  structure    5 of 6 items passed
+           fail unread_input: 27 unread inputs not listed under [[allow]] what = "unread_input": hburst[0],
+           hburst[1], hburst[2], hmastlock, hprot[0] and 22 more
+   OPEN  electrical   9 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst remap5653/A2 0.342 ns (at most 0.32)
+   OPEN  slack        30 of 36 items passed
+           fail setup/shift/SS: -2.9971 ns (at least 0), rst_n to u_ctrl.u_core_reset_sync.meta$_DFF_P_/D;
+           2 of 11160 endpoints miss
+           fail hold/shift/SS: -0.386 ns (at least 0), hresetn to u_ctrl.u_control_reset.stage[0]$_DFF_P_/D;
+           36 of 11048 endpoints miss
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 2.0921 % (at most 1.5), 14.6 mV at u_slice0 (62.1, 123.207)
+           fail drop/VSS: 2.2776 % (at most 1.5), 15.9 mV at u_slice3 (470.34, 122.823)
+   OPEN  record       runs/signoff.csv has no row for riu
+
+Diagnosis:
+
+- ``gatesim``: every netlist run of the top, synthesized and final alike, stops at 1 ns, the first clock
+  edge, on a slice-ingress assertion, while the RTL bench passes. The layout is not involved; the
+  assertion's guard against an unknown reset at the start of a netlist run is the likely cause, and is
+  unchecked.
+- ``slack``, shift mode only. In ``sdc/riu_shift.sdc`` the 1,000 ps bound into every synchronizer's first
+  stage also catches ``rst_n``, which reaches ``u_core_reset_sync`` through the test-mode bypass and carries
+  the shift mode's 3,000 ps input delay. The hold misses come from ``hresetn``'s ``hclk``-referenced delay
+  (``hclk`` at 173 ps) captured by ``clk`` registers behind the control-reset bypass (547 ps), which shift
+  mode times together. Both need a decision on the shift constraints, and the flow repairs only the
+  functional mode, because its constraints hold ``scan_en`` and ``test_mode`` at 0. No constraint was
+  changed here.
+- ``electrical``: one net left 22 ps over the slew limit by the repairs; an ECO buffer mends it.
+- ``ir``: the worst points lie at mid-height inside ``u_slice0`` (VDD) and ``u_slice3`` (VSS), that is in
+  the slices' own grids as fed by the top. The split between the levels was not analysed in this pass.
+- ``drc`` was not run, and ``record`` needs a run with ``--record``.
+
+Not done: DRC, a fix of any failing item, flat timing across both levels, and the plan's figures for the
+changed floorplan (slice pitch 136.08 um, die 532.44 um wide, banks at y = 267.84 um, ``throttle`` on the
+notch's west face, 5.4 um sensor straps).

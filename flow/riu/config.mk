@@ -17,6 +17,13 @@ export RIU_SDC = $(SDC_FILE)
 # Slice partitions and the sensor are black boxes with their own views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(RIU_SLICE_LEF) $(RIU_SENSOR_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(RIU_SLICE_LIB) $(RIU_SENSOR_LIB)
+# The edge buffer's memories have a typical view only, which serves both corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(RIU_SLICE_LIB_FAST) $(RIU_SENSOR_LIB_FAST)
+# The slices' layout is merged into the GDS; the memories and the sensor are black boxes without one
+export ADDITIONAL_GDS = $(RIU_SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*|riu_sensor
 
 # FLOORPLAN
 # DIE_AREA and CORE_AREA are the L-shaped outline that outline.py derives from the slice's size
@@ -47,3 +54,26 @@ export POST_DETAIL_PLACE_TCL = $(RIU_ROOT)/flow/riu/detail_place_done.tcl
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# The tree is bounded in skew, so that it spends none on data paths and the port registers stay
+# within the port-skew bound of the mean arrival. The edge buffer's and the sensor's clock pins
+# are taken off before it and hung on its register leaves after it; the constraints are then
+# read again, so that the port delays count from the built tree, and setup and hold are repaired
+# at both corners in that hook.
+export PRE_CTS_TCL            = $(RIU_ROOT)/flow/riu/clock_prepare.tcl
+export POST_CTS_TCL           = $(RIU_ROOT)/flow/riu/clock_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+
+# Hold is repaired to 15 ps beyond the limit, in ps as the constraints are, because routing and
+# extraction move it further
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING AND FINISH
+# Signals stay on M2 to M7 (above), so M8 and M9 carry power only; the stage reports are the
+# project's own
+export PRE_GLOBAL_ROUTE_TCL = $(RIU_ROOT)/flow/riu/global_route_prepare.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+export SKIP_REPORT_METRICS  = 1
+export PRE_FINAL_REPORT_TCL = $(RIU_ROOT)/flow/riu/final_prepare.tcl

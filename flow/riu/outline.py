@@ -10,6 +10,9 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 
 CHANNEL_MAX = 12.0  # between slices
+# The slices' pins are M5 stubs on the M5 tracks (0.048 um) of their own origin; a slice pitch on
+# this grid, common to the sites and the M5 tracks, keeps them on the top's tracks
+SLICE_GRID = 0.432
 NOTCH_WIDTH_SHARE = 0.45
 NOTCH_HEIGHT_SHARE = 0.40
 ASPECT = 2.0 / 3.0  # height over width
@@ -18,6 +21,9 @@ SENSOR_HALO = 4.0
 SRAM_WEST_SPACE = 20.0  # ingress logic between the west edge and the first bank
 SRAM_CHANNEL = 14.0  # pin channel on the west side of each further bank
 SRAM_NORTH_SPACE = 2.0
+# The memories' pins are M4 stubs on their west edge: a bank's origin on this grid, common to
+# the rows and the M4 tracks (0.048 um), puts every pin on a track for the router
+SRAM_GRID = 2.16
 
 
 def size_of(lef, macro):
@@ -44,7 +50,7 @@ def plan(slice_size, sensor_size, sram_size):
     slice_width, slice_height = slice_size
 
     # SLICE ROW
-    pitch = down(slice_width + CHANNEL_MAX, SITE_WIDTH)
+    pitch = down(slice_width + CHANNEL_MAX, SLICE_GRID)
     slices_x = [round(index * pitch, 3) for index in range(4)]
     die_width = up(slices_x[3] + slice_width, SITE_WIDTH)
     channel = round(pitch - slice_width, 3)
@@ -73,7 +79,7 @@ def plan(slice_size, sensor_size, sram_size):
 
     # EDGE BUFFER ALONG THE HUB'S NORTH EDGE
     sram_width, sram_height = sram_size
-    sram_y = down(die_height - SRAM_NORTH_SPACE - sram_height, ROW_HEIGHT)
+    sram_y = down(die_height - SRAM_NORTH_SPACE - sram_height, SRAM_GRID)
     srams = []
     x = SRAM_WEST_SPACE
     for _ in range(4):

@@ -35,8 +35,10 @@ define_pdn_grid -name banks -macro -cells {fakeram7_256x256} -voltage_domains CO
 add_pdn_connect -grid banks -layers {M4 M5}
 
 # SENSOR
-# Its supply pins are on M5 under the routing blockage, reached from M6 straps over it
+# Its supply pins are M5 bars across its full height under the routing blockage, reached from
+# M6 straps over it. M6 is the one horizontal layer that crosses the sensor, at mid-spine where
+# the spine is most crowded, so the straps keep the core's pitch; the sensor draws 1.5 mW.
 define_pdn_grid -name sensor -macro -cells {riu_sensor} -voltage_domains CORE -halo 4
-add_pdn_stripe -grid sensor -layer M6 -width 0.288 -spacing 0.812 -pitch 2.2 -offset 0.9
+add_pdn_stripe -grid sensor -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid sensor -layers {M5 M6}
 add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch 0.078

@@ -71,6 +71,8 @@ riu_pin_row $outputs south 0 [expr {$die_width / 2}] 0.576 M5
 set fabric [riu_ports {hresetn hsel haddr htrans hwrite hsize hburst hprot hmastlock hready hwdata hclk hreadyout hresp irq hrdata}]
 riu_pin_row [lreverse $fabric] east $notch_x [expr {($notch_y + $die_height) / 2}] 0.576 M4
 
-# THROTTLE, SOUTH FACE OF THE NOTCH
-# Only M7 is free over the slices, so the pin is on M7 above u_slice2, next to the pocket
-riu_pin_row {throttle} north $notch_y [expr {$notch_x + 6.0}] 1.0 M7
+# THROTTLE, SOUTH END OF THE NOTCH'S WEST FACE
+# The notch's south face lies on u_slice2's north edge, which blocks M1 to M6 right up to the
+# face: a pin there is reached only on M7 from the spine, and global routing overflowed at it.
+# On the west face beside the corner it stands next to its flop in the pocket.
+riu_pin_row {throttle} east $notch_x [expr {$notch_y + 1.0}] 1.0 M4

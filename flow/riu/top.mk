@@ -14,22 +14,28 @@ RIU_SLICE_VIEWS := $(BUILD)/riu_slice/views
 ifneq ($(wildcard $(RIU_SLICE_VIEWS)/READY),)
 RIU_SLICE_LEF := $(RIU_SLICE_VIEWS)/riu_slice.lef
 RIU_SLICE_LIB := $(firstword $(wildcard $(RIU_SLICE_VIEWS)/riu_slice_ss*.lib $(RIU_SLICE_VIEWS)/riu_slice*slow*.lib))
+RIU_SLICE_LIB_FAST := $(firstword $(wildcard $(RIU_SLICE_VIEWS)/riu_slice_ff*.lib) $(RIU_SLICE_LIB))
 else
 RIU_SLICE_LEF := $(RIU_BUILD)/views/riu_slice.lef
 RIU_SLICE_LIB := $(RIU_BUILD)/views/riu_slice_ss.lib
+RIU_SLICE_LIB_FAST := $(RIU_SLICE_LIB)
 endif
+RIU_SLICE_GDS := $(BUILD)/riu_slice/orfs/results/asap7/riu_slice/base/6_final.gds
 ifneq ($(wildcard views/riu_sensor/riu_sensor.lef),)
 RIU_SENSOR_LEF := $(ROOT)/views/riu_sensor/riu_sensor.lef
 RIU_SENSOR_LIB := $(firstword $(wildcard $(ROOT)/views/riu_sensor/riu_sensor_ss*.lib))
+RIU_SENSOR_LIB_FAST := $(firstword $(wildcard $(ROOT)/views/riu_sensor/riu_sensor_ff*.lib))
 else
 RIU_SENSOR_LEF := $(RIU_BUILD)/views/riu_sensor.lef
 RIU_SENSOR_LIB := $(RIU_BUILD)/views/riu_sensor_ss.lib
+RIU_SENSOR_LIB_FAST := $(RIU_SENSOR_LIB)
 endif
 RIU_SRAM_LEF := $(ASAP7_LEF_DIR)/fakeram7_256x256.lef
 RIU_SRAM_LIB := $(ASAP7_LIB_DIR)/fakeram7_256x256.lib
 
 RIU_LEFS := $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(RIU_SRAM_LEF) $(RIU_SLICE_LEF) $(RIU_SENSOR_LEF)
 RIU_LIBS := $(call asap7_libs,SS) $(RIU_SRAM_LIB) $(RIU_SLICE_LIB) $(RIU_SENSOR_LIB)
+RIU_LIBS_FAST := $(call asap7_libs,FF) $(RIU_SRAM_LIB) $(RIU_SLICE_LIB_FAST) $(RIU_SENSOR_LIB_FAST)
 
 $(RIU_BUILD)/views/%: flow/riu/provisional_views.py
 	python3 flow/riu/provisional_views.py --out $(RIU_BUILD)/views
@@ -46,7 +52,7 @@ $(RIU_GEOMETRY_TCL) $(RIU_GEOMETRY_MK) &: flow/riu/outline.py $(RIU_SLICE_LEF) $
 RIU_SOURCES := $(filter-out rtl/riu_slice% rtl/riu_sensor.sv, \
 	$(shell python3 -c "import json; print(' '.join(json.load(open('designs/riu.json'))['files']))"))
 
-.PHONY: synth-top floorplan-top place-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top top-picture
 
 synth-top: $(RIU_NETLIST)
 
@@ -59,8 +65,9 @@ $(RIU_NETLIST): $(RIU_SOURCES) sdc/riu_func.sdc $(RIU_SLICE_LIB) $(RIU_SENSOR_LI
 RIU_FLOW := $(ORFS_MAKE) DESIGN_CONFIG=$(ROOT)/flow/riu/config.mk WORK_HOME=$(RIU_ORFS) \
 	DONT_USE_CELLS="$(ASAP7_DONT_USE_LAYOUT)" \
 	RIU_ROOT=$(ROOT) RIU_NETLIST=$(RIU_NETLIST) \
-	RIU_SLICE_LEF=$(RIU_SLICE_LEF) RIU_SLICE_LIB=$(RIU_SLICE_LIB) \
-	RIU_SENSOR_LEF=$(RIU_SENSOR_LEF) RIU_SENSOR_LIB=$(RIU_SENSOR_LIB) \
+	RIU_SLICE_LEF=$(RIU_SLICE_LEF) RIU_SLICE_LIB=$(RIU_SLICE_LIB) RIU_SLICE_LIB_FAST=$(RIU_SLICE_LIB_FAST) \
+	RIU_SLICE_GDS=$(RIU_SLICE_GDS) \
+	RIU_SENSOR_LEF=$(RIU_SENSOR_LEF) RIU_SENSOR_LIB=$(RIU_SENSOR_LIB) RIU_SENSOR_LIB_FAST=$(RIU_SENSOR_LIB_FAST) \
 	RIU_GEOMETRY_MK=$(RIU_GEOMETRY_MK) RIU_GEOMETRY_TCL=$(RIU_GEOMETRY_TCL) \
 	-o $(RIU_RESULTS)/1_2_yosys.v -o $(RIU_RESULTS)/1_2_yosys.sdc
 RIU_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
@@ -83,3 +90,50 @@ place-top: floorplan-top
 		$(LAYOUT_SCRIPT) flow/riu/report_place.tcl > $(RIU_BUILD)/logs/report_place.log 2>&1
 	RIU_DEF=$(RIU_BUILD)/def/3_5_place_dp.def RIU_IMAGE=$(RIU_BUILD)/riu_placed.png RIU_LEFS="$(RIU_LEFS)" \
 		$(OPENROAD_PICTURE) flow/riu/picture.tcl > $(RIU_BUILD)/logs/picture.log 2>&1
+
+# CLOCK TREE, ROUTING AND GDS
+# Each target takes the database of the one before it and leaves it in place, so a stage can be
+# made again alone; place-top starts the whole layout anew. The clock tree comes with the macros
+# hung on it and the repair behind it (cts-top), then global routing with its repair (grt-top),
+# detailed routing and fill cells (route-top), and the final database, DEF and merged GDS
+# (final-top). Each stage gets a report at both corners, which also writes its DEF.
+RIU_TREE_REPORT = REPORT_STAGE=$(1) REPORT_DIR=$(RIU_BUILD)/reports REPORT_DB=$(RIU_RESULTS)/$(2).odb \
+	REPORT_DEF='$(3)' REPORT_PARASITICS=$(4) REPORT_SDC=sdc/riu_func.sdc \
+	REPORT_SLOW_LIBERTY='$(RIU_LIBS)' REPORT_FAST_LIBERTY='$(RIU_LIBS_FAST)' RIU_FLOORPLAN_TCL=$(RIU_GEOMETRY_TCL) \
+	$(LAYOUT_SCRIPT) flow/riu/tree_report.tcl > $(RIU_BUILD)/logs/report_$(1).log 2>&1
+
+cts-top:
+	test -f $(RIU_RESULTS)/3_place.odb || $(MAKE) --no-print-directory place-top
+	rm -f $(RIU_RESULTS)/4_*.odb $(RIU_RESULTS)/4_cts.sdc
+	$(RIU_FLOW) $(RIU_RESULTS)/4_cts.odb $(RIU_RESULTS)/4_cts.sdc > $(RIU_BUILD)/logs/cts.log 2>&1
+	$(call RIU_TREE_REPORT,cts,4_cts,$(RIU_BUILD)/def/4_cts.def,placement)
+	cat $(RIU_BUILD)/reports/cts.summary
+
+grt-top:
+	test -f $(RIU_RESULTS)/4_cts.odb || $(MAKE) --no-print-directory cts-top
+	rm -f $(RIU_RESULTS)/5_1_grt.odb
+	$(RIU_FLOW) $(RIU_RESULTS)/5_1_grt.odb > $(RIU_BUILD)/logs/grt.log 2>&1
+	$(call RIU_TREE_REPORT,grt,5_1_grt,$(RIU_BUILD)/def/5_1_grt.def,global)
+	cat $(RIU_BUILD)/reports/grt.summary
+
+route-top:
+	test -f $(RIU_RESULTS)/5_1_grt.odb || $(MAKE) --no-print-directory grt-top
+	rm -f $(RIU_RESULTS)/5_2_route.odb $(RIU_RESULTS)/5_3_fillcell.odb $(RIU_RESULTS)/5_route.odb
+	$(RIU_FLOW) $(RIU_RESULTS)/5_route.odb $(RIU_RESULTS)/5_route.sdc > $(RIU_BUILD)/logs/route.log 2>&1
+	$(call RIU_TREE_REPORT,route,5_route,$(RIU_BUILD)/def/5_route.def,extracted)
+	cat $(RIU_BUILD)/reports/route.summary
+
+# The flow writes 6_final.odb and its DEF before it extracts the parasitics
+final-top:
+	test -f $(RIU_RESULTS)/5_route.odb || $(MAKE) --no-print-directory route-top
+	rm -f $(RIU_RESULTS)/6_*
+	$(RIU_FLOW) $(RIU_RESULTS)/6_final.gds > $(RIU_BUILD)/logs/final.log 2>&1
+	cp $(RIU_RESULTS)/6_final.def $(RIU_BUILD)/def/6_final.def
+	$(call RIU_TREE_REPORT,final,6_final,,extracted)
+	cat $(RIU_BUILD)/reports/final.summary
+	$(MAKE) --no-print-directory top-picture
+
+# PICTURE OF THE ROUTED TOP
+top-picture:
+	PICTURE_LEF='$(RIU_LEFS)' PICTURE_DEF=$(RIU_BUILD)/def/6_final.def PICTURE_PNG=$(RIU_BUILD)/riu_routed.png \
+		$(OPENROAD_PICTURE) flow/common/pictures.tcl > $(RIU_BUILD)/logs/picture_routed.log 2>&1
