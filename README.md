@@ -56,8 +56,8 @@ figures are estimates. The run table is [runs/index.rst](runs/index.rst).
   estimates of 25,000 and 15,000; the sign-off size bar uses the locked figures.
 - The specification's floorplan figures predate the top's routed run (slice pitch 136.08 um, die 532.44 um
   wide, SRAM banks at y = 267.84 um).
-- The slice's scan pins, sensor interface flops in the control pocket and other changes are in the run
-  records.
+- The sensor's interface flops are fenced into the control pocket, about 214 um north of the sensor's
+  pins; timing meets, but the plan had them beside the sensor.
 
 ## Testing
 
