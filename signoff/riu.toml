@@ -84,6 +84,12 @@ scheme = "qualified"
 from = ["u_ctrl.u_start_handshake.held_data*", "u_ctrl.u_settings_handshake.held_data*", "u_ctrl.u_status_handshake.held_data*", "u_ctrl.u_report_handshake.held_data*"]
 reason = "held words load only when a request is raised and are read only once the synchronized request has arrived"
 
+# INPUTS THAT THE SLAVE IGNORES
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hmastlock", "hprot", "htrans[0]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "an AHB-Lite slave of single-word registers: bursts, protection and locked transfers are accepted and ignored, SEQ is taken like NONSEQ, and no register is wider than 14 writable bits (SENSOR_CTRL[13:8])"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
