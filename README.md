@@ -35,7 +35,7 @@ listed with their figures in `signoff/pending` ([top-route-1](runs/top-route-1.r
 | static IR drop at the sensor's pins, summed over both levels | 1.5%, 2.5% | not measured: the project's scripts for them are not written yet | | |
 | size | about 115,000 cells | 4 x 22,205 slice cells + 25,859 top cells = 114,679, routed | slice and top runs | 3ae16c7, b28f0b8 |
 | mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 at the top | [bench-mutants](runs/bench-mutants.rst) | 88abc9f |
-| sign-off | SIGNOFF PASS at both levels | `riu_slice` PASS; `riu` FAIL (gatesim, slack in `shift`, electrical, ir, record; drc not run; structure passes since b28f0b8 with the allowed AHB inputs) | [slice-signoff-pass](runs/slice-signoff-pass.rst), [top-route-1](runs/top-route-1.rst) | 3ae16c7, b28f0b8 |
+| sign-off | SIGNOFF PASS at both levels | `riu_slice` PASS; `riu` FAIL (gatesim, slack in `shift`, electrical, ir, record; drc not run; structure passes at 0f10a3f with the ignored AHB inputs allowed) | [slice-signoff-pass](runs/slice-signoff-pass.rst), [top-route-1](runs/top-route-1.rst) | 3ae16c7, b28f0b8 |
 
 Timing through the memories rests on the kit's typical-only SRAM models with a 10% derate, so those
 figures are estimates. The run table is [runs/index.rst](runs/index.rst).
