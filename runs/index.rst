@@ -59,7 +59,7 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - not routed
      - 22,415 cells, 9 macros
    * - :doc:`top-route-1`
-     - 3ae16c7 with the flow of this record
+     - b28f0b8
      - ``riu``
      - GDS and a whole sign-off without DRC (FAIL)
      - +54.7 (+62.8 at sign-off)
