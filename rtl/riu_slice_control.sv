@@ -116,7 +116,16 @@ module riu_slice_control (
   end
 
   // ASSERTIONS
+  // The checks are armed by the first reset, so a power-up state from before any reset is not judged
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed <= 1'b1;
+    end
+  end
+
   // A batch starts only on a quiet slice
-  assert property (@(posedge clk) disable iff (rst) start_fire |-> !active && dedup_drained && list_idle);
+  assert property (@(posedge clk) disable iff (rst || !armed) start_fire |-> !active && dedup_drained && list_idle);
 
 endmodule

@@ -296,14 +296,23 @@ module riu_slice_dedup (
   assign idle = !issue_valid && !resolve_valid && normal && !write_enable && !append_valid;
 
   // ASSERTIONS
+  // The checks are armed by the first reset, so a power-up state from before any reset is not judged
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed <= 1'b1;
+    end
+  end
+
   // At most 1,024 keys are listed
-  assert property (@(posedge clk) disable iff (rst) unique_total <= 11'd1024);
+  assert property (@(posedge clk) disable iff (rst || !armed) unique_total <= 11'd1024);
 
   // The loop is never in two states at once
-  assert property (@(posedge clk) disable iff (rst) (normal + probe_read + probing) <= 2'd1);
+  assert property (@(posedge clk) disable iff (rst || !armed) (normal + probe_read + probing) <= 2'd1);
 
   // A key is placed in one place only, and the store never takes a seventeenth key
-  assert property (@(posedge clk) disable iff (rst) !(way_insert && store_place));
-  assert property (@(posedge clk) disable iff (rst) store_place |-> !store_full);
+  assert property (@(posedge clk) disable iff (rst || !armed) !(way_insert && store_place));
+  assert property (@(posedge clk) disable iff (rst || !armed) store_place |-> !store_full);
 
 endmodule

@@ -233,14 +233,23 @@ module riu_slice_idbuf (
   assign idle = (fill == 2'd0) && !hold_valid && empty && !read_pending && (row_valid == 2'b00);
 
   // ASSERTIONS
+  // The checks are armed by the first reset, so a power-up state from before any reset is not judged
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed <= 1'b1;
+    end
+  end
+
   // Scatter end comes alone, so no key is combined in its cycle
-  assert property (@(posedge clk) disable iff (rst) flush |-> (key_valid == 2'b00) && flush_ready);
+  assert property (@(posedge clk) disable iff (rst || !armed) flush |-> (key_valid == 2'b00) && flush_ready);
 
   // Keys arrive only while the combiner has room
-  assert property (@(posedge clk) disable iff (rst) !(key_valid[1] && !key_valid[0]));
-  assert property (@(posedge clk) disable iff (rst) hold_load |-> !hold_valid || hold_write);
+  assert property (@(posedge clk) disable iff (rst || !armed) !(key_valid[1] && !key_valid[0]));
+  assert property (@(posedge clk) disable iff (rst || !armed) hold_load |-> !hold_valid || hold_write);
 
   // Dedup takes keys only from a filled row buffer
-  assert property (@(posedge clk) disable iff (rst) feed_take |-> feed_valid);
+  assert property (@(posedge clk) disable iff (rst || !armed) feed_take |-> feed_valid);
 
 endmodule

@@ -173,6 +173,15 @@ module riu_slice_ingress #(
   end
 
   // ASSERTIONS
+  // The checks are armed by the first reset, so a power-up state from before any reset is not judged
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed <= 1'b1;
+    end
+  end
+
   logic [1:0] queued_commands;
 
   always_ff @(posedge clk) begin
@@ -184,12 +193,12 @@ module riu_slice_ingress #(
   end
 
   // Credits keep the keys within DEPTH entries, and at most one command waits
-  assert property (@(posedge clk) disable iff (rst) {1'b0, occupancy} + {3'd0, item_count} <= 6'(ENTRIES));
-  assert property (@(posedge clk) disable iff (rst) queued_commands + {1'b0, cmd_valid} <= 2'd1 + {1'b0, cmd_fire});
-  assert property (@(posedge clk) disable iff (rst) {1'b0, occupancy} - {4'd0, queued_commands} <= 6'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !armed) {1'b0, occupancy} + {3'd0, item_count} <= 6'(ENTRIES));
+  assert property (@(posedge clk) disable iff (rst || !armed) queued_commands + {1'b0, cmd_valid} <= 2'd1 + {1'b0, cmd_fire});
+  assert property (@(posedge clk) disable iff (rst || !armed) {1'b0, occupancy} - {4'd0, queued_commands} <= 6'(DEPTH));
 
   // The one-hot pointers never point at two entries
-  assert property (@(posedge clk) disable iff (rst) (read_place & (read_place - ENTRIES'(1))) == '0);
-  assert property (@(posedge clk) disable iff (rst) (write_place & (write_place - ENTRIES'(1))) == '0);
+  assert property (@(posedge clk) disable iff (rst || !armed) (read_place & (read_place - ENTRIES'(1))) == '0);
+  assert property (@(posedge clk) disable iff (rst || !armed) (write_place & (write_place - ENTRIES'(1))) == '0);
 
 endmodule

@@ -200,6 +200,15 @@ module riu_slice_relabel (
   end
 
   // ASSERTIONS
+  // The checks are armed by the first reset, so a power-up state from before any reset is not judged
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed <= 1'b1;
+    end
+  end
+
   logic [7:0] taken;
   logic [7:0] answered;
 
@@ -216,11 +225,11 @@ module riu_slice_relabel (
   end
 
   // Answers leave in order, lane 0 first, and at most four lookups are open between the lanes and the response register
-  assert property (@(posedge clk) disable iff (rst) resp_valid != 2'b10);
-  assert property (@(posedge clk) disable iff (rst) 8'(taken - answered) <= 8'd4);
-  assert property (@(posedge clk) disable iff (rst) lane_valid != 2'b10);
+  assert property (@(posedge clk) disable iff (rst || !armed) resp_valid != 2'b10);
+  assert property (@(posedge clk) disable iff (rst || !armed) 8'(taken - answered) <= 8'd4);
+  assert property (@(posedge clk) disable iff (rst || !armed) lane_valid != 2'b10);
 
   // Keys leave the queue only while the lanes can take them
-  assert property (@(posedge clk) disable iff (rst) (active && (pop_valid != 2'b00)) |-> !stall);
+  assert property (@(posedge clk) disable iff (rst || !armed) (active && (pop_valid != 2'b00)) |-> !stall);
 
 endmodule

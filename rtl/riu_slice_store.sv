@@ -118,6 +118,15 @@ module riu_slice_store (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) insert |-> !full);
+  // The checks are armed by the first reset, so a power-up state from before any reset is not judged
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !armed) insert |-> !full);
 
 endmodule

@@ -88,7 +88,16 @@ module riu_slice_table (
   end
 
   // ASSERTIONS
+  // The checks are armed by the first reset, so a power-up state from before any reset is not judged
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed <= 1'b1;
+    end
+  end
+
   // Relabel lanes pair keys of different banks only
-  assert property (@(posedge clk) disable iff (rst) !(read_enable[0] && read_enable[1] && (read_set[1:0] == read_set[10:9])));
+  assert property (@(posedge clk) disable iff (rst || !armed) !(read_enable[0] && read_enable[1] && (read_set[1:0] == read_set[10:9])));
 
 endmodule

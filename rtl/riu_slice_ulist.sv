@@ -119,8 +119,17 @@ module riu_slice_ulist (
   end
 
   // ASSERTIONS
+  // The checks are armed by the first reset, so a power-up state from before any reset is not judged
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed <= 1'b1;
+    end
+  end
+
   // Readout starts only after the list is complete
-  assert property (@(posedge clk) disable iff (rst) !(write_request && pull));
-  assert property (@(posedge clk) disable iff (rst) !(append_valid && flush));
+  assert property (@(posedge clk) disable iff (rst || !armed) !(write_request && pull));
+  assert property (@(posedge clk) disable iff (rst || !armed) !(append_valid && flush));
 
 endmodule
