@@ -67,7 +67,10 @@ interface timing and IR drop at the sensor's pins must be checked again.
 Hand-off views
 --------------
 
-``make views`` builds these from the signed-off layout into ``build/views/``. None of them is committed.
+``make views`` builds these from the routed layouts into ``build/handoff/riu/`` and
+``build/handoff/riu_slice/``, with a ``SHA256SUMS`` file. None of them is committed. Each Liberty model is
+written in a session of its own, from the constraints without their port drivers, so that the fast model
+carries the fast clock-to-output and no driver delay is counted into its arcs.
 
 .. list-table::
    :header-rows: 1
@@ -75,18 +78,21 @@ Hand-off views
    * - view
      - content
    * - GDS
-     - ``riu.gds``, the whole block with the slices and the sensor's abstract merged
+     - ``riu.gds``, the whole block with the slices' layout merged; the sensor is a black box with no cell
+       of its own in it. ``riu_slice.gds`` alone.
    * - LEF
-     - ``riu.lef``: the L outline, signal pins, supply pins on the M8 and M9 straps, and obstructions on M1
-       to M7
+     - ``riu.lef``: the L outline, signal pins, supply pins on the M9 straps, and obstructions on every
+       layer that the block uses. ``riu_slice.lef``: pins on M5 and M6, obstructions on M1 to M6.
    * - Liberty
-     - ``riu_ss.lib``, ``riu_tt.lib``, ``riu_ff.lib``: timing model of the ``func`` mode at each corner
+     - ``riu_ss.lib``, ``riu_tt.lib``, ``riu_ff.lib`` and the slice's three: timing models at each corner,
+       through the built clock trees on extracted wires
    * - netlist
-     - ``riu.v`` with ``riu_slice.v``, the routed gate-level Verilog without supplies
+     - ``riu.v`` and ``riu_slice.v``, the routed gate-level Verilog without supplies
    * - SPEF
-     - ``riu_CORNER.spef`` and ``riu_slice_CORNER.spef`` for the slow, typical and fast corners
+     - ``riu.spef`` and ``riu_slice.spef``; the kit has one set of extraction rules, so one SPEF serves
+       every corner
    * - SDC
-     - ``riu_func.sdc`` and ``riu_shift.sdc``, the block's constraints by mode
+     - ``riu_func.sdc`` and ``riu_shift.sdc`` for the block, and the slice's constraints by mode
 
 Figures that rest on the kit's memory models are typical-only and derated by 10%, so they are estimates.
 

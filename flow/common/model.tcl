@@ -7,7 +7,7 @@ foreach liberty $::env(VIEW_LIBERTY) {
 }
 read_db $::env(VIEW_DB)
 
-# A routed slice is timed through its built clock tree on its extracted wires, so its arcs
+# A routed block is timed through its built clock tree on its extracted wires, so its arcs
 # carry the tree's insertion delay; a placed one on estimates with an ideal clock
 set routed $::env(VIEW_ROUTED)
 if {$routed} {
@@ -24,4 +24,4 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -library_name [file rootname [file tail $::env(VIEW_MODEL)]] -cell_name riu_slice $::env(VIEW_MODEL)
+write_timing_model -library_name [file rootname [file tail $::env(VIEW_MODEL)]] -cell_name $::env(VIEW_CELL) $::env(VIEW_MODEL)

@@ -153,7 +153,7 @@ slice-views:
 	@echo "views from $(VIEW_STAGE).odb"
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/riu_slice_views.sdc
 	VIEW_DB=$(SLICE_RESULTS)/$(VIEW_STAGE).odb VIEW_LEF=$(SLICE_VIEWS)/riu_slice.lef \
-	$(LAYOUT_SCRIPT) flow/riu_slice/abstract.tcl > $(SLICE_VIEWS)/lef.log 2>&1
+	$(LAYOUT_SCRIPT) flow/common/abstract.tcl > $(SLICE_VIEWS)/lef.log 2>&1
 	$(if $(filter 3_place 6_final,$(VIEW_STAGE)), \
 	  $(call slice_model,ss,$(SLICE_SLOW_LIBERTY)) && \
 	  $(call slice_model,tt,$(SLICE_TYPICAL_LIBERTY)) && \
@@ -166,6 +166,6 @@ define slice_model
 echo "timing model: $(1)" && \
 VIEW_DB=$(SLICE_RESULTS)/$(VIEW_STAGE).odb VIEW_SDC=$(SLICE_VIEWS)/riu_slice_views.sdc \
 VIEW_ROUTED=$(if $(filter 6_final,$(VIEW_STAGE)),1,0) \
-VIEW_LIBERTY='$(2)' VIEW_MODEL=$(SLICE_VIEWS)/riu_slice_$(1).lib \
-$(LAYOUT_SCRIPT) flow/riu_slice/model.tcl > $(SLICE_VIEWS)/model_$(1).log 2>&1
+VIEW_LIBERTY='$(2)' VIEW_MODEL=$(SLICE_VIEWS)/riu_slice_$(1).lib VIEW_CELL=riu_slice \
+$(LAYOUT_SCRIPT) flow/common/model.tcl > $(SLICE_VIEWS)/model_$(1).log 2>&1
 endef
