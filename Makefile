@@ -49,3 +49,48 @@ test-early: place-slice
 	$(MAKE) --no-print-directory synth-top
 	signoff run signoff/riu_slice.toml --early $(SLICE_RESULTS)/3_place.def -j $(SIGNOFF_CORES) --out $(CI)/riu_slice_early
 	signoff run signoff/riu.toml --early build/riu/synth/riu.v -j $(SIGNOFF_CORES) --out $(CI)/riu_early
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, the project's own checks
+# and the hand-off views. A failed step does not stop the ones after it; the run fails at the
+# end and names them. Only a verdict of SIGNOFF PASS counts as signed off.
+include flow/handoff.mk
+-include scripts/flat_timing.mk
+-include scripts/postroute.mk
+
+SIGNOFF_OUT  := build/signoff
+SIGNOFF_JOBS ?= 12
+SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed_steps
+
+# $(call signoff_step,NAME,COMMAND)
+define signoff_step
+@echo "== $(1)"; ( $(2) ) > $(SIGNOFF_OUT)/$(subst $(space),_,$(1)).log 2>&1 || echo "$(1)" >> $(SIGNOFF_FAILED); \
+tail -3 $(SIGNOFF_OUT)/$(subst $(space),_,$(1)).log
+endef
+space := $(empty) $(empty)
+
+# $(call signoff_level,NAME): the command's run of one level, which passes only with SIGNOFF PASS
+define signoff_level
+signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1); \
+python3 -c "import json, sys; sys.exit(json.load(open('$(SIGNOFF_OUT)/$(1)/report.json'))['verdict'] != 'PASS')"
+endef
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_FAILED)
+	$(call signoff_step,slice layout,$(MAKE) --no-print-directory final-slice slice-views)
+	$(call signoff_step,slice sign-off,$(call signoff_level,riu_slice))
+	$(call signoff_step,top layout,$(MAKE) --no-print-directory synth-top place-top cts-top grt-top route-top final-top)
+	$(call signoff_step,top sign-off,$(call signoff_level,riu))
+	$(call signoff_step,scan shift,$(MAKE) --no-print-directory scan-shift-slice scan-shift-top)
+	$(call signoff_step,four-state reset,$(MAKE) --no-print-directory four-state)
+	$(call signoff_step,slvt share,$(MAKE) --no-print-directory slvt-share)
+	$(call signoff_step,floorplan slice,$(MAKE) --no-print-directory check-floorplan-slice CHECK_SLICE_DEF=$(SLICE_RESULTS)/6_final.def)
+	$(call signoff_step,floorplan top,$(MAKE) --no-print-directory check-floorplan-top CHECK_TOP_DEF=$(RIU_BUILD)/def/6_final.def)
+	$(call signoff_step,flat timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,sensor keep-out,$(MAKE) --no-print-directory check-sensor-keepout)
+	$(call signoff_step,ir drop,$(MAKE) --no-print-directory check-ir)
+	$(call signoff_step,clock tree,$(MAKE) --no-print-directory check-clock-tree)
+	$(call signoff_step,views,$(MAKE) --no-print-directory views)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "make signoff: every step passed"
