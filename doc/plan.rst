@@ -553,7 +553,7 @@ power. So every signal that crosses a slice runs north-south, and every slice ha
    y=34.83   +------------+-+------------+-+------------+-+------------+
              | spine: landing and far-leg registers, sensor, reassembly |
    y=0       +---------------------------------------------------------+
-             x=0          x=136.188      x=272.376      x=408.564  x=532.764
+             x=0          x=136.08       x=272.16       x=408.24   x=532.44
 
 Sizes follow from the slice. The flow computes the outline from the slice's LEF (``flow/riu/outline.py``).
 
@@ -564,14 +564,15 @@ Sizes follow from the slice. The flow computes the outline from the slice's LEF 
   cells, 102 um\ :sup:`2` of taps and 8,146 um\ :sup:`2` of macros (five ``fakeram_256x128`` and four
   ``fakeregfile_128x64``) in a 122.04 x 176.04 um core (21,484 um\ :sup:`2`), which is 53.4%. The die keeps
   1.08 um around the core, so that the pins on its edge stay clear of the grid's straps: 124.2 x 178.2 um.
-- **Row.** The slice pitch is the slice width and a channel of at most 12 um, rounded down to the 0.054 um
-  site: 136.188 um, which leaves 11.988 um channels. The slices stand at x = 0, 136.188, 272.376 and
-  408.564 um, and the die is 532.764 um wide.
+- **Row.** The slice pitch is the slice width and a channel of at most 12 um, rounded down to 0.432 um, the
+  least common multiple of the 0.054 um site and the 0.048 um M5 track, so that every slice's M5 pins stay on
+  the top's tracks: 136.08 um, which leaves 11.88 um channels. The slices stand at x = 0, 136.08, 272.16 and
+  408.24 um, and the die is 532.44 um wide.
 - **Box.** The height is two thirds of the width on the 0.27 um row grid, 355.05 um. The notch is 45.0% by
-  40.0% of the box, from x = 293.004 um and y = 213.03 um.
+  40.0% of the box, from x = 292.842 um and y = 213.03 um.
 - **Legs.** The slices stand from y = 34.83 to 213.03 um, their north edges level with the notch's south face,
-  so the spine is the 532.764 x 34.83 um strip under them. The hub is the west leg above them, 293.004 x
-  142.02 um, and the control pocket is its east 19.98 um (x = 273.024 to 293.004 um).
+  so the spine is the 532.44 x 34.83 um strip under them. The hub is the west leg above them, 292.842 x
+  142.02 um, and the control pocket is its east 19.98 um (x = 272.862 to 292.842 um).
 
 Placement by unit:
 
@@ -583,23 +584,25 @@ Placement by unit:
   on the south edge on M5, 0.24 um apart and centred, in the order of the spine: key lanes, commands and
   reset, ``clk``, responses, credits, unique rows, status and scan. No macro is rotated by 90 degrees.
 - **Hub.** The four ``fakeram7_256x256`` (33.25 x 84 um) stand in one row along the hub's north edge at
-  y = 268.92 um, from x = 19.98 um, unturned with their pins facing west. The first bank leaves 20 um of
+  y = 267.84 um, on a 2.16 um grid that puts their pins on the M4 tracks, from x = 19.98 um, unturned with their pins facing west. The first bank leaves 20 um of
   ingress logic by the sampler pins, and each further bank has a 14 um pin channel on its west side. The
   issue logic lies along the hub's south edge above ``u_slice1``, and the sequencer beside the pocket.
-- **Control pocket.** The AHB-Lite slave, register bank, handshakes, reset synchronizers and the alarm path
-  with its capture, mask and ``throttle`` flops. The AHB-Lite pins and ``hclk`` enter on its east side, the
-  notch's west face, and the fabric clock tree stays inside it.
+- **Control pocket.** The AHB-Lite slave, register bank, handshakes, reset synchronizers and the sensor's
+  settings and report. The AHB-Lite pins and ``hclk`` enter on its east side, the notch's west face, and the
+  fabric clock tree stays inside it.
 - **Spine.** The landing and far-leg registers, credit return register, response FIFOs, reassembly, unique
   readout and the output registers. Keys come down from the issue logic to the landing register on M7 over
   ``u_slice1`` and through the channels beside it. The output registers lie at mid-spine by the output pins.
-- **Sensor.** At (256.392, 9.45) to (276.392, 25.45) um, centred on the die's mid-line under the channel
+- **Sensor.** At (256.23, 9.45) to (276.23, 25.45) um, centred on the die's mid-line under the channel
   between ``u_slice1`` and ``u_slice2``, with a 4 um placement halo and M1 to M5 blockages over it except for
-  the strip of its own pins. Its signals run north through that channel, or over ``u_slice2`` on M7, to the
-  pocket.
+  the strip of its own pins. The alarm's capture, mask and ``throttle`` flops stand beside it in the spine,
+  and ``throttle`` runs north on M7 over ``u_slice2`` to its pin. The settings and the code run north through
+  the channel to the pocket.
 
 During global placement two fences hold the spine's logic in the spine and the control logic (``u_ctrl``) in
 the pocket, and the hub's logic fills the rest of the west leg. The credit counters stand beside the issue
-check in the hub, and only their return register is in the spine. A gate joins a fence when every register,
+check in the hub, and only their return register is in the spine. The alarm's three flops and the
+``throttle`` port buffer are fenced into the spine. A gate joins a fence when every register,
 macro pin and port that its output reaches belongs to it, and a gate shared between regions stays free. The
 fences are released after global placement, so that repair and legalization place the cells that they add
 next to the nets that they serve.
@@ -627,7 +630,7 @@ next to the nets that they serve.
      - centred on the pocket
    * - ``throttle``
      - the notch's south face, on M7
-     - 6 um east of the notch's inner corner, above ``u_slice2``, next to its flop in the pocket
+     - 4 um east of the notch's inner corner, above ``u_slice2``, reaching 1.2 um into the die
 
 The test pins are at the spine's west end because the eight core chains start at the slices' scan inputs and
 ``scan_en`` and ``test_mode`` reach every slice, all on the slices' south edges along the spine. So all the
@@ -660,21 +663,27 @@ power is taken as 6 mW per 256x256, 4 mW per 256x128 and 3 mW per 128x64, 152 mW
      - straps on a 5.4 um pitch, and to the edge buffer's M4 pins
    * - M6
      - straps on a 5.4 um pitch over the whole slice, which are its supply pins
-     - straps on a 5.4 um pitch, and on a 2.2 um pitch over the sensor to its M5 pins
+     - straps on a 5.4 um pitch, over the sensor too, joined to its M5 pins
    * - M7
      -
      - straps on a 10.8 um pitch everywhere, over the slices too, joined to the slices' M6 pins
    * - M8
      -
-     - straps on a 12.5 um pitch
+     - 1.6 um straps on a 5.4 um pitch, 30% of the layer for each rail
    * - M9
      -
-     - two straps under each pad column, 4 um each side of the pads' centre line
+     - four 1.6 um straps under each pad column, 4 um apart and centred on the pads
 
 The top is fed at the tile's bump pads, modelled as feed points on the M9 straps under each pad: 16 um square
 pads, ``VDD`` centred at (25 + 50i, 25 + 50j) um and ``VSS`` at (50 + 50i, 50 + 50j) um from the die's
 southwest corner, so each rail is on a 50 um pitch in both directions. The pads wholly inside the L are 58
-``VDD`` and 50 ``VSS`` pads, each fed at six points on its two straps.
+``VDD`` and 50 ``VSS`` pads. A pad joins its four straps along its whole length, so each strap is fed at five
+points 3.5 um apart, 20 points a pad.
+
+Each slice draws about 44 mW, nearly all of it through the six pads above it, and M7 to M9 have 0.4 ohm a
+square. With two straps under each pad, M8 straps on a 12.5 um pitch and six feed points a pad, the top's
+drop to the slices' pins was 2.1% on ``VDD`` and 2.3% on ``VSS``, so the pads' current now spreads on four
+straps each and on M8 at 30% of the layer.
 
 Test
 ----

@@ -3,12 +3,13 @@ import re
 
 # BUMPS
 # 16 um pads, VDD and VSS alternating, each rail on a 50 um pitch; the VSS pads sit half a pitch
-# off the VDD pads in both directions, and each pad lies over two M9 straps of its net
+# off the VDD pads in both directions, and each pad lies over four M9 straps of its net. The pad
+# joins each strap along its whole length, so each strap gets a feed point every 3.5 um.
 PITCH = 50.0
 PAD = 16.0
 FIRST = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
-STRAP_OFFSETS = (-4.0, 4.0)  # strap centres from the pad centre
-POINT_OFFSETS = (-6.0, 0.0, 6.0)
+STRAP_OFFSETS = (-6.0, -2.0, 2.0, 6.0)  # strap centres from the pad centre
+POINT_OFFSETS = (-7.0, -3.5, 0.0, 3.5, 7.0)
 
 
 def outline(geometry_tcl):
@@ -45,6 +46,10 @@ def main():
                             points.append(f'["M9", {x + strap:g}, {y + offset:g}]')
                 y += PITCH
             x += PITCH
+        if net == "VDD":
+            print("# Feed points of the tile's bumps on the M9 straps, written by flow/riu/bumps.py from the")
+            print("# top's outline: make bumps-top")
+            print("[power]")
         print(f"sources.{net} = [")
         for start in range(0, len(points), 6):
             print("  " + ", ".join(points[start:start + 6]) + ",")

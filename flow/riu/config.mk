@@ -70,6 +70,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 # extraction move it further
 export HOLD_SLACK_MARGIN = 15
 
+# Slew and load are repaired 20% inside their limits, because the routed top's extracted wires
+# came out slower than global routing's estimate (0.342 ns at one pin against the 0.32 ns limit)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # ROUTING AND FINISH
 # Signals stay on M2 to M7 (above), so M8 and M9 carry power only; the stage reports are the
 # project's own

@@ -7,16 +7,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, a fine M5 and M6 mesh for the cells, M7 straps everywhere (over the slices
 # too), and M8 and M9 for the bumps. The tile's bumps are 16 um pads, VDD and VSS alternating,
-# each rail on a 50 um pitch: every pad column gets two M9 straps of its net underneath it.
+# each rail on a 50 um pitch. Each slice draws about 63 mA, nearly all of it through the pads
+# above it, and M7 to M9 have 0.4 ohm a square, so the pads' current must spread on wide metal:
+# M8 carries power only and takes 30% of its layer for each rail, and every pad column gets four
+# M9 straps of its net across the pad's width, 4 um apart and centred on the pad.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.35
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 20.2
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 28.2
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.35
+foreach offset {19 23 27 31} {
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset $offset
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

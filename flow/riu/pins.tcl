@@ -25,10 +25,9 @@ proc riu_ports {buses} {
 }
 
 # A row of pins on an edge that faces west, east, south or north, centred on CENTER
-proc riu_pin_row {names facing edge center pitch layer} {
+proc riu_pin_row {names facing edge center pitch layer {depth 0.4}} {
   set tracks {M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}}
   lassign [dict get $tracks $layer] track_offset track width
-  set depth 0.4
   set start [expr {$center - ([llength $names] - 1) * $pitch / 2.0}]
   set start [expr {$track_offset + round(($start - $track_offset) / $track) * $track}]
   set position $start
@@ -71,8 +70,8 @@ riu_pin_row $outputs south 0 [expr {$die_width / 2}] 0.576 M5
 set fabric [riu_ports {hresetn hsel haddr htrans hwrite hsize hburst hprot hmastlock hready hwdata hclk hreadyout hresp irq hrdata}]
 riu_pin_row [lreverse $fabric] east $notch_x [expr {($notch_y + $die_height) / 2}] 0.576 M4
 
-# THROTTLE, SOUTH END OF THE NOTCH'S WEST FACE
-# The notch's south face lies on u_slice2's north edge, which blocks M1 to M6 right up to the
-# face: a pin there is reached only on M7 from the spine, and global routing overflowed at it.
-# On the west face beside the corner it stands next to its flop in the pocket.
-riu_pin_row {throttle} east $notch_x [expr {$notch_y + 1.0}] 1.0 M4
+# THROTTLE, NOTCH'S SOUTH FACE BY THE INNER CORNER
+# The face lies on u_slice2's north edge, which blocks M1 to M6 right up to it, so the pin is
+# on M7 and its wire comes north over the slice from the throttle flop in the spine. The pin
+# reaches 1.2 um into the die, past the routing cells that the die's edge cuts.
+riu_pin_row {throttle} north $notch_y [expr {$notch_x + 4.0}] 1.0 M7 1.2

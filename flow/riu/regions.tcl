@@ -12,9 +12,25 @@ set block [ord::get_db_block]
 # Made here rather than by the flow's placement step, so that each joins the region of its port
 buffer_ports
 
+# throttle's wire runs north on M7 over u_slice2 from its port buffer in the spine to the pin on
+# the notch's south face. A repair buffer put near the pin would be legalized into the hub beside
+# the notch, from where no wire reaches the pin inside the die, so the net is kept whole and its
+# buffer is made strong enough to drive it.
+set throttle_net [$block findNet throttle]
+foreach iterm [$throttle_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    [$iterm getInst] swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  }
+}
+set_dont_touch [get_nets throttle]
+
 # The credit counters stand beside the issue check in the hub; only their far-leg return
-# register is in the spine
+# register is in the spine. The alarm's capture, mask and throttle flops sit in the spine by
+# the sensor, below the throttle pin.
 proc riu_region_of_name {name} {
+  foreach flop {alarm_captured alarm_unmasked throttle} {
+    if {[string match "u_ctrl.u_sensor_if.$flop\$*" $name]} { return spine }
+  }
   if {[string match u_ctrl.* $name]} { return pocket }
   if {[string match u_spine_credit.credit_return* $name]} { return spine }
   if {[string match u_spine_credit.* $name]} { return hub }
@@ -34,8 +50,10 @@ proc riu_sink_region {iterm} {
   return [riu_region_of_name [$inst getName]]
 }
 
-# A port belongs to the fenced region whose edge holds its pin, else to the hub
+# A port belongs to the fenced region whose edge holds its pin, else to the hub. throttle's
+# pin is reached only from the spine.
 proc riu_port_region {bterm} {
+  if {[$bterm getName] eq "throttle"} { return spine }
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -137,3 +137,9 @@ final-top:
 top-picture:
 	PICTURE_LEF='$(RIU_LEFS)' PICTURE_DEF=$(RIU_BUILD)/def/6_final.def PICTURE_PNG=$(RIU_BUILD)/riu_routed.png \
 		$(OPENROAD_PICTURE) flow/common/pictures.tcl > $(RIU_BUILD)/logs/picture_routed.log 2>&1
+
+# BUMPS
+# Sign-off's feed points under the tile's bumps, from the outline
+.PHONY: bumps-top
+bumps-top: $(RIU_GEOMETRY_TCL)
+	python3 flow/riu/bumps.py --geometry $(RIU_GEOMETRY_TCL) > signoff/riu_bumps.toml
