@@ -29,6 +29,11 @@ ORFS_MAKE = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A script of OpenROAD commands on the router's databases
 LAYOUT_SCRIPT = $(PINNED) $(LAYPNR) -no_init -threads $(TOOL_THREADS) -exit
 
+# EXTRACTION
+# OpenROAD extracts the routed layout for the ECO stage: the router's own extraction read some
+# nets lighter than sign-off's and left pins over their slew limit that only sign-off saw
+OPENROAD_SCRIPT = $(PINNED) $(OPENROAD) -no_init -threads $(TOOL_THREADS) -exit
+
 # PICTURES
 # The router draws nothing, so pictures come from OpenROAD reading a DEF
 OPENROAD_PICTURE = QT_QPA_PLATFORM=offscreen $(PINNED) $(OPENROAD) -no_init -no_splash -threads 4 -exit
