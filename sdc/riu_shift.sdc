@@ -48,12 +48,23 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 # The core control reset comes from hresetn too, straight through its bypass in test mode
 set_input_delay {*}$core_outside -max 3000 -add_delay [get_ports hresetn]
 set_input_delay {*}$core_outside -min 0 -add_delay [get_ports hresetn]
+# The tester times hresetn against each domain that it reaches, by the delay of that domain's
+# clock. A launch on one clock into the other is a crossing: it keeps a bound of half the shift
+# period, and no hold relation.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks hclk] -through [get_ports hresetn] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -through [get_ports hresetn] -to [get_clocks clk]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports hresetn] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -through [get_ports hresetn] -to [get_clocks hclk]
+# In test mode each reset synchronizer's output is its pin through the bypass, so its stages
+# are not read and their first stage keeps no hold relation to the pin
+set_false_path -hold -from [get_ports {rst_n hresetn}] -to [get_pins {u_ctrl.u_core_reset.stage[0]*/D u_ctrl.u_control_reset.stage[0]*/D}]
 
 # CLOCK-DOMAIN CROSSINGS
 # Request, acknowledge, core reset and epoch levels cross into two-flop synchronizers; each first
-# stage must be reached within one core period, and the clocks have no hold relation
-set_max_delay 1000 -ignore_clock_latency -to [get_pins {u_ctrl.*_sync.meta*/D}]
-set_false_path -hold -to [get_pins {u_ctrl.*_sync.meta*/D}]
+# stage must be reached within one core period, and the clocks have no hold relation. rst_n is
+# left out, because in test mode the tester times it like data.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers] -to [get_pins {u_ctrl.*_sync.meta*/D}]
+set_false_path -hold -from [all_registers] -to [get_pins {u_ctrl.*_sync.meta*/D}]
 
 # Held words of the fabric-to-core handshakes are stable from the request until the core has
 # synchronized it, so they only need to arrive within one core period
