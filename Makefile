@@ -29,6 +29,7 @@ test: test-units test-function test-flow test-early
 
 test-units:
 	python3 -m pytest -q -p no:cacheprovider model scripts
+	$(MAKE) --no-print-directory flat-timing-selftest
 
 # The two levels' benches build and run side by side
 test-function:
@@ -80,7 +81,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_FAILED)
 	$(call signoff_step,slice layout,$(MAKE) --no-print-directory final-slice slice-views)
 	$(call signoff_step,slice sign-off,$(call signoff_level,riu_slice))
-	$(call signoff_step,top layout,$(MAKE) --no-print-directory synth-top place-top cts-top grt-top route-top final-top)
+	$(call signoff_step,top layout,$(MAKE) --no-print-directory synth-top place-top cts-top grt-top route-top eco-top final-top)
 	$(call signoff_step,top sign-off,$(call signoff_level,riu))
 	$(call signoff_step,scan shift,$(MAKE) --no-print-directory scan-shift-slice scan-shift-top)
 	$(call signoff_step,four-state reset,$(MAKE) --no-print-directory four-state)

@@ -52,7 +52,7 @@ $(RIU_GEOMETRY_TCL) $(RIU_GEOMETRY_MK) &: flow/riu/outline.py $(RIU_SLICE_LEF) $
 RIU_SOURCES := $(filter-out rtl/riu_slice% rtl/riu_sensor.sv, \
 	$(shell python3 -c "import json; print(' '.join(json.load(open('designs/riu.json'))['files']))"))
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top top-picture
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top top-picture
 
 synth-top: $(RIU_NETLIST)
 
@@ -118,10 +118,47 @@ grt-top:
 
 route-top:
 	test -f $(RIU_RESULTS)/5_1_grt.odb || $(MAKE) --no-print-directory grt-top
-	rm -f $(RIU_RESULTS)/5_2_route.odb $(RIU_RESULTS)/5_3_fillcell.odb $(RIU_RESULTS)/5_route.odb
+	rm -f $(RIU_RESULTS)/5_2_route.odb $(RIU_RESULTS)/5_3_fillcell.odb $(RIU_RESULTS)/5_route.odb \
+		$(RIU_RESULTS)/5_route_routed.odb
 	$(RIU_FLOW) $(RIU_RESULTS)/5_route.odb $(RIU_RESULTS)/5_route.sdc > $(RIU_BUILD)/logs/route.log 2>&1
 	$(call RIU_TREE_REPORT,route,5_route,$(RIU_BUILD)/def/5_route.def,extracted)
 	cat $(RIU_BUILD)/reports/route.summary
+
+# ECO on the routed database, in rounds: the layout is extracted as sign-off extracts it
+# (flow/common/extract.tcl), then the drivers of nets over a slew of 300 ps (the limit is 320 at
+# SS) or over their load limit are upsized and their nets routed again (eco_slew.tcl). A round
+# that changes nothing ends it, and the stage fails if a pin is still over its limit. It replaces
+# 5_route.odb and keeps the routed database before it as 5_route_routed.odb, so the final stage
+# takes the mended one.
+RIU_FILL_CELLS := FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*
+RIU_ECO := $(RIU_BUILD)/eco
+RIU_ECO_ROUNDS := 1 2 3 4
+
+eco-top:
+	test -f $(RIU_RESULTS)/5_route.odb || $(MAKE) --no-print-directory route-top
+	test -f $(RIU_RESULTS)/5_route_routed.odb || cp $(RIU_RESULTS)/5_route.odb $(RIU_RESULTS)/5_route_routed.odb
+	rm -rf $(RIU_ECO) && mkdir -p $(RIU_ECO)
+	cp $(RIU_RESULTS)/5_route_routed.odb $(RIU_ECO)/round_0.odb
+	RIU_RESULTS=$(RIU_ECO) RIU_BUILD=$(RIU_ECO) RIU_STAGE=round_0 \
+		$(LAYOUT_SCRIPT) flow/riu/stage_view.tcl > $(RIU_ECO)/round_0.log 2>&1
+	for round in $(RIU_ECO_ROUNDS); do \
+		previous=$$((round - 1)); \
+		EXTRACT_LEF='$(RIU_LEFS)' EXTRACT_UNITS_LIBERTY=$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
+		EXTRACT_DEF=$(RIU_ECO)/def/round_$$previous.def EXTRACT_SPEF=$(RIU_ECO)/round_$$round.spef \
+			$(OPENROAD_SCRIPT) flow/common/extract.tcl > $(RIU_ECO)/extract_$$round.log 2>&1 || exit 1; \
+		ECO_LIBERTY='$(RIU_LIBS)' ECO_SDC=sdc/riu_func.sdc ECO_SPEF=$(RIU_ECO)/round_$$round.spef ECO_SLEW_TARGET=300 \
+		ECO_DB_IN=$(RIU_ECO)/round_$$previous.odb ECO_DB_OUT=$(RIU_ECO)/round_$$round.odb \
+		ECO_DEF_OUT=$(RIU_ECO)/def/round_$$round.def ECO_SUMMARY=$(RIU_ECO)/round_$$round.summary \
+		FILL_CELLS='$(RIU_FILL_CELLS)' \
+			$(LAYOUT_SCRIPT) flow/riu/eco_slew.tcl > $(RIU_ECO)/round_$$round.log 2>&1 || exit 1; \
+		echo "round $$round: $$(cat $(RIU_ECO)/round_$$round.summary)"; \
+		if [ ! -f $(RIU_ECO)/round_$$round.odb ]; then \
+			cp $(RIU_ECO)/round_$$previous.odb $(RIU_RESULTS)/5_route.odb; \
+			over=$$(cat $(RIU_ECO)/round_$$round.summary.limit); \
+			if [ "$$over" != 0 ]; then echo "eco-top: $$over pins over their limit"; exit 1; fi; \
+			exit 0; fi; \
+	done; \
+	echo "eco-top: still changing after $(lastword $(RIU_ECO_ROUNDS)) rounds, unchecked"; exit 1
 
 # The flow writes 6_final.odb and its DEF before it extracts the parasitics
 final-top:
