@@ -52,7 +52,9 @@ The sensor ``riu_sensor`` (instance ``u_sensor``) is a black box from the analog
 views from the statement of work, in ``views/riu_sensor/``:
 
 - LEF: 20 x 16 um, signal pins ``clk``, ``enable``, ``trim[5:0]``, ``alarm`` and ``code[7:0]`` on M4 at the
-  south edge, ``VDD`` and ``VSS`` on M5, and obstructions on M1 to M5 over the whole macro.
+  south edge, ``VDD`` and ``VSS`` on M5, and obstructions on M1 to M5 over the whole macro. M3 alone leaves
+  a 0.24 um strip open beside each signal pin, so that the pins are reached by M3 from the south. With the
+  same strips open on M5, other nets dropped from M6 to M5 inside them, up to 0.13 um over the sensor.
 - Liberty for the slow, typical and fast corners: ``alarm`` and ``code`` valid 300 ps after ``clk``, with no
   minimum delay (the fast view has them change at the clock edge), ``enable`` and ``trim`` with 150 ps setup
   and 30 ps hold, and 1.5 mW.

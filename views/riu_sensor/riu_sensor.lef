@@ -202,25 +202,7 @@ MACRO riu_sensor
       RECT 16.956 0.000 17.436 0.240 ;
       RECT 17.916 0.000 20.000 0.240 ;
     LAYER M5 ;
-      RECT 0.000 0.240 20.000 16.000 ;
-      RECT 0.000 0.000 2.076 0.240 ;
-      RECT 2.556 0.000 3.036 0.240 ;
-      RECT 3.516 0.000 3.996 0.240 ;
-      RECT 4.476 0.000 4.956 0.240 ;
-      RECT 5.436 0.000 5.916 0.240 ;
-      RECT 6.396 0.000 6.876 0.240 ;
-      RECT 7.356 0.000 7.836 0.240 ;
-      RECT 8.316 0.000 8.796 0.240 ;
-      RECT 9.276 0.000 9.756 0.240 ;
-      RECT 10.236 0.000 10.716 0.240 ;
-      RECT 11.196 0.000 11.676 0.240 ;
-      RECT 12.156 0.000 12.636 0.240 ;
-      RECT 13.116 0.000 13.596 0.240 ;
-      RECT 14.076 0.000 14.556 0.240 ;
-      RECT 15.036 0.000 15.516 0.240 ;
-      RECT 15.996 0.000 16.476 0.240 ;
-      RECT 16.956 0.000 17.436 0.240 ;
-      RECT 17.916 0.000 20.000 0.240 ;
+      RECT 0.000 0.000 20.000 16.000 ;
   END
 END riu_sensor
 
