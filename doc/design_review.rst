@@ -3,6 +3,7 @@ Gregale-RIU design review
 
 The plan was reviewed against the statement of work by working concrete cases through it, in three rounds:
 the first plan (R1 to R10), the fixed plan (S1 to S4), and the specification written from it (P1 to P7).
+The layout runs then showed three faults of the plan's own figures (P8 to P10).
 The protocol models then checked the credit, queue and dedup rules of the specification, and the
 counterexample to each rule that we did not choose is a row too (M1 to M7). Each row gives the failing case,
 its severity, the fix or the reason for none, and the run that covers it.
@@ -170,6 +171,30 @@ model's own tests (``python3 -m pytest model/test_riu_ref.py``) pass, 26 of 26.
      - Fixed: both valids are gated with the synchronized core reset like ``smp_ready``, and the list-full
        check comes first.
      - ``reset_core``, ``reset_sweep``, ``overflow`` (passes)
+   * - P8
+     - The plan built each slice for a clock insertion delay of 150 ps at SS. The routed slice's tree needs
+       five levels, because a gated branch is an ICG and a leaf buffer behind it, and puts its registers at
+       166 to 186 ps, so 1,947 of 4,218 clock pins miss 150 +- 25 ps.
+     - low
+     - The stated delay is 175 ps +- 25 ps at SS, the value of the routed slice, to which the top's tree is
+       balanced; the slice's views carry it.
+     - ``make check-clock-tree`` (slice and top, every corner)
+   * - P9
+     - The sensor's stand-in LEF left 0.24 um strips open on M3 and M5 beside each signal pin. The router
+       dropped 6 other nets from M6 to M5 inside the M5 strips, up to 0.13 um over the sensor, against the
+       keep-out of no M1 to M5 wire over it.
+     - medium
+     - M5 is obstructed over the whole sensor; its pins are reached on M3 from the south.
+     - ``make check-sensor-keepout`` on the routed top
+   * - P10
+     - The plan took an unrepeated M7 wire across a slice as 12.5 ohm and 0.147 fF a um, the platform's
+       figures. Extracted between the many M7 wires over the slices it has about 0.27 fF a um, and 200 um
+       hub-to-spine wires reached 0.30 to 0.37 ns of slew against 0.32, after repair had judged them by the
+       platform's figures.
+     - medium
+     - Repair after global routing takes 0.27 fF a um for M7, so that it puts repeaters in the channels,
+       and an ECO stage upsizes drivers on the routed top against sign-off's extraction.
+     - sign-off ``electrical`` on the routed top
    * - M1
      - With the table written two cycles after the decision, one key offered in four successive cycles over
        an earlier batch's entry under cleared valid bits: the fourth decision reads its row in the cycle of

@@ -479,8 +479,9 @@ The clocks are asynchronous to each other. Every crossing goes through ``riu_syn
 ``scan_en`` and ``test_mode`` high.
 
 ``clk`` enters at the south end of the hub's west face. The top's tree runs a trunk down to the spine and
-along it, and up into the hub. Each slice is built for a clock insertion delay of 150 ps at the slow corner,
-from its ``clk`` pin to its registers and macro clock pins, within 25 ps. The slice's timing views carry the
+along it, and up into the hub. Each slice is built for a clock insertion delay of 175 ps at the slow corner,
+from its ``clk`` pin to its registers and macro clock pins, within 25 ps. Its tree needs five levels,
+because a gated branch is a clock gate and a leaf buffer behind it (review P8). The slice's timing views carry the
 measured value, and the top's tree delivers the registers that talk to slices at the slices' register
 arrival. Port budgets count from the mean clock arrival at the port registers, and every port register lies
 within 50 ps of that mean (5% of the period). The input, output and ``throttle`` registers are placed by
@@ -637,8 +638,10 @@ The test pins are at the spine's west end because the eight core chains start at
 tester's pins (``clk``, ``rst_n`` and scan) are on the west edge. The west edge between the spine and the
 hub is ``u_slice0``'s side, which has no pins.
 
-Layers: slices route on M1 to M6, the top on M1 to M7, and M8 and M9 carry power only. An unrepeated M7 wire
-across a slice (178 um) adds about 22 ps of wire RC (12.5 ohm and 0.147 fF per um). About 250 top signals
+Layers: slices route on M1 to M6, the top on M1 to M7, and M8 and M9 carry power only. An M7 wire across a
+slice (178 um) has about 12.5 ohm and, between the other M7 wires over the slice, 0.27 fF per um once
+extracted, so a hub-to-spine wire of 200 um needs a repeater in a channel to stay under the slew limit
+(review P10). About 250 top signals
 cross the slices, against about 1,700 M7 tracks over each slice that the M7 straps leave free.
 
 Power

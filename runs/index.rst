@@ -108,6 +108,27 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - 0
      - 0
      - 22,205 cells, 54.2% of the core
+   * - :doc:`top-route-2`
+     - 3579676 (second pass), 50cc4da (third pass)
+     - ``riu``
+     - GDS, ECO stage, sign-off of every check but DRC (28 pass); DRC passed on the second pass
+     - +31.9 (+69.6 at sign-off)
+     - 0
+     - +12.9 at FF (+12.0 at sign-off)
+     - one edge into the reserve
+     - 0 judged markers on the second pass (389 of 1,944 windows)
+     - 25,186 cells, 9 macros
+   * - :doc:`rtl-freeze`
+     - e872aff
+     - both levels
+     - RTL freeze
+     -
+     -
+     -
+     -
+     -
+     - 18,417 and 16,665 synthesized cells
 
 Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). Both
-levels have reached GDS; the top's first sign-off fails in the items of :doc:`top-route-1`.
+levels have reached GDS; on its third pass the top passes every check of the sign-off command that was run,
+all but DRC (:doc:`top-route-2`).

@@ -1,4 +1,20 @@
 name,figure,value
+riu,bench_alarm_cycles,3
+riu,bench_batch_cycles,4536
+riu,bench_scatter_ids_per_cycle,4
+riu,cell_area_um2,3891.75
+riu,core_area_um2,189043
+riu,die_area_um2,189043
+riu,excepted_endpoints,824
+riu,exceptions,25
+riu,hold_slack_ns,0.012006
+riu,max_delays_ns,8
+riu,period_ns,1
+riu,power_mw,228.503
+riu,setup_slack_ns,0.069617
+riu,synth_cells,16665
+riu,timed_endpoints,22805
+riu,wire_length_um,670623
 riu_slice,bench_alarm_cycles,3
 riu_slice,bench_batch_cycles,4536
 riu_slice,bench_scatter_ids_per_cycle,4
