@@ -132,7 +132,8 @@ foreach corner {slow fast} variable {REPORT_SLOW_LIBERTY REPORT_FAST_LIBERTY} {
     if {![string match *riu_slice* [file tail $liberty]]} continue
     set text [read [set channel [open $liberty]]]
     close $channel
-    if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    # A table of the clock pin's slew, or a single value; the first entry is at the least slew
+    if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\([a-z_0-9]+\) \{\s*values\("([0-9.]+)[,"]} $text -> value]} {
       dict set insertion $corner $value
     }
   }
