@@ -576,9 +576,11 @@ def check_slice(report, design, macros, settings, netlist, reset_paths, sync_pat
     check_settings_die(report, design, settings)
     complete = check_lef_coverage(report, design, macros)
 
-    # Utilization: cells, taps and macros over the slice area
+    # Utilization: cells, taps and macros over the slice area. Fill and decap cells (class CORE
+    # SPACER) of a routed slice are left out.
     area = sum(macros[component.master].width * macros[component.master].height
-               for component in design.components.values() if component.master in macros)
+               for component in design.components.values()
+               if component.master in macros and macros[component.master].kind != "CORE SPACER")
     die_area = polygon_area(design.die)
     if not complete or die_area <= 0:
         report.add(False, "utilization", "cannot be measured: masters without LEF or no die")
