@@ -128,7 +128,17 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      -
      -
      - 18,417 and 16,665 synthesized cells
+   * - :doc:`signoff-clean-1`
+     - e649a51 (slice floorplan check at 03e101d)
+     - both levels, ``make signoff`` from a clean checkout
+     - GDS, SIGNOFF PASS at both levels, every own check
+     - +69.6 at sign-off (top), +62.1 (slice)
+     - 0
+     - +12.0 (top), +11.2 (slice)
+     - one edge into the reserve
+     - 0 judged markers at both levels
+     - 114,006 cells, 45 macros
 
 Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). Both
-levels have reached GDS; on its third pass the top passes every check of the sign-off command that was run,
-all but DRC (:doc:`top-route-2`).
+levels are signed off: ``make signoff`` from a clean checkout gives SIGNOFF PASS at each
+(:doc:`signoff-clean-1`).

@@ -10,52 +10,51 @@ unique list: 40 SRAM macros in all.
 
 ![Routed top level: four slices in the south leg, the hub with the edge buffer to the north, the notch at the northeast](runs/riu_routed.png)
 
-The design is **not signed off** yet: the top has not had a whole sign-off run with DRC on its last layout.
-The slice partition `riu_slice` passes its whole sign-off run (SIGNOFF PASS, 28 checks,
-[slice-signoff-pass](runs/slice-signoff-pass.rst), again at commit e872aff). The top level `riu` is routed
-to GDS on its L-shaped floorplan, and on its third layout every check of the sign-off command but DRC
-passes (28 checks, [top-route-2](runs/top-route-2.rst), commit 50cc4da); DRC passed on the second layout.
-The RTL is frozen at commit e872aff ([rtl-freeze](runs/rtl-freeze.rst)).
+The design is **signed off**: `make signoff` on a clean checkout of commit e649a51 gave SIGNOFF PASS for the
+slice partition `riu_slice` (28 checks) and for the top level `riu` (30 checks, DRC included), and every
+one of the project's own checks passed, the slice's floorplan check after a fix to the check itself
+([signoff-clean-1](runs/signoff-clean-1.rst)). The RTL is frozen at commit e872aff
+([rtl-freeze](runs/rtl-freeze.rst)).
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, 1.0 GHz, slice | slack >= 0 | +62.1 ps at sign-off, extracted, 5% OCV | [slice-signoff-pass](runs/slice-signoff-pass.rst) | e872aff |
-| hold at FF, slice | slack >= 0 | +11.2 ps at sign-off | [slice-signoff-pass](runs/slice-signoff-pass.rst) | e872aff |
-| setup, top, `func` and `shift`, every corner | slack >= 0 | +69.6 ps (`func`, SS) | [top-route-2](runs/top-route-2.rst) | 50cc4da |
-| hold, top, `func` and `shift`, every corner | slack >= 0 | +12.0 ps (FF) | [top-route-2](runs/top-route-2.rst) | 50cc4da |
-| flat timing across both levels, every mode and corner | slack >= 0 | setup +26.4 ps, hold +11.0 ps (`make flat-timing`) | [top-route-2](runs/top-route-2.rst) | 50cc4da |
-| batch of 4,096 edges, 1,024 unique IDs | <= 5,400 cycles | 4,536 cycles (`bench_batch_cycles`) | [bench-first-pass](runs/bench-first-pass.rst) | ca3c165 |
-| scatter rate | >= 3.5 keys a cycle | 4.0 (`bench_scatter_ids_per_cycle`) | [bench-first-pass](runs/bench-first-pass.rst) | ca3c165 |
-| alarm to `throttle` | <= 3 cycles | 3 (`bench_max_alarm_cycles`) | [bench-first-pass](runs/bench-first-pass.rst) | ca3c165 |
-| slice utilization | 53% | 54.2% of the core, routed | [slice-signoff-pass](runs/slice-signoff-pass.rst) | 3ae16c7 |
-| channels between slices | <= 12 um | 11.88 um, routed | [top-route-2](runs/top-route-2.rst) | 50cc4da |
-| SLVT share | <= 32% of cells | slice 3.6%, top 5.3% (routed) | [slice-route-1](runs/slice-route-1.rst), [top-route-2](runs/top-route-2.rst) | 1858697, 50cc4da |
-| static IR drop in a slice | 1.0% of the 2.5% per rail | 0.57% | [slice-signoff-pass](runs/slice-signoff-pass.rst) | 3ae16c7 |
-| static IR drop, top to the slices' pins | 1.5% | 1.43% on `VDD`, 1.22% on `VSS` | [top-route-2](runs/top-route-2.rst) | 50cc4da |
-| IR drop summed over both levels | 2.5% per rail | 2.00% on `VDD`, 1.76% on `VSS` (`make check-ir`) | [top-route-2](runs/top-route-2.rst) | 50cc4da |
-| IR drop at the sensor's supply pins | 1.5% | 1.03% on `VSS` (`make check-ir`) | [top-route-2](runs/top-route-2.rst) | 50cc4da |
-| sensor keep-out | no cell within 4 um, no M1 to M5 wire over it | met (`make check-sensor-keepout`) | [top-route-2](runs/top-route-2.rst) | 50cc4da |
-| clock trees | slice 175 +- 25 ps at SS, port registers within 50 ps of their mean, top balanced to the slices | met at SS, TT and FF (`make check-clock-tree`) | [top-route-2](runs/top-route-2.rst) | 50cc4da |
-| size | about 115,000 cells | 4 x 22,205 slice cells + 25,186 top cells = 114,006, routed | [rtl-freeze](runs/rtl-freeze.rst) | 50cc4da |
+| setup at SS, 1.0 GHz, slice | slack >= 0 | +62.1 ps at sign-off, extracted, 5% OCV | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| hold, slice, every corner | slack >= 0 | +11.2 ps (FF) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| setup, top, `func` and `shift`, every corner | slack >= 0 | +69.6 ps (`func`, SS) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| hold, top, `func` and `shift`, every corner | slack >= 0 | +12.0 ps (FF) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| flat timing across both levels, every mode and corner | slack >= 0 | setup +26.4 ps, hold +11.0 ps (`make flat-timing`) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| batch of 4,096 edges, 1,024 unique IDs | <= 5,400 cycles | 4,536 cycles (`bench_batch_cycles`) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| scatter rate | >= 3.5 keys a cycle | 4.0 (`bench_scatter_ids_per_cycle`) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| alarm to `throttle` | <= 3 cycles | 3 (`bench_max_alarm_cycles`) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| slice utilization | 53% | 52.6% of the die (cells, taps and memories), routed | [signoff-clean-1](runs/signoff-clean-1.rst) | 03e101d |
+| channels between slices | <= 12 um | 11.88 um, routed | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| SLVT share | <= 32% of cells | 3.94% of 114,006 cells (slice 3.6%, top 5.3%) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| static IR drop in a slice | 1.0% of the 2.5% per rail | 0.57% | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| static IR drop, top to the slices' pins | 1.5% | 1.43% on `VDD`, 1.22% on `VSS` | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| IR drop summed over both levels | 2.5% per rail | 2.00% on `VDD`, 1.76% on `VSS` (`make check-ir`) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| IR drop at the sensor's supply pins | 1.5% | 0.48% on `VDD`, 1.03% on `VSS` (`make check-ir`) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| sensor keep-out | no cell within 4 um, no M1 to M5 wire over it | met (`make check-sensor-keepout`) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| clock trees | slice 175 +- 25 ps at SS, port registers within 50 ps of their mean, top balanced to the slices | slice 166 to 186 ps; port registers within 30.2 ps; balance within 38.3 ps (`make check-clock-tree`) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers judged at both levels; LVS traced clean | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| size | about 115,000 cells | 4 x 22,205 slice cells + 25,186 top cells = 114,006, routed | [rtl-freeze](runs/rtl-freeze.rst) | e649a51 |
 | mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 at the top | [bench-mutants](runs/bench-mutants.rst) | 88abc9f |
-| sign-off | SIGNOFF PASS at both levels | `riu_slice` PASS; `riu` 28 of 28 checks pass without DRC (DRC passed on the second layout) | [slice-signoff-pass](runs/slice-signoff-pass.rst), [top-route-2](runs/top-route-2.rst) | e872aff, 50cc4da |
+| sign-off | SIGNOFF PASS at both levels | `riu_slice` PASS (28 checks), `riu` PASS (30 checks) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
 
 Timing through the memories rests on the kit's typical-only SRAM models with a 10% derate, so those
 figures are estimates. The run table is [runs/index.rst](runs/index.rst).
 
 ## Open
 
-- The top's last layout has not had a whole sign-off run with DRC; `make signoff` from a clean checkout
-  gives it.
 - The relabel lanes stall on a set's spill flag even for a key found at home, so about 7 in 100,000 nominal
   batches may exceed 5,400 cycles (specification review P2, in the review table).
 - One mutant survives that no input at the top's ports can show (run record bench-mutants).
 - The locked limits plan 50,000 cells per slice and 30,000 at the top, against the statement of work's
   estimates of 25,000 and 15,000; the sign-off size bar uses the locked figures.
+- DRC is sampled: the command checked 389 of the top's 1,944 windows and 47 of the slice's 234.
 - The SDCs set no clock-path slew limit, so no clock-pin slew script of our own runs; sign-off's `clocks`
-  check bounds clock-pin slew at 60 ps at TT.
+  check bounds clock-pin slew at 60 ps at TT (31.0 ps measured).
 - The router's extraction reads some nets lighter than sign-off's; the ECO stage extracts with OpenROAD
   for that reason ([tools/README.rst](tools/README.rst)).
 
@@ -82,7 +81,7 @@ PASS.
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS at every level
 is signed off. Synthesis, layout, simulation and equivalence run on the tools named in
-[tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD for pictures,
+[tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD for pictures and the ECO stage's extraction,
 Verilator, Python 3 with pytest, and rumur for the Murphi models.
 
 ## Layout of the repository
