@@ -93,3 +93,9 @@ min = 3.5
 [[goal]]
 figure = "bench_max_alarm_cycles"
 max = 3
+
+# OUTLINE
+# The L-shaped die that four slices at 53% utilization give (bounding box of 532.44 x 355.05 um)
+[[goal]]
+figure = "die_area_um2"
+max = 189100

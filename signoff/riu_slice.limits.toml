@@ -21,3 +21,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# OUTLINE
+# The slice die at 53% utilization of its core (124.2 x 178.2 um)
+[[goal]]
+figure = "die_area_um2"
+max = 22140
