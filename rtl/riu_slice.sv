@@ -314,4 +314,19 @@ module riu_slice #(
     .ulist_data    (ulist_data)
   );
 
+  // PORT RULE
+  // A command reaches the slice only in a cycle without keys (interface specification, slice
+  // ports). The ingress queue would rank such a command after the keys, but no sender may rely
+  // on it. The check is armed by the first reset, so a power-up state is not judged.
+  logic port_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_armed <= 1'b1;
+    end
+  end
+
+  command_without_keys : assert property (@(posedge clk) disable iff (rst || !port_armed)
+    cmd_valid |-> (key_valid == 4'd0));
+
 endmodule

@@ -85,10 +85,10 @@ module riu_slice_relabel (
   assign search_key_next = ((state == LOOKUP) && !needs_stop) ? candidate_key : {lane_key[1], lane_key[0]};
 
   // STALL
-  // A lane whose home set has spilled holds both lanes, so answers keep their order. The stall
-  // waits for the spill flag alone, not for the compare, so the queue release stays short; a
-  // lane that found its key anyway is answered without probes.
-  assign needs_stop = (state == LOOKUP) && ((lane_valid & read_spill) != 2'b00);
+  // Only a lane on the slow path holds both lanes, so answers keep their order: its key is in
+  // neither its home set nor the overflow store, and its home set has spilled. A key found at
+  // home or in the store is answered at once, whatever its set's spill flag.
+  assign needs_stop = (state == LOOKUP) && (slow != 2'b00);
   assign stall = (state != LOOKUP) || needs_stop;
   assign busy = (lane_valid != 2'b00) || (state != LOOKUP);
 
@@ -134,7 +134,7 @@ module riu_slice_relabel (
       case (state)
         LOOKUP: begin
           if (needs_stop) begin
-            state <= (slow != 2'b00) ? PROBE_READ : ANSWER;
+            state <= PROBE_READ;
           end
         end
         PROBE_READ: begin
@@ -231,5 +231,10 @@ module riu_slice_relabel (
 
   // Keys leave the queue only while the lanes can take them
   assert property (@(posedge clk) disable iff (rst || !armed) (active && (pop_valid != 2'b00)) |-> !stall);
+
+  // Lanes whose keys are all found at home or in the store never stall, and a stall always probes
+  assert property (@(posedge clk) disable iff (rst || !armed)
+    ((state == LOOKUP) && ((lane_valid & ~found) == 2'b00)) |-> !stall);
+  assert property (@(posedge clk) disable iff (rst || !armed) needs_stop |=> (state == PROBE_READ));
 
 endmodule
