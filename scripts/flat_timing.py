@@ -8,6 +8,7 @@ from pathlib import Path
 INPUTS = ("top_netlist", "top_spef", "slice_netlist", "slice_spef")
 REQUIRED = ("mode", "corner", "cells", "unannotated_drivers", "unannotated_loaded", "partial_drivers",
             "setup", "hold", "unconstrained_endpoints", "unclocked_register_pins", "runtime_s", "status")
+SENSOR_PINS = ("enable", "trim", "alarm", "code")
 PATH_HEAD = re.compile(r"^(Startpoint|Endpoint): (.*)$")
 PATH_SLACK = re.compile(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)")
 
@@ -26,6 +27,7 @@ class Session:
         self.levels = {}
         self.references = {}
         self.means = {}
+        self.sensor = {}
         self.exit_status = None
         self.wall_s = None
         self.problems = []
@@ -81,6 +83,8 @@ class Session:
                 self.figures[f"endpoints_{values[0]}"] = values[1]
             elif key in ("setup", "hold") and len(values) == 2:
                 self.figures[key], self.figures[f"{key}_tns"] = values
+            elif key == "sensor" and len(values) == 5:
+                self.sensor[(values[0], values[1])] = values[2:]
             elif key == "check_setup":
                 continue
             elif len(values) == 1:
@@ -131,6 +135,18 @@ class Session:
             if (slack is not None and slack < 0) or negative:
                 self.fail(f"{name} slack {figure(slack)} ps, TNS {self.figures.get(f'{name}_tns')} ps: "
                           + ("; ".join(negative) or "no kind of check named"))
+
+        # The sensor's interface: setup and hold into enable and trim, and out of alarm and code
+        for pin in SENSOR_PINS:
+            for name in ("setup", "hold"):
+                record = self.sensor.get((pin, name))
+                if record is None:
+                    self.fail(f"no sensor figure for {pin} {name}")
+                    continue
+                try:
+                    float(record[0])
+                except ValueError:
+                    self.fail(f"sensor figure {pin} {name} is not a number: {record[0]!r}")
 
         unannotated = self.number("unannotated_loaded")
         if unannotated:
@@ -193,6 +209,11 @@ def session_report(session):
         pairs = [f"{values[index]} {values[index + 2]} ps over {values[index + 1]} registers"
                  for index in range(0, len(values) - 2, 3)]
         lines.append(f"mean arrival of {clock}: " + ", ".join(pairs))
+    if session.sensor:
+        lines.append("")
+        lines.append("sensor interface (sensor.rpt):")
+        for (pin, name), (slack, start, end) in sorted(session.sensor.items()):
+            lines.append(f"  {pin:6} {name:5} {slack:>8} ps  {start}  ->  {end}")
     for side, report in (("setup", "setup.rpt"), ("hold", "hold.rpt")):
         lines.append("")
         lines.append(f"worst {side} paths ({report}):")
@@ -286,6 +307,13 @@ def judge(folder, sessions, slices, inputs, summary):
         worst = [session.levels.get((side, level), ["-"])[0]
                  for side, level in (("max", "top"), ("max", "slices"), ("min", "top"), ("min", "slices"))]
         lines.append(f"{session.mode:6} {session.corner:6} {worst[0]:>10} {worst[1]:>12} {worst[2]:>9} {worst[3]:>11}")
+    lines.append("")
+    lines.append("Sensor interface (worst slack in ps into enable and trim, out of alarm and code):")
+    lines.append(f"{'mode':6} {'corner':6} " + " ".join(f"{pin + ' ' + name:>13}" for pin in SENSOR_PINS
+                                                     for name in ("setup", "hold")))
+    for session in read:
+        lines.append(f"{session.mode:6} {session.corner:6} " + " ".join(
+            f"{session.sensor.get((pin, name), ['-'])[0]:>13}" for pin in SENSOR_PINS for name in ("setup", "hold")))
     lines.append("")
     lines.append("fail: failing endpoints; rec/rem: worst recovery or removal slack; endpoints: timed for setup/hold;")
     lines.append("unconstr: unconstrained endpoints; unannot: drivers with loads and no parasitics/all drivers without")

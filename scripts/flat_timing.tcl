@@ -216,6 +216,36 @@ foreach side {max min} name {setup hold} {
   record $name [ps [sta::worst_slack_cmd $side]] [ps [sta::total_negative_slack_cmd $side]]
 }
 
+# SENSOR INTERFACE
+# The worst setup and hold slack into the sensor's enable and trim pins (its own checks) and out
+# of its alarm and code pins (launched by its clock), each with the far end of that path
+set sensor_file [open $out/sensor.rpt w]
+foreach {name option pattern} {enable -to u_sensor/enable trim -to u_sensor/trim* \
+    alarm -through u_sensor/alarm code -through u_sensor/code*} {
+  set pins [get_pins -quiet $pattern]
+  if {![llength $pins]} {
+    error "no sensor pin matches $pattern"
+  }
+  foreach side {max min} label {setup hold} {
+    set paths [find_timing_paths $option $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      error "no timed $label path $option $pattern"
+    }
+    set path [lindex $paths 0]
+    with_output_to_variable text {
+      report_checks $option $pins -path_delay $side -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+    }
+    if {![regexp {Startpoint: (\S+)} $text -> start]} {
+      error "the $label report $option $pattern names no startpoint"
+    }
+    set end [get_full_name [[$path vertex] pin]]
+    record sensor $name $label [ps [$path slack]] $start $end
+    puts $sensor_file "== $name $label"
+    puts $sensor_file $text
+  }
+}
+close $sensor_file
+
 # REPORTS
 # The worst paths of each path group, with the clock paths expanded
 report_checks -path_delay max -format full_clock_expanded -group_path_count 5 -endpoint_path_count 1 \
