@@ -18,6 +18,12 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
 }
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_SOURCES)
 
+# UNITS
+# For the cell count by unit only: every module is kept, so each one's cells are counted apart
+if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS)} {
+  set_keep_hierarchy -all
+}
+
 # REGISTERS
 # Every register of the RTL keeps its cell, name and polarity, so the sign-off's
 # register-by-register proof against the RTL can pair them
