@@ -180,3 +180,16 @@ top-picture:
 .PHONY: bumps-top
 bumps-top: $(RIU_GEOMETRY_TCL)
 	python3 flow/riu/bumps.py --geometry $(RIU_GEOMETRY_TCL) > signoff/riu_bumps.toml
+
+# CELLS BY UNIT
+# A synthesis of the top's RTL with every module kept, only to count the cells of each unit for
+# the plan's size table; layout takes the flat netlist, which optimizes across the units. The
+# SDC's exceptions name flat register paths that the kept modules do not have, so synthesis drops
+# them with warnings and a non-zero exit; the count needs only the cell report of this run.
+RIU_UNITS := $(RIU_BUILD)/units
+.PHONY: cells-by-unit
+cells-by-unit: export SYNTH_KEEP_UNITS = 1
+cells-by-unit: $(RIU_SLICE_LIB) $(RIU_SENSOR_LIB)
+	rm -rf $(RIU_UNITS)
+	-$(call synthesis,riu,$(RIU_SOURCES),sdc/riu_func.sdc,$(RIU_UNITS),,$(RIU_LIBS),$(RIU_LEFS),$(ASAP7_DONT_USE_SYNTH))
+	python3 flow/common/unit_cells.py $(RIU_UNITS)/cells.txt | tee $(RIU_UNITS)/units.txt
