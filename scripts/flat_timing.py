@@ -9,6 +9,7 @@ INPUTS = ("top_netlist", "top_spef", "slice_netlist", "slice_spef")
 REQUIRED = ("mode", "corner", "cells", "unannotated_drivers", "unannotated_loaded", "partial_drivers",
             "setup", "hold", "unconstrained_endpoints", "unclocked_register_pins", "runtime_s", "status")
 SENSOR_PINS = ("enable", "trim", "alarm", "code")
+ALARM_STAGES = ("capture", "mask", "throttle_flop", "port")
 PATH_HEAD = re.compile(r"^(Startpoint|Endpoint): (.*)$")
 PATH_SLACK = re.compile(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)")
 
@@ -28,6 +29,7 @@ class Session:
         self.references = {}
         self.means = {}
         self.sensor = {}
+        self.alarm = {}
         self.exit_status = None
         self.wall_s = None
         self.problems = []
@@ -83,6 +85,8 @@ class Session:
                 self.figures[f"endpoints_{values[0]}"] = values[1]
             elif key in ("setup", "hold") and len(values) == 2:
                 self.figures[key], self.figures[f"{key}_tns"] = values
+            elif key == "alarm_stage" and len(values) == 3:
+                self.alarm[values[0]] = values[1:]
             elif key == "sensor" and len(values) == 5:
                 self.sensor[(values[0], values[1])] = values[2:]
             elif key == "check_setup":
@@ -147,6 +151,11 @@ class Session:
                     float(record[0])
                 except ValueError:
                     self.fail(f"sensor figure {pin} {name} is not a number: {record[0]!r}")
+
+        # Each flop stage from the sensor's alarm pin to the throttle port
+        for stage in ALARM_STAGES:
+            if stage not in self.alarm:
+                self.fail(f"no alarm stage figure for {stage}")
 
         unannotated = self.number("unannotated_loaded")
         if unannotated:
@@ -314,6 +323,12 @@ def judge(folder, sessions, slices, inputs, summary):
     for session in read:
         lines.append(f"{session.mode:6} {session.corner:6} " + " ".join(
             f"{session.sensor.get((pin, name), ['-'])[0]:>13}" for pin in SENSOR_PINS for name in ("setup", "hold")))
+    lines.append("")
+    lines.append("Alarm to throttle (worst setup/hold slack in ps of each flop stage, from the sensor's alarm pin):")
+    lines.append(f"{'mode':6} {'corner':6} " + " ".join(f"{stage:>15}" for stage in ALARM_STAGES))
+    for session in read:
+        lines.append(f"{session.mode:6} {session.corner:6} " + " ".join(
+            f"{'/'.join(session.alarm.get(stage, ['-', '-'])):>15}" for stage in ALARM_STAGES))
     lines.append("")
     lines.append("fail: failing endpoints; rec/rem: worst recovery or removal slack; endpoints: timed for setup/hold;")
     lines.append("unconstr: unconstrained endpoints; unannot: drivers with loads and no parasitics/all drivers without")

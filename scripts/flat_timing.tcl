@@ -246,6 +246,40 @@ foreach {name option pattern} {enable -to u_sensor/enable trim -to u_sensor/trim
 }
 close $sensor_file
 
+# ALARM TO THROTTLE
+# Each flop stage from the sensor's alarm pin to the throttle port: the capture flop, the mask
+# stage, the throttle flop and the port, with the worst setup and hold slack of each
+set alarm_stages [list \
+  capture {-through u_sensor/alarm} {u_ctrl.u_sensor_if.alarm_captured$_*/D} \
+  mask {-from u_ctrl.u_sensor_if.alarm_captured$_*/CLK} {u_ctrl.u_sensor_if.alarm_unmasked$_*/D} \
+  throttle_flop {-from u_ctrl.u_sensor_if.alarm_unmasked$_*/CLK} {u_ctrl.u_sensor_if.throttle$_*/D} \
+  port {-from u_ctrl.u_sensor_if.throttle$_*/CLK} throttle]
+set alarm_file [open $out/alarm_stages.rpt w]
+foreach {name from to} $alarm_stages {
+  lassign $from option pattern
+  set from_pins [get_pins -quiet $pattern]
+  set to_objects [expr {$to eq "throttle" ? [get_ports -quiet $to] : [get_pins -quiet $to]}]
+  if {![llength $from_pins] || ![llength $to_objects]} {
+    error "alarm stage $name: no pin matches $pattern or $to"
+  }
+  set figures {}
+  foreach side {max min} label {setup hold} {
+    set paths [find_timing_paths $option $from_pins -to $to_objects -path_delay $side -group_path_count 1 \
+      -endpoint_path_count 1]
+    if {![llength $paths]} {
+      error "alarm stage $name: no timed $label path"
+    }
+    lappend figures [ps [[lindex $paths 0] slack]]
+    with_output_to_variable text {
+      report_checks $option $from_pins -to $to_objects -path_delay $side -format full_clock_expanded -digits 1
+    }
+    puts $alarm_file "== $name $label"
+    puts $alarm_file $text
+  }
+  record alarm_stage $name {*}$figures
+}
+close $alarm_file
+
 # REPORTS
 # The worst paths of each path group, with the clock paths expanded
 report_checks -path_delay max -format full_clock_expanded -group_path_count 5 -endpoint_path_count 1 \
