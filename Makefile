@@ -18,9 +18,9 @@ include tools/equivalence.mk
 include scripts/verify.mk
 
 # CONTINUOUS INTEGRATION
-# The README's test command: the model and check tests, the bench at both levels with coverage
-# and mutants, the slice through placement with its gate, floorplan check and equivalence, and the
-# early sign-off of both levels
+# The README's test command: the model and check tests, the directed test at the slice's ports,
+# the bench at both levels with coverage and mutants, the slice through placement with its gate,
+# floorplan check and equivalence, and the early sign-off of both levels
 CI := build/ci
 SIGNOFF_CORES ?= 6
 
@@ -30,6 +30,7 @@ test: test-units test-function test-flow test-early
 test-units:
 	python3 -m pytest -q -p no:cacheprovider model scripts
 	$(MAKE) --no-print-directory flat-timing-selftest
+	$(MAKE) --no-print-directory slice-ports
 
 # The two levels' benches build and run side by side
 test-function:

@@ -694,3 +694,26 @@ Each case gives the outcome, or says that the order is free and how to tell the 
      - free order: the batch starts or not; ``STATUS`` tells after the reset
    * - two keys of one set in consecutive cycles, or relabel keys of one table bank
      - no effect on results: offsets and local IDs are exactly those of the key-stream order
+
+Slice ports
+-----------
+
+The four slices are one hardened partition, and the top drives their ports through the spine. The ports
+are listed in the Gregale-RIU implementation plan, Slice ports. One rule at those ports is part of this
+specification, because a slice must be verified from it on its own.
+
+A command reaches a slice only in a cycle without keys. In every ``clk`` cycle in which ``cmd_valid`` is
+high, ``key_valid`` is 0.
+
+- The top's issue logic guarantees the rule. A beat of keys is issued only in a cycle in which the sequencer
+  sends no command, and the landing and far-leg registers delay keys and commands by the same two cycles,
+  so a command and keys that left the hub in different cycles reach the slice in different cycles.
+- The slice checks the rule with the assertion ``command_without_keys`` on its input ports. The assertion
+  is armed by the first reset and is off while the slice is in reset.
+- The ingress queue would rank a command that arrives together with keys after those keys. No sender may
+  rely on that order, and no test covers it.
+
+The directed test of the slice's ports (``tb/riu_slice_ports_tb.sv``, run by ``make test``) drives a reset,
+keys alone in every lane pattern and each command alone, and checks the returned credits, the unique count,
+the relabel answers and the unique-list rows. A second run sends ``START`` in the same cycle as a key after
+reset and must fail on ``command_without_keys``.

@@ -284,7 +284,7 @@ flops. Every port is on the slice's south edge.
    * - ``cmd_valid``
      - in
      - 1
-     - command strobe
+     - command strobe, only in a cycle without keys (Gregale-RIU interface specification, Slice ports)
    * - ``cmd_code``
      - in
      - 2

@@ -13,7 +13,7 @@ VERILATOR      ?= verilator
 YOSYS          ?= yosys
 
 .PHONY: verify verify-selftest scan-shift-slice scan-shift-slice-selftest scan-shift-top \
-  scan-shift-top-selftest four-state four-state-selftest slvt-share slvt-share-selftest
+  scan-shift-top-selftest four-state four-state-selftest slice-ports slvt-share slvt-share-selftest
 
 verify: scan-shift-slice scan-shift-top four-state slvt-share
 verify-selftest: scan-shift-slice-selftest scan-shift-top-selftest four-state-selftest slvt-share-selftest
@@ -117,6 +117,35 @@ four-state-selftest:
 	$(FOUR_STATE_LIST) --out $(FOUR_STATE)/files_no_reset.f --scratch $(FOUR_STATE)/scratch \
 	  --remove-reset rtl/riu_spine_reassembly.sv "edge_last <= 1'b0;"
 	$(call four_state_must_fail,no_reset,$(FOUR_STATE)/files_no_reset.f,)
+
+# SLICE PORTS
+# A directed test at the slice's own ports, on its RTL and the project's memory models. The legal
+# run (reset, keys alone in every lane pattern, each command alone) must pass its own checks of
+# credits, unique count, relabel answers and unique rows. The second run sends START in the same
+# cycle as a key, which the port rule forbids, and must fail on the command_without_keys assertion.
+SLICE_PORTS      := $(VERIFY)/slice_ports
+SLICE_PORTS_SEED ?= 1
+SLICE_PORTS_LIST  = python3 scripts/four_state/file_list.py --design designs/riu_slice.json \
+  --model views/models/fakeram_256x128.sv --model views/models/fakeregfile_128x64.sv \
+  --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --bench tb/riu_slice_ports_tb.sv
+
+slice-ports:
+	mkdir -p $(SLICE_PORTS)
+	$(SLICE_PORTS_LIST) --out $(SLICE_PORTS)/files.f
+	$(call four_state,$(SLICE_PORTS)/files.f,riu_slice_ports_tb,$(SLICE_PORTS_SEED),) > $(SLICE_PORTS)/legal.log 2>&1; \
+	status=$$?; cat $(SLICE_PORTS)/legal.log; \
+	if [ $$status -eq 0 ] && grep -q '^slice ports: legal run PASS' $(SLICE_PORTS)/legal.log; then \
+	  echo "slice ports, legal traffic: PASS"; \
+	else \
+	  echo "slice ports, legal traffic: FAIL, exit $$status, log $(SLICE_PORTS)/legal.log"; exit 1; \
+	fi
+	$(call four_state,$(SLICE_PORTS)/files.f,riu_slice_ports_tb,$(SLICE_PORTS_SEED),SAME_CYCLE=1) > $(SLICE_PORTS)/same_cycle.log 2>&1; \
+	status=$$?; cat $(SLICE_PORTS)/same_cycle.log; \
+	if [ $$status -ne 0 ] && $(call assertion_failed,$(SLICE_PORTS)/same_cycle.log,command_without_keys); then \
+	  echo "slice ports, command with keys: PASS, the run fails on command_without_keys (exit $$status)"; \
+	else \
+	  echo "slice ports, command with keys: FAIL, exit $$status without a failure of command_without_keys"; exit 1; \
+	fi
 
 # SLVT SHARE
 # The slice's DEF counts four times; the final DEF of a level when it is newer than its placement

@@ -65,9 +65,10 @@ The test command, which continuous integration runs, is:
     make test
 
 It runs the reference model's and the project's checks' own tests (with the flat-timing judge's self-test),
-the testbench at both levels with coverage and mutants, the slice's flow through placement with its
-placement gate, the floorplan and scan check and the equivalence of the placed slice with the RTL, and the
-early sign-off of both levels. `make model` runs the Murphi models (outside continuous integration).
+the directed test at the slice's ports (legal traffic, and a command with keys that must fail), the
+testbench at both levels with coverage and mutants, the slice's flow through placement with its placement
+gate, the floorplan and scan check and the equivalence of the placed slice with the RTL, and the early
+sign-off of both levels. `make model` runs the Murphi models (outside continuous integration).
 
 `make signoff` (outside continuous integration, about two hours) builds every level from the checkout to GDS,
 the top's ECO stage included, runs the sign-off command on the slice and then on the top, then the
