@@ -29,3 +29,25 @@ only when a command arrives alone, and that bit is read only by signals masked b
 read address of a table bank that is not being read; the top never sends a command in the same cycle as
 keys. We found no input that makes it visible at the top's ports, and sign-off's proof that would set it
 aside does not finish on a design of this size, so it stays listed as a survivor.
+
+Survivor 3 and the slice port rule (commit 186747a)
+---------------------------------------------------
+
+The interface specification, Slice ports, now states that a command reaches a slice only in a cycle
+without keys: the top's issue logic sends keys only in cycles without a command, and the landing and
+far-leg registers delay both by the same two cycles. The slice checks the rule with the assertion
+``command_without_keys`` at its ports. Survivor 3 changes a queue entry only for a command that arrives
+alone, in bits that nothing reads for a command, so it stays listed as a survivor for that reason. The
+directed test at the slice's ports (``make slice-ports``, in ``make test``) passes legal traffic and fails, as
+it must, on the assertion when ``START`` arrives in the cycle of a key.
+
+``signoff run signoff/riu.toml --only lock,design,bench,coverage,mutants -j 2`` on commit 186747a (RTL with
+the relabel change of review P2 and the port rule) passed bench (16 of 16), coverage (3 of 3) and mutants
+(2 of 2): 29 of 30 mutants caught over all modules (96.7%, bar 85%) and 20 of 20 in control logic (bar
+70%), one proved equivalent in each draw. The one survivor is survivor 3:
+
+.. code-block:: text
+
+   survivor 3 (all): rtl/riu_slice_ingress.sv:91: bit 2 of a constant inverted in
+     '{29{item_valid[i] && (item_rank[i] == 3'(k))}} & item[i]', in the logic of u_slice1.u_ingress.ranked
+     (Yosys's $and, pin B, bit 2 of 29)
