@@ -68,7 +68,7 @@
       "+test=small_odd",
       "+test=back_to_back",
       "+test=skew +seed=5",
-      "+test=overflow",
+      "+test=overflow,spill_found",
       "+test=registers",
       "+test=alarm",
       "+test=reset_core +seed=2",

@@ -274,7 +274,11 @@ The reference model ``model/riu_ref.py`` computes every output of a batch from i
 ``STATUS``, ``UNIQUE_COUNT0`` to ``3``, ``BASE0`` to ``3``, ``IRQ_STATUS``, local IDs equal to ``16'hFFFF``
 outside the odd padding), ``smp.hex``, ``edge.hex`` and ``uniq.hex``, each with a first comment line naming
 the command. ``--pattern one_slice``, ``one_set`` and ``full_list`` crowd one slice (``--slice N``), one set,
-or every set evenly past 1,024 keys.
+or every set evenly past 1,024 keys. ``--pattern spill_found`` sends every ID to one slice, spills 200 sets
+and then looks up mostly keys found at home in them. With ``--cycles`` the model also writes ``cycles.hex``:
+the ``BATCH_CYCLES`` that its cycle model gives with the ports always ready, then the count with a 2-cycle
+relabel stall for every pair of lookups that holds a found key of a spilled set, as the lanes had before
+commit 186747a.
 
 Registers
 ---------

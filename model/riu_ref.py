@@ -4,6 +4,8 @@ import os
 import random
 import statistics
 import sys
+import time
+from collections import deque
 from dataclasses import dataclass, field
 
 # SIZES
@@ -39,9 +41,10 @@ IRQ_ERROR = 1 << 2
 # that probes also holds both lanes for a stop cycle and an answer cycle.
 PROBE_CYCLES = 2
 RELABEL_PROBE_CYCLES = 2
-# The lanes stall on the spill flag alone, so a key found in a spilled set still costs the stop and
-# answer cycles
-RELABEL_FOUND_STALL = 2
+# The lanes stall only for a key on the slow path, so a key found at home or in the store costs
+# nothing. Before commit 186747a they stalled on the spill flag alone, and such a key cost the stop
+# and answer cycles (2), which --found-stall 2 reproduces.
+RELABEL_FOUND_STALL = 0
 
 
 def key_of(node_id, shift):
@@ -140,15 +143,41 @@ class SliceTable:
         self.dropped += 1
         return cost
 
-    def relabel(self, key, base):
-        """Return (local ID, slow-path cycles); only a miss whose home set has spilled probes."""
+    def lookup(self, key):
+        """Return (offset or None, relabel class): sets read on the slow path, -1 for a key found at
+        home or in the store while its home set has spilled, else 0."""
         offset, probes = self.find(key)
-        cost = 0
-        if self.spill[key & (SETS - 1)]:
-            cost = RELABEL_PROBE_CYCLES + PROBE_CYCLES * probes if probes else RELABEL_FOUND_STALL
+        if not self.spill[key & (SETS - 1)]:
+            return offset, 0
+        if probes:
+            return offset, probes
+        return offset, -1
+
+    def relabel(self, key, base):
+        """Return (local ID, slow-path cycles of the lookup alone); only a miss whose home set has
+        spilled probes."""
+        offset, lookup_class = self.lookup(key)
+        cost = relabel_stall([lookup_class])
         if offset is None:
             return ERROR_ID, cost
         return base + offset, cost
+
+
+def relabel_stall(classes, found_stall=None):
+    """Cycles that a pair of relabel lookups holds both lanes of its slice (the stop cycle, the probes
+    of each lane in turn and the answer cycle), from the lookups' relabel classes."""
+    if found_stall is None:
+        found_stall = RELABEL_FOUND_STALL
+    probes = 0
+    found_spilled = False
+    for lookup_class in classes:
+        if lookup_class > 0:
+            probes += lookup_class
+        elif lookup_class < 0:
+            found_spilled = True
+    if probes:
+        return RELABEL_PROBE_CYCLES + PROBE_CYCLES * probes
+    return found_stall if found_spilled else 0
 
 
 @dataclass
@@ -172,6 +201,8 @@ class BatchResult:
     slice_streams: list = field(default_factory=list)
     dedup_costs: list = field(default_factory=list)
     relabel_costs: list = field(default_factory=list)
+    dedup_placed: list = field(default_factory=list)
+    relabel_classes: list = field(default_factory=list)
     beat_slices: list = field(default_factory=list)
 
 
@@ -185,33 +216,50 @@ def edge_ids(beats, edge_count):
     return edges
 
 
-def run_batch(edge_count, slice_shift, beats):
-    """Model one batch from the sampler beats to every output that the ports and registers show."""
+def run_batch(edge_count, slice_shift, beats, words=True):
+    """Model one batch from the sampler beats to every output that the ports and registers show.
+    Without words, the output beats are left out and only what the cycle model needs is kept."""
     if not 1 <= edge_count <= MAX_EDGES or not 0 <= slice_shift <= MAX_SHIFT:
         return BatchResult(refused=True, edge_count=edge_count, slice_shift=slice_shift,
                            status=STATUS_START_REFUSED)
+    ids = []
+    for src, dst in edge_ids(beats, edge_count):
+        ids += [src, dst]
+    return run_ids(edge_count, slice_shift, ids, words)
 
+
+def run_ids(edge_count, slice_shift, ids, words=True):
+    """run_batch for the endpoint IDs in edge order (src0, dst0, src1, dst1, ...)."""
     result = BatchResult(refused=False, edge_count=edge_count, slice_shift=slice_shift)
-    edges = edge_ids(beats, edge_count)
-    lanes = []
-    for index in range(0, edge_count, 2):
-        lanes.append([edges[index][0], edges[index][1]])
-        if index + 1 < edge_count:
-            lanes[-1] += [edges[index + 1][0], edges[index + 1][1]]
+    ids = ids[:2 * edge_count]
+    low_mask = (1 << slice_shift) - 1
+    high_shift = slice_shift + 2
+    slices = [(node_id >> slice_shift) & 3 for node_id in ids]
+    keys = [((node_id >> high_shift) << slice_shift) | (node_id & low_mask) for node_id in ids]
+    result.beat_slices = [slices[index:index + 4] for index in range(0, len(ids), 4)]
+    result.slice_streams = streams = [[] for _ in range(SLICES)]
+    appends = [stream.append for stream in streams]
+    for key, slice_index in zip(keys, slices):
+        appends[slice_index](key)
 
-    # scatter and dedup
+    # Scatter and dedup, slice by slice in the order of arrival. A later arrival of a key costs what
+    # its first did: the table only fills, and a found key's sets and a dropped key's sets stay as
+    # they were.
     tables = [SliceTable() for _ in range(SLICES)]
-    result.slice_streams = [[] for _ in range(SLICES)]
-    result.dedup_costs = [[] for _ in range(SLICES)]
-    for beat_ids in lanes:
-        result.beat_slices.append([slice_of(node_id, slice_shift) for node_id in beat_ids])
-        for node_id in beat_ids:
-            slice_index = slice_of(node_id, slice_shift)
-            key = key_of(node_id, slice_shift)
-            result.slice_streams[slice_index].append(key)
-            cost = tables[slice_index].dedup(key)
-            result.dedup_costs[slice_index].append(cost)
-            result.dedup_slow_cycles += cost
+    result.dedup_costs = []
+    result.dedup_placed = []
+    for table, stream in zip(tables, streams):
+        seen = {}
+        placed = [False] * len(stream)
+        for position, key in enumerate(stream):
+            if key not in seen:
+                listed = len(table.keys)
+                seen[key] = table.dedup(key)
+                placed[position] = len(table.keys) != listed
+        costs = [seen[key] for key in stream]
+        result.dedup_costs.append(costs)
+        result.dedup_placed.append(placed)
+        result.dedup_slow_cycles += sum(costs)
 
     # prefix sum
     base = 0
@@ -220,28 +268,43 @@ def run_batch(edge_count, slice_shift, beats):
         result.bases[slice_index] = base
         base += len(table.keys)
 
-    # relabel
-    result.relabel_costs = [[] for _ in range(SLICES)]
-    for beat_ids in lanes:
-        local = []
-        for node_id in beat_ids:
-            slice_index = slice_of(node_id, slice_shift)
-            key = key_of(node_id, slice_shift)
-            local_id, cost = tables[slice_index].relabel(key, result.bases[slice_index])
-            result.relabel_costs[slice_index].append(cost)
-            result.relabel_slow_cycles += cost
-            if local_id == ERROR_ID:
-                result.error_keys += 1
-            local.append(local_id)
-        while len(local) < 4:
-            local.append(ERROR_ID)
-        word = 0
-        for lane, local_id in enumerate(local):
-            word |= local_id << (16 * lane)
-        result.edge_beats.append(word)
+    # relabel, each key looked up once in the final tables
+    result.relabel_costs = []
+    result.relabel_classes = []
+    local_ids = []
+    for slice_index, (table, stream) in enumerate(zip(tables, streams)):
+        known = {}
+        for key in stream:
+            if key not in known:
+                offset, lookup_class = table.lookup(key)
+                local_id = ERROR_ID if offset is None else result.bases[slice_index] + offset
+                known[key] = (local_id, lookup_class, relabel_stall([lookup_class]))
+        entries = [known[key] for key in stream]
+        result.relabel_classes.append([entry[1] for entry in entries])
+        relabel_costs = [entry[2] for entry in entries]
+        result.relabel_costs.append(relabel_costs)
+        result.relabel_slow_cycles += sum(relabel_costs)
+        result.error_keys += sum(1 for entry in entries if entry[0] == ERROR_ID)
+        local_ids.append(known)
+    lanes = [ids[index:index + 4] for index in range(0, len(ids), 4)]
+    if words:
+        positions = [0] * SLICES
+        for beat_slices, beat_ids in zip(result.beat_slices, lanes):
+            word = 0
+            for lane in range(4):
+                local_id = ERROR_ID
+                if lane < len(beat_ids):
+                    slice_index = beat_slices[lane]
+                    key = streams[slice_index][positions[slice_index]]
+                    positions[slice_index] += 1
+                    local_id = local_ids[slice_index][key][0]
+                word |= local_id << (16 * lane)
+            result.edge_beats.append(word)
 
     # unique list
     for slice_index, table in enumerate(tables):
+        if not words:
+            break
         for row in range(0, len(table.keys), 4):
             word = 0
             for position in range(4):
@@ -288,8 +351,9 @@ def choose_ids(rng, unique, shift, pattern, target_slice):
     return [id_of(key, target_slice, shift) for key in keys]
 
 
-def make_beats(seed, edges, unique, shift=None, pattern="uniform", target_slice=0, clean=False):
-    """Return (slice_shift, beats) for a batch whose IDs first arrive in the order choose_ids gives."""
+def endpoint_ids(seed, edges, unique, shift=None, pattern="uniform", target_slice=0):
+    """Return (slice_shift, IDs of the 2 x edges endpoints in edge order, generator) for a batch whose
+    IDs first arrive in the order choose_ids gives."""
     rng = random.Random(seed)
     if shift is None:
         shift = rng.randrange(MAX_SHIFT + 1)
@@ -297,15 +361,35 @@ def make_beats(seed, edges, unique, shift=None, pattern="uniform", target_slice=
     unique = min(unique, endpoints)
     ids = choose_ids(rng, unique, shift, pattern, target_slice)
 
-    # every ID once, the rest drawn again, then renamed so that first arrivals follow the list
-    order = list(range(unique)) + [rng.randrange(unique) for _ in range(endpoints - unique)]
-    rng.shuffle(order)
+    # Every ID once, the rest drawn again, then shuffled. The draws are those of rng.randrange and
+    # rng.shuffle written out, which takes a third of the time; a test holds them equal.
+    getrandbits = rng.getrandbits
+    order = list(range(unique))
+    bits = unique.bit_length()
+    for _ in range(endpoints - unique):
+        value = getrandbits(bits)
+        while value >= unique:
+            value = getrandbits(bits)
+        order.append(value)
+    for index in range(len(order) - 1, 0, -1):
+        limit = index + 1
+        bits = limit.bit_length()
+        other = getrandbits(bits)
+        while other >= limit:
+            other = getrandbits(bits)
+        order[index], order[other] = order[other], order[index]
+
+    # renamed, so that first arrivals follow the list
     rename = {}
     for position in order:
         if position not in rename:
             rename[position] = len(rename)
-    sequence = [ids[rename[position]] for position in order]
+    return shift, [ids[rename[position]] for position in order], rng
 
+
+def make_beats(seed, edges, unique, shift=None, pattern="uniform", target_slice=0, clean=False):
+    """Return (slice_shift, beats) for a batch whose IDs first arrive in the order choose_ids gives."""
+    shift, sequence, rng = endpoint_ids(seed, edges, unique, shift, pattern, target_slice)
     beats = []
     for beat_index in range((edges + 1) // 2):
         word = 0
@@ -325,6 +409,57 @@ def make_beats(seed, edges, unique, shift=None, pattern="uniform", target_slice=
     return shift, beats
 
 
+def spill_found_beats(seed, edges, shift=MAX_SHIFT, target_slice=1, clean=False):
+    """Return (slice_shift, beats) for a batch whose IDs all go to one slice, with 100 spilled sets
+    whose home keys make up most of the lookups. Sets 4i and 4i + 2 (banks 0 and 2) each hold two
+    keys at home and displace a third into the set above, once set 511 has filled its ways and the
+    store. The later lookups alternate between the two banks, so the lanes take two keys a cycle, and
+    one lookup in 32 is a displaced key, which takes the slow path."""
+    rng = random.Random(seed)
+    spilled_pairs = 100
+
+    def key(tag, index):
+        return (tag << INDEX_BITS) | index
+
+    # first arrivals: set 511 with the whole store, then each spilled set
+    sequence = [key(tag, SETS - 1) for tag in rng.sample(range(1, 1 << 19), WAYS + STORE_ENTRIES)]
+    home_keys = [[], []]
+    displaced_keys = [[], []]
+    for pair in range(spilled_pairs):
+        for bank, index in enumerate((4 * pair, 4 * pair + 2)):
+            tags = rng.sample(range(1, 1 << 19), WAYS + 1)
+            keys = [key(tag, index) for tag in tags]
+            sequence += keys
+            home_keys[bank] += keys[:WAYS]
+            displaced_keys[bank].append(keys[WAYS])
+
+    # lookups in alternating banks
+    while len(sequence) < 2 * edges:
+        bank = len(sequence) % 2
+        if len(sequence) % 32 == 0:
+            sequence.append(rng.choice(displaced_keys[bank]))
+        else:
+            sequence.append(rng.choice(home_keys[bank]))
+    sequence = sequence[:2 * edges]
+
+    beats = []
+    for beat_index in range((edges + 1) // 2):
+        word = 0
+        for lane in range(4):
+            position = 4 * beat_index + lane
+            if position < len(sequence):
+                node_id = id_of(sequence[position], target_slice, shift)
+            elif clean:
+                node_id = 0
+            else:
+                node_id = rng.randrange(1 << ID_BITS)
+            if not clean:
+                node_id |= rng.randrange(4) << ID_BITS
+            word |= node_id << (32 * lane)
+        beats.append(word)
+    return shift, beats
+
+
 def write_hex(path, values, digits, command):
     with open(path, "w") as handle:
         handle.write(f"// made by {command}\n")
@@ -332,8 +467,9 @@ def write_hex(path, values, digits, command):
             handle.write(f"{value:0{digits}x}\n")
 
 
-def write_case(directory, edge_count, slice_shift, beats, result, command):
-    """Write the batch's input and expected outputs as hex files for $readmemh."""
+def write_case(directory, edge_count, slice_shift, beats, result, command, cycles=None):
+    """Write the batch's input and expected outputs as hex files for $readmemh, and with cycles the
+    cycle model's BATCH_CYCLES and its count with the old found-key stall."""
     os.makedirs(directory, exist_ok=True)
     summary = [
         edge_count,
@@ -351,6 +487,8 @@ def write_case(directory, edge_count, slice_shift, beats, result, command):
     write_hex(os.path.join(directory, "smp.hex"), beats, 32, command)
     write_hex(os.path.join(directory, "edge.hex"), result.edge_beats, 16, command)
     write_hex(os.path.join(directory, "uniq.hex"), result.uniq_beats, 32, command)
+    if cycles is not None:
+        write_hex(os.path.join(directory, "cycles.hex"), cycles, 8, command)
 
 
 # MONTE CARLO OF TABLE CAPACITY
@@ -416,186 +554,683 @@ def monte_carlo(batches, unique, seed, occurrences, one_slice=False, margin=None
     }
 
 
-# CYCLE MODEL OF THE CREDIT LOOPS
+# CYCLE MODEL OF THE RTL
+# The model steps the RTL's control registers cycle by cycle. It carries no data, only which key
+# or beat sits where, and takes every lookup's outcome from the reference model above. Cycle 0 is
+# the cycle after the edge that accepts START, so BATCH_CYCLES is the cycle in which the last unique
+# beat transfers, plus one. The relabel phase starts from an idle pipeline, so several found-key
+# stalls can share one run of scatter and drain.
+#
+# Stages, each a register of the RTL (cycle = the cycle in which the later signal is first seen):
+#   sampler ready                1   ready flop loaded at the accepting edge + 1 (riu_hub_ingress)
+#   transfer to queue head       2   link register, beat queue level (riu_hub_ingress, riu_hub_queue)
+#   relabel read to queue head   3   reader push register, link register, queue level (riu_hub_reader)
+#   issue to slice queue         3   landing, far-leg (riu_spine_forward), slice input register; a key
+#                                    meeting an empty queue leaves in the cycle it arrives
+#   release to usable credit     3   slice credit register, far-leg return register, credit counter
+#   ID buffer row                1   holding register, then the bank write; a read returns to a row
+#                                    buffer 2 cycles later (riu_slice_idbuf)
+#   dedup feed to decision       2   issue and resolve registers; a probe holds the loop 2 cycles a set
+#   slice drained to idle seen   3   active, busy register (riu_slice_control), status return register
+#   relabel pop to compare       1   lane registers with the table read (riu_slice_relabel)
+#   compare to counted response  2   slice response register, response queue level (riu_spine_response)
+#   route entry to head          1   route copy register (riu_spine_forward), then the route queue head
+#   assembly to edge_valid       1   edge output register (riu_spine_reassembly)
+#   assembly to usable entry     2   release register, reservation counter (riu_spine_credit)
+#   pull to readout entry        7   ROW_RETURN
 
-# Edges from an issue at the landing register to the slice queue write, and from a queue
-# release to the credit being usable again by the issue logic
-FORWARD_EDGES = 2
-RELABEL_RESULT_EDGES = 3
-FIFO_FREE_EDGES = 2
-UNIQUE_PULL_EDGES = 7
-PHASE_EDGES = 20
+INGRESS_DEPTH = 16      # riu_slice INGRESS_DEPTH, and the top's credit counters (riu_spine_credit)
+RESPONSE_DEPTH = 16     # response queue entries per slice, reserved at issue (riu_spine_credit)
+ROUTE_DEPTH = 16        # route entries of relabel beats (riu_spine_credit)
+HUB_QUEUE_DEPTH = 4     # beat queue between the link register and the issue check (riu_hub_queue)
+ID_BUFFER_ROWS = 1024   # ID buffer rows of four keys per slice (riu_slice_idbuf)
+DRAIN_WAIT = 8          # cycles the sequencer waits after SCATTER_END before it reads busy
+UNIQUE_BUFFER = 8       # readout buffer entries of unique rows (riu_spine_unique)
+ROW_RETURN = 7          # pull to a filled readout entry: landing, far-leg, slice input, list read,
+                        # slice row register, return register, entry (riu_spine_unique, riu_slice_ulist)
+
+CMD_START, CMD_SCATTER_END, CMD_RELABEL, CMD_UNIQUE = range(4)
 
 
-def scatter_cycles(beat_slices, dedup_costs, depth, loop):
-    """Return (cycle of the last issue + 1, cycle at which every slice has finished dedup)."""
-    return_edges = loop - FORWARD_EDGES
-    credits = [depth] * SLICES
-    credit_returns = {}
-    arrivals = {}
-    queues = [0] * SLICES
-    combine = [0] * SLICES
-    buffer_keys = [0] * SLICES
-    ready_rows = [[] for _ in range(SLICES)]
-    dedup_free = [0] * SLICES
-    dedup_index = [0] * SLICES
-    total = [sum(1 for beat in beat_slices for s in beat if s == slice_index) for slice_index in range(SLICES)]
+@dataclass
+class Stimulus:
+    """What the bench does at the ports, in cycles after the accepting edge: the cycle from which
+    the first sampler beat is offered, the idle cycles that the sampler puts between a transfer and
+    the next beat, and edge_ready and uniq_ready per cycle. None is always offered, or always ready;
+    cycles beyond a list are ready."""
+    first_offer: int = None
+    gaps: list = None
+    edge_ready: list = None
+    uniq_ready: list = None
+
+
+def beat_keys_per_slice(result):
+    """Keys per slice of every beat, kept with the result for later runs of the cycle model."""
+    counts = getattr(result, "beat_counts", None)
+    if counts is None:
+        counts = []
+        for lane_slices in result.beat_slices:
+            beat = [0, 0, 0, 0]
+            for slice_index in lane_slices:
+                beat[slice_index] += 1
+            counts.append(beat)
+        result.beat_counts = counts
+    return counts
+
+
+def scatter_phase(result, stimulus, depth, figures, record):
+    """Step the batch from cycle 0 through scatter and the dedup drain; return the cycle in which the
+    sequencer is in its prefix-sum phase. Every slice, queue and counter is then idle."""
+    beat_counts = beat_keys_per_slice(result)
+    beat_total = len(beat_counts)
+    last_beat = beat_total - 1
+    dedup_costs = result.dedup_costs
+    placed_keys = result.dedup_placed
+    offered_from = -1 if stimulus.first_offer is None else stimulus.first_offer
+    gaps = stimulus.gaps
+    smp_times = figures["smp_times"]
+
+    # sequencer: the accepting edge has sent START
+    scattering = True
+    cmd_valid = True
+    cmd_code = CMD_START
+    drain_count = 0
+
+    # hub: sampler link, link register, beat queue
+    ready_q = False
+    remaining = 0
+    taken = 0
+    in_valid = False
+    in_beat = 0
+    beats = deque()
+
+    # spine: credits, and the landing, far-leg and slice input registers (keys per slice, command)
+    credit = [depth] * SLICES
+    credit_return = [0] * SLICES
+    slice_credit = [0] * SLICES
+    landing = far = arriving = None
+    landing_cmd = far_cmd = arriving_cmd = None
+
+    # slices: ingress queue (keys, then at most one command), control, ID buffer, dedup loop, unique list
+    waiting = [0] * SLICES
+    cmd_waiting = [None] * SLICES
+    scatter_ended = [True] * SLICES
+    active = [False] * SLICES
+    busy = [False] * SLICES
+    status_busy = [False] * SLICES
+    fill = [0] * SLICES
+    hold_valid = [False] * SLICES
+    hold_size = [0] * SLICES
+    stored = [deque() for _ in range(SLICES)]
+    write_row = [0] * SLICES
+    read_row = [0] * SLICES
+    read_pending = [0] * SLICES
+    row_buffers = [deque() for _ in range(SLICES)]   # sizes of the rows in the two row buffers, oldest first
+    word_index = [0] * SLICES
+    fed = [0] * SLICES
+    issue_key = [None] * SLICES
+    resolve_key = [None] * SLICES
+    normal_from = [0] * SLICES
+    probe_end = [-1] * SLICES
+    probe_key = [0] * SLICES
+    unique_total = [0] * SLICES
+    appended = [None] * SLICES
+    dirty = [False] * SLICES
+    write_request = [False] * SLICES
+
     cycle = 0
-    issued = 0
-    last_issue = 0
-    finished = [0] * SLICES
-    while issued < len(beat_slices) or any(dedup_index[s] < total[s] for s in range(SLICES)):
-        for slice_index, count in credit_returns.pop(cycle, {}).items():
-            credits[slice_index] += count
+    while True:
+        slices_idle = not (status_busy[0] or status_busy[1] or status_busy[2] or status_busy[3])
 
-        # issue one beat when every addressed slice has room
-        if issued < len(beat_slices):
-            need = [0] * SLICES
-            for slice_index in beat_slices[issued]:
-                need[slice_index] += 1
-            if all(credits[s] >= need[s] for s in range(SLICES)):
-                for slice_index in range(SLICES):
-                    credits[slice_index] -= need[slice_index]
-                    if need[slice_index]:
-                        slot = arrivals.setdefault(cycle + FORWARD_EDGES, [0] * SLICES)
-                        slot[slice_index] += need[slice_index]
-                issued += 1
-                last_issue = cycle
+        # ISSUE
+        # The queue head leaves when every slice that it addresses has a credit for each of its keys,
+        # and never beside a command
+        issue = False
+        if beats and not cmd_valid:
+            head = beats[0]
+            counts = beat_counts[head]
+            issue = counts[0] <= credit[0] and counts[1] <= credit[1] and counts[2] <= credit[2] and \
+                counts[3] <= credit[3]
+        level_next = len(beats) + in_valid - issue
 
-        for slice_index, count in enumerate(arrivals.pop(cycle, [0] * SLICES)):
-            queues[slice_index] += count
+        # SAMPLER LINK
+        # Ready comes from a flop, formed for either outcome of the link's valid
+        accept = ready_q and taken < beat_total and cycle >= offered_from
+        if not scattering:
+            ready_next = False
+        elif accept:
+            ready_next = remaining != 1 and level_next < HUB_QUEUE_DEPTH - 1
+        elif cmd_valid and cmd_code == CMD_START:
+            ready_next = beat_total != 0 and level_next < HUB_QUEUE_DEPTH
+        else:
+            ready_next = remaining != 0 and level_next < HUB_QUEUE_DEPTH
 
-        for slice_index in range(SLICES):
-            # queue release into the write combiner, two keys a cycle while the ID buffer has room
-            release = min(2, queues[slice_index], ID_BUFFER_KEYS - buffer_keys[slice_index])
-            if release:
-                queues[slice_index] -= release
-                buffer_keys[slice_index] += release
-                returns = credit_returns.setdefault(cycle + return_edges, {})
-                returns[slice_index] = returns.get(slice_index, 0) + release
-                combine[slice_index] += release
-                while combine[slice_index] >= 4:
-                    combine[slice_index] -= 4
-                    ready_rows[slice_index].append([cycle + 3, 4])
-            if issued == len(beat_slices) and queues[slice_index] == 0 and combine[slice_index]:
-                ready_rows[slice_index].append([cycle + 3, combine[slice_index]])
-                combine[slice_index] = 0
+        # SLICES
+        for s in range(SLICES):
+            keys = waiting[s]
+            if arriving is not None:
+                if arriving[s] and cmd_waiting[s] is not None:
+                    raise ValueError("cycle model: keys behind a command in a slice queue")
+                keys += arriving[s]
+            cmd = cmd_waiting[s] if arriving_cmd is None else arriving_cmd
 
-            # dedup, one key a cycle plus slow-path cycles
-            rows = ready_rows[slice_index]
-            if dedup_free[slice_index] <= cycle and rows and rows[0][0] <= cycle:
-                row = ready_rows[slice_index][0]
-                cost = dedup_costs[slice_index][dedup_index[slice_index]]
-                dedup_free[slice_index] = cycle + 1 + cost
-                dedup_index[slice_index] += 1
-                buffer_keys[slice_index] -= 1
-                row[1] -= 1
-                if row[1] == 0:
-                    ready_rows[slice_index].pop(0)
-                finished[slice_index] = cycle + 1 + cost
+            # ID buffer: a full row needs the holding register free by the end of the cycle
+            hold = hold_valid[s]
+            rows = stored[s]
+            hold_write = hold and len(rows) < ID_BUFFER_ROWS
+            if not hold or hold_write or fill[s] < 2:
+                take_limit = 2
+            else:
+                take_limit = 3 - fill[s]
+
+            # release of two keys at most; a command leaves alone, after every key before it
+            released = 0
+            if keys:
+                released = 1 if (take_limit == 1 or keys == 1) else 2
+                if take_limit == 0:
+                    released = 0
+            scatter_end = start = False
+            if not keys and cmd is not None:
+                if cmd == CMD_START:
+                    start = True
+                elif cmd == CMD_SCATTER_END:
+                    scatter_end = not hold or hold_write
+                else:
+                    raise ValueError("cycle model: a relabel command in scatter")
+            waiting[s] = keys - released
+            cmd_waiting[s] = None if (start or scatter_end) else cmd
+            slice_credit_next = released
+
+            # ID buffer write combine and FIFO; a row read returns to a row buffer two cycles later
+            fill_now = fill[s]
+            pending = read_pending[s]
+            buffers = row_buffers[s]
+            row_done = released and (fill_now == 3 or (fill_now == 2 and released == 2))
+            read_issue = rows and len(buffers) + (pending != 0) < 2 and \
+                not (hold_write and (write_row[s] - read_row[s]) % 4 == 0)
+            idbuf_idle = not fill_now and not hold and not rows and not pending and not buffers
+
+            # DEDUP LOOP
+            # A key that probes holds the loop two cycles a set and is decided in the last
+            normal = cycle >= normal_from[s]
+            feed_take = normal and len(buffers) != 0
+            placed = False
+            if normal:
+                key = resolve_key[s]
+                if key is not None:
+                    cost = dedup_costs[s][key]
+                    if cost:
+                        normal_from[s] = cycle + cost + 1
+                        probe_end[s] = cycle + cost
+                        probe_key[s] = key
+                    else:
+                        placed = placed_keys[s][key]
+            elif probe_end[s] == cycle:
+                placed = placed_keys[s][probe_key[s]]
+            dedup_idle = normal and issue_key[s] is None and resolve_key[s] is None and appended[s] is None
+            drained = scatter_ended[s] and idbuf_idle and dedup_idle
+            list_idle = not dirty[s] and not write_request[s]
+            flush_write = drained and dirty[s] and not write_request[s]
+
+            # UPDATE: ID buffer
+            if read_issue:
+                read_pending[s] = rows.popleft()
+                read_row[s] += 1
+            else:
+                read_pending[s] = 0
+            if hold_write:
+                rows.append(hold_size[s])
+                write_row[s] += 1
+            if row_done or (scatter_end and fill_now):
+                hold_valid[s] = True
+                hold_size[s] = 4 if row_done else fill_now
+            elif hold_write:
+                hold_valid[s] = False
+            fill[s] = 0 if scatter_end else (fill_now + released) % 4
+            if feed_take:
+                if word_index[s] == buffers[0] - 1:
+                    buffers.popleft()
+                    word_index[s] = 0
+                else:
+                    word_index[s] += 1
+            if pending:
+                buffers.append(pending)
+
+            # UPDATE: dedup loop and unique list
+            if normal:
+                resolve_key[s] = issue_key[s]
+                if feed_take:
+                    issue_key[s] = fed[s]
+                    fed[s] += 1
+                else:
+                    issue_key[s] = None
+            offset = appended[s]
+            if offset is not None:
+                write_request[s] = offset % 4 == 3
+                dirty[s] = offset % 4 != 3
+            else:
+                write_request[s] = flush_write
+                if flush_write:
+                    dirty[s] = False
+            appended[s] = None
+            if placed:
+                appended[s] = unique_total[s]
+                unique_total[s] += 1
+
+            # UPDATE: control, status and credit
+            status_busy[s] = busy[s]
+            busy[s] = active[s]
+            if start:
+                active[s] = True
+                scatter_ended[s] = False
+            elif drained and list_idle:
+                active[s] = False
+            if scatter_end:
+                scatter_ended[s] = True
+            credit[s] += credit_return[s]
+            credit_return[s] = slice_credit[s]
+            slice_credit[s] = slice_credit_next
+
+        # UPDATE: spine and hub
+        issued = None
+        if issue:
+            issued = beat_counts[head]
+            credit[0] -= issued[0]
+            credit[1] -= issued[1]
+            credit[2] -= issued[2]
+            credit[3] -= issued[3]
+            beats.popleft()
+        arriving, far, landing = far, landing, issued
+        arriving_cmd, far_cmd, landing_cmd = far_cmd, landing_cmd, (cmd_code if cmd_valid else None)
+        if in_valid:
+            beats.append(in_beat)
+        in_valid = accept
+        if accept:
+            if taken == 0:
+                figures["smp_first"] = cycle
+            figures["smp_last"] = cycle
+            if record:
+                smp_times.append(cycle)
+            in_beat = taken
+            taken += 1
+            if gaps is not None and taken < beat_total:
+                offered_from = cycle + 1 + gaps[taken]
+        if ready_q and figures["ready_first"] is None:
+            figures["ready_first"] = cycle
+        remaining = beat_total if (cmd_valid and cmd_code == CMD_START) else remaining - accept
+        ready_q = ready_next
+
+        # UPDATE: sequencer
+        cmd_valid = False
+        if scattering:
+            if issue and head == last_beat:
+                scattering = False
+                cmd_valid = True
+                cmd_code = CMD_SCATTER_END
+                drain_count = 0
+                figures["scatter_end"] = cycle + 1
+        elif drain_count != DRAIN_WAIT:
+            drain_count += 1
+        elif slices_idle:
+            # the relabel phase starts from an idle pipeline
+            if beats or in_valid or any(waiting) or credit != [depth] * SLICES or any(slice_credit) \
+                    or any(credit_return) or any(active) or any(hold_valid) or any(row_buffers):
+                raise ValueError("cycle model: the pipeline is not idle after the drain")
+            return cycle + 1
         cycle += 1
-    return last_issue + 1, max(finished)
 
 
-def relabel_cycles(beat_slices, relabel_costs, slice_keys, depth, loop, fifo_entries):
-    """Return the cycles from the first relabel issue to the last edge beat leaving, edge_ready held high."""
-    return_edges = loop - FORWARD_EDGES
-    credits = [depth] * SLICES
-    fifo_free = [fifo_entries] * SLICES
-    credit_returns = {}
-    fifo_returns = {}
-    arrivals = {}
-    queues = [[] for _ in range(SLICES)]
-    stalled_until = [0] * SLICES
+def relabel_phase(result, found_stall, stimulus, depth, response_depth, start, figures, record):
+    """Step the batch from the cycle in which the sequencer sends RELABEL, with every queue and counter
+    idle, to the transfer of the last unique beat; set the figures and return BATCH_CYCLES."""
+    beat_counts = beat_keys_per_slice(result)
+    beat_slices = result.beat_slices
+    beat_total = len(beat_counts)
+    last_beat = beat_total - 1
+    banks = getattr(result, "banks", None)
+    if banks is None:
+        banks = result.banks = [[key & 3 for key in stream] for stream in result.slice_streams]
+    classes = result.relabel_classes
+    unique_counts = result.unique_counts
+    list_rows = [(count + 3) // 4 for count in unique_counts]
+    last_slice = max([s for s in range(SLICES) if unique_counts[s]], default=0)
+    list_empty = not any(unique_counts)
+    edge_ready_list = stimulus.edge_ready
+    uniq_ready_list = stimulus.uniq_ready
+    edge_times = figures["edge_times"]
+    uniq_times = figures["uniq_times"]
+
+    # stall of each lookup alone (relabel_stall); a pair's is worked out only when one of them stalls
+    stalls = []
+    for slice_classes in classes:
+        stalls.append([RELABEL_PROBE_CYCLES + PROBE_CYCLES * lookup_class if lookup_class > 0 else
+                       (found_stall if lookup_class else 0) for lookup_class in slice_classes])
+
+    # sequencer: RELABEL is sent in this cycle
+    unique_phase = False
+    cmd_valid = True
+
+    # hub: relabel reader, link register, beat queue
+    reader_remaining = beat_total
+    reader_index = 0
+    reader_push = None
+    in_valid = False
+    in_beat = 0
+    beats = deque()
+
+    # spine: credits, reservations, route entries; keys on their way to the slices
+    credit = [depth] * SLICES
+    credit_return = [0] * SLICES
+    slice_credit = [0] * SLICES
+    response_free = [response_depth] * SLICES
+    response_release = [0] * SLICES
+    route_used = 0
+    route_release = False
+    landing = far = arriving = None
+    route_push = None
     next_key = [0] * SLICES
-    result_time = [[] for _ in range(SLICES)]
-    beat_keys = []
-    counters = [0] * SLICES
-    for beat in beat_slices:
-        positions = []
-        for slice_index in beat:
-            positions.append((slice_index, counters[slice_index]))
-            counters[slice_index] += 1
-        beat_keys.append(positions)
-    for slice_index in range(SLICES):
-        result_time[slice_index] = [None] * counters[slice_index]
 
-    cycle = 0
-    issued = 0
-    emitted = 0
-    while emitted < len(beat_slices):
-        for slice_index, count in credit_returns.pop(cycle, {}).items():
-            credits[slice_index] += count
-        for slice_index, count in fifo_returns.pop(cycle, {}).items():
-            fifo_free[slice_index] += count
+    # slices: ingress queue, relabel lanes and their response register. RELABEL reaches each slice's
+    # input register 3 cycles from now and sets its relabel mode a cycle later, 2 cycles before the
+    # first key can arrive, so the lanes are taken as in relabel mode throughout.
+    queue = [deque() for _ in range(SLICES)]
+    lanes = [[] for _ in range(SLICES)]
+    lookup_from = [0] * SLICES
+    answer_cycle = [-1] * SLICES
+    answer_count = [0] * SLICES
+    response_valid = [0] * SLICES
 
-        # issue
-        if issued < len(beat_slices):
-            need = [0] * SLICES
-            for slice_index in beat_slices[issued]:
-                need[slice_index] += 1
-            if all(credits[s] >= need[s] and fifo_free[s] >= need[s] for s in range(SLICES)):
-                for slice_index in range(SLICES):
-                    credits[slice_index] -= need[slice_index]
-                    fifo_free[slice_index] -= need[slice_index]
-                for slice_index, position in beat_keys[issued]:
-                    arrivals.setdefault(cycle + FORWARD_EDGES, []).append((slice_index, position))
-                issued += 1
+    # top: response queues, route queue, edge output, unique readout
+    response_level = [0] * SLICES
+    routes = deque()
+    edge_loaded = False
+    edge_beat = 0
+    skid_valid = False
+    skid_beat = 0
+    pull_slice = 0
+    slice_loaded = False
+    rows_left = 0
+    allocated = 0
+    readout = deque()
+    uniq_loaded = False
+    uniq_last = False
 
-        for slice_index, position in arrivals.pop(cycle, []):
-            queues[slice_index].append(position)
+    figures["relabel_start"] = start
+    cycle = start
+    while True:
+        unique_mode = unique_phase and not cmd_valid
 
-        # two lanes per slice, the second only on another bank and never behind a slow key
-        for slice_index in range(SLICES):
-            if stalled_until[slice_index] > cycle or not queues[slice_index]:
-                continue
-            queue = queues[slice_index]
-            first = queue.pop(0)
-            released = 1
-            cost = relabel_costs[slice_index][first]
-            result_time[slice_index][first] = cycle + RELABEL_RESULT_EDGES + cost
-            if cost:
-                stalled_until[slice_index] = cycle + 1 + cost
-            elif queue:
-                second = queue[0]
-                same_bank = (slice_keys[slice_index][first] & 3) == (slice_keys[slice_index][second] & 3)
-                if not same_bank and relabel_costs[slice_index][second] == 0:
-                    queue.pop(0)
-                    released = 2
-                    result_time[slice_index][second] = cycle + RELABEL_RESULT_EDGES
-            returns = credit_returns.setdefault(cycle + return_edges, {})
-            returns[slice_index] = returns.get(slice_index, 0) + released
+        # ISSUE
+        # In relabel a beat also needs a response entry per key and a route entry
+        issue = False
+        if beats and not cmd_valid:
+            head = beats[0]
+            counts = beat_counts[head]
+            issue = route_used != ROUTE_DEPTH and \
+                counts[0] <= credit[0] and counts[0] <= response_free[0] and \
+                counts[1] <= credit[1] and counts[1] <= response_free[1] and \
+                counts[2] <= credit[2] and counts[2] <= response_free[2] and \
+                counts[3] <= credit[3] and counts[3] <= response_free[3]
 
-        # reassembly, one beat a cycle in edge order
-        if emitted < issued:
-            times = [result_time[s][p] for s, p in beat_keys[emitted]]
-            if all(time is not None and time < cycle for time in times):
-                for slice_index, _ in beat_keys[emitted]:
-                    frees = fifo_returns.setdefault(cycle + FIFO_FREE_EDGES, {})
-                    frees[slice_index] = frees.get(slice_index, 0) + 1
-                emitted += 1
+        # RELABEL READER
+        # Reads on their way to the link register count as queue entries
+        read_enable = not unique_phase and reader_remaining != 0 and \
+            len(beats) + (reader_push is not None) + in_valid < HUB_QUEUE_DEPTH
+
+        # SLICES
+        # A pair of lookups stops the lanes for a key on the slow path, and with a found-key stall also
+        # for a key found in a spilled set; it answers in the last cycle of the stop. The second key at
+        # the queue head goes along only from another table bank.
+        response_next = [0, 0, 0, 0]
+        for s in range(SLICES):
+            squeue = queue[s]
+            if arriving is not None and arriving[s]:
+                squeue.extend(arriving[s])
+            released = 0
+            if cycle >= lookup_from[s]:
+                lane_keys = lanes[s]
+                stalled = False
+                if lane_keys:
+                    slice_stalls = stalls[s]
+                    if len(lane_keys) == 1:
+                        held = slice_stalls[lane_keys[0]]
+                    elif slice_stalls[lane_keys[0]] or slice_stalls[lane_keys[1]]:
+                        held = relabel_stall([classes[s][key] for key in lane_keys], found_stall)
+                    else:
+                        held = 0
+                    if held:
+                        stalled = True
+                        lookup_from[s] = cycle + held
+                        answer_cycle[s] = cycle + held - 1
+                        answer_count[s] = len(lane_keys)
+                    else:
+                        response_next[s] = len(lane_keys)
+                if stalled or not squeue:
+                    lanes[s] = []
+                else:
+                    first = squeue.popleft()
+                    if squeue and banks[s][squeue[0]] != banks[s][first]:
+                        lanes[s] = [first, squeue.popleft()]
+                        released = 2
+                    else:
+                        lanes[s] = [first]
+                        released = 1
+            if answer_cycle[s] == cycle:
+                response_next[s] = answer_count[s]
+            credit[s] += credit_return[s]
+            credit_return[s] = slice_credit[s]
+            slice_credit[s] = released
+
+        # REASSEMBLY
+        # A beat is assembled when the response queues hold all of its keys, and its route entry has
+        # been in the route queue for a cycle
+        if route_push is not None:
+            routes.append((route_push, cycle))
+        assemble = False
+        if routes and not skid_valid and routes[0][1] < cycle:
+            counts = beat_counts[routes[0][0]]
+            assemble = counts[0] <= response_level[0] and counts[1] <= response_level[1] and \
+                counts[2] <= response_level[2] and counts[3] <= response_level[3]
+        edge_ready = edge_ready_list is None or cycle >= len(edge_ready_list) or edge_ready_list[cycle]
+        edge_transfer = edge_loaded and edge_ready
+        edge_done = edge_transfer and edge_beat == last_beat
+        if edge_transfer and record:
+            edge_times.append(cycle)
+
+        # UNIQUE READOUT
+        # Slices are read in order, one row a cycle while the readout buffer has room
+        pull_now = unique_mode and slice_loaded and pull_slice < SLICES and rows_left != 0 and \
+            allocated != UNIQUE_BUFFER
+        uniq_ready = uniq_ready_list is None or cycle >= len(uniq_ready_list) or uniq_ready_list[cycle]
+        read_now = bool(readout) and readout[0][0] <= cycle and (not uniq_loaded or uniq_ready)
+        uniq_transfer = uniq_loaded and uniq_ready
+        if uniq_transfer and record:
+            uniq_times.append(cycle)
+        if (uniq_transfer and uniq_last) or (unique_mode and list_empty):
+            figures["total"] = cycle + 1
+            return cycle + 1
+
+        # UPDATE: response queues, reservations, route entries, edge output
+        if assemble:
+            assembled = routes.popleft()[0]
+            popped = beat_counts[assembled]
+        else:
+            popped = (0, 0, 0, 0)
+        issued = beat_counts[head] if issue else (0, 0, 0, 0)
+        for s in range(SLICES):
+            response_level[s] += response_valid[s] - popped[s]
+            response_valid[s] = response_next[s]
+            response_free[s] += response_release[s] - issued[s]
+            response_release[s] = popped[s]
+            credit[s] -= issued[s]
+        route_used += issue - route_release
+        route_release = assemble
+        if edge_loaded and not edge_ready:
+            if assemble:
+                skid_valid = True
+                skid_beat = assembled
+        elif skid_valid:
+            edge_loaded = True
+            edge_beat = skid_beat
+            skid_valid = False
+        else:
+            edge_loaded = assemble
+            if assemble:
+                edge_beat = assembled
+
+        # UPDATE: unique readout
+        allocated += pull_now - read_now
+        if pull_now:
+            readout.append((cycle + ROW_RETURN, rows_left == 1 and pull_slice == last_slice))
+        if not uniq_loaded or uniq_ready:
+            uniq_loaded = read_now
+            if read_now:
+                uniq_last = readout.popleft()[1]
+        if not unique_mode:
+            pull_slice = 0
+            slice_loaded = False
+            rows_left = 0
+        elif not slice_loaded:
+            rows_left = list_rows[pull_slice % SLICES]
+            slice_loaded = True
+        elif rows_left == 0:
+            if pull_slice < SLICES:
+                pull_slice += 1
+                slice_loaded = False
+        elif pull_now:
+            rows_left -= 1
+
+        # UPDATE: spine and hub
+        keys = None
+        if issue:
+            keys = [[], [], [], []]
+            for slice_index in beat_slices[head]:
+                keys[slice_index].append(next_key[slice_index])
+                next_key[slice_index] += 1
+            beats.popleft()
+        arriving, far, landing = far, landing, keys
+        route_push = head if issue else None
+        if in_valid:
+            beats.append(in_beat)
+        in_valid = reader_push is not None
+        if in_valid:
+            in_beat = reader_push
+        reader_push = reader_index if read_enable else None
+        if read_enable:
+            reader_remaining -= 1
+            reader_index += 1
+
+        # UPDATE: sequencer
+        cmd_valid = False
+        if not unique_phase and edge_done:
+            unique_phase = True
+            cmd_valid = True
+            figures["edge_end"] = cycle + 1
         cycle += 1
-    return cycle
 
 
-def throughput(seed, depth, loop, fifo_entries, edges=MAX_EDGES, unique=1024):
-    """Model a nominal batch through the credit loops; return the phase cycles."""
-    shift, beats = make_beats(seed, edges, unique)
-    result = run_batch(edges, shift, beats)
-    keys_total = sum(len(beat) for beat in result.beat_slices)
-    scatter_end, dedup_end = scatter_cycles(result.beat_slices, result.dedup_costs, depth, loop)
-    relabel = relabel_cycles(result.beat_slices, result.relabel_costs, result.slice_streams, depth, loop,
-                             fifo_entries)
-    unique_phase = len(result.uniq_beats) + UNIQUE_PULL_EDGES + 1
+def batch_cycles(result, found_stall=None, stimulus=None, depth=INGRESS_DEPTH, response_depth=RESPONSE_DEPTH,
+                 record=False):
+    """Return the cycles of one batch from the reference model's result: "total" is BATCH_CYCLES.
+    With record, the cycles of every transfer on the three links are kept as well."""
+    return batch_cycles_pair(result, [found_stall], stimulus, depth, response_depth, record)[0]
+
+
+def batch_cycles_pair(result, found_stalls, stimulus=None, depth=INGRESS_DEPTH, response_depth=RESPONSE_DEPTH,
+                      record=False):
+    """The cycle model for several found-key stalls on the same batch, which share the scatter phase.
+    A stall that no lookup meets gives the same figures, which are then copied."""
+    stimulus = stimulus or Stimulus()
+    shared = {"ready_first": None, "smp_first": None, "smp_last": None, "scatter_end": None,
+              "smp_times": [], "edge_times": [], "uniq_times": []}
+    prefix = scatter_phase(result, stimulus, depth, shared, record)
+    found_spilled = any(-1 in slice_classes for slice_classes in result.relabel_classes)
+    runs = []
+    done = {}
+    for found_stall in found_stalls:
+        if found_stall is None:
+            found_stall = RELABEL_FOUND_STALL
+        key = found_stall if found_spilled else 0
+        if key not in done:
+            figures = dict(shared, edge_times=[], uniq_times=[])
+            relabel_phase(result, found_stall, stimulus, depth, response_depth, prefix + 1, figures, record)
+            if not record:
+                del figures["smp_times"], figures["edge_times"], figures["uniq_times"]
+            done[key] = figures
+        runs.append(dict(done[key]))
+    return runs
+
+
+def batch_figures(result, figures):
+    """Phase cycles of a batch from the cycle model's figures."""
+    keys = sum(len(lanes) for lanes in result.beat_slices)
     return {
-        "scatter": scatter_end,
-        "keys_per_cycle": keys_total / scatter_end,
-        "dedup_drain": max(0, dedup_end - scatter_end),
-        "phases": PHASE_EDGES,
-        "relabel": relabel,
-        "unique": unique_phase,
-        "total": max(scatter_end, dedup_end) + PHASE_EDGES + relabel + unique_phase,
+        "scatter": figures["scatter_end"],
+        "keys_per_cycle": keys / (figures["smp_last"] - figures["smp_first"] + 1),
+        "dedup_drain": figures["relabel_start"] - figures["scatter_end"],
+        "relabel": figures["edge_end"] - figures["relabel_start"],
+        "unique": figures["total"] - figures["edge_end"],
+        "total": figures["total"],
         "slow_cycles": result.dedup_slow_cycles + result.relabel_slow_cycles,
+    }
+
+
+def nominal_result(seed, edges=MAX_EDGES, unique=1024):
+    """The reference model's result of the nominal batch of a seed, without output beats."""
+    shift, ids, _ = endpoint_ids(seed, edges, unique)
+    return run_ids(edges, shift, ids, words=False)
+
+
+def throughput(seed, depth=INGRESS_DEPTH, fifo_entries=RESPONSE_DEPTH, edges=MAX_EDGES, unique=1024,
+               found_stall=None):
+    """Model a nominal batch cycle by cycle; return its phase cycles."""
+    result = nominal_result(seed, edges, unique)
+    figures = batch_cycles(result, found_stall, depth=depth, response_depth=fifo_entries)
+    return batch_figures(result, figures)
+
+
+# MONTE CARLO OF BATCH CYCLES
+BATCH_CYCLE_LIMIT = 5400    # statement of work: a nominal batch completes within 5,400 cycles
+FOUND_STALL_BEFORE = 2      # relabel lanes before commit 186747a
+
+
+def cycle_chunk(seeds):
+    """BATCH_CYCLES of the nominal batches of the seeds, with the lanes as they are and as they were."""
+    totals = []
+    for seed in seeds:
+        result = nominal_result(seed)
+        after, before = batch_cycles_pair(result, [0, FOUND_STALL_BEFORE])
+        totals.append((seed, after["total"], before["total"], result.displaced))
+    return totals
+
+
+def percentile(ordered, fraction):
+    """Nearest-rank percentile of a sorted list."""
+    rank = -(-fraction * len(ordered) // 1)
+    return ordered[max(0, int(rank) - 1)]
+
+
+def cycle_monte_carlo(batches, first_seed=1, jobs=1, chunk=50):
+    """Run the cycle model on the nominal batches of seeds first_seed on, in processes of their own;
+    return [(seed, BATCH_CYCLES, BATCH_CYCLES with the found-key stall, displaced keys)] in seed order."""
+    seeds = list(range(first_seed, first_seed + batches))
+    chunks = [seeds[index:index + chunk] for index in range(0, batches, chunk)]
+    if jobs <= 1:
+        parts = [cycle_chunk(part) for part in chunks]
+    else:
+        import multiprocessing
+        with multiprocessing.Pool(jobs) as pool:
+            parts = pool.map(cycle_chunk, chunks, chunksize=1)
+    return [row for part in parts for row in part]
+
+
+def cycle_summary(rows, column):
+    ordered = sorted(row[column] for row in rows)
+    return {
+        "mean": statistics.mean(ordered),
+        "p9999": percentile(ordered, 0.9999),
+        "max": ordered[-1],
+        "over": sum(1 for value in ordered if value > BATCH_CYCLE_LIMIT),
     }
 
 
@@ -607,21 +1242,29 @@ def main(argv=None):
     parser.add_argument("--edges", type=int, default=MAX_EDGES, help="EDGE_COUNT")
     parser.add_argument("--unique", type=int, default=1024, help="distinct IDs in the batch")
     parser.add_argument("--shift", type=int, default=None, help="SLICE_SHIFT (default: drawn from the seed)")
-    parser.add_argument("--pattern", default="uniform", choices=["uniform", "one_slice", "one_set", "full_list"])
-    parser.add_argument("--slice", type=int, default=0, help="slice that one_slice, one_set and full_list fill")
+    parser.add_argument("--pattern", default="uniform",
+                        choices=["uniform", "one_slice", "one_set", "full_list", "spill_found"])
+    parser.add_argument("--slice", type=int, default=0,
+                        help="slice that one_slice, one_set, full_list and spill_found fill")
     parser.add_argument("--clean", action="store_true", help="zero the ignored bits instead of random")
     parser.add_argument("--out", help="folder for batch.hex, smp.hex, edge.hex and uniq.hex")
+    parser.add_argument("--cycles", action="store_true",
+                        help="BATCH_CYCLES of the cycle model, with --out also in cycles.hex, with the count"
+                             " for a found-key stall of 2 after it")
     parser.add_argument("--monte-carlo", type=int, metavar="BATCHES", help="table capacity over random batches")
     parser.add_argument("--one-slice", action="store_true", help="Monte Carlo with every ID in one slice")
     parser.add_argument("--occurrences", type=int, default=8, help="uses of each ID, for slow-path cycles")
     parser.add_argument("--margin", type=int, help="count batches whose slow-path cycles exceed this")
     parser.add_argument("--found-stall", type=int,
-                        help="relabel stall of a key found in a spilled set (default 2, as the lanes do)")
-    parser.add_argument("--throughput", action="store_true", help="cycle model of a nominal batch")
-    parser.add_argument("--depth", type=int, default=16, help="INGRESS_DEPTH")
-    parser.add_argument("--loop", type=int, default=7, help="credit loop in cycles")
-    parser.add_argument("--fifo", type=int, default=16, help="response FIFO entries per slice")
+                        help="relabel stall of a pair whose keys are found, one in a spilled set (default 0,"
+                             " as the lanes do; 2 before commit 186747a)")
+    parser.add_argument("--throughput", action="store_true", help="cycle model of nominal batches")
+    parser.add_argument("--depth", type=int, default=INGRESS_DEPTH, help="INGRESS_DEPTH")
+    parser.add_argument("--fifo", type=int, default=RESPONSE_DEPTH, help="response queue entries per slice")
     parser.add_argument("--batches", type=int, default=20, help="batches for --throughput")
+    parser.add_argument("--cycle-monte-carlo", type=int, metavar="BATCHES",
+                        help="BATCH_CYCLES of nominal batches from seed --seed on, found-key stalls 0 and 2")
+    parser.add_argument("--jobs", type=int, default=1, help="processes for --cycle-monte-carlo")
     args = parser.parse_args(argv)
     command = "python3 model/riu_ref.py " + " ".join(sys.argv[1:] if argv is None else argv)
     global RELABEL_FOUND_STALL
@@ -653,24 +1296,55 @@ def main(argv=None):
                   f" ({100.0 * figures['over_margin'] / batches:.3f}%)")
         return 0
 
-    if args.throughput:
-        runs = [throughput(args.seed + index, args.depth, args.loop, args.fifo) for index in range(args.batches)]
+    if args.cycle_monte_carlo:
+        started = time.perf_counter()
+        rows = cycle_monte_carlo(args.cycle_monte_carlo, args.seed, args.jobs)
+        elapsed = time.perf_counter() - started
         print(f"command: {command}")
-        print(f"batches {len(runs)}, INGRESS_DEPTH {args.depth}, credit loop {args.loop}, FIFO {args.fifo}")
-        for name in ["keys_per_cycle", "scatter", "dedup_drain", "phases", "relabel", "unique", "total",
-                     "slow_cycles"]:
+        print(f"nominal batches: seeds {args.seed} to {args.seed + len(rows) - 1}, {MAX_EDGES} edges,"
+              f" 1024 unique IDs; {args.jobs} processes, {elapsed:.1f} s, {1000.0 * elapsed / len(rows):.1f} ms"
+              f" a batch ({1000.0 * elapsed * args.jobs / len(rows):.1f} ms of one process)")
+        print(f"batches with displaced keys: {sum(1 for row in rows if row[3])}")
+        for label, column in (("found-key stall 0 (lanes as they are)", 1),
+                              (f"found-key stall {FOUND_STALL_BEFORE} (lanes before)", 2)):
+            figures = cycle_summary(rows, column)
+            print(f"{label}: BATCH_CYCLES mean {figures['mean']:.1f}, 99.99th percentile {figures['p9999']},"
+                  f" max {figures['max']}, above {BATCH_CYCLE_LIMIT}: {figures['over']}")
+        gains = [row[2] - row[1] for row in rows]
+        worst = max(rows, key=lambda row: row[2] - row[1])
+        print(f"batches that the stall slows: {sum(1 for gain in gains if gain)}, by up to {max(gains)} cycles"
+              f" (seed {worst[0]}: {worst[2]} against {worst[1]})")
+        return 0
+
+    if args.throughput:
+        runs = [throughput(args.seed + index, args.depth, args.fifo) for index in range(args.batches)]
+        print(f"command: {command}")
+        print(f"batches {len(runs)}, INGRESS_DEPTH {args.depth}, response queue {args.fifo},"
+              f" found-key stall {RELABEL_FOUND_STALL}")
+        for name in ["keys_per_cycle", "scatter", "dedup_drain", "relabel", "unique", "total", "slow_cycles"]:
             values = [run[name] for run in runs]
             print(f"{name}: mean {statistics.mean(values):.2f}, min {min(values):.2f}, max {max(values):.2f}")
         return 0
 
-    shift, beats = make_beats(args.seed, args.edges, args.unique, args.shift, args.pattern, args.slice, args.clean)
+    if args.pattern == "spill_found":
+        shift, beats = spill_found_beats(args.seed, args.edges, MAX_SHIFT if args.shift is None else args.shift,
+                                         args.slice, args.clean)
+    else:
+        shift, beats = make_beats(args.seed, args.edges, args.unique, args.shift, args.pattern, args.slice,
+                                  args.clean)
     result = run_batch(args.edges, shift, beats)
     print(f"EDGE_COUNT {args.edges} SLICE_SHIFT {shift} STATUS {result.status:#x}"
           f" UNIQUE_COUNT {result.unique_counts} BASE {result.bases}"
           f" edge beats {len(result.edge_beats)} uniq beats {len(result.uniq_beats)}"
           f" keys to 16'hFFFF {result.error_keys} displaced {result.displaced}")
+    cycles = None
+    if args.cycles:
+        runs = batch_cycles_pair(result, [RELABEL_FOUND_STALL, FOUND_STALL_BEFORE])
+        cycles = [runs[0]["total"], runs[1]["total"]]
+        print(f"BATCH_CYCLES {cycles[0]} (found-key stall {RELABEL_FOUND_STALL});"
+              f" {cycles[1]} with a found-key stall of {FOUND_STALL_BEFORE}")
     if args.out:
-        write_case(args.out, args.edges, shift, beats, result, command)
+        write_case(args.out, args.edges, shift, beats, result, command, cycles)
     return 0
 
 

@@ -144,9 +144,40 @@ def test_err_table_after_seven_neighbours():
     assert table.dedup(keys[-1]) == 14
     assert table.relabel(keys[-1], 100) == (0xFFFF, 16)
     assert table.relabel(keys[31], 100) == (131, 16)
-    # a key found at home in a spilled set still stalls the lanes for the stop and answer cycles
-    assert table.relabel(keys[0], 100) == (100, model.RELABEL_FOUND_STALL)
-    assert model.RELABEL_FOUND_STALL == 2
+    # a key found at home or in the store of a spilled set costs the lanes nothing
+    assert model.RELABEL_FOUND_STALL == 0
+    assert table.lookup(keys[0]) == (0, -1)
+    assert table.lookup(keys[2]) == (2, -1)
+    assert table.relabel(keys[0], 100) == (100, 0)
+    assert table.relabel(keys[2], 100) == (102, 0)
+
+
+def test_relabel_stall_of_a_pair():
+    # classes: sets probed on the slow path, -1 found in a spilled set, 0 fast
+    assert model.relabel_stall([0, 0]) == 0
+    assert model.relabel_stall([-1, 0]) == 0
+    assert model.relabel_stall([-1, -1], found_stall=2) == 2
+    assert model.relabel_stall([-1, 0], found_stall=2) == 2
+    # stop cycle, the probes of both lanes in turn, answer cycle
+    assert model.relabel_stall([3]) == 2 + 2 * 3
+    assert model.relabel_stall([1, 2]) == 2 + 2 * 3
+    assert model.relabel_stall([-1, 2], found_stall=2) == 2 + 2 * 2
+
+
+def test_key_without_spill_never_probes_in_relabel():
+    # set 100 full with the store, the next seven sets full: keys past them are dropped and the set
+    # never spills, so relabel answers 16'hFFFF at once while dedup still probes
+    table = model.SliceTable()
+    for index in range(1, 8):
+        for key in keys_in_set(100 + index, 2, tag_start=1000 * index):
+            table.dedup(key)
+    keys = keys_in_set(100, 2 + model.STORE_ENTRIES + 1)
+    for key in keys:
+        table.dedup(key)
+    assert table.err_table and not table.spill[100]
+    assert table.dedup(keys[-1]) == 14
+    assert table.lookup(keys[-1]) == (None, 0)
+    assert table.relabel(keys[-1], 0) == (0xFFFF, 0)
 
 
 def test_displacement_wraps_around():
@@ -221,7 +252,113 @@ def test_monte_carlo_runs():
     assert figures["with_err_table"] <= figures["needing_displacement"] <= 20
 
 
+def test_fast_draws_equal_the_generator():
+    # endpoint_ids writes out rng.randrange and rng.shuffle; the batches must not change
+    for seed, edges, unique in [(1, 4096, 1024), (7, 301, 200), (3, 5, 3)]:
+        rng = model.random.Random(seed)
+        shift = rng.randrange(model.MAX_SHIFT + 1)
+        ids = model.choose_ids(rng, unique, shift, "uniform", 0)
+        order = list(range(unique)) + [rng.randrange(unique) for _ in range(2 * edges - unique)]
+        rng.shuffle(order)
+        rename = {}
+        for position in order:
+            rename.setdefault(position, len(rename))
+        assert model.endpoint_ids(seed, edges, unique)[:2] == (shift, [ids[rename[p]] for p in order])
+
+
+def test_repeated_keys_cost_what_their_first_arrival_did():
+    shift, beats = model.make_beats(6, 400, 40, pattern="one_set", target_slice=2)
+    result = model.run_batch(400, shift, beats)
+    table = model.SliceTable()
+    costs = [table.dedup(key) for key in result.slice_streams[2]]
+    assert result.dedup_costs[2] == costs
+    assert sum(result.dedup_placed[2]) == result.unique_counts[2] == 32
+
+
+def case_cycles(name):
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "bench", name)
+    values = {}
+    for part in ["batch", "smp", "cycles"]:
+        with open(os.path.join(folder, f"{part}.hex")) as handle:
+            values[part] = [int(line, 16) for line in handle.read().splitlines()[1:]]
+    edge_count, shift = values["batch"][:2]
+    return model.run_batch(edge_count, shift, values["smp"], words=False), values["cycles"]
+
+
+# BATCH_CYCLES of these cases, with the lanes as they are and with the old found-key stall, are the
+# bench's; make cycle-tie compares them with the RTL
+@pytest.mark.parametrize("name", ["nominal_1", "nominal_84", "nominal_91", "spill_found", "one_slice_full"])
+def test_cycle_model_gives_the_committed_counts(name):
+    result, cycles = case_cycles(name)
+    after, before = model.batch_cycles_pair(result, [0, 2])
+    assert [after["total"], before["total"]] == cycles
+
+
+def test_found_key_stall_counts_only_where_a_found_key_meets_a_spilled_set():
+    result, cycles = case_cycles("nominal_1")
+    assert cycles[0] == cycles[1] == 4606
+    result, cycles = case_cycles("spill_found")
+    assert cycles == [8514, 11961]
+    assert sum(1 for lookup_class in result.relabel_classes[1] if lookup_class < 0) > 3000
+
+
 def test_nominal_batch_meets_the_budget():
-    figures = model.throughput(1, depth=12, loop=7, fifo_entries=16)
+    figures = model.throughput(1)
     assert figures["keys_per_cycle"] >= 3.5
-    assert figures["total"] <= 5400
+    assert figures["total"] == 4606 <= model.BATCH_CYCLE_LIMIT
+    assert figures["scatter"] + figures["dedup_drain"] + figures["relabel"] + figures["unique"] == 4606
+
+
+def test_shallow_queue_slows_scatter():
+    deep = model.throughput(2, depth=16)
+    shallow = model.throughput(2, depth=8)
+    assert shallow["keys_per_cycle"] < 3.5 < deep["keys_per_cycle"]
+
+
+def test_stimulus_gaps_and_ready():
+    result = model.nominal_result(3)
+    plain = model.batch_cycles(result, record=True)
+    # a sampler that idles one cycle before every beat halves the transfers
+    gaps = model.batch_cycles(result, stimulus=model.Stimulus(gaps=[1] * 2048), record=True)
+    assert gaps["smp_times"][1] - gaps["smp_times"][0] == 2
+    assert gaps["total"] > plain["total"]
+    # edge_ready low for 100 cycles from the first edge beat holds the edge stream that long
+    first = plain["edge_times"][0]
+    ready = [1] * first + [0] * 100
+    held = model.batch_cycles(result, stimulus=model.Stimulus(edge_ready=ready), record=True)
+    assert held["edge_times"][0] == first + 100
+    assert held["total"] > plain["total"]
+
+
+def test_cycle_monte_carlo():
+    rows = model.cycle_monte_carlo(3, first_seed=1, jobs=1)
+    assert [row[0] for row in rows] == [1, 2, 3]
+    assert [row[1] for row in rows] == [4606, 4538, 4660]
+    assert all(row[1] == row[2] for row in rows)
+    summary = model.cycle_summary(rows, 1)
+    assert summary["max"] == summary["p9999"] == 4660 and summary["over"] == 0
+    assert model.percentile(list(range(1, 10001)), 0.9999) == 9999
+
+
+# CYCLE TIE SCRIPT
+
+def test_cycle_tie_reads_a_trace(tmp_path):
+    import cycle_tie
+
+    # a trace as the bench prints it, made from the model's own transfers of a small batch
+    shift, beats = model.make_beats(4, 101, 90)
+    result = model.run_batch(101, shift, beats)
+    figures = model.batch_cycles(result, record=True)
+    origin = cycle_tie.READY_FIRST
+    lines = [f"TRACE batch small edge_count 101 slice_shift {shift} batch_cycles {figures['total']} ready_from -3"]
+    lines += [f"TRACE beats {beat:032x}" for beat in beats]
+    lines.append("TRACE offer " + " ".join(["-5"] + [str(t - origin + 1) for t in figures["smp_times"][:-1]]))
+    for link in ["smp", "edge", "uniq"]:
+        lines.append(f"TRACE {link} " + " ".join(str(t - origin) for t in figures[f"{link}_times"]))
+    lines += ["TRACE edge_ready " + "f" * 2000, "TRACE uniq_ready " + "f" * 2000, "TRACE end", "BENCH PASS"]
+    log = tmp_path / "run.log"
+    log.write_text("\n".join(lines) + "\n")
+    assert cycle_tie.main(["compare", str(log)]) == 0
+    assert cycle_tie.main(["compare", "--add-cycles", "1", str(log)]) == 1
+    log.write_text("\n".join(lines[:-1]) + "\nBENCH FAIL\n")
+    assert cycle_tie.main(["compare", str(log)]) == 1

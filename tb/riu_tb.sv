@@ -13,6 +13,7 @@ module riu_tb;
   real hclk_low = 1.004;
   real hclk_phase = 0.377;
   real watchdog_ns = 150000.0;
+  bit cycle_trace = 1'b0;  // +cycle_trace: print each batch's port timing for the cycle model
 
   // DUT PORTS
   logic         clk = 1'b0;
@@ -108,6 +109,18 @@ module riu_tb;
     end
   endfunction
 
+  // test names of a run, separated by commas
+  function automatic void split_names(string text, ref string names [$]);
+    int first;
+    first = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        names.push_back(text.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endfunction
+
   function automatic void note(string message);
     $display("[%0.3f ns, cycle %0d] %s", $realtime, cycle, message);
   endfunction
@@ -163,6 +176,18 @@ module riu_tb;
   bit           rearm_on_reset = 1'b0;
   int           alarm_quiet = 0;
 
+  // PORT TIMING OF THE BATCH, for the cycle model (+cycle_trace)
+  // The clk cycles of the sampler's offers and of every transfer on the three links, and the ready
+  // levels that the sinks drive, from the edge that arms the batch on
+  longint       trace_armed = 0;
+  longint       trace_offer [$];
+  longint       trace_smp [$];
+  logic [127:0] trace_beat [$];
+  longint       trace_edge [$];
+  longint       trace_uniq [$];
+  bit           trace_edge_ready [$];
+  bit           trace_uniq_ready [$];
+
   // load the expectations of a batch
   function automatic void arm(riu_batch batch);
     armed = batch;
@@ -178,6 +203,14 @@ module riu_tb;
     smp_last_cycle = -1;
     last_uniq_cycle = -1;
     ready_first_cycle = -1;
+    trace_armed = cycle;
+    trace_offer.delete();
+    trace_smp.delete();
+    trace_beat.delete();
+    trace_edge.delete();
+    trace_uniq.delete();
+    trace_edge_ready.delete();
+    trace_uniq_ready.delete();
   endfunction
 
   function automatic void disarm();
@@ -230,6 +263,10 @@ module riu_tb;
         if (smp_showing) begin
           void'(smp_queue.pop_front());
           smp_taken++;
+          if (cycle_trace) begin
+            trace_smp.push_back(cycle);
+            trace_beat.push_back(smp_data);
+          end
           if (smp_first_cycle < 0) begin
             smp_first_cycle = cycle;
           end
@@ -260,6 +297,9 @@ module riu_tb;
             fail($sformatf("edge beat sent with %0d sampler beats still to take", smp_queue.size()));
           end
           expected_edge = exp_edge.pop_front();
+          if (cycle_trace) begin
+            trace_edge.push_back(cycle);
+          end
           if (edge_data !== expected_edge) begin
             fail($sformatf("edge beat %0d of %0d: expected %h, seen %h", edge_seen, exp_edge_total,
                            expected_edge, edge_data));
@@ -291,6 +331,9 @@ module riu_tb;
           fail($sformatf("unique beat %h (last %b) with none expected", uniq_data, uniq_last));
         end else begin
           expected_uniq = exp_uniq.pop_front();
+          if (cycle_trace) begin
+            trace_uniq.push_back(cycle);
+          end
           if (uniq_data !== expected_uniq) begin
             fail($sformatf("unique beat %0d of %0d: expected %h, seen %h", uniq_seen, exp_uniq_total,
                            expected_uniq, uniq_data));
@@ -301,6 +344,11 @@ module riu_tb;
           uniq_seen++;
         end
       end
+    end
+
+    if (cycle_trace && armed != null) begin
+      trace_edge_ready.push_back(edge_ready);
+      trace_uniq_ready.push_back(uniq_ready);
     end
 
     edge_hold = edge_valid === 1'b1 && !edge_ready;
@@ -349,6 +397,9 @@ module riu_tb;
         if (!advance && smp_valid) begin
           smp_data <= smp_queue[0];
           smp_showing = 1'b1;
+          if (cycle_trace) begin
+            trace_offer.push_back(cycle);
+          end
         end else if (agent_random.chance(smp_gap_percent)) begin
           smp_valid <= 1'b0;
           smp_showing = 1'b0;
@@ -356,6 +407,9 @@ module riu_tb;
           smp_valid <= 1'b1;
           smp_data <= smp_queue[0];
           smp_showing = 1'b1;
+          if (cycle_trace) begin
+            trace_offer.push_back(cycle);
+          end
         end
       end else begin
         smp_valid <= smp_idle_valid;
@@ -660,6 +714,7 @@ module riu_tb;
   logic [127:0] case_smp [0:2047];
   logic [63:0]  case_edge [0:2047];
   logic [127:0] case_uniq [0:2047];
+  logic [31:0]  case_cycles [0:1];   // BATCH_CYCLES of the cycle model, and with the old found-key stall
 
   // TEST PROGRAM
   // A class, so that the simulator compiles every task once instead of at each call
@@ -967,6 +1022,61 @@ module riu_tb;
       return longint'(value) >= lower && longint'(value) <= upper;
     endfunction
 
+    // PORT TIMING FOR THE CYCLE MODEL
+    // Edges count from the one at which smp_ready is first seen high. An offer counts from the first
+    // edge that sees its beat valid, and a ready level from the first edge after the batch was armed.
+    task automatic print_times(string what, longint times [$], longint origin);
+      string line;
+      line = "";
+      foreach (times[index]) begin
+        line = {line, $sformatf(" %0d", times[index] - origin)};
+        if (index % 32 == 31 || index == times.size() - 1) begin
+          $display("TRACE %s%s", what, line);
+          line = "";
+        end
+      end
+    endtask
+
+    task automatic print_levels(string what, bit levels [$]);
+      string line;
+      logic [3:0] digit;
+      line = "";
+      for (int index = 0; index < levels.size(); index += 4) begin
+        digit = 4'd0;
+        for (int bit_index = 0; bit_index < 4; bit_index++) begin
+          if (index + bit_index < levels.size()) begin
+            digit[bit_index] = levels[index + bit_index];
+          end
+        end
+        line = {line, $sformatf("%h", digit)};
+        if (index % 256 == 252 || index + 4 >= levels.size()) begin
+          $display("TRACE %s %s", what, line);
+          line = "";
+        end
+      end
+    endtask
+
+    task automatic print_trace(riu_batch batch, logic [31:0] batch_cycles);
+      if (!cycle_trace) begin
+        return;
+      end
+      $display("TRACE batch %s edge_count %0d slice_shift %0d batch_cycles %0d ready_from %0d", batch.name,
+               batch.edge_count, batch.slice_shift, batch_cycles, trace_armed - ready_first_cycle);
+      for (int index = 0; index < trace_beat.size(); index += 4) begin
+        $display("TRACE beats %h %h %h %h", trace_beat[index],
+                 (index + 1 < trace_beat.size()) ? trace_beat[index + 1] : 128'h0,
+                 (index + 2 < trace_beat.size()) ? trace_beat[index + 2] : 128'h0,
+                 (index + 3 < trace_beat.size()) ? trace_beat[index + 3] : 128'h0);
+      end
+      print_times("offer", trace_offer, ready_first_cycle - 1);
+      print_times("smp", trace_smp, ready_first_cycle);
+      print_times("edge", trace_edge, ready_first_cycle);
+      print_times("uniq", trace_uniq, ready_first_cycle);
+      print_levels("edge_ready", trace_edge_ready);
+      print_levels("uniq_ready", trace_uniq_ready);
+      $display("TRACE end");
+    endtask
+
     task automatic check_end(riu_batch batch, bit refused_expected = 1'b0);
       logic [31:0] status;
       logic [31:0] data;
@@ -980,6 +1090,7 @@ module riu_tb;
       check_counts(batch, "at the end");
       reg_read(ADDR_BATCH_CYCLES, data);
       last_batch_cycles = data;
+      print_trace(batch, data);
       if (!cycles_plausible(data)) begin
         fail($sformatf("%s: BATCH_CYCLES %0d, expected %0d to %0d", batch.name, data,
                        last_uniq_cycle - ready_first_cycle + 1, last_uniq_cycle - ready_first_cycle + 5));
@@ -1306,6 +1417,71 @@ module riu_tb;
       note({batch.summary(), " (reference model case)"});
       wait_drained(batch, timeout_cycles);
       check_end(batch);
+    endtask
+
+    // CYCLE MODEL CASES
+    // The cycle model's BATCH_CYCLES of a reference case, and its count with a 2-cycle relabel stall
+    // for each pair of lookups that holds a key found in a spilled set
+    task automatic read_case_cycles(string name);
+      case_cycles[0] = 32'h0;
+      case_cycles[1] = 32'h0;
+      $readmemh({"tests/cases/bench/", name, "/cycles.hex"}, case_cycles);
+      if (case_cycles[0] == 32'h0) begin
+        fail($sformatf("bench: cycle counts of reference case %s not read", name));
+      end
+    endtask
+
+    // Nominal batches of 4,096 edges and 1,024 unique IDs, seeds 84 and 91 with displaced keys, then
+    // a batch whose keys all go to one slice and fill its ID buffer; or the one case that +case=NAME gives
+    task automatic test_cycles();
+      int seeds [12] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 84, 91};
+      string names [$];
+      string name;
+      power_on();
+      write_settings(32'h0, 32'h0, 32'h1);
+      traffic(0, 1'b1, 100, 100, 0);
+      hold_at_start = 1'b0;
+      if ($value$plusargs("case=%s", name)) begin
+        names.push_back(name);
+      end else begin
+        foreach (seeds[index]) begin
+          names.push_back($sformatf("nominal_%0d", seeds[index]));
+        end
+        names.push_back("one_slice_full");
+      end
+      foreach (names[index]) begin
+        name = names[index];
+        run_reference_case(name, 100000);
+        read_case_cycles(name);
+        $display("CYCLES %s %0d model %0d", name, last_batch_cycles, case_cycles[0]);
+        if (last_batch_cycles !== case_cycles[0]) begin
+          fail($sformatf("%s: BATCH_CYCLES %0d, the cycle model gives %0d", name, last_batch_cycles, case_cycles[0]));
+        end
+      end
+    endtask
+
+    // FOUND KEYS IN SPILLED SETS
+    // One slice's lanes run full on keys found at home in spilled sets, with a few on the slow path.
+    // A found key must cost no stall, so BATCH_CYCLES must be the cycle model's count, not the one
+    // with the found-key stall.
+    task automatic test_spill_found();
+      power_on();
+      write_settings(32'h0, 32'h0, 32'h1);
+      traffic(0, 1'b1, 100, 100, 0);
+      hold_at_start = 1'b0;
+      run_reference_case("spill_found", 40000);
+      read_case_cycles("spill_found");
+      note($sformatf("spill_found: BATCH_CYCLES %0d; cycle model %0d, and %0d with the found-key stall",
+                     last_batch_cycles, case_cycles[0], case_cycles[1]));
+      if (case_cycles[0] == case_cycles[1]) begin
+        fail("bench: the spill_found case takes as long with the found-key stall as without it");
+      end
+      if (last_batch_cycles == case_cycles[1]) begin
+        fail($sformatf("spill_found: BATCH_CYCLES %0d, the count with a stall for every found key in a spilled set",
+                       last_batch_cycles));
+      end else if (last_batch_cycles != case_cycles[0]) begin
+        fail($sformatf("spill_found: BATCH_CYCLES %0d, the cycle model gives %0d", last_batch_cycles, case_cycles[0]));
+      end
     endtask
 
     // WORKLOAD
@@ -2565,8 +2741,17 @@ module riu_tb;
     endtask
 
     // DISPATCH
+    // A run may name several tests, separated by commas, which follow one another
     task automatic run_test();
-      case (test_name)
+      string names [$];
+      split_names(test_name, names);
+      foreach (names[index]) begin
+        run_one(names[index]);
+      end
+    endtask
+
+    task automatic run_one(string name);
+      case (name)
         "workload": test_workload();
         "backpressure": test_backpressure();
         "small_odd": test_small_odd();
@@ -2579,7 +2764,9 @@ module riu_tb;
         "reset_fabric": test_reset_fabric();
         "reset_both": test_reset_both();
         "reset_sweep": test_reset_sweep();
-        default: fail($sformatf("unknown test %s", test_name));
+        "cycles": test_cycles();
+        "spill_found": test_spill_found();
+        default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
 
@@ -2587,8 +2774,19 @@ module riu_tb;
 
   riu_tb_program program_run;
 
-  // simulated time limits, about three times what each run needs
-  function automatic real watchdog_for(string name);
+  // simulated time limits, about three times what each test needs; a run of several adds them
+  function automatic real watchdog_for(string text);
+    string names [$];
+    real total;
+    split_names(text, names);
+    total = 0.0;
+    foreach (names[index]) begin
+      total += test_watchdog(names[index]);
+    end
+    return total;
+  endfunction
+
+  function automatic real test_watchdog(string name);
     case (name)
       "workload": return 20000.0;
       "backpressure": return 60000.0;
@@ -2601,6 +2799,8 @@ module riu_tb;
       "reset_core": return 35000.0;
       "reset_fabric": return 25000.0;
       "reset_both": return 20000.0;
+      "cycles": return 300000.0;
+      "spill_found": return 40000.0;
       default: return 150000.0;
     endcase
   endfunction
@@ -2612,6 +2812,7 @@ module riu_tb;
     riu_sensor_stim::code_value = 8'h00;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    cycle_trace = $test$plusargs("cycle_trace");
     if ($value$plusargs("period_ns=%s", period_text)) begin
       clk_period = period_text.atoreal();
     end

@@ -15,11 +15,12 @@ def modules_of(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="File list of the design's RTL for the four-state simulation")
+    parser = argparse.ArgumentParser(
+        description="File list of the design's RTL, its models and a bench for the simulator")
     parser.add_argument("--design", required=True, help="design description with the RTL files")
     parser.add_argument("--model", action="append", default=[], help="simulation model, in place of a stub")
     parser.add_argument("--kit", required=True, help="folder of the kit's cell models")
-    parser.add_argument("--bench", required=True)
+    parser.add_argument("--bench", action="append", required=True, help="bench file, in compile order")
     parser.add_argument("--out", required=True)
     parser.add_argument("--remove-reset", nargs=2, metavar=("FILE", "LINE"),
                         help="a scratch copy of FILE without the reset assignment LINE")
@@ -64,7 +65,7 @@ def main():
         paths = [copy if path == ROOT / name else path for path in paths]
         print(f"four-state: scratch copy {copy} without '{line.strip()}' (line {matches[0] + 1} of {name})")
 
-    listing = [str(path) for path in kit_files + paths] + [str(ROOT / args.bench)]
+    listing = [str(path) for path in kit_files + paths] + [str(ROOT / bench) for bench in args.bench]
     pathlib.Path(args.out).write_text("\n".join(listing) + "\n")
     print(f"four-state: {len(paths)} design and model files, {len(kit_files)} kit cell files -> {args.out}")
     return 0

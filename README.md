@@ -69,6 +69,10 @@ the directed test at the slice's ports (legal traffic, and a command with keys t
 testbench at both levels with coverage and mutants, the slice's flow through placement with its placement
 gate, the floorplan and scan check and the equivalence of the placed slice with the RTL, and the early
 sign-off of both levels. `make model` runs the Murphi models (outside continuous integration).
+`make cycle-tie` runs the bench's nominal batches, the overflow run and the workload in the simulator and
+fails unless the reference model's cycle model gives each batch's `BATCH_CYCLES` exactly; `make
+cycle-tie-selftest` shows that it fails on a model one cycle off and that the bench's `spill_found` test
+fails on the relabel lanes of commit 1b69520.
 
 `make signoff` (outside continuous integration, about two hours) builds every level from the checkout to GDS,
 the top's ECO stage included, runs the sign-off command on the slice and then on the top, then the
