@@ -18,7 +18,8 @@ include tools/equivalence.mk
 include scripts/verify.mk
 
 # CONTINUOUS INTEGRATION
-# The README's test command: the model and check tests, the directed test at the slice's ports,
+# The README's test command: the model and check tests, the directed test at the slice's ports, the
+# cycle model tied to the bench,
 # the bench at both levels with coverage and mutants, the slice through placement with its gate,
 # floorplan check and equivalence, and the early sign-off of both levels
 CI := build/ci
@@ -31,6 +32,7 @@ test-units:
 	python3 -m pytest -q -p no:cacheprovider model scripts
 	$(MAKE) --no-print-directory flat-timing-selftest
 	$(MAKE) --no-print-directory slice-ports
+	$(MAKE) --no-print-directory cycle-tie cycle-tie-selftest
 
 # The two levels' benches build and run side by side
 test-function:
