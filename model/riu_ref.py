@@ -1265,6 +1265,8 @@ def main(argv=None):
     parser.add_argument("--cycle-monte-carlo", type=int, metavar="BATCHES",
                         help="BATCH_CYCLES of nominal batches from seed --seed on, found-key stalls 0 and 2")
     parser.add_argument("--jobs", type=int, default=1, help="processes for --cycle-monte-carlo")
+    parser.add_argument("--rows", help="file for the rows of --cycle-monte-carlo, one batch a line")
+    parser.add_argument("--rows-in", nargs="+", help="summarize rows files of runs in parts as one run")
     args = parser.parse_args(argv)
     command = "python3 model/riu_ref.py " + " ".join(sys.argv[1:] if argv is None else argv)
     global RELABEL_FOUND_STALL
@@ -1296,14 +1298,37 @@ def main(argv=None):
                   f" ({100.0 * figures['over_margin'] / batches:.3f}%)")
         return 0
 
-    if args.cycle_monte_carlo:
+    if args.cycle_monte_carlo or args.rows_in:
         started = time.perf_counter()
-        rows = cycle_monte_carlo(args.cycle_monte_carlo, args.seed, args.jobs)
+        if args.rows_in:
+            # rows written by earlier runs in parts (--rows), summed as one run
+            rows = []
+            for path in args.rows_in:
+                for number, line in enumerate(open(path), 1):
+                    if line.startswith("#"):
+                        continue
+                    words = line.split()
+                    if len(words) != 4:
+                        raise SystemExit(f"{path}:{number}: not a row of seed, cycles, cycles with stall, displaced")
+                    rows.append(tuple(int(word) for word in words))
+            rows.sort()
+            seeds = [row[0] for row in rows]
+            if seeds != list(range(seeds[0], seeds[0] + len(seeds))):
+                raise SystemExit("the rows' seeds are not one unbroken range")
+        else:
+            rows = cycle_monte_carlo(args.cycle_monte_carlo, args.seed, args.jobs)
         elapsed = time.perf_counter() - started
+        if args.rows:
+            with open(args.rows, "w") as handle:
+                handle.write(f"# made by {command}\n# seed, BATCH_CYCLES, with found-key stall"
+                             f" {FOUND_STALL_BEFORE}, displaced keys\n")
+                for row in rows:
+                    handle.write(" ".join(str(value) for value in row) + "\n")
         print(f"command: {command}")
-        print(f"nominal batches: seeds {args.seed} to {args.seed + len(rows) - 1}, {MAX_EDGES} edges,"
-              f" 1024 unique IDs; {args.jobs} processes, {elapsed:.1f} s, {1000.0 * elapsed / len(rows):.1f} ms"
-              f" a batch ({1000.0 * elapsed * args.jobs / len(rows):.1f} ms of one process)")
+        print(f"nominal batches: seeds {rows[0][0]} to {rows[-1][0]} ({len(rows)}), {MAX_EDGES} edges,"
+              f" 1024 unique IDs" + ("" if args.rows_in else
+              f"; {args.jobs} processes, {elapsed:.1f} s, {1000.0 * elapsed / len(rows):.1f} ms"
+              f" a batch ({1000.0 * elapsed * args.jobs / len(rows):.1f} ms of one process)"))
         print(f"batches with displaced keys: {sum(1 for row in rows if row[3])}")
         for label, column in (("found-key stall 0 (lanes as they are)", 1),
                               (f"found-key stall {FOUND_STALL_BEFORE} (lanes before)", 2)):
