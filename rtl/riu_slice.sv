@@ -317,14 +317,21 @@ module riu_slice #(
   // PORT RULE
   // A command reaches the slice only in a cycle without keys (interface specification, slice
   // ports). The ingress queue would rank such a command after the keys, but no sender may rely
-  // on it. The check is armed by the first reset, so a power-up state is not judged.
-  logic port_armed = 1'b0;
+  // on it. The check is armed once the reset has been held for two cycles in a row: the top's
+  // reset synchronizer passes no reset for its first cycles, so a reset register that powers up
+  // high must not arm it while the top's registers still hold their power-up state.
+  logic [1:0] port_reset_cycles = 2'd0;
+  logic       port_armed;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      port_armed <= 1'b1;
+    if (!rst) begin
+      port_reset_cycles <= (port_reset_cycles == 2'd2) ? 2'd2 : 2'd0;
+    end else if (port_reset_cycles != 2'd2) begin
+      port_reset_cycles <= port_reset_cycles + 2'd1;
     end
   end
+
+  assign port_armed = (port_reset_cycles == 2'd2);
 
   command_without_keys : assert property (@(posedge clk) disable iff (rst || !port_armed)
     cmd_valid |-> (key_valid == 4'd0));

@@ -233,14 +233,21 @@ module riu_slice_idbuf (
   assign idle = (fill == 2'd0) && !hold_valid && empty && !read_pending && (row_valid == 2'b00);
 
   // ASSERTIONS
-  // The checks are armed by the first reset, so a power-up state from before any reset is not judged
-  logic armed = 1'b0;
+  // The checks are armed once the reset has been held for two cycles in a row, so neither a
+  // power-up state from before any reset nor a reset register that powers up high is judged. The
+  // count starts from its declared value; a count that powers up all ones or all zeros is unarmed.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       armed;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      armed <= 1'b1;
+    if (!rst) begin
+      reset_cycles <= (reset_cycles == 2'd2) ? 2'd2 : 2'd0;
+    end else if (reset_cycles != 2'd2) begin
+      reset_cycles <= reset_cycles + 2'd1;
     end
   end
+
+  assign armed = (reset_cycles == 2'd2);
 
   // Scatter end comes alone, so no key is combined in its cycle
   assert property (@(posedge clk) disable iff (rst || !armed) flush |-> (key_valid == 2'b00) && flush_ready);

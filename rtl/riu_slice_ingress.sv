@@ -173,14 +173,21 @@ module riu_slice_ingress #(
   end
 
   // ASSERTIONS
-  // The checks are armed by the first reset, so a power-up state from before any reset is not judged
-  logic armed = 1'b0;
+  // The checks are armed once the reset has been held for two cycles in a row, so neither a
+  // power-up state from before any reset nor a reset register that powers up high is judged. The
+  // count starts from its declared value; a count that powers up all ones or all zeros is unarmed.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       armed;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      armed <= 1'b1;
+    if (!rst) begin
+      reset_cycles <= (reset_cycles == 2'd2) ? 2'd2 : 2'd0;
+    end else if (reset_cycles != 2'd2) begin
+      reset_cycles <= reset_cycles + 2'd1;
     end
   end
+
+  assign armed = (reset_cycles == 2'd2);
 
   logic [1:0] queued_commands;
 
