@@ -7,7 +7,7 @@ BUILD := $(ROOT)/build
 all: help
 
 help:
-	@echo "targets: test, model, synth-slice, place-slice, slice, synth-top, place-top, top, views, signoff"
+	@echo "targets: test, model, synth-slice, place-slice, slice, synth-top, place-top, top, views, signoff, release, drc-seeds"
 
 include tools/tools.mk
 include flow/riu_slice/slice.mk
@@ -54,13 +54,15 @@ test-early: place-slice
 	signoff run signoff/riu_slice.toml --early $(SLICE_RESULTS)/3_place.def -j $(SIGNOFF_CORES) --out $(CI)/riu_slice_early
 	signoff run signoff/riu.toml --early build/riu/synth/riu.v -j $(SIGNOFF_CORES) --out $(CI)/riu_early
 
-# SIGN-OFF
+# SIGN-OFF AND RELEASE
 # Every level from its sources to GDS, the sign-off command on each, the project's own checks
 # and the hand-off views. A failed step does not stop the ones after it; the run fails at the
-# end and names them. Only a verdict of SIGNOFF PASS counts as signed off.
+# end and names them. Only a verdict of SIGNOFF PASS counts as signed off. make release runs the
+# same steps with the command's release bars, under which an open item fails.
 include flow/handoff.mk
 -include scripts/flat_timing.mk
 -include scripts/postroute.mk
+include scripts/drc_seeds.mk
 
 SIGNOFF_OUT  := build/signoff
 SIGNOFF_JOBS ?= 12
@@ -73,14 +75,19 @@ tail -3 $(SIGNOFF_OUT)/$(subst $(space),_,$(1)).log
 endef
 space := $(empty) $(empty)
 
-# $(call signoff_level,NAME): the command's run of one level, which passes only with SIGNOFF PASS
+# $(call signoff_level,NAME): the command's run of one level, which passes only with SIGNOFF PASS,
+# and under --release only when the report says that the release bars were applied
+SIGNOFF_RELEASE :=
+release: SIGNOFF_RELEASE := --release
+
 define signoff_level
-signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1); \
-python3 -c "import json, sys; sys.exit(json.load(open('$(SIGNOFF_OUT)/$(1)/report.json'))['verdict'] != 'PASS')"
+signoff run signoff/$(1).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1); \
+python3 -c "import json, sys; report = json.load(open('$(SIGNOFF_OUT)/$(1)/report.json')); \
+sys.exit(report['verdict'] != 'PASS' or report['release'] is not $(if $(SIGNOFF_RELEASE),True,False))"
 endef
 
-.PHONY: signoff
-signoff:
+.PHONY: signoff release
+signoff release:
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_FAILED)
 	$(call signoff_step,slice layout,$(MAKE) --no-print-directory final-slice slice-views)
 	$(call signoff_step,slice sign-off,$(call signoff_level,riu_slice))
@@ -96,5 +103,5 @@ signoff:
 	$(call signoff_step,ir drop,$(MAKE) --no-print-directory check-ir)
 	$(call signoff_step,clock tree,$(MAKE) --no-print-directory check-clock-tree)
 	$(call signoff_step,views,$(MAKE) --no-print-directory views)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
-	@echo "make signoff: every step passed"
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make $@: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "make $@: every step passed"

@@ -62,9 +62,15 @@ export MAX_ROUTING_LAYER = M7
 # read again, so that the port delays count from the built tree, and setup and hold are repaired
 # at both corners in that hook.
 export PRE_CTS_TCL            = $(RIU_ROOT)/flow/riu/clock_prepare.tcl
-export POST_CTS_TCL           = $(RIU_ROOT)/flow/riu/clock_finish.tcl
+export POST_CTS_TCL           = $(RIU_ROOT)/flow/common/clock_finish.tcl
+export CLOCK_TREE_SDC         = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+
+# Each edge-buffer bank and the sensor get a clock buffer of their own on the clk tree
+export MACRO_CLOCK_PORT   = clk
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_NAME   = macro
 
 # Hold is repaired to 15 ps beyond the limit, in ps as the constraints are, because routing and
 # extraction move it further

@@ -97,10 +97,15 @@ place-top: floorplan-top
 # hung on it and the repair behind it (cts-top), then global routing with its repair (grt-top),
 # detailed routing and fill cells (route-top), and the final database, DEF and merged GDS
 # (final-top). Each stage gets a report at both corners, which also writes its DEF.
+# In the stage report, the scan enable and test mode (constants in functional mode) and rst_n
+# (whose bound ignores the clock latency) define no port registers, and the fabric tree must stay
+# in the control pocket.
 RIU_TREE_REPORT = REPORT_STAGE=$(1) REPORT_DIR=$(RIU_BUILD)/reports REPORT_DB=$(RIU_RESULTS)/$(2).odb \
-	REPORT_DEF='$(3)' REPORT_PARASITICS=$(4) REPORT_SDC=sdc/riu_func.sdc \
-	REPORT_SLOW_LIBERTY='$(RIU_LIBS)' REPORT_FAST_LIBERTY='$(RIU_LIBS_FAST)' RIU_FLOORPLAN_TCL=$(RIU_GEOMETRY_TCL) \
-	$(LAYOUT_SCRIPT) flow/riu/tree_report.tcl > $(RIU_BUILD)/logs/report_$(1).log 2>&1
+	REPORT_DEF='$(3)' REPORT_PARASITICS=$(4) REPORT_SDC=sdc/riu_func.sdc REPORT_CORNERS='slow fast' \
+	REPORT_SLOW_LIBERTY='$(RIU_LIBS)' REPORT_FAST_LIBERTY='$(RIU_LIBS_FAST)' \
+	REPORT_CLOCKS='clk hclk' REPORT_SKIP_PORTS='rst_n scan_en test_mode' REPORT_PARTITIONS=riu_slice \
+	REPORT_CLOCK_REGION='hclk pocket' REPORT_FLOORPLAN_TCL=$(RIU_GEOMETRY_TCL) \
+	$(LAYOUT_SCRIPT) flow/common/tree_report.tcl > $(RIU_BUILD)/logs/report_$(1).log 2>&1
 
 cts-top:
 	test -f $(RIU_RESULTS)/3_place.odb || $(MAKE) --no-print-directory place-top

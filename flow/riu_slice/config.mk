@@ -58,9 +58,17 @@ export PLACE_DENSITY = 0.45
 # register leaves after it; the constraints are then read again, so that the port delays count
 # from the built tree, and setup and hold are repaired at both corners in that hook.
 export PRE_CTS_TCL            = flow/riu_slice/clock_prepare.tcl
-export POST_CTS_TCL           = flow/riu_slice/clock_finish.tcl
-export SLICE_SDC_FILE         = sdc/riu_slice.sdc
+export POST_CTS_TCL           = flow/common/clock_finish.tcl
+export CLOCK_TREE_SDC         = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Each memory gets a leaf buffer of its own on the clk tree. A memory clock pin loads 25 fF (a
+# register's 0.6 fF), so the buffer is a large one. It stands halfway between the leaf buffer
+# and the memory: the ID buffer's northern banks lie 40 to 60 um from any register, and the
+# wire is split between the net above and the buffer's own.
+export MACRO_CLOCK_PORT   = clk
+export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
+export MACRO_CLOCK_NAME   = memory
 
 # The tree is built of SLVT buffers: with the RVT ones that the tree builder picks, its five
 # levels put the registers 270 ps behind the clock pin at SS (placement estimate), with SLVT

@@ -90,7 +90,7 @@ endef
 # fill cells (route-slice), then the final database, DEF and GDS (final-slice). A stage is made
 # again, with all after it, when one of its scripts is newer than its database, or with
 # FROM=STAGE. Each stage gets a report at the three corners, which also writes its DEF.
-SLICE_SCRIPTS.4_1_cts := flow/riu_slice/clock_prepare.tcl flow/riu_slice/clock_finish.tcl
+SLICE_SCRIPTS.4_1_cts := flow/riu_slice/clock_prepare.tcl flow/common/clock_finish.tcl
 
 cts-slice: place-slice
 	$(call slice_stale,4_1_cts)
@@ -119,12 +119,15 @@ $(if $(SLICE_SCRIPTS.$(1)),if [ -n "$$(find $(SLICE_SCRIPTS.$(1)) -newer $(SLICE
 endef
 
 # $(call slice_tree_report,NAME,DATABASE,PARASITICS,DEF)
+# Every input but clk defines port registers; rst_n loads a single one
 define slice_tree_report
 @echo "report: $(1) from $(2).odb"
 @REPORT_STAGE=$(1) REPORT_DIR=$(SLICE_REPORTS) REPORT_DB=$(SLICE_RESULTS)/$(2).odb \
-REPORT_DEF='$(4)' REPORT_PARASITICS=$(3) REPORT_SLOW_LIBERTY='$(SLICE_SLOW_LIBERTY)' \
-REPORT_TYPICAL_LIBERTY='$(SLICE_TYPICAL_LIBERTY)' REPORT_FAST_LIBERTY='$(SLICE_FAST_LIBERTY)' \
-$(LAYOUT_SCRIPT) flow/riu_slice/tree_report.tcl > $(SLICE_REPORTS)/$(1).log 2>&1
+REPORT_DEF='$(4)' REPORT_PARASITICS=$(3) REPORT_CORNERS='slow typical fast' \
+REPORT_SLOW_LIBERTY='$(SLICE_SLOW_LIBERTY)' REPORT_TYPICAL_LIBERTY='$(SLICE_TYPICAL_LIBERTY)' \
+REPORT_FAST_LIBERTY='$(SLICE_FAST_LIBERTY)' REPORT_SDC='$(SLICE_SDC) sdc/riu_slice_func.sdc' \
+REPORT_CLOCKS=clk REPORT_SKIP_PORTS= REPORT_PARTITIONS= REPORT_CLOCK_REGION= REPORT_FLOORPLAN_TCL= \
+$(LAYOUT_SCRIPT) flow/common/tree_report.tcl > $(SLICE_REPORTS)/$(1).log 2>&1
 endef
 
 # PICTURES

@@ -53,6 +53,7 @@ figures are estimates. The run table is [runs/index.rst](runs/index.rst).
 - The locked limits plan 50,000 cells per slice and 30,000 at the top, against the statement of work's
   estimates of 25,000 and 15,000; the sign-off size bar uses the locked figures.
 - DRC is sampled: the command checked 389 of the top's 1,944 windows and 47 of the slice's 234.
+  `make drc-seeds` checks other draws.
 - The SDCs set no clock-path slew limit, so no clock-pin slew script of our own runs; sign-off's `clocks`
   check bounds clock-pin slew at 60 ps at TT (31.0 ps measured).
 - The router's extraction reads some nets lighter than sign-off's; the ECO stage extracts with OpenROAD
@@ -80,7 +81,14 @@ project's own checks: scan shift through every chain, the four-state reset simul
 floorplan of both levels, flat timing across both levels in every mode and corner, the sensor keep-out,
 IR drop over both levels and at the sensor, and the clock trees. It ends with `make views`, the hand-off
 views of both levels in `build/handoff`. It fails unless every step passes and both levels give SIGNOFF
-PASS.
+PASS. `make release` runs the same steps with the sign-off command's release bars (`--release`), under
+which an item of the pending list fails too.
+
+`make drc-seeds DRC_SEEDS="11 12 13 14"` runs the sign-off DRC of both levels again on other draws of
+windows, one run for each seed (`DRC_SEED_LEVELS` picks the levels), and writes `build/drc_seeds/summary.md`:
+the windows, judged markers and stock-rule counts of each run, and the share of each die that all draws
+cover together, the sign-off run's own draw included. `make drc-seeds-selftest` shows that the table fails
+on a damaged copy of a run.
 
 ## Tools
 
