@@ -713,7 +713,8 @@ high, ``key_valid`` is 0.
   sends no command, and the landing and far-leg registers delay keys and commands by the same two cycles,
   so a command and keys that left the hub in different cycles reach the slice in different cycles.
 - The slice checks the rule with the assertion ``command_without_keys`` on its input ports. The assertion
-  is armed by the first reset and is off while the slice is in reset.
+  is armed once the slice's reset has been held for two cycles in a row, and is off while the slice is in
+  reset.
 - The ingress queue would rank a command that arrives together with keys after those keys. No sender may
   rely on that order, and no test covers it.
 

@@ -174,10 +174,11 @@ Every slice has the same logic and the same layout. Its ports are listed at the 
   set or in the store.
 - **Relabel.** Two lanes, each reading one table bank. The two keys at the queue head go together only if
   their banks differ. A lane compares, searches the store, adds ``BASE`` and answers ``BASE + offset``, or
-  ``16'hFFFF`` for a key that was never inserted. Responses leave in arrival order. When the home set of
-  either lane has its spill flag set, both lanes stall, also when the key is then found at home or in the
-  store. The stall is decided on the spill flag alone and not on the compare, to keep the compare off the
-  queue's release path.
+  ``16'hFFFF`` for a key that was never inserted. Responses leave in arrival order. Both lanes stall only
+  when a lane's key is in neither its home ways nor the overflow store and its home set has its spill flag
+  set: that lane takes the slow path. A key found at home or in the store is answered at once, whatever its
+  set's spill flag. The stall is decided on the compare and the store search, so both lie on the queue's
+  release path (design review P2).
 - **Unique readout.** ``UNIQUE`` sets the read pointer to row 0. Each ``ulist_pull`` reads the next row, which
   comes back on ``ulist_valid`` and ``ulist_data`` 4 cycles later at most. The top knows the count and pads
   the last row.
@@ -200,14 +201,15 @@ The key behind the stalled one waits with its table read already issued. Its row
 cycle of the stall, because the row that it read when the stall began can miss the insert written in that
 cycle.
 
-Relabel probes only for a key whose home set has its spill flag set. The cycle budget uses these costs,
-where ``n`` (1 to 7) is the number of sets read:
+Relabel probes only for a key that is in neither its home ways nor the store and whose home set has its spill
+flag set. The cycle budget uses these costs, where ``n`` (1 to 7) is the number of sets read:
 
 - In dedup a slow-path step holds the loop for ``2n`` cycles (a read and a compare per set). With the table
   write in the cycle after the decision, no insert is left to write when a stall begins.
-- In relabel a pair of lookups whose home set has spilled holds both lanes of its slice for 2 cycles (a stop
-  cycle and an answer cycle) when both keys are found at home or in the store, and for ``2 + 2n`` cycles when
-  a key probes, with the probes of both lanes in turn.
+- In relabel a pair of lookups in which a key probes holds both lanes of its slice for ``2 + 2n`` cycles (a
+  stop cycle, a read and a compare for each set, and an answer cycle), with the probes of both lanes in
+  turn and ``n`` the sets that both read. A pair whose keys are found at home or in the store costs no
+  cycle, whatever the spill flags of their sets.
 
 Capacity errors
 ~~~~~~~~~~~~~~~
@@ -350,45 +352,50 @@ The constraints are ``sdc/riu_slice.sdc``, and the sign-off configuration holds 
 Cycle budget
 ------------
 
-We modelled the credit loops cycle by cycle for a 4,096-edge batch of 1,024 uniformly spread unique IDs, with
-the sampler always valid and both output links always ready, 16 queue entries, a 7-cycle credit loop and
-16-entry response FIFOs. Dedup takes one key a cycle, and the slow-path costs are those of Displacement and
-the slow path, the 2-cycle relabel stall of a key found in a spilled set included. Command, for each seed ``N``
-from 1 to 200: ``python3 model/riu_ref.py --throughput --depth 16 --found-stall 2 --seed N --batches 1``.
+The reference model's cycle model steps the registers of the RTL cycle by cycle: the hub's ready and
+issue, the three spine stages, the three-stage credit return, the ID buffer's holding register and rows,
+dedup's issue, resolve and probes, the busy registers that the sequencer reads, the relabel pairs, the
+response queues and reassembly, the edge skid register and the 7-cycle unique pull. It gives each batch's
+``BATCH_CYCLES`` exactly: ``make cycle-tie`` runs the bench on 12 nominal batches (seeds 1 to 10, 84 and 91),
+a batch that fills one slice's ID buffer, the nine batches of the overflow run, the ``spill_found`` run and the
+workload, with the sampler's offers and the ready levels that the bench drew, and fails on any difference in
+``BATCH_CYCLES`` or in the cycle of any transfer (24 of 24 tie). The same check with the relabel lanes of
+commit 1b69520 ties only with the old found-key stall of 2 cycles (``--found-stall 2``).
 
-.. list-table:: Cycles of a nominal batch, 193 modelled batches without slow path (seeds 1 to 200)
+A nominal batch has 4,096 edges and 1,024 uniformly spread unique IDs, with the sampler always valid and both
+output links always ready. ``python3 model/riu_ref.py --throughput --batches 200 --seed 1`` gives, for seeds
+1 to 200:
+
+.. list-table:: Cycles of a nominal batch, cycle model, 200 batches (seeds 1 to 200)
    :header-rows: 1
 
    * - phase
      - mean
      - worst
-   * - scatter, 8,192 keys
-     - 2,049
-     - 2,053
-   * - dedup drain after the last beat
-     - 154
-     - 361
-   * - prefix sum and phase changes (allowance)
-     - 20
-     - 20
-   * - relabel, 2,048 beats
-     - 2,103
-     - 2,125
+   * - scatter, 8,192 keys, to the last sampler beat
+     - 2,051
+     - 2,054
+   * - dedup drain and prefix sum, to the first relabel issue
+     - 167
+     - 373
+   * - relabel, 2,048 beats, to the last edge beat
+     - 2,108
+     - 2,150
    * - unique list, 256 to 259 beats and pull latency
-     - 266
-     - 267
+     - 274
+     - 275
    * - total (limit 5,400)
-     - 4,591
-     - 4,812
+     - 4,600
+     - 4,822
 
 The dedup drain is the largest variable. Each ID is used 8 times, so a slice that draws more than its share
 of IDs receives far more than a quarter of the keys, and dedup clears one key a cycle.
 
-The 7 modelled batches that needed the slow path took 4,579 to 4,885 cycles. In them the found-key stall
-added 18 to 62 cycles to the total (against ``--found-stall 0``), while it charged 42 to 128 stall cycles,
-because the other slices go on working while one slice stalls. What the slowest batch without slow path
-leaves of the 5,400 cycles is the margin for slow-path stalls. Batches that need more are a known weakness
-of the relabel stall, and their rate is in the Gregale-RIU design review, P2.
+Seven of the 200 batches have displaced keys (seeds 84, 91, 103, 116, 121, 184 and 199), and take 4,549 to
+4,822 cycles. With the relabel lanes of commit 1b69520, which stalled 2 cycles for a key found in a spilled
+set, the same batches took 8 to 33 cycles more (``--found-stall 2``). The Monte Carlo of 200,000 nominal
+batches on the cycle model, before and after that change, is in the run record Relabel stall Monte Carlo and
+in the Gregale-RIU design review, P2.
 
 The bench reports three figures from its workload run:
 
@@ -710,39 +717,92 @@ cycle, a write replaces the word, and a register-file read of the word being wri
 Sizes
 -----
 
+Each level has a planned size, the estimate of the statement of work, and a planned ceiling, the ``cells``
+figure of its locked limits: 50,000 cells for ``riu_slice`` and 30,000 for ``riu``. The ceiling is set at
+twice the estimate because synthesis settings alone move the count by about half, and the sign-off size bar
+judges it. The measured sizes at the RTL of review P2's change (commit 186747a) are:
+
 .. list-table::
    :header-rows: 1
 
    * - level
      - estimate (statement of work)
+     - planned ceiling (locked limits)
      - synthesized
-     - placed, taps apart
+     - routed, taps, fill and decap apart
      - macros
    * - ``riu_slice``
      - 25,000
-     - 18,417
-     - 20,441
+     - 50,000
+     - 18,511
+     - 22,451
      - 5 x ``fakeram_256x128``, 4 x ``fakeregfile_128x64``
    * - ``riu`` own logic
      - 15,000
-     - 17,250
-     - 22,415
+     - 30,000
+     - 17,081
+     - 25,114
      - 4 x ``fakeram7_256x256``, ``riu_sensor``
    * - total
      - 115,000
-     - 90,918
-     - 104,179
+     - 230,000
+     - 91,125
+     - 114,918
      - 40 memories and the sensor
 
-The counts are those of the run records Slice placement at INGRESS_DEPTH 16 and Top placement with slices at
-INGRESS_DEPTH 16. We compare the design against the statement of work's estimates, as above. The sign-off
-bars on size use the planned sizes of the locked limits instead, 50,000 cells for ``riu_slice`` and 30,000
-for ``riu``. No logic is added to come nearer an estimate.
+The synthesized counts are those of ``make synth-slice`` and ``make synth-top``; the routed ones are those of
+the final stage reports of ``make final-slice`` and ``make final-top`` (run record Closure sign-off). Layout
+adds about a fifth to the slice (clock tree, hold and slew repair) and about half to the top, whose wires
+to the slices and the edge buffer are long and take repeaters.
+
+The top is larger than its estimate of 15,000 cells because of the spine's reassembly and unique-list
+units. ``make cells-by-unit`` synthesizes the top's RTL with every module kept and sums its cells by unit:
+
+.. list-table:: Cells of the top's units, synthesized with every module kept (17,499 cells in all)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - ``riu_spine_reassembly`` (four response queues and edge reassembly)
+     - 7,124
+     - 1,500
+   * - ``riu_spine_unique`` (unique-list row buffer and ID rebuild)
+     - 3,180
+     - 1,351
+   * - ``riu_hub_queue``
+     - 1,928
+     - 543
+   * - ``riu_ctrl`` (AHB-Lite pocket, handshakes, sensor interface)
+     - 1,384
+     - 458
+   * - ``riu_sequencer``
+     - 911
+     - 217
+   * - ``riu_hub_ingress``
+     - 820
+     - 297
+   * - ``riu_spine_forward``
+     - 586
+     - 281
+   * - ``riu_hub_buffer`` (around the four edge-buffer memories)
+     - 556
+     - 3
+   * - ``riu_spine_credit``, ``riu_hub_extract``, ``riu_spine_status``, ``riu_hub_reader``, ``riu_hub_issue``
+     - 1,004
+     - 135
+
+The four response queues hold 16 local IDs of 16 bits each in flops, with two writes and four reads a cycle,
+and the unique-list buffer holds eight rows of 128 bits in flops with the shifts that rebuild each ID, so
+these two units alone hold 2,851 flops and 10,304 cells, 59% of the kept-module count. The synthesized top
+is 2,081 cells over its estimate, and layout adds 8,033 more: the routed top has 11,928 buffers and inverters
+against 4,112 buffers, inverters and ties after synthesis, for the clock tree, hold and slew repair and the
+long wires to the slices and the edge buffer. No logic is added or removed to come nearer an estimate.
 
 ``INGRESS_DEPTH`` is the slice parameter that moves size most. It must cover the credit loop. The cycle model
-above gives these rates (20 batches each, ``python3 model/riu_ref.py --throughput --batches 20 --depth D
---found-stall 2``), and synthesis gives the slice's cells at the depths that we synthesized (run record Slice
-trial placement at INGRESS_DEPTH 12):
+above gives these rates (20 batches each, ``python3 model/riu_ref.py --throughput --batches 20 --depth D``),
+and synthesis gives the slice's cells at the depths that we synthesized (run record Slice trial placement at
+INGRESS_DEPTH 12):
 
 .. list-table:: Scatter rate and size by queue depth
    :header-rows: 1
@@ -752,30 +812,31 @@ trial placement at INGRESS_DEPTH 12):
      - batch cycles, mean
      - slice cells after synthesis
    * - 4
-     - 1.20 to 1.24
-     - 13,741
+     - 1.39 to 1.44
+     - 11,934
      - 16,151
    * - 8
-     - 2.77 to 2.86
-     - 6,142
+     - 3.16 to 3.25
+     - 5,449
      - 16,744
    * - 10
-     - 3.47 to 3.56
-     - 4,996
+     - 3.76 to 3.84
+     - 4,702
      - not synthesized
    * - 11
-     - 3.70 to 3.79
-     - 4,733
+     - 3.90 to 3.95
+     - 4,625
      - not synthesized
    * - 12
-     - 3.85 to 3.92
-     - 4,633
+     - 3.96 to 3.99
+     - 4,607
      - 17,298
    * - 16
-     - 3.99 to 4.00
-     - 4,599
+     - 4.00
+     - 4,605
      - 18,417
 
-Depths of 11 to 16 hold 3.5 keys a cycle, and no depth reaches 25,000 cells. We set 16, the legal depth
-nearest the estimate that holds the rate. The top's credit counters start from their own constant of 16,
-because the top never overrides the slice's parameter, so a change of depth must change both.
+Depths of 10 to 16 hold 3.5 keys a cycle, and no depth reaches 25,000 cells. We set 16, the legal depth
+nearest the estimate that holds the rate with the most margin. The top's credit counters start from their
+own constant of 16, because the top never overrides the slice's parameter, so a change of depth must change
+both.
