@@ -7,7 +7,7 @@ BUILD := $(ROOT)/build
 all: help
 
 help:
-	@echo "targets: test, model, synth-slice, place-slice, slice, synth-top, place-top, top, views, signoff, release, drc-seeds"
+	@echo "targets: test, model, synth-slice, place-slice, slice, synth-top, place-top, top, views, views-selftest, signoff, release, drc-seeds"
 
 include tools/tools.mk
 include flow/riu_slice/slice.mk
@@ -19,9 +19,9 @@ include scripts/verify.mk
 
 # CONTINUOUS INTEGRATION
 # The README's test command: the model and check tests, the directed test at the slice's ports, the
-# cycle model tied to the bench,
-# the bench at both levels with coverage and mutants, the slice through placement with its gate,
-# floorplan check and equivalence, and the early sign-off of both levels
+# cycle model tied to the bench, the integration notes' slice port budget table against the slice's
+# constraints, the bench at both levels with coverage and mutants, the slice through placement with
+# its gate, floorplan check and equivalence, and the early sign-off of both levels
 CI := build/ci
 SIGNOFF_CORES ?= 6
 
@@ -33,6 +33,8 @@ test-units:
 	$(MAKE) --no-print-directory flat-timing-selftest
 	$(MAKE) --no-print-directory slice-ports
 	$(MAKE) --no-print-directory cycle-tie cycle-tie-selftest
+	$(call port_budgets,doc/integration.rst) --check
+	$(MAKE) --no-print-directory port-budgets-selftest
 
 # The two levels' benches build and run side by side
 test-function:
@@ -60,6 +62,7 @@ test-early: place-slice
 # end and names them. Only a verdict of SIGNOFF PASS counts as signed off. make release runs the
 # same steps with the command's release bars, under which an open item fails.
 include flow/handoff.mk
+include scripts/handoff/checks.mk
 -include scripts/flat_timing.mk
 -include scripts/postroute.mk
 include scripts/drc_seeds.mk

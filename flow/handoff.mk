@@ -1,14 +1,51 @@
 # HAND-OFF VIEWS
-# What chip integration takes of each level, from its routed database: the GDS, an abstract
-# LEF, a Liberty model for each corner (each written in a session of its own, from constraints
-# without port drivers), the final netlist, its SPEF and the constraints by mode. The slice's
-# views are the ones that the top was built with.
+# What chip integration takes of each level, from its routed database: the GDS, an abstract LEF, a
+# Liberty model for each corner (each written in a session of its own, from constraints without
+# port drivers), the final netlist, its SPEF and standalone constraints for each mode and corner.
+# The sensor's views come as the top was built with them, and the slice's views are the ones that
+# the top was built with. MANIFEST and SHA256SUMS list the files. make views then runs the bundle's
+# checks (scripts/handoff/checks.mk) and fails with them.
 HANDOFF := $(BUILD)/handoff
-RIU_VIEWS := $(RIU_BUILD)/views_final
-RIU_TYPICAL_LIBS := $(call asap7_libs,TT) $(RIU_SRAM_LIB) $(RIU_SLICE_VIEWS)/riu_slice_tt.lib \
-  $(ROOT)/views/riu_sensor/riu_sensor_tt.lib
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_LEVELS := riu_slice riu
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss tt ff
+kit_corner = $(patsubst ss,SS,$(patsubst tt,TT,$(patsubst ff,FF,$(1))))
 
-.PHONY: views top-views
+RIU_VIEWS := $(RIU_BUILD)/views_final
+RIU_SENSOR_LIB_TYPICAL := $(ROOT)/views/riu_sensor/riu_sensor_tt.lib
+RIU_TYPICAL_LIBS := $(call asap7_libs,TT) $(RIU_SRAM_LIB) $(RIU_SLICE_VIEWS)/riu_slice_tt.lib \
+  $(RIU_SENSOR_LIB_TYPICAL)
+
+# FINAL LAYOUTS AND WHAT THEY WERE TIMED WITH
+HANDOFF_DEF.riu_slice := $(SLICE_RESULTS)/6_final.def
+HANDOFF_DEF.riu := $(RIU_BUILD)/def/6_final.def
+HANDOFF_LEF.riu_slice := $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(ASAP7_MACRO_LEFS)
+HANDOFF_LEF.riu := $(RIU_LEFS)
+HANDOFF_LIBERTY.riu_slice.ss := $(SLICE_SLOW_LIBERTY)
+HANDOFF_LIBERTY.riu_slice.tt := $(SLICE_TYPICAL_LIBERTY)
+HANDOFF_LIBERTY.riu_slice.ff := $(SLICE_FAST_LIBERTY)
+HANDOFF_LIBERTY.riu.ss := $(RIU_LIBS)
+HANDOFF_LIBERTY.riu.tt := $(RIU_TYPICAL_LIBS)
+HANDOFF_LIBERTY.riu.ff := $(RIU_LIBS_FAST)
+
+# The timer's sessions read copies of the kit's sequential Liberty in which the clock gates pass the
+# clock with their scan enable held high (flow/common/clock_gate_liberty.py); with the kit's own, the
+# registers behind the gates are unclocked in the shift mode
+HANDOFF_LIBERTY_COPIES := $(HANDOFF_WORK)/liberty
+handoff_timer_libs = $(foreach lib,$(1),$(if $(findstring /asap7sc7p5t_SEQ_,$(lib)),$(HANDOFF_LIBERTY_COPIES)/$(notdir $(lib)),$(lib)))
+
+# The project's constraints of each mode, as the sign-off configurations list them
+HANDOFF_SDC.riu_slice.func := sdc/riu_slice.sdc sdc/riu_slice_func.sdc
+HANDOFF_SDC.riu_slice.shift := sdc/riu_slice_shift.sdc
+HANDOFF_SDC.riu.func := sdc/riu_func.sdc
+HANDOFF_SDC.riu.shift := sdc/riu_shift.sdc
+
+.PHONY: views top-views handoff-bundle handoff-liberty
+
+views: top-views
+	$(MAKE) --no-print-directory handoff-bundle
+	$(MAKE) --no-print-directory views-check
 
 top-views:
 	mkdir -p $(RIU_VIEWS)
@@ -27,19 +64,44 @@ VIEW_LIBERTY='$(2)' VIEW_MODEL=$(RIU_VIEWS)/riu_$(1).lib VIEW_CELL=riu \
 $(LAYOUT_SCRIPT) flow/common/model.tcl > $(RIU_VIEWS)/model_$(1).log 2>&1
 endef
 
-views: top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/riu_slice $(HANDOFF)/riu
+# The bundle. Layouts, netlists, abstracts and models are copied; the SPEF is extracted again from
+# the final DEF by OpenROAD, with the kit's rules and the platform's via resistances, as sign-off
+# extracts it (the router's own extraction reads some nets lighter); the constraints are written
+# from the final layout with that SPEF, one session for each level, mode and corner.
+handoff-bundle:
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)/logs
+	mkdir -p $(HANDOFF)/riu_slice $(HANDOFF)/riu $(HANDOFF)/riu_sensor $(HANDOFF_WORK)/logs
 	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/riu_slice/riu_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/riu_slice/riu_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/riu_slice/riu_slice.spef
 	cp $(SLICE_VIEWS)/riu_slice.lef $(SLICE_VIEWS)/riu_slice_ss.lib $(SLICE_VIEWS)/riu_slice_tt.lib \
 	  $(SLICE_VIEWS)/riu_slice_ff.lib $(HANDOFF)/riu_slice/
-	cp sdc/riu_slice.sdc sdc/riu_slice_func.sdc sdc/riu_slice_shift.sdc $(HANDOFF)/riu_slice/
 	cp $(RIU_RESULTS)/6_final.gds $(HANDOFF)/riu/riu.gds
 	cp $(RIU_RESULTS)/6_final.v $(HANDOFF)/riu/riu.v
-	cp $(RIU_RESULTS)/6_final.spef $(HANDOFF)/riu/riu.spef
 	cp $(RIU_VIEWS)/riu.lef $(RIU_VIEWS)/riu_ss.lib $(RIU_VIEWS)/riu_tt.lib $(RIU_VIEWS)/riu_ff.lib $(HANDOFF)/riu/
-	cp sdc/riu_func.sdc sdc/riu_shift.sdc $(HANDOFF)/riu/
-	cd $(HANDOFF) && sha256sum riu_slice/* riu/* > SHA256SUMS
-	ls -l $(HANDOFF)/riu_slice $(HANDOFF)/riu
+	cp $(RIU_SENSOR_LEF) $(RIU_SENSOR_LIB) $(RIU_SENSOR_LIB_TYPICAL) $(RIU_SENSOR_LIB_FAST) \
+	  views/riu_sensor/riu_sensor_model.sv views/riu_sensor/riu_sensor_stim.sv $(HANDOFF)/riu_sensor/
+	$(MAKE) --no-print-directory handoff-liberty
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_extract,$(level)) && ) true
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_sdc,$(level),$(mode),$(corner)) && ))) true
+	python3 flow/common/manifest.py --bundle $(HANDOFF) --repository $(ROOT)
+	cd $(HANDOFF) && find * -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	cat $(HANDOFF)/MANIFEST
+
+handoff-liberty:
+	python3 flow/common/clock_gate_liberty.py --out $(HANDOFF_LIBERTY_COPIES) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach lib,$(call asap7_libs,$(call kit_corner,$(corner))),\
+	    $(if $(findstring /asap7sc7p5t_SEQ_,$(lib)),$(lib))))
+
+# $(call handoff_extract,LEVEL)
+handoff_extract = echo "parasitics: $(1)" && \
+  EXTRACT_LEF='$(HANDOFF_LEF.$(1))' EXTRACT_DEF=$(HANDOFF_DEF.$(1)) EXTRACT_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+  EXTRACT_UNITS_LIBERTY=$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
+  $(OPENROAD_SCRIPT) flow/common/extract.tcl > $(HANDOFF_WORK)/logs/extract_$(1).log 2>&1
+
+# $(call handoff_sdc,LEVEL,MODE,CORNER)
+handoff_sdc = echo "constraints: $(1) $(2) $(3)" && \
+  SDC_LEF='$(HANDOFF_LEF.$(1))' SDC_LIBERTY='$(call handoff_timer_libs,$(HANDOFF_LIBERTY.$(1).$(3)))' SDC_DEF=$(HANDOFF_DEF.$(1)) \
+  SDC_SPEF=$(HANDOFF)/$(1)/$(1).spef SDC_ROOT=$(ROOT) SDC_PROJECT='$(HANDOFF_SDC.$(1).$(2))' \
+  SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_CORNER=$(call kit_corner,$(3)) SDC_OUT=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
+  $(OPENROAD_SCRIPT) flow/common/constraints.tcl > $(HANDOFF_WORK)/logs/sdc_$(1)_$(2)_$(3).log 2>&1

@@ -1,0 +1,58 @@
+import re
+from pathlib import Path
+
+# The kit's cell Liberty has timing groups on output pins, which the timer reports and skips
+# (STA-1212). Every other warning or error in a session's log fails the check.
+KIT_LIBERTY = "/platforms/asap7/lib/"
+MESSAGE = re.compile(r"^\s*(\[(WARNING|ERROR) [A-Z]+-\d+\]|(Warning|Error)\b:?)", re.IGNORECASE)
+
+
+def log_problems(path):
+    """Lines of a session's log that are warnings or errors, but for the kit's STA-1212."""
+    path = Path(path)
+    if not path.is_file():
+        return [f"no log {path}"]
+    found = []
+    for line in path.read_text(errors="replace").splitlines():
+        if not MESSAGE.match(line):
+            continue
+        if "STA-1212" in line and KIT_LIBERTY in line:
+            continue
+        found.append(line.strip())
+    return found
+
+
+def session_problems(table, status, log):
+    """Why a timer session cannot be judged (no exit status, a non-zero one, no table), and apart
+    from those, the warnings and errors of its log."""
+    fatal = []
+    status = Path(status)
+    if not status.is_file():
+        fatal.append(f"the session did not finish (no {status.name})")
+    else:
+        words = status.read_text().split()
+        if not words or words[0] != "0":
+            fatal.append(f"the session ended with exit {words[0] if words else 'unknown'} ({log})")
+    table = Path(table)
+    if not table.is_file():
+        fatal.append(f"no results {table}")
+    elif not any(row[0] == "status" and row[1:] == ["done"] for row in read_table(table)):
+        fatal.append(f"the results of {table} did not end")
+    return fatal, [f"{Path(log).name}: {line}" for line in log_problems(log)]
+
+
+def read_table(path):
+    return [line.split("\t") for line in Path(path).read_text().splitlines() if line]
+
+
+def print_failures(failures, each=12):
+    """FAIL lines, at most a few for each session (the words before the first colon)."""
+    shown = {}
+    for failure in failures:
+        group = failure.split(":", 1)[0]
+        shown[group] = shown.get(group, 0) + 1
+        if shown[group] <= each:
+            print(f"FAIL {failure}")
+    for group, count in shown.items():
+        if count > each:
+            print(f"FAIL {group}: ... and {count - each} more")

@@ -66,23 +66,24 @@ The test command, which continuous integration runs, is:
     make test
 
 It runs the reference model's and the project's checks' own tests (with the flat-timing judge's self-test),
-the directed test at the slice's ports (legal traffic, and a command with keys that must fail), the
-testbench at both levels with coverage and mutants, the slice's flow through placement with its placement
-gate, the floorplan and scan check and the equivalence of the placed slice with the RTL, and the early
-sign-off of both levels. `make model` runs the Murphi models (outside continuous integration).
-`make cycle-tie` runs the bench's nominal batches, the overflow run and the workload in the simulator and
-fails unless the reference model's cycle model gives each batch's `BATCH_CYCLES` exactly; `make
-cycle-tie-selftest` shows that it fails on a model one cycle off and that the bench's `spill_found` test
-fails on the relabel lanes of commit 1b69520.
+the directed test at the slice's ports (legal traffic, and a command with keys that must fail), the check
+that the integration notes' slice port budget table matches the slice's constraints, the testbench at both
+levels with coverage and mutants, the slice's flow through placement with its placement gate, the floorplan
+and scan check and the equivalence of the placed slice with the RTL, and the early sign-off of both levels.
+`make model` runs the Murphi models (outside continuous integration). `make cycle-tie` runs the bench's
+nominal batches, the overflow run and the workload in the simulator and fails unless the reference model's
+cycle model gives each batch's `BATCH_CYCLES` exactly; `make cycle-tie-selftest` shows that it fails on a
+model one cycle off and that the bench's `spill_found` test fails on the relabel lanes of commit 1b69520.
 
 `make signoff` (outside continuous integration, about two hours) builds every level from the checkout to GDS,
 the top's ECO stage included, runs the sign-off command on the slice and then on the top, then the
 project's own checks: scan shift through every chain, the four-state reset simulation, the SLVT share, the
 floorplan of both levels, flat timing across both levels in every mode and corner, the sensor keep-out,
 IR drop over both levels and at the sensor, and the clock trees. It ends with `make views`, the hand-off
-views of both levels in `build/handoff`. It fails unless every step passes and both levels give SIGNOFF
-PASS. `make release` runs the same steps with the sign-off command's release bars (`--release`), under
-which an item of the pending list fails too.
+bundle of both levels in `build/handoff` and its checks (integration notes, Hand-off views). It fails
+unless every step passes and both levels give SIGNOFF PASS. `make views-selftest`, run after `make views`,
+shows each of the bundle's checks failing on a damaged copy of its input. `make release` runs the same steps
+with the sign-off command's release bars (`--release`), under which an item of the pending list fails too.
 
 `make drc-seeds DRC_SEEDS="11 12 13 14"` runs the sign-off DRC of both levels again on other draws of
 windows, one run for each seed (`DRC_SEED_LEVELS` picks the levels), and writes `build/drc_seeds/summary.md`:
