@@ -81,10 +81,12 @@ space := $(empty) $(empty)
 # $(call signoff_level,NAME): the command's run of one level, which passes only with SIGNOFF PASS,
 # and under --release only when the report says that the release bars were applied
 SIGNOFF_RELEASE :=
+# SIGNOFF_RECORD=--record writes each level's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 release: SIGNOFF_RELEASE := --release
 
 define signoff_level
-signoff run signoff/$(1).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1); \
+signoff run signoff/$(1).toml $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1); \
 python3 -c "import json, sys; report = json.load(open('$(SIGNOFF_OUT)/$(1)/report.json')); \
 sys.exit(report['verdict'] != 'PASS' or report['release'] is not $(if $(SIGNOFF_RELEASE),True,False))"
 endef
