@@ -49,13 +49,17 @@ def signoff_slacks(signoff, root, level, mode, corner):
     for name, digest in layout.items():
         if not (root / name).is_file() or sha256(root / name) != digest:
             return None, f"the sign-off run of {level} timed another {name}"
+    # Sign-off may list an endpoint more than once (one row for each startpoint that it kept, such as
+    # a path under a delay limit beside the clock's own path); its worst slack there is the least
     found = {}
     for line in facts.read_text().splitlines():
         words = line.split("\t")
         if words[0] != "slack" or len(words) < 7:
             continue
         check = words[1]
-        found[(words[5], check)] = (float(words[4]) * 1000.0, words[6])
+        entry = (float(words[4]) * 1000.0, words[6])
+        if (words[5], check) not in found or entry[0] < found[(words[5], check)][0]:
+            found[(words[5], check)] = entry
     if not found:
         return None, f"{facts} holds no slack"
     return found, None
@@ -134,8 +138,8 @@ def main():
                     if signoff is not None and slack is not None:
                         endpoint = port if direction == "output" else other
                         entry = signoff.get((endpoint, check))
-                        # Sign-off keeps only the worst path of each endpoint; an input's path can be set
-                        # beside it only where that path starts at the same input
+                        # Sign-off's worst path of an endpoint can be set beside an input's path only
+                        # where that worst path starts at the same input
                         if entry is not None and (direction == "output" or entry[1] == port):
                             compared += 1
                             signoff_text = f"{entry[0]:.3f}"
