@@ -751,7 +751,7 @@ judges it. The measured sizes at the RTL of review P2's change (commit 186747a) 
      - 40 memories and the sensor
 
 The synthesized counts are those of ``make synth-slice`` and ``make synth-top``; the routed ones are those of
-the final stage reports of ``make final-slice`` and ``make final-top`` (run record Closure sign-off). Layout
+the final stage reports of ``make final-slice`` and ``make final-top`` (run record Release 1.0). Layout
 adds about a fifth to the slice (clock tree, hold and slew repair) and about half to the top, whose wires
 to the slices and the edge buffer are long and take repeaters.
 

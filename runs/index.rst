@@ -89,7 +89,7 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - 
      - 12 of 12 runs pass
    * - :doc:`bench-mutants`
-     - ca3c165, 88abc9f
+     - ca3c165, 88abc9f, 186747a
      - RTL, top
      - coverage and mutants
      - 
@@ -138,7 +138,29 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - one edge into the reserve
      - 0 judged markers at both levels
      - 114,006 cells, 45 macros
+   * - :doc:`relabel-monte-carlo`
+     - d342357 (cycle tie), 603ab06 (Monte Carlo)
+     - cycle model and RTL
+     - 24 of 24 bench batches tie; 200,000 nominal batches
+     -
+     -
+     -
+     -
+     -
+     - mean 4,596.6, max 5,264 cycles, none over 5,400
+   * - :doc:`release-1.0`
+     - 8f3d02d (``make views`` again at fc56c8c)
+     - both levels, ``make release`` from a clean checkout
+     - GDS, SIGNOFF PASS at both levels under the release bars, every own check; ``make views`` failed on a
+       defect of its port-slack check and passed once it was mended
+     - +61.9 at sign-off (top), +43.2 (slice)
+     - 0
+     - +13.6 (top), +7.1 (slice)
+     - one M4 edge over capacity at global routing, clean after detailed routing
+     - 0 judged markers at both levels, five draws each
+     - 114,918 cells, 45 macros
 
 Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). Both
-levels are signed off: ``make signoff`` from a clean checkout gives SIGNOFF PASS at each
-(:doc:`signoff-clean-1`).
+levels are signed off at release 1.0: ``make release`` from a clean checkout of commit 8f3d02d gave SIGNOFF
+PASS at each under the release bars, and every own check passed but the hand-off views' port-slack check,
+which failed on a defect of its own and passed once mended (:doc:`release-1.0`).

@@ -6,58 +6,107 @@ slice partitions, and returns the edges with 16-bit local IDs followed by the li
 level `riu` holds the hub (sampler ingress and a four-SRAM edge buffer), the spine (crossbar, reassembly
 and outputs), the AHB-Lite control pocket and a sensor black box. Each `riu_slice` holds an ingress queue,
 a four-bank ID buffer, a two-way dedup table with a 16-entry overflow store, two relabel lanes and the
-unique list: 40 SRAM macros in all.
+unique list: 40 SRAM macros in all, about 115,000 cells.
+
+## Release 1.0
+
+Release 1.0 is **signed off by the sign-off command at both levels**. `make release` on a clean checkout of
+commit 8f3d02d, in an empty build folder, built both levels from the checkout to GDS and gave, under the
+command's release bars (no open item, figures compared with `runs/signoff.csv`):
+
+    SIGNOFF PASS riu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS riu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every one of the project's own checks passed in the same run but for its last step, `make views`: it wrote
+the hand-off bundle and then failed one of the bundle's own checks, the port-slack comparison, on a defect
+of that check (it set a port's path beside the wrong row of sign-off's table). With the check mended at
+commit fc56c8c and nothing else changed, `make views` on the same build passed every check
+([release-1.0](runs/release-1.0.rst)). **One `make release` run that passes every step has not been made
+yet**; it is the first item open. The pending list `signoff/pending` is empty; the sign-off command keeps one
+list of open items, so there is no separate bench list.
 
 ![Routed top level: four slices in the south leg, the hub with the edge buffer to the north, the notch at the northeast](runs/riu_routed.png)
 
-The design is **signed off**: `make signoff` on a clean checkout of commit e649a51 gave SIGNOFF PASS for the
-slice partition `riu_slice` (28 checks) and for the top level `riu` (30 checks, DRC included), and every
-one of the project's own checks passed, the slice's floorplan check after a fix to the check itself
-([signoff-clean-1](runs/signoff-clean-1.rst)). The RTL is frozen at commit e872aff
-([rtl-freeze](runs/rtl-freeze.rst)).
+### Targets and results
 
-## Targets and results
+Every figure below is from the release run, `make release` on a clean checkout of commit 8f3d02d
+([release-1.0](runs/release-1.0.rst)), unless the row names another run.
 
-| target | specification | measured | run | commit |
+| target | specification | measured at release 1.0 | run | commit |
 |---|---|---|---|---|
-| setup at SS, 1.0 GHz, slice | slack >= 0 | +62.1 ps at sign-off, extracted, 5% OCV | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
-| hold, slice, every corner | slack >= 0 | +11.2 ps (FF) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
-| setup, top, `func` and `shift`, every corner | slack >= 0 | +69.6 ps (`func`, SS) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
-| hold, top, `func` and `shift`, every corner | slack >= 0 | +12.0 ps (FF) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
-| flat timing across both levels, every mode and corner | slack >= 0 | setup +26.4 ps, hold +11.0 ps (`make flat-timing`) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
-| batch of 4,096 edges, 1,024 unique IDs | <= 5,400 cycles | 4,536 cycles (`bench_batch_cycles`) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
-| scatter rate | >= 3.5 keys a cycle | 4.0 (`bench_scatter_ids_per_cycle`) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
-| alarm to `throttle` | <= 3 cycles | 3 (`bench_max_alarm_cycles`) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
-| slice utilization | 53% | 52.6% of the die (cells, taps and memories), routed | [signoff-clean-1](runs/signoff-clean-1.rst) | 03e101d |
-| channels between slices | <= 12 um | 11.88 um, routed | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
-| SLVT share | <= 32% of cells | 3.94% of 114,006 cells (slice 3.6%, top 5.3%) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
-| static IR drop in a slice | 1.0% of the 2.5% per rail | 0.57% | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
-| static IR drop, top to the slices' pins | 1.5% | 1.43% on `VDD`, 1.22% on `VSS` | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
-| IR drop summed over both levels | 2.5% per rail | 2.00% on `VDD`, 1.76% on `VSS` (`make check-ir`) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
-| IR drop at the sensor's supply pins | 1.5% | 0.48% on `VDD`, 1.03% on `VSS` (`make check-ir`) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
-| sensor keep-out | no cell within 4 um, no M1 to M5 wire over it | met (`make check-sensor-keepout`) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
-| clock trees | slice 175 +- 25 ps at SS, port registers within 50 ps of their mean, top balanced to the slices | slice 166 to 186 ps; port registers within 30.2 ps; balance within 38.3 ps (`make check-clock-tree`) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
-| DRC and LVS | no class of error beyond a stock block's | 0 markers judged at both levels; LVS traced clean | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
-| size | about 115,000 cells | 4 x 22,205 slice cells + 25,186 top cells = 114,006, routed | [rtl-freeze](runs/rtl-freeze.rst) | e649a51 |
-| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 at the top | [bench-mutants](runs/bench-mutants.rst) | 88abc9f |
-| sign-off | SIGNOFF PASS at both levels | `riu_slice` PASS (28 checks), `riu` PASS (30 checks) | [signoff-clean-1](runs/signoff-clean-1.rst) | e649a51 |
+| setup at SS, 1.0 GHz, slice | slack >= 0 | +43.2 ps at sign-off, extracted, 5% OCV | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| hold, slice, every corner | slack >= 0 | +7.1 ps (FF) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| setup, top, `func` and `shift`, every corner | slack >= 0 | +61.9 ps (`func`, SS) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| hold, top, `func` and `shift`, every corner | slack >= 0 | +13.6 ps (FF) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| flat timing across both levels, every mode and corner | slack >= 0 | setup +38.6 ps, hold +13.1 ps (`make flat-timing`) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| batch of 4,096 edges, 1,024 unique IDs | <= 5,400 cycles | 4,536 cycles (`bench_batch_cycles`); cycle model tied to the RTL: mean 4,596.6, max 5,264 over 200,000 batches | [release-1.0](runs/release-1.0.rst), [relabel-monte-carlo](runs/relabel-monte-carlo.rst) | 8f3d02d, 603ab06 |
+| scatter rate | >= 3.5 keys a cycle | 4.0 (`bench_scatter_ids_per_cycle`) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| alarm to `throttle` | <= 3 cycles | 3 on the RTL and on the routed netlist (`bench_alarm_cycles`, `gatesim`) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| die area | `riu` <= 189,100 um2, `riu_slice` <= 22,140 um2 | 189,041 um2 (532.44 x 355.05 um L), 22,132 um2 (124.2 x 178.2 um) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| slice utilization | 53% | 52.7% of the die (cells, taps and memories), routed | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| channels between slices | <= 12 um | 11.88 um, routed | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| SLVT share | <= 32% of cells | 5.80% of 114,918 cells (slice 4.1%, top 11.9%) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| static IR drop in a slice | 1.0% of the 2.5% per rail | 0.56% | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| static IR drop, top to the slices' pins | 1.5% | 1.43% on `VDD`, 1.22% on `VSS` | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| IR drop summed over both levels | 2.5% per rail | 2.00% on `VDD`, 1.75% on `VSS` (`make check-ir`) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| IR drop at the sensor's supply pins | 1.5% | 0.49% on `VDD`, 1.11% on `VSS` (`make check-ir`) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| sensor keep-out | no cell within 4 um, no M1 to M5 wire over it | met (`make check-sensor-keepout`) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| clock trees | slice 175 +- 25 ps at SS, port registers within 50 ps of their mean, top balanced to the slices | slice 155.9 to 175.8 ps; top port registers within 16.7 ps; balance within 41.7 ps (`make check-clock-tree`) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged markers on five draws of windows at each level (44.0% of the slice, 56.3% of the top); LVS traced clean | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| size | about 115,000 cells | 4 x 22,451 slice cells + 25,114 top cells = 114,918, routed | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| power | (no limit) | 229.9 mW at TT, estimate | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control logic | 99.1% lines, 98.8% branches; 29 of 30, 20 of 20 | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| sign-off | SIGNOFF PASS at both levels | `riu_slice` PASS (29 checks), `riu` PASS (30 checks), release bars | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
 
 Timing through the memories rests on the kit's typical-only SRAM models with a 10% derate, so those
 figures are estimates. The run table is [runs/index.rst](runs/index.rst).
 
-## Open
+### Closed in this release
 
-- The relabel lanes stall on a set's spill flag even for a key found at home, so about 7 in 100,000 nominal
-  batches may exceed 5,400 cycles (specification review P2, in the review table).
-- One mutant survives that no input at the top's ports can show (run record bench-mutants).
-- The locked limits plan 50,000 cells per slice and 30,000 at the top, against the statement of work's
-  estimates of 25,000 and 15,000; the sign-off size bar uses the locked figures.
-- DRC is sampled: the command checked 389 of the top's 1,944 windows and 47 of the slice's 234.
-  `make drc-seeds` checks other draws.
-- The SDCs set no clock-path slew limit, so no clock-pin slew script of our own runs; sign-off's `clocks`
-  check bounds clock-pin slew at 60 ps at TT (31.0 ps measured).
+- Review P2: the relabel lanes no longer stall for a key found at home or in the overflow store. The
+  reference model's cycle model now gives the RTL's `BATCH_CYCLES` exactly (`make cycle-tie`, 24 of 24
+  batches), and over 200,000 nominal batches its maximum is 5,264 cycles, none over 5,400
+  ([relabel-monte-carlo](runs/relabel-monte-carlo.rst)).
+- A command and keys never reach a slice in one cycle: the rule is in the interface specification (Slice
+  ports) and an assertion at the slice's ports checks it; the directed test at the slice's ports shows it
+  fires on a bad input (`make slice-ports`).
+- The die-area goals of both levels (at most 189,100 and 22,140 um2) pass at sign-off.
+- The hand-off bundle (`make views`) with standalone constraints for each mode and corner, read-back checks
+  and a self-test; one `clock_finish.tcl` and one `tree_report.tcl` for both levels, with both levels'
+  routed DEFs unchanged; `make release`; DRC on four further draws of windows at both levels.
+
+### Open
+
+- `make release` has not passed every step in one run: the release run's `make views` failed on the defect
+  of the port-slack check named above, and only `make views` was run again after the fix (commit fc56c8c).
+- DRC is sampled: the five draws together checked 44.0% of the slice's windows and 56.3% of the top's; the
+  rest were not checked.
+- The kit's memories have typical views only (derated 10%) and no layout, so figures through them are
+  estimates; the sensor's views are the project's stand-ins from the statement of work, to be replaced by
+  the analog team's (integration notes, Sensor views, with the checks to run again).
+- One mutant of the slice's ingress queue survives; the slice port rule forbids the only input that would
+  show it ([bench-mutants](runs/bench-mutants.rst)).
+- The top's GDS reaches up to 0.023 um past its LEF outline along the south and north edges, and the merged
+  GDS holds 241 standard cells twice (the kit's and the slice's copy, same shapes); the bundle's GDS check
+  reports both and does not fail on them.
+- The Liberty models of both levels are timed on the router's own extraction, which reads some nets lighter
+  than sign-off's; the handed-over SPEF is extracted as sign-off extracts it. Flat timing across both levels
+  with that SPEF passes.
+- The slice's hold slack at FF is +7.1 ps at sign-off, less than the 4 to 6 ps that flat timing has been
+  seen to lose inside a block; flat timing gives +13.1 ps there.
+- Review rows M1 to M4 and M6 name bench tests that are not written; the protocol models cover them
+  (`make model`, 994,040 and 1,082,511 states at 8f3d02d).
 - The router's extraction reads some nets lighter than sign-off's; the ECO stage extracts with OpenROAD
   for that reason ([tools/README.rst](tools/README.rst)).
+
+### Hand-off bundle
+
+`make views` (the last step of `make signoff` and `make release`) writes the bundle to `build/handoff/`
+from the routed databases of the run: for `riu` and `riu_slice` the GDS, abstract LEF, Liberty at SS, TT
+and FF, final netlist, SPEF and the constraints of each mode and corner, the sensor's views as the block was
+built with them, a `MANIFEST` naming the commit and a `SHA256SUMS` file. It then reads every view back and
+fails on any missing cell, pin or arc. Nothing of the bundle is committed: it rebuilds from the release
+commit. The [integration notes](doc/integration.rst) say how to place, power and time `riu` from it.
 
 ## Testing
 
