@@ -64,7 +64,7 @@ project's own checks and ``make views``. It used the Makefile's default cores (`
      - slice 155.9 to 175.8 ps at SS (175 +- 25), top port registers within 16.7 ps of their mean, top
        balanced to the slices within 41.7 ps (at most 50), 13 of 13 items
    * - hand-off views
-     - failed in the run; passed when run again at fc56c8c (below)
+     - failed in the run on a defect of the port-slack check; run again at fc56c8c (below)
      - bundle written; read-back and GDS checks passed in the run; the port-slack check failed on 3 rows (below)
 
 The hand-off views
@@ -93,8 +93,8 @@ such a path is compared only where sign-off's worst path at its endpoint starts 
 ``make views`` then ran again on the same build with the mended check, on a clean checkout of fc56c8c (a
 fast-forward of the run's clone that changes only that script), from 18:47:42 UTC; its result is added to this record when it ends.
 
-So the release's sign-off verdicts and own checks stand for commit 8f3d02d, and its bundle for fc56c8c,
-whose other files are the same. One ``make release`` run that passes every step has not been made yet.
+The release's sign-off verdicts and own checks stand for commit 8f3d02d. One ``make release`` run that passes
+every step has not been made yet.
 
 Layouts
 -------
