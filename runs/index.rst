@@ -152,7 +152,7 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - 8f3d02d (``make views`` again at fc56c8c)
      - both levels, ``make release`` from a clean checkout
      - GDS, SIGNOFF PASS at both levels under the release bars, every own check; ``make views`` failed on a
-       defect of its port-slack check, which is mended
+       defect of its port-slack check and passed once it was mended (fc56c8c)
      - +61.9 at sign-off (top), +43.2 (slice)
      - 0
      - +13.6 (top), +7.1 (slice)
@@ -163,4 +163,4 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
 Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). Both
 levels are signed off at release 1.0: ``make release`` from a clean checkout of commit 8f3d02d gave SIGNOFF
 PASS at each under the release bars, and every own check passed but the hand-off views' port-slack check,
-which failed on a defect of its own, since mended (:doc:`release-1.0`).
+which failed on a defect of its own and passed once mended (:doc:`release-1.0`).

@@ -64,7 +64,7 @@ project's own checks and ``make views``. It used the Makefile's default cores (`
      - slice 155.9 to 175.8 ps at SS (175 +- 25), top port registers within 16.7 ps of their mean, top
        balanced to the slices within 41.7 ps (at most 50), 13 of 13 items
    * - hand-off views
-     - failed in the run on a defect of the port-slack check; run again at fc56c8c (below)
+     - failed in the run on a defect of the port-slack check; passed when run again at fc56c8c (below)
      - bundle written; read-back and GDS checks passed in the run; the port-slack check failed on 3 rows (below)
 
 The hand-off views
@@ -91,10 +91,26 @@ the crossing under its 5 ns delay limit (1,004.9 ps). With the worst row of each
 such a path is compared only where sign-off's worst path at its endpoint starts at the same port.
 
 ``make views`` then ran again on the same build with the mended check, on a clean checkout of fc56c8c (a
-fast-forward of the run's clone that changes only that script), from 18:47:42 UTC; its result is added to this record when it ends.
+fast-forward of the run's clone that changes only that script), from 18:47:42 to 19:22:16 UTC, and passed every check:
 
-The release's sign-off verdicts and own checks stand for commit 8f3d02d. One ``make release`` run that passes
-every step has not been made yet.
+.. code-block:: text
+
+   bundle check: PASS
+   port budget table: PASS, doc/integration.rst matches the slice's constraints
+   riu shift SS: 834 port paths, largest difference 0.000 ps; worst setup 1004.9 ps project, 1004.9 ps
+     written (hresetn); worst hold 34.5 ps project, 34.5 ps written (hwrite); sign-off: 783 port paths
+     compared, largest difference 0.0
+   port slack check: PASS, every port path within 1.0 ps
+   read-back check: PASS
+   GDS check riu_slice.gds: PASS
+   GDS check riu.gds: PASS
+   views check: every check passed
+
+Its ``MANIFEST`` names commit fc56c8c for each of the bundle's 32 files, and ``SHA256SUMS`` holds their
+checksums. The bundle's layouts, netlists and views are those of the release run's build.
+
+The release's sign-off verdicts and own checks stand for commit 8f3d02d, and its bundle for fc56c8c, whose
+other files are the same. One ``make release`` run that passes every step has not been made yet.
 
 Layouts
 -------

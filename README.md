@@ -19,8 +19,8 @@ command's release bars (no open item, figures compared with `runs/signoff.csv`):
 
 Every one of the project's own checks passed in the same run but for its last step, `make views`: it wrote
 the hand-off bundle and then failed one of the bundle's own checks, the port-slack comparison, on a defect
-of that check (it set a port's path beside the wrong row of sign-off's table). The check is mended at
-commit fc56c8c, and `make views` is being run again on the same build; its result goes into the run record
+of that check (it set a port's path beside the wrong row of sign-off's table). With the check mended at
+commit fc56c8c and nothing else changed, `make views` on the same build passed every check
 ([release-1.0](runs/release-1.0.rst)). **One `make release` run that passes every step has not been made
 yet**; it is the first item open. The pending list `signoff/pending` is empty; the sign-off command keeps one
 list of open items, so there is no separate bench list.
