@@ -5,7 +5,7 @@ Release 1.0
 folder and only the tools' paths in the environment, from 17:05:54 to 18:44:35 UTC. It built both levels from the
 checkout to GDS (the top's ECO stage included), ran the sign-off command on each level with the release
 bars (``--release``: an open item fails, and the figures are compared with ``runs/signoff.csv``), then the
-project's own checks and ``make views``. It used the Makefile's default cores (``SIGNOFF_JOBS=13``).
+project's own checks and ``make views``, with ``SIGNOFF_JOBS=13`` and the Makefile's default core pinning.
 
 .. code-block:: text
 
