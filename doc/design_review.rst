@@ -47,14 +47,14 @@ no:cacheprovider model scripts``, no run record).
        The depth was chosen in run record Slice trial placement at INGRESS_DEPTH 12, commit 67c4381.
      - ``workload`` figures ``scatter_ids_per_cycle`` 4.0 (at least 3.5) and ``batch_cycles`` 4,536 (at
        most 5,400): run record First passes of the top-level bench, commit ca3c165 (plan, Cycle budget).
-       Run record Release 1.0, commit 8f3d02d.
+       Run record Release 1.0, commit d967582.
    * - R2
      - Keys to ``u_slice3`` passed three spine stages each way, so the round trip was 9 to 11 cycles and the
        7-cycle assertion fires on the first relabel key to that slice (plan reasoning, no run).
      - medium
      - Stage table with the same stages for every slice, reassembly at mid-spine.
      - Assertions ``relabel_round_trip`` and ``relabel_slow_path`` in every bench run: run record First
-       passes of the top-level bench, commit ca3c165. Run record Release 1.0, commit 8f3d02d.
+       passes of the top-level bench, commit ca3c165. Run record Release 1.0, commit d967582.
    * - R3
      - With the trunk latency charged to ``throttle``, or its register far from the mean arrival of the port
        registers, output paths fail by 200 to 300 ps (plan reasoning, no run).
@@ -64,7 +64,7 @@ no:cacheprovider model scripts``, no run record).
      - Sign-off clock and slack checks at every corner (top setup +69.6 ps, hold +12.0 ps, port registers
        within 30.2 ps of their mean), ``make check-clock-tree`` (top balanced to the slices within 38.3 ps)
        and ``make flat-timing`` (worst setup +26.4 ps): run record First sign-off from a clean checkout,
-       commit e649a51. Run record Release 1.0, commit 8f3d02d.
+       commit e649a51. Run record Release 1.0, commit d967582.
    * - R4
      - The dedup loop reaches about 1,035 ps at SS when it ends on a clock-gate enable (plan reasoning, no
        run).
@@ -73,7 +73,7 @@ no:cacheprovider model scripts``, no run record).
      - Placed timing at SS with scan flops, +69.4 ps: run record Slice placement at INGRESS_DEPTH 16, commit
        ca3c165. Slice setup slack at sign-off, +62.1 ps: run record Slice sign-off pass, commit 3ae16c7,
        and run record First sign-off from a clean checkout, commit e649a51. Run record Release 1.0, commit
-       8f3d02d.
+       d967582.
    * - R5
      - With ``hresetn`` through a synchronizer, a write in the first two cycles after release is dropped with
        OKAY. A registered ``smp_ready`` lets a beat transfer in the cycle where the core reset starts (plan
@@ -82,7 +82,7 @@ no:cacheprovider model scripts``, no run record).
      - ``hresetn`` acts directly on the fabric logic; ``smp_ready`` is gated with the synchronized core reset.
      - ``reset_core``, ``reset_fabric``: access in the first cycle after each reset, ``rst_n`` falling with
        ``smp_valid`` high. Run record First passes of the top-level bench, commit ca3c165. Run record
-       Release 1.0, commit 8f3d02d.
+       Release 1.0, commit d967582.
    * - R6
      - A core reset alone held the alarm path in reset: an alarm in a 16-cycle reset reached ``throttle`` 20
        cycles later (plan reasoning, no run).
@@ -90,7 +90,7 @@ no:cacheprovider model scripts``, no run record).
      - Alarm path, sensor settings and ``throttle`` on the core control reset from ``hresetn``.
      - ``alarm`` with an alarm during a core reset alone; ``registers`` and the reset runs read back after
        each reset; ``workload`` figure ``alarm_cycles`` 3 (at most 3). Run record First passes of the
-       top-level bench, commit ca3c165. Run record Release 1.0, commit 8f3d02d.
+       top-level bench, commit ca3c165. Run record Release 1.0, commit d967582.
    * - R7
      - A fabric reset 0.5 ns after a configuration request cleared the data while the core could still
        capture it, giving a value that neither side wrote (plan reasoning, no run).
@@ -98,7 +98,7 @@ no:cacheprovider model scripts``, no run record).
      - Holding registers have no reset and load only when a request is raised.
      - ``reset_sweep``: each reset at its minimum length, from a random start, in every cycle of a
        configuration and a status transfer. Run record First passes of the top-level bench, commit ca3c165.
-       Run record Release 1.0, commit 8f3d02d.
+       Run record Release 1.0, commit d967582.
    * - R8
      - With the fixed table sizes, about 4% of nominal batches overflowed some set's two ways and the
        16-entry store. 834 of 20,000 batches (4.17%) need displacement, from ``python3 model/riu_ref.py
@@ -108,7 +108,7 @@ no:cacheprovider model scripts``, no run record).
      - Rate and outcome stated; replaced by displacement (S1).
      - ``overflow``, run in sign-off as ``overflow,spill_found``: run record First passes of the top-level
        bench, commit ca3c165, and from commit 88abc9f with a displaced key from every set of every slice
-       (run record Coverage and mutants of the top-level bench). Run record Release 1.0, commit 8f3d02d.
+       (run record Coverage and mutants of the top-level bench). Run record Release 1.0, commit d967582.
    * - R9
      - The kit's memory views OR writes into old contents and the register file's view has other pins, so a
        second batch reads stale rows.
@@ -116,7 +116,7 @@ no:cacheprovider model scripts``, no run record).
      - The project's own memory models.
      - ``back_to_back`` in RTL simulation (run record First passes of the top-level bench, commit ca3c165)
        and in gate-level simulation, sign-off ``gatesim`` at both levels (run record First sign-off from a
-       clean checkout, commit e649a51). Run record Release 1.0, commit 8f3d02d.
+       clean checkout, commit e649a51). Run record Release 1.0, commit d967582.
    * - R10
      - No power feed model, so drop at the sensor's pins could not be computed.
      - medium
@@ -125,7 +125,7 @@ no:cacheprovider model scripts``, no run record).
        top's grid was widened (run record Top layout, second and third passes, second pass, commit
        3579676). ``make check-ir``: sensor pins 0.48% and 1.03% (at most 1.5%), both levels 2.00% and
        1.76% (at most 2.5%), run record First sign-off from a clean checkout, commit e649a51. Run record
-       Release 1.0, commit 8f3d02d.
+       Release 1.0, commit d967582.
    * - S1
      - About 4% of nominal batches lose keys, because both home ways and the 16-entry store of some set fill
        (the R8 command).
@@ -135,7 +135,7 @@ no:cacheprovider model scripts``, no run record).
        commands in the interface specification, Capacity errors.
      - ``overflow`` (one set past its ways, the store and 7 neighbours; one slice past 1,024 keys) and
        ``skew``: run record First passes of the top-level bench, commit ca3c165, widened at commit 88abc9f
-       (run record Coverage and mutants of the top-level bench). Run record Release 1.0, commit 8f3d02d.
+       (run record Coverage and mutants of the top-level bench). Run record Release 1.0, commit d967582.
        Model Monte Carlo: the commands above, no run record; the 20,000-batch one gives 0 again at commit
        d342357.
    * - S2
@@ -145,7 +145,7 @@ no:cacheprovider model scripts``, no run record).
      - Fixed: batch copies in the core data domain, loaded only by an accepted start, reset only by
        ``rst_n``.
      - ``reset_fabric``: ``hresetn`` mid-batch, outputs checked against the model. Run record First passes
-       of the top-level bench, commit ca3c165. Run record Release 1.0, commit 8f3d02d.
+       of the top-level bench, commit ca3c165. Run record Release 1.0, commit d967582.
    * - S3
      - The asynchronous assertion of a reset reached synchronous flops, and the live ``smp_ready`` output,
        between clock edges.
@@ -155,13 +155,13 @@ no:cacheprovider model scripts``, no run record).
      - ``reset_core``, ``reset_both``, ``reset_sweep``: run record First passes of the top-level bench,
        commit ca3c165. ``make four-state``, no unknown control output in 528 ``clk`` and 262 ``hclk``
        cycles: run record First sign-off from a clean checkout, commit e649a51. Run record Release 1.0,
-       commit 8f3d02d.
+       commit d967582.
    * - S4
      - The relabel round trip exceeded 7 cycles, and two plan sections disagreed on the spine stages.
      - medium
      - Fixed: no stage per pitch, and one stage table counted from the landing register, at most 7 cycles.
      - Assertions ``relabel_round_trip`` and ``relabel_slow_path`` in every bench run: run record First
-       passes of the top-level bench, commit ca3c165. Run record Release 1.0, commit 8f3d02d.
+       passes of the top-level bench, commit ca3c165. Run record Release 1.0, commit d967582.
    * - P1
      - Dedup clears one key a cycle, and each ID is used 8 times, so one slice can receive about 2,300 keys
        (plan reasoning). The dedup drain then reaches 296 cycles against the 150 budgeted, in the cycle model
@@ -170,7 +170,7 @@ no:cacheprovider model scripts``, no run record).
      - low
      - Budget redone from the cycle model (plan, Cycle budget). No design change.
      - ``workload`` ``batch_cycles`` 4,536: run record First passes of the top-level bench, commit ca3c165.
-       Run record Release 1.0, commit 8f3d02d. ``make cycle-tie``, in which the cycle model gives
+       Run record Release 1.0, commit d967582. ``make cycle-tie``, in which the cycle model gives
        ``BATCH_CYCLES`` of 24 of 24 bench batches exactly: run record Relabel stall Monte Carlo and cycle
        tie, commit d342357.
    * - P2
@@ -182,7 +182,7 @@ no:cacheprovider model scripts``, no run record).
      - Fixed at commit 186747a: a lane stalls only for a key that is in neither its home ways nor the
        overflow store while its home set has spilled, so a found key costs no cycle. The stall is now
        decided on the compare and the store search, which the slice's timing closes with (run record
-       Release 1.0, commit 8f3d02d). The cycle model now ties the RTL's ``BATCH_CYCLES`` exactly (24 of
+       Release 1.0, commit d967582). The cycle model now ties the RTL's ``BATCH_CYCLES`` exactly (24 of
        24 batches; the lanes before the change tie only with ``--found-stall 2``). Over 200,000 nominal
        batches it gives a mean of 4,596.6 cycles, a 99.99th percentile of 5,035 and a maximum of 5,264,
        against 4,597.4, 5,096 and 5,395 with the old stall; no batch passes 5,400 cycles either way (plan,
@@ -190,7 +190,7 @@ no:cacheprovider model scripts``, no run record).
      - ``make cycle-tie`` and ``make cycle-tie-selftest``, the 200,000-batch Monte Carlo (run record Relabel
        stall Monte Carlo and cycle tie, commits d342357 and 603ab06); ``spill_found`` (found keys of
        spilled sets relabelled with the lanes full, no slow-path cycle for them) and ``overflow`` in every
-       sign-off bench run (run record Release 1.0, commit 8f3d02d)
+       sign-off bench run (run record Release 1.0, commit d967582)
    * - P3
      - The relabel round-trip assertion would fire on a key that probes, whose round trip takes up to 9 + 2n
        cycles (plan reasoning, no run), and on a beat that meets a bank conflict behind a slow-path lookup.
@@ -200,7 +200,7 @@ no:cacheprovider model scripts``, no run record).
      - The assertion judges only beats issued into an empty relabel path, and allows a later answer from a
        slice that may hold a spilled set, within a second bound (plan, Spine). Fixed at commit ca3c165.
      - Assertions ``relabel_round_trip`` and ``relabel_slow_path`` in every bench run: run record First
-       passes of the top-level bench, commit ca3c165. Run record Release 1.0, commit 8f3d02d.
+       passes of the top-level bench, commit ca3c165. Run record Release 1.0, commit d967582.
    * - P4
      - A skewed batch sends up to 8,192 keys to one slice, twice the ID buffer. With 1,024 unique IDs in one
        slice, slow-path stalls hold dedup about 14,800 cycles (plan reasoning, no run), so a queue that kept
@@ -210,7 +210,7 @@ no:cacheprovider model scripts``, no run record).
      - high
      - The queue holds its keys (and so its credits) while the ID buffer is full.
      - ``skew`` with every ID in one slice: run record First passes of the top-level bench, commit ca3c165.
-       Run record Release 1.0, commit 8f3d02d.
+       Run record Release 1.0, commit d967582.
    * - P5
      - After ``START``, a ``STATUS`` read in the next transfer returns the previous batch's ``DONE = 1``,
        because the start and the new snapshot take at least two synchronizer crossings. The first bench
@@ -221,14 +221,14 @@ no:cacheprovider model scripts``, no run record).
        sequencer acts on. Core reads wait until the fabric's copy matches, and a ``CTRL`` write waits for the
        previous ``START``'s outcome (plan, Control, sensor and throttle).
      - ``workload``, ``back_to_back`` and ``registers`` read ``STATUS`` right after ``START``: run record
-       First passes of the top-level bench, commit ca3c165. Run record Release 1.0, commit 8f3d02d.
+       First passes of the top-level bench, commit ca3c165. Run record Release 1.0, commit d967582.
    * - P6
      - After ``hresetn`` alone mid-batch, ``STATUS`` reads its reset value (``BUSY = 0``) until the status is
        sent again, so software sees an idle core.
      - medium
      - A core status read waits until a snapshot taken after the last reset of either domain has arrived.
      - ``reset_fabric``: run record First passes of the top-level bench, commit ca3c165. Run record Release
-       1.0, commit 8f3d02d.
+       1.0, commit d967582.
    * - P7
      - ``edge_valid`` and ``uniq_valid`` from flops with a synchronous reset stay high in the first cycle of
        the core reset, so a beat can transfer while its logic is in reset. Seen in ``reset_core`` at cycles
@@ -238,7 +238,7 @@ no:cacheprovider model scripts``, no run record).
      - Fixed at commit ca3c165: both valids are gated with the synchronized core reset like ``smp_ready``,
        and the list-full check comes first.
      - ``reset_core``, ``reset_sweep``, ``overflow`` (in sign-off ``overflow,spill_found``): run record
-       First passes of the top-level bench, commit ca3c165. Run record Release 1.0, commit 8f3d02d.
+       First passes of the top-level bench, commit ca3c165. Run record Release 1.0, commit d967582.
    * - P8
      - The plan built each slice for a clock insertion delay of 150 ps at SS. The routed slice's tree needs
        five levels, because a gated branch is an ICG and a leaf buffer behind it (run record Slice clock
@@ -250,7 +250,7 @@ no:cacheprovider model scripts``, no run record).
        sign-off pass, commit 3ae16c7), to which the top's tree is balanced; the slice's views carry it.
      - ``make check-clock-tree`` (slice and top, every corner): slice 166 to 186 ps at SS, top balanced to
        the slices within 38.3 ps, run record First sign-off from a clean checkout, commit e649a51. Run
-       record Release 1.0, commit 8f3d02d.
+       record Release 1.0, commit d967582.
    * - P9
      - The sensor's stand-in LEF left 0.24 um strips open on M3 and M5 beside each signal pin. The router
        dropped 6 other nets from M6 to M5 inside the M5 strips, up to 0.13 um over the sensor, against the
@@ -260,7 +260,7 @@ no:cacheprovider model scripts``, no run record).
      - M5 is obstructed over the whole sensor; its pins are reached on M3 from the south (commit 50cc4da).
      - ``make check-sensor-keepout`` on the routed top: third pass, commit 50cc4da (run record Top layout,
        second and third passes), and run record First sign-off from a clean checkout, commit e649a51. Run
-       record Release 1.0, commit 8f3d02d.
+       record Release 1.0, commit d967582.
    * - P10
      - The plan took an unrepeated M7 wire across a slice as 12.5 ohm and 0.147 fF a um, the platform's
        figures. Extracted between the many M7 wires over the slices it has about 0.27 fF a um, and 200 um
@@ -273,7 +273,7 @@ no:cacheprovider model scripts``, no run record).
        the third pass it took 6 pins over the limit to none (same record, commit 50cc4da).
      - Sign-off ``electrical`` on the routed top: run record Top layout, second and third passes, third
        pass, commit 50cc4da, and run record First sign-off from a clean checkout, commit e649a51. Run record
-       Release 1.0, commit 8f3d02d.
+       Release 1.0, commit d967582.
    * - P11
      - From a power-up state of all ones, the slice's reset register reads high before the top's reset
        synchronizer passes the reset, so assertions armed by the first reset were armed while the top's
@@ -284,7 +284,7 @@ no:cacheprovider model scripts``, no run record).
      - The slice's assertions are armed only once the reset has been held for two cycles in a row (commit
        3708b30); the slice's netlist is byte for byte the same.
      - Sign-off ``gatesim`` (24 of 24 on commit 3708b30's RTL, no run record, and run record Release 1.0,
-       commit 8f3d02d).
+       commit d967582).
    * - M1
      - With the table written two cycles after the decision, one key offered in four successive cycles over
        an earlier batch's entry under cleared valid bits: the fourth decision reads its row in the cycle of
@@ -295,7 +295,7 @@ no:cacheprovider model scripts``, no run record).
      - high
      - Table written in the cycle after the decision from the first forward register (plan, Slice).
      - ``make model``, dedup model without error over 1,082,511 states (Protocol models, Results; models of
-       commit 04df7b7, no run record). Run record Release 1.0, commit 8f3d02d. Bench test in
+       commit 04df7b7, no run record). Run record Release 1.0, commit d967582. Bench test in
        ``back_to_back`` with the same key in three and in four successive cycles over a stale entry: not
        written.
    * - M2
@@ -305,7 +305,7 @@ no:cacheprovider model scripts``, no run record).
      - high
      - Two forward registers.
      - As M1: ``make model`` (models of commit 04df7b7, no run record) and run record Release 1.0, commit
-       8f3d02d. Bench test: not written.
+       d967582. Bench test: not written.
    * - M3
      - Displacing in the loop by the valid bits writes a row that the loop never read. With keys (set, tag)
        (0,1), (0,0), (0,2), (0,3), (1,0), (0,4), (1,0) in a model of 2 ways and a 2-entry store, (0,4) lands
@@ -316,7 +316,7 @@ no:cacheprovider model scripts``, no run record).
      - Only the probes place a displaced key, and its row write is built from the probed row (plan,
        Displacement and the slow path).
      - ``make model``, dedup model (models of commit 04df7b7, no run record). Run record Release 1.0, commit
-       8f3d02d. Bench test in ``overflow`` with a key displaced into the next set just after that set's
+       d967582. Bench test in ``overflow`` with a key displaced into the next set just after that set's
        own first key, then that key again: not written.
    * - M4
      - Keeping the row read when a stall began misses the insert written in that cycle. With (0,0), (1,1),
@@ -327,7 +327,7 @@ no:cacheprovider model scripts``, no run record).
      - high
      - The key behind a stall has its row read again in the stall's last cycle.
      - ``make model``, dedup model (models of commit 04df7b7, no run record). Run record Release 1.0, commit
-       8f3d02d. Bench test in ``back_to_back`` with a key of the next set written as a probing key
+       d967582. Bench test in ``back_to_back`` with a key of the next set written as a probing key
        stalls, and the same key right behind it, over a stale entry: not written.
    * - M5
      - A key that passes an empty queue returns no credit. A beat with two keys for one slice reaches its
@@ -338,7 +338,7 @@ no:cacheprovider model scripts``, no run record).
      - ``credit`` counts every key that left the queue or passed it.
      - ``make model``, relabel model without error over 994,040 states (Protocol models, Results; models of
        commit 04df7b7, no run record). Every bench run, which a lost credit would stop: run record First
-       passes of the top-level bench, commit ca3c165. Run record Release 1.0, commit 8f3d02d.
+       passes of the top-level bench, commit ca3c165. Run record Release 1.0, commit d967582.
    * - M6
      - With one route-FIFO entry, a beat with both keys to one slice and then one with both keys to another
        fit the credits and the response entries, and the second is written to a full route FIFO.
@@ -347,7 +347,7 @@ no:cacheprovider model scripts``, no run record).
      - high
      - 16 route entries, as many beats as the response FIFOs can reserve (plan, Top again).
      - ``make model``, relabel model (models of commit 04df7b7, no run record). Run record Release 1.0,
-       commit 8f3d02d. Bench test in ``backpressure`` with ``edge_ready`` low until every response entry
+       commit d967582. Bench test in ``backpressure`` with ``edge_ready`` low until every response entry
        is reserved, beats spread over the four slices: not written.
    * - M7
      - With one queue entry, a beat with two keys for one slice never issues and the batch stops.
@@ -357,7 +357,7 @@ no:cacheprovider model scripts``, no run record).
      - Queue and response FIFO each hold a whole beat.
      - ``make model``, relabel model (models of commit 04df7b7, no run record). ``skew``, beats with four
        keys for one slice: run record First passes of the top-level bench, commit ca3c165. Run record
-       Release 1.0, commit 8f3d02d.
+       Release 1.0, commit d967582.
 
 Found sound: the single-edge batch worked through the model, offsets and bases across slices, ``SLICE_SHIFT``
 at 0 and 28, a 12-bit base (at most 3,072) and local IDs up to 4,095, displacement across set 511, a

@@ -149,10 +149,10 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      -
      - mean 4,596.6, max 5,264 cycles, none over 5,400
    * - :doc:`release-1.0`
-     - 8f3d02d (``make views`` again at fc56c8c)
+     - d967582 (an earlier run at 8f3d02d)
      - both levels, ``make release`` from a clean checkout
-     - GDS, SIGNOFF PASS at both levels under the release bars, every own check; ``make views`` failed on a
-       defect of its port-slack check and passed once it was mended (fc56c8c)
+     - GDS, SIGNOFF PASS at both levels under the release bars, every own check and ``make views``: every
+       step passed (the earlier run failed ``make views`` on a defect of its port-slack check, since mended)
      - +61.9 at sign-off (top), +43.2 (slice)
      - 0
      - +13.6 (top), +7.1 (slice)
@@ -161,6 +161,5 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - 114,918 cells, 45 macros
 
 Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). Both
-levels are signed off at release 1.0: ``make release`` from a clean checkout of commit 8f3d02d gave SIGNOFF
-PASS at each under the release bars, and every own check passed but the hand-off views' port-slack check,
-which failed on a defect of its own and passed once mended (:doc:`release-1.0`).
+levels are signed off at release 1.0: ``make release`` from a clean checkout of commit d967582 gave SIGNOFF
+PASS at each under the release bars and passed every own check and the hand-off views (:doc:`release-1.0`).

@@ -1,18 +1,32 @@
 Release 1.0
 ===========
 
-``make release`` ran on a fresh clone of commit 8f3d02d (8f3d02ddd273a1528298576e9da230f03a75fc81), with ``build/`` an empty folder, an empty home
-folder and only the tools' paths in the environment, from 17:05:54 to 18:44:35 UTC. It built both levels from the
-checkout to GDS (the top's ECO stage included), ran the sign-off command on each level with the release
-bars (``--release``: an open item fails, and the figures are compared with ``runs/signoff.csv``), then the
-project's own checks and ``make views``, with ``SIGNOFF_JOBS=13`` and the Makefile's default core pinning.
+``make release`` ran on a fresh clone of commit d967582 (d967582ce81d6cc49ce1d571b4139a3b74c3e4a4), with
+``build/`` an empty folder, an empty home folder and only the tools' paths in the environment, from 19:40:33
+to 21:12:42 UTC, and **passed every step**. It built both levels from the checkout to GDS (the top's ECO stage
+included), ran the sign-off command on each level with the release bars (``--release``: an open item fails,
+and the figures are compared with ``runs/signoff.csv``), then the project's own checks and ``make views``,
+with ``SIGNOFF_JOBS=13`` and the Makefile's default core pinning:
+
+.. code-block:: text
+
+   env -i PATH=... FLOW_HOME=... PDK_ROOT=... PDK=... PYTHON_EXE=... HOME=<empty folder> TMPDIR=/tmp \
+     make release SIGNOFF_JOBS=13
 
 .. code-block:: text
 
    SIGNOFF PASS riu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS riu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   make release: failed steps:
-   views
+   views check: every check passed
+   make release: every step passed
+
+The release is commit d967582. An earlier ``make release`` on commit 8f3d02d gave the same verdicts and
+figures but failed its last step, ``make views``, on a defect of the port-slack check (An earlier release
+run, below). Between the two commits only that check and documents changed; the layouts, netlists and
+every figure below are the same in both runs.
+
+Each step's log ended at (UTC): slice layout 19:43:46, slice sign-off 19:53:09, top layout 20:01:10, top
+sign-off 20:39:31 (its ``drc`` check took 2,293 s of it), own checks 20:41:34 to 20:43:13, views 21:12:42.
 
 .. list-table::
    :header-rows: 1
@@ -64,17 +78,70 @@ project's own checks and ``make views``, with ``SIGNOFF_JOBS=13`` and the Makefi
      - slice 155.9 to 175.8 ps at SS (175 +- 25), top port registers within 16.7 ps of their mean, top
        balanced to the slices within 41.7 ps (at most 50), 13 of 13 items
    * - hand-off views
-     - failed in the run on a defect of the port-slack check; passed when run again at fc56c8c (below)
-     - bundle written; read-back and GDS checks passed in the run; the port-slack check failed on 3 rows (below)
+     - pass
+     - bundle of 32 files with ``MANIFEST`` and ``SHA256SUMS``; bundle, port budget table, port slack,
+       read-back and GDS checks passed (below)
 
 The hand-off views
 ------------------
 
-``make views`` wrote the whole bundle in the run, and of its checks the bundle, read-back and GDS checks
-passed: every port of both levels has its LEF and Liberty pin, every port with a functional-mode path has its
-arc, 22,460 slice and 25,123 top instances link to their LEF masters and Liberty cells, both GDS files hold
-their one top cell and every cell of their netlists, and the slice inside the top's GDS equals the slice's
-GDS. The port-slack check failed:
+``make views`` wrote the bundle in ``build/handoff/`` and passed every one of its checks. Every port of both
+levels has its LEF and Liberty pin, every port with a functional-mode path has its arc, 22,460 slice and
+25,123 top instances link to their LEF masters and Liberty cells at each corner, both GDS files hold their
+one top cell and every cell of their netlists, and the slice inside the top's GDS equals the slice's GDS.
+The constraints written from the final databases reproduce the project's port slacks and sign-off's:
+
+.. code-block:: text
+
+   bundle: 34 files, 32 in MANIFEST, 33 checksums, 12 constraint files
+   bundle check: PASS
+   port budget table: PASS, doc/integration.rst matches the slice's constraints
+   riu_slice func SS: 600 port paths, largest difference 0.000 ps; worst setup 185.0 ps project, 185.0 ps
+     written (rst_n); worst hold 34.9 ps project, 34.9 ps written (scan_in[1]); sign-off: 600 port paths
+     compared, largest difference 0.000 ps
+   riu_slice func FF: 600 port paths, largest difference 0.000 ps; worst setup 278.1 ps project, 278.1 ps
+     written (rst_n); worst hold 7.1 ps project, 7.1 ps written (scan_in[1]); sign-off: 600 port paths
+     compared, largest difference 0.000 ps
+   riu func SS: 833 port paths, largest difference 0.000 ps; worst setup 61.9 ps project, 61.9 ps written
+     (edge_ready); worst hold 34.5 ps project, 34.5 ps written (hwrite); sign-off: 784 port paths compared,
+     largest difference 0.000 ps
+   riu func FF: 833 port paths, largest difference 0.000 ps; worst setup 236.3 ps project, 236.3 ps written
+     (edge_ready); worst hold 13.8 ps project, 13.8 ps written (hwrite); sign-off: 787 port paths compared,
+     largest difference 0.000 ps
+   riu shift SS: 834 port paths, largest difference 0.000 ps; worst setup 1004.9 ps project, 1004.9 ps
+     written (hresetn); worst hold 34.5 ps project, 34.5 ps written (hwrite); sign-off: 783 port paths
+     compared, largest difference 0.000 ps
+   port slack check: PASS, every port path within 1.0 ps
+   read-back check: PASS
+     all geometry lies inside the LEF's 124.2 x 178.2 um outline
+   GDS check riu_slice.gds: PASS
+     geometry reaches up to 0.023 um past the LEF's 532.44 x 355.05 um outline, on layers 10/0 16/0 18/0
+     19/0 19/251 20/0 20/251 21/0 25/0 30/0 35/0 40/0 45/0 50/0 7/0 90/0 90/251
+     247 cells under riu_slice hold some shapes twice
+   GDS check riu.gds: PASS
+   views check: every check passed
+
+(Lines are wrapped; the other seven mode and corner lines are alike, each with a largest difference of 0.000
+ps.) The ``MANIFEST`` names commit d967582 for each of the bundle's 32 files, and ``SHA256SUMS`` holds their
+checksums. Of the 247 cells that hold some shapes twice in the top's GDS, 238 are standard cells and 9 are
+via cells: the merge adds the slice's copy of each to the kit's, with the same shapes. The check reports the
+doubled shapes and the 0.023 um reach and does not fail on them (integration notes, Known limits).
+
+An earlier release run
+----------------------
+
+``make release`` on a fresh clone of commit 8f3d02d, in the same way, from 17:05:54 to 18:44:35 UTC, gave the
+same two verdicts and passed every own check, but failed its last step:
+
+.. code-block:: text
+
+   SIGNOFF PASS riu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS riu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   make release: failed steps:
+   views
+
+``make views`` wrote the whole bundle, and its bundle, read-back and GDS checks passed. The port-slack check
+failed on three rows:
 
 .. code-block:: text
 
@@ -106,18 +173,17 @@ fast-forward of the run's clone that changes only that script), from 18:47:42 to
    GDS check riu.gds: PASS
    views check: every check passed
 
-Its ``MANIFEST`` names commit fc56c8c for each of the bundle's 32 files, and ``SHA256SUMS`` holds their
-checksums. The bundle's layouts, netlists and views are those of the release run's build.
+Its ``MANIFEST`` named commit fc56c8c for each of the bundle's 32 files.
 
-The release's sign-off verdicts and own checks stand for commit 8f3d02d, and its bundle for fc56c8c, whose
-other files are the same. One ``make release`` run that passes every step has not been made yet.
+That check's fix (commit fc56c8c) is the only change to the flow and checks between commit 8f3d02d and the
+release, commit d967582; the other commits changed documents and run records only.
 
 Layouts
 -------
 
-Both levels' routed DEFs and netlists are byte for byte those of the working builds from which the sign-off
-record (commit 8f3d02d) and the DRC draws below were made, and both GDS files are the same record for record
-but for their write dates. The top's ECO stage found 1 pin over the slew limit of 320 ps and 5 over its 300 ps
+Both levels' routed DEFs and netlists are byte for byte those of the earlier release run (commit 8f3d02d) and
+of the working builds from which the sign-off record (commit 8f3d02d) and the DRC draws below were made, and
+both GDS files are the same record for record as the earlier run's but for their write dates. The top's ECO stage found 1 pin over the slew limit of 320 ps and 5 over its 300 ps
 target on the routed top, upsized their drivers, and ended after three rounds with none over the limit and
 one pin at 301 ps, over the target only.
 
@@ -339,9 +405,10 @@ What was not run
 - The sign-off command's DRC runs on drawn windows only (above); no full-die DRC was run.
 - ``make test`` (continuous integration) and ``make model`` are not part of ``make release``. Continuous
   integration runs ``make test`` on each landed commit. ``make model`` ran on the same clean checkout of
-  8f3d02d after the release run's sign-off steps: the relabel model explored 994,040 states and the dedup
-  model 1,082,511, with no error.
-- No single ``make release`` run passed every step (The hand-off views, above).
-- The commits after fc56c8c change only documents and run records, which neither the flow nor the
+  d967582 after the release run's sign-off steps (as it had on 8f3d02d): the relabel model explored 994,040
+  states and the dedup model 1,082,511, with no error.
+- The DRC draws of seeds 11 to 14 ran on the working build of commit 8f3d02d, whose layouts equal the
+  release's (Layouts, above); they were not run again on the release run's build.
+- The commits after d967582 change only documents and run records, which neither the flow nor the
   sign-off command reads (its reports list their inputs).
 - The Monte Carlo of review P2 is in its own record (Relabel stall Monte Carlo and cycle tie), not in this run.

@@ -11,52 +11,52 @@ unique list: 40 SRAM macros in all, about 115,000 cells.
 ## Release 1.0
 
 Release 1.0 is **signed off by the sign-off command at both levels**. `make release` on a clean checkout of
-commit 8f3d02d, in an empty build folder, built both levels from the checkout to GDS and gave, under the
-command's release bars (no open item, figures compared with `runs/signoff.csv`):
+commit d967582, in an empty build folder, built both levels from the checkout to GDS, ran the sign-off
+command on each under its release bars (no open item, figures compared with `runs/signoff.csv`), then every
+one of the project's own checks and the hand-off views, and **passed every step** (2026-12-25, 19:40 to 21:13 UTC,
+[release-1.0](runs/release-1.0.rst)):
 
     SIGNOFF PASS riu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS riu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    views check: every check passed
+    make release: every step passed
 
-Every one of the project's own checks passed in the same run but for its last step, `make views`: it wrote
-the hand-off bundle and then failed one of the bundle's own checks, the port-slack comparison, on a defect
-of that check (it set a port's path beside the wrong row of sign-off's table). With the check mended at
-commit fc56c8c and nothing else changed, `make views` on the same build passed every check
-([release-1.0](runs/release-1.0.rst)). **One `make release` run that passes every step has not been made
-yet**; it is the first item open. The pending list `signoff/pending` is empty; the sign-off command keeps one
-list of open items, so there is no separate bench list.
+The pending list `signoff/pending` is empty; the sign-off command keeps one list of open items, so there is
+no separate bench list. An earlier `make release` on commit 8f3d02d gave the same verdicts and figures and
+failed only its last step, on a defect of the hand-off bundle's port-slack check, mended since.
 
 ![Routed top level: four slices in the south leg, the hub with the edge buffer to the north, the notch at the northeast](runs/riu_routed.png)
 
 ### Targets and results
 
-Every figure below is from the release run, `make release` on a clean checkout of commit 8f3d02d
+Every figure below is from the release run, `make release` on a clean checkout of commit d967582
 ([release-1.0](runs/release-1.0.rst)), unless the row names another run.
 
 | target | specification | measured at release 1.0 | run | commit |
 |---|---|---|---|---|
-| setup at SS, 1.0 GHz, slice | slack >= 0 | +43.2 ps at sign-off, extracted, 5% OCV | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| hold, slice, every corner | slack >= 0 | +7.1 ps (FF) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| setup, top, `func` and `shift`, every corner | slack >= 0 | +61.9 ps (`func`, SS) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| hold, top, `func` and `shift`, every corner | slack >= 0 | +13.6 ps (FF) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| flat timing across both levels, every mode and corner | slack >= 0 | setup +38.6 ps, hold +13.1 ps (`make flat-timing`) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| batch of 4,096 edges, 1,024 unique IDs | <= 5,400 cycles | 4,536 cycles (`bench_batch_cycles`); cycle model tied to the RTL: mean 4,596.6, max 5,264 over 200,000 batches | [release-1.0](runs/release-1.0.rst), [relabel-monte-carlo](runs/relabel-monte-carlo.rst) | 8f3d02d, 603ab06 |
-| scatter rate | >= 3.5 keys a cycle | 4.0 (`bench_scatter_ids_per_cycle`) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| alarm to `throttle` | <= 3 cycles | 3 on the RTL and on the routed netlist (`bench_alarm_cycles`, `gatesim`) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| die area | `riu` <= 189,100 um2, `riu_slice` <= 22,140 um2 | 189,041 um2 (532.44 x 355.05 um L), 22,132 um2 (124.2 x 178.2 um) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| slice utilization | 53% | 52.7% of the die (cells, taps and memories), routed | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| channels between slices | <= 12 um | 11.88 um, routed | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| SLVT share | <= 32% of cells | 5.80% of 114,918 cells (slice 4.1%, top 11.9%) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| static IR drop in a slice | 1.0% of the 2.5% per rail | 0.56% | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| static IR drop, top to the slices' pins | 1.5% | 1.43% on `VDD`, 1.22% on `VSS` | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| IR drop summed over both levels | 2.5% per rail | 2.00% on `VDD`, 1.75% on `VSS` (`make check-ir`) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| IR drop at the sensor's supply pins | 1.5% | 0.49% on `VDD`, 1.11% on `VSS` (`make check-ir`) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| sensor keep-out | no cell within 4 um, no M1 to M5 wire over it | met (`make check-sensor-keepout`) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| clock trees | slice 175 +- 25 ps at SS, port registers within 50 ps of their mean, top balanced to the slices | slice 155.9 to 175.8 ps; top port registers within 16.7 ps; balance within 41.7 ps (`make check-clock-tree`) | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged markers on five draws of windows at each level (44.0% of the slice, 56.3% of the top); LVS traced clean | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| size | about 115,000 cells | 4 x 22,451 slice cells + 25,114 top cells = 114,918, routed | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| power | (no limit) | 229.9 mW at TT, estimate | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control logic | 99.1% lines, 98.8% branches; 29 of 30, 20 of 20 | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
-| sign-off | SIGNOFF PASS at both levels | `riu_slice` PASS (29 checks), `riu` PASS (30 checks), release bars | [release-1.0](runs/release-1.0.rst) | 8f3d02d |
+| setup at SS, 1.0 GHz, slice | slack >= 0 | +43.2 ps at sign-off, extracted, 5% OCV | [release-1.0](runs/release-1.0.rst) | d967582 |
+| hold, slice, every corner | slack >= 0 | +7.1 ps (FF) | [release-1.0](runs/release-1.0.rst) | d967582 |
+| setup, top, `func` and `shift`, every corner | slack >= 0 | +61.9 ps (`func`, SS) | [release-1.0](runs/release-1.0.rst) | d967582 |
+| hold, top, `func` and `shift`, every corner | slack >= 0 | +13.6 ps (FF) | [release-1.0](runs/release-1.0.rst) | d967582 |
+| flat timing across both levels, every mode and corner | slack >= 0 | setup +38.6 ps, hold +13.1 ps (`make flat-timing`) | [release-1.0](runs/release-1.0.rst) | d967582 |
+| batch of 4,096 edges, 1,024 unique IDs | <= 5,400 cycles | 4,536 cycles (`bench_batch_cycles`); cycle model tied to the RTL: mean 4,596.6, max 5,264 over 200,000 batches | [release-1.0](runs/release-1.0.rst), [relabel-monte-carlo](runs/relabel-monte-carlo.rst) | d967582, 603ab06 |
+| scatter rate | >= 3.5 keys a cycle | 4.0 (`bench_scatter_ids_per_cycle`) | [release-1.0](runs/release-1.0.rst) | d967582 |
+| alarm to `throttle` | <= 3 cycles | 3 on the RTL and on the routed netlist (`bench_alarm_cycles`, `gatesim`) | [release-1.0](runs/release-1.0.rst) | d967582 |
+| die area | `riu` <= 189,100 um2, `riu_slice` <= 22,140 um2 | 189,041 um2 (532.44 x 355.05 um L), 22,132 um2 (124.2 x 178.2 um) | [release-1.0](runs/release-1.0.rst) | d967582 |
+| slice utilization | 53% | 52.7% of the die (cells, taps and memories), routed | [release-1.0](runs/release-1.0.rst) | d967582 |
+| channels between slices | <= 12 um | 11.88 um, routed | [release-1.0](runs/release-1.0.rst) | d967582 |
+| SLVT share | <= 32% of cells | 5.80% of 114,918 cells (slice 4.1%, top 11.9%) | [release-1.0](runs/release-1.0.rst) | d967582 |
+| static IR drop in a slice | 1.0% of the 2.5% per rail | 0.56% | [release-1.0](runs/release-1.0.rst) | d967582 |
+| static IR drop, top to the slices' pins | 1.5% | 1.43% on `VDD`, 1.22% on `VSS` | [release-1.0](runs/release-1.0.rst) | d967582 |
+| IR drop summed over both levels | 2.5% per rail | 2.00% on `VDD`, 1.75% on `VSS` (`make check-ir`) | [release-1.0](runs/release-1.0.rst) | d967582 |
+| IR drop at the sensor's supply pins | 1.5% | 0.49% on `VDD`, 1.11% on `VSS` (`make check-ir`) | [release-1.0](runs/release-1.0.rst) | d967582 |
+| sensor keep-out | no cell within 4 um, no M1 to M5 wire over it | met (`make check-sensor-keepout`) | [release-1.0](runs/release-1.0.rst) | d967582 |
+| clock trees | slice 175 +- 25 ps at SS, port registers within 50 ps of their mean, top balanced to the slices | slice 155.9 to 175.8 ps; top port registers within 16.7 ps; balance within 41.7 ps (`make check-clock-tree`) | [release-1.0](runs/release-1.0.rst) | d967582 |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged markers on five draws of windows at each level (44.0% of the slice, 56.3% of the top); LVS traced clean | [release-1.0](runs/release-1.0.rst) | d967582 |
+| size | about 115,000 cells | 4 x 22,451 slice cells + 25,114 top cells = 114,918, routed | [release-1.0](runs/release-1.0.rst) | d967582 |
+| power | (no limit) | 229.9 mW at TT, estimate | [release-1.0](runs/release-1.0.rst) | d967582 |
+| coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control logic | 99.1% lines, 98.8% branches; 29 of 30, 20 of 20 | [release-1.0](runs/release-1.0.rst) | d967582 |
+| sign-off | SIGNOFF PASS at both levels | `riu_slice` PASS (29 checks), `riu` PASS (30 checks), release bars | [release-1.0](runs/release-1.0.rst) | d967582 |
 
 Timing through the memories rests on the kit's typical-only SRAM models with a 10% derate, so those
 figures are estimates. The run table is [runs/index.rst](runs/index.rst).
@@ -74,11 +74,11 @@ figures are estimates. The run table is [runs/index.rst](runs/index.rst).
 - The hand-off bundle (`make views`) with standalone constraints for each mode and corner, read-back checks
   and a self-test; one `clock_finish.tcl` and one `tree_report.tcl` for both levels, with both levels'
   routed DEFs unchanged; `make release`; DRC on four further draws of windows at both levels.
+- One `make release` from a clean checkout of the release commit passed every step: both sign-off runs under
+  the release bars, every own check and the hand-off views with their read-back checks.
 
 ### Open
 
-- `make release` has not passed every step in one run: the release run's `make views` failed on the defect
-  of the port-slack check named above, and only `make views` was run again after the fix (commit fc56c8c).
 - DRC is sampled: the five draws together checked 44.0% of the slice's windows and 56.3% of the top's; the
   rest were not checked.
 - The kit's memories have typical views only (derated 10%) and no layout, so figures through them are
@@ -87,7 +87,8 @@ figures are estimates. The run table is [runs/index.rst](runs/index.rst).
 - One mutant of the slice's ingress queue survives; the slice port rule forbids the only input that would
   show it ([bench-mutants](runs/bench-mutants.rst)).
 - The top's GDS reaches up to 0.023 um past its LEF outline along the south and north edges, and the merged
-  GDS holds 241 standard cells twice (the kit's and the slice's copy, same shapes); the bundle's GDS check
+  GDS holds 247 cells with some shapes twice, 238 standard cells and 9 via cells (the kit's and the slice's
+  copy, same shapes); the bundle's GDS check
   reports both and does not fail on them.
 - The Liberty models of both levels are timed on the router's own extraction, which reads some nets lighter
   than sign-off's; the handed-over SPEF is extracted as sign-off extracts it. Flat timing across both levels
@@ -95,7 +96,7 @@ figures are estimates. The run table is [runs/index.rst](runs/index.rst).
 - The slice's hold slack at FF is +7.1 ps at sign-off, less than the 4 to 6 ps that flat timing has been
   seen to lose inside a block; flat timing gives +13.1 ps there.
 - Review rows M1 to M4 and M6 name bench tests that are not written; the protocol models cover them
-  (`make model`, 994,040 and 1,082,511 states at 8f3d02d).
+  (`make model`, 994,040 and 1,082,511 states at d967582).
 - The router's extraction reads some nets lighter than sign-off's; the ECO stage extracts with OpenROAD
   for that reason ([tools/README.rst](tools/README.rst)).
 
