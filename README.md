@@ -88,13 +88,12 @@ figures are estimates. The run table is [runs/index.rst](runs/index.rst).
   show it ([bench-mutants](runs/bench-mutants.rst)).
 - The top's GDS reaches up to 0.023 um past its LEF outline along the south and north edges, and the merged
   GDS holds 247 cells with some shapes twice, 238 standard cells and 9 via cells (the kit's and the slice's
-  copy, same shapes); the bundle's GDS check
-  reports both and does not fail on them.
+  copy, same shapes); the bundle's GDS check reports both and does not fail on them.
 - The Liberty models of both levels are timed on the router's own extraction, which reads some nets lighter
   than sign-off's; the handed-over SPEF is extracted as sign-off extracts it. Flat timing across both levels
   with that SPEF passes.
-- The slice's hold slack at FF is +7.1 ps at sign-off, less than the 4 to 6 ps that flat timing has been
-  seen to lose inside a block; flat timing gives +13.1 ps there.
+- The slice's hold slack at FF is +7.1 ps at sign-off, little above the 4 to 6 ps that flat timing has been
+  seen to lose inside a block elsewhere; flat timing across both levels gives +13.1 ps there.
 - Review rows M1 to M4 and M6 name bench tests that are not written; the protocol models cover them
   (`make model`, 994,040 and 1,082,511 states at d967582).
 - The router's extraction reads some nets lighter than sign-off's; the ECO stage extracts with OpenROAD
