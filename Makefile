@@ -18,7 +18,8 @@ include tools/equivalence.mk
 include scripts/verify.mk
 
 # CONTINUOUS INTEGRATION
-# The README's test command: the model and check tests, the directed test at the slice's ports, the
+# The README's test command: the model and check tests, the directed tests at the slice's ports (port
+# rules, and the dedup cases of the design review's rows M1 to M4 with their reverts), the
 # cycle model tied to the bench, the integration notes' slice port budget table against the slice's
 # constraints, the bench at both levels with coverage and mutants, the slice through placement with
 # its gate, floorplan check and equivalence, and the early sign-off of both levels
@@ -32,6 +33,7 @@ test-units:
 	python3 -m pytest -q -p no:cacheprovider model scripts
 	$(MAKE) --no-print-directory flat-timing-selftest
 	$(MAKE) --no-print-directory slice-ports
+	$(MAKE) --no-print-directory slice-dedup slice-dedup-selftest
 	$(MAKE) --no-print-directory cycle-tie cycle-tie-selftest
 	$(call port_budgets,doc/integration.rst) --check
 	$(MAKE) --no-print-directory port-budgets-selftest

@@ -13,7 +13,8 @@ VERILATOR      ?= verilator
 YOSYS          ?= yosys
 
 .PHONY: verify verify-selftest scan-shift-slice scan-shift-slice-selftest scan-shift-top \
-  scan-shift-top-selftest four-state four-state-selftest slice-ports slvt-share slvt-share-selftest
+  scan-shift-top-selftest four-state four-state-selftest slice-ports slice-dedup slice-dedup-selftest \
+  slvt-share slvt-share-selftest
 
 verify: scan-shift-slice scan-shift-top four-state slvt-share
 verify-selftest: scan-shift-slice-selftest scan-shift-top-selftest four-state-selftest slvt-share-selftest
@@ -146,6 +147,44 @@ slice-ports:
 	else \
 	  echo "slice ports, command with keys: FAIL, exit $$status without a failure of command_without_keys"; exit 1; \
 	fi
+
+# SLICE DEDUP
+# A directed test of the dedup loop at the slice's ports for the design review's rows M1 to M4:
+# the same key in successive cycles over an earlier batch's entries, a key displaced into the
+# next set just after that set's first key, and a key behind a slow-path stall. Every case must
+# report PASS from the bench's own scoreboard, with the RTL's assertions armed.
+SLICE_DEDUP      := $(VERIFY)/slice_dedup
+SLICE_DEDUP_SEED ?= 1
+SLICE_DEDUP_LIST  = python3 scripts/four_state/file_list.py --design designs/riu_slice.json \
+  --model views/models/fakeram_256x128.sv --model views/models/fakeregfile_128x64.sv \
+  --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --bench tb/riu_slice_dedup_tb.sv
+SLICE_DEDUP_CHECK = python3 scripts/dedup_mutants.py check
+
+slice-dedup:
+	mkdir -p $(SLICE_DEDUP)
+	$(SLICE_DEDUP_LIST) --out $(SLICE_DEDUP)/files.f
+	$(call four_state,$(SLICE_DEDUP)/files.f,riu_slice_dedup_tb,$(SLICE_DEDUP_SEED),) > $(SLICE_DEDUP)/run.log 2>&1; \
+	$(SLICE_DEDUP_CHECK) --log $(SLICE_DEDUP)/run.log --status $$?
+
+# Each copy of the RTL with one row's fix reverted must make that row's case fail on the
+# scoreboard's checks: M1 table written a cycle later (alone, and with the valid flops), M2 one
+# forward register, M3 displacement in the loop by the valid bits, M4 no second read for the key
+# behind a stall (row and valid flops kept, and the row word alone)
+SLICE_DEDUP_MUTANTS := m1_write_late m1_write_late_valid m2_one_forward m3_displace_in_loop m4_no_reread \
+  m4_row_held
+
+slice-dedup-selftest:
+	mkdir -p $(SLICE_DEDUP)/mutants
+	$(SLICE_DEDUP_LIST) --out $(SLICE_DEDUP)/files.f
+	@failed=0; \
+	for mutant in $(SLICE_DEDUP_MUTANTS); do \
+	  python3 scripts/dedup_mutants.py build --mutant $$mutant --files $(SLICE_DEDUP)/files.f \
+	    --dir $(SLICE_DEDUP)/mutants || exit 1; \
+	  $(call four_state,$(SLICE_DEDUP)/mutants/$$mutant/files.f,riu_slice_dedup_tb,$(SLICE_DEDUP_SEED),) \
+	    > $(SLICE_DEDUP)/mutants/$$mutant/run.log 2>&1; \
+	  $(SLICE_DEDUP_CHECK) --mutant $$mutant --log $(SLICE_DEDUP)/mutants/$$mutant/run.log --status $$? || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # SLVT SHARE
 # The slice's DEF counts four times; the final DEF of a level when it is newer than its placement
