@@ -19,7 +19,11 @@ committed cases of nominal batches and of one full slice, and ``make cycle-tie``
 ``overflow,spill_found`` and ``workload``. The twelve runs, then with ``overflow`` alone, first passed at
 commit ca3c165 with seeds 1 to 20 of each (run record First passes of the top-level bench). The last run
 record of the bench is at commit 186747a (bench 16 of 16, run record Coverage and mutants of the top-level
-bench), before ``spill_found`` was added. A bench test marked "not written" does not exist yet.
+bench), before ``spill_found`` was added. A bench test marked "not written" does not exist yet. Rows M1 to
+M4 are tested by a directed test at the slice's ports, ``make slice-dedup``, whose three cases drive one
+slice with keys aimed at chosen sets and judge every result with the test's own scoreboard; ``make
+slice-dedup-selftest`` builds scratch copies of the RTL with one row's fix reverted each and fails unless
+each makes its case fail. Both run in ``make test`` from commit 1201707, after release 1.0.
 
 Coverage passes (3 of 3 items) at commit 186747a. At the same commit the mutants check catches 29 of 30
 mutants over all modules and 20 of 20 in control logic. The one survivor, survivor 3 in the ingress queue's
@@ -295,9 +299,12 @@ no:cacheprovider model scripts``, no run record).
      - high
      - Table written in the cycle after the decision from the first forward register (plan, Slice).
      - ``make model``, dedup model without error over 1,082,511 states (Protocol models, Results; models of
-       commit 04df7b7, no run record). Run record Release 1.0, commit d967582. Bench test in
-       ``back_to_back`` with the same key in three and in four successive cycles over a stale entry: not
-       written.
+       commit 04df7b7, no run record). Run record Release 1.0, commit d967582. Directed test at the slice's
+       ports, ``make slice-dedup`` case ``repeat_over_stale``: one key in 2, 3 and 4 successive cycles over
+       an earlier batch's stale entries, passes at commit 1201707 (no run record); ``make
+       slice-dedup-selftest`` shows it failing on the RTL with the table written a cycle later. Only runs
+       with a new tag catch that revert at the ports: a repeated key with the stale word's own tag hits the
+       stale entry and writes nothing, so it shows no wrong ID.
    * - M2
      - With one forward register, the same key offered in three successive cycles gets a wrong offset at its
        third decision, in the same way as M1. Counterexample of the dedup model with ``FORWARDS`` at 1
@@ -305,7 +312,8 @@ no:cacheprovider model scripts``, no run record).
      - high
      - Two forward registers.
      - As M1: ``make model`` (models of commit 04df7b7, no run record) and run record Release 1.0, commit
-       d967582. Bench test: not written.
+       d967582. ``make slice-dedup`` case ``repeat_over_stale`` (commit 1201707, no run record), which
+       fails on the RTL with one forward register (``make slice-dedup-selftest``).
    * - M3
      - Displacing in the loop by the valid bits writes a row that the loop never read. With keys (set, tag)
        (0,1), (0,0), (0,2), (0,3), (1,0), (0,4), (1,0) in a model of 2 ways and a 2-entry store, (0,4) lands
@@ -316,8 +324,10 @@ no:cacheprovider model scripts``, no run record).
      - Only the probes place a displaced key, and its row write is built from the probed row (plan,
        Displacement and the slow path).
      - ``make model``, dedup model (models of commit 04df7b7, no run record). Run record Release 1.0, commit
-       d967582. Bench test in ``overflow`` with a key displaced into the next set just after that set's
-       own first key, then that key again: not written.
+       d967582. ``make slice-dedup`` case ``displace_then_repeat``: a set's ways and the overflow store
+       full, a key displaced into the next set the cycle after that set's own first key, then both keys
+       again (commit 1201707, no run record); it fails on the RTL with displacement in the loop by the
+       valid bits (``make slice-dedup-selftest``).
    * - M4
      - Keeping the row read when a stall began misses the insert written in that cycle. With (0,0), (1,1),
        (0,1), (0,2), (0,3), (1,0), (0,4), (1,0), key (0,4) stalls for its probe with (1,0) behind it, and
@@ -327,8 +337,12 @@ no:cacheprovider model scripts``, no run record).
      - high
      - The key behind a stall has its row read again in the stall's last cycle.
      - ``make model``, dedup model (models of commit 04df7b7, no run record). Run record Release 1.0, commit
-       d967582. Bench test in ``back_to_back`` with a key of the next set written as a probing key
-       stalls, and the same key right behind it, over a stale entry: not written.
+       d967582. ``make slice-dedup`` case ``stall_then_next_set``: a key stalls for its probes the cycle
+       after a key of the next set is inserted, with a key that matches a stale entry behind it, then the
+       same key again and a different new key (commit 1201707, no run record); it fails on the RTL
+       whose key behind a stall keeps its first row read, in both forms (``make slice-dedup-selftest``).
+       The test's checks that each case reached its timing read signals inside the slice's dedup unit;
+       every result is judged at the ports.
    * - M5
      - A key that passes an empty queue returns no credit. A beat with two keys for one slice reaches its
        empty queue, one key passes it, and that slice's credits are no longer conserved. After

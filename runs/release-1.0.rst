@@ -409,6 +409,7 @@ What was not run
   states and the dedup model 1,082,511, with no error.
 - The DRC draws of seeds 11 to 14 ran on the working build of commit 8f3d02d, whose layouts equal the
   release's (Layouts, above); they were not run again on the release run's build.
-- The commits after d967582 change only documents and run records, which neither the flow nor the
-  sign-off command reads (its reports list their inputs).
+- The commits after d967582 change documents and run records, and commit 1201707 adds a directed test
+  at the slice's ports (``make slice-dedup`` and its self-test, in ``make test``). Neither the flow nor the
+  sign-off command reads any of them (its reports list their inputs); the release run did not run that test.
 - The Monte Carlo of review P2 is in its own record (Relabel stall Monte Carlo and cycle tie), not in this run.

@@ -94,8 +94,9 @@ figures are estimates. The run table is [runs/index.rst](runs/index.rst).
   with that SPEF passes.
 - The slice's hold slack at FF is +7.1 ps at sign-off, little above the 4 to 6 ps that flat timing has been
   seen to lose inside a block elsewhere; flat timing across both levels gives +13.1 ps there.
-- Review rows M1 to M4 and M6 name bench tests that are not written; the protocol models cover them
-  (`make model`, 994,040 and 1,082,511 states at d967582).
+- Review row M6 names a bench test that is not written; the relabel model covers it (`make model`, 994,040
+  states at d967582). Rows M1 to M4 got their directed test at the slice's ports after the release
+  (`make slice-dedup`, commit 1201707, continuous integration); it is not part of the release run.
 - The router's extraction reads some nets lighter than sign-off's; the ECO stage extracts with OpenROAD
   for that reason ([tools/README.rst](tools/README.rst)).
 
@@ -115,7 +116,9 @@ The test command, which continuous integration runs, is:
     make test
 
 It runs the reference model's and the project's checks' own tests (with the flat-timing judge's self-test),
-the directed test at the slice's ports (legal traffic, and a command with keys that must fail), the check
+the directed tests at the slice's ports (legal traffic, and a command with keys that must fail; the dedup
+cases of review rows M1 to M4, `make slice-dedup`, with `make slice-dedup-selftest` showing each case fail on
+a copy of the RTL with that row's fix reverted), the check
 that the integration notes' slice port budget table matches the slice's constraints, the testbench at both
 levels with coverage and mutants, the slice's flow through placement with its placement gate, the floorplan
 and scan check and the equivalence of the placed slice with the RTL, and the early sign-off of both levels.
