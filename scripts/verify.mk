@@ -14,7 +14,7 @@ YOSYS          ?= yosys
 
 .PHONY: verify verify-selftest scan-shift-slice scan-shift-slice-selftest scan-shift-top \
   scan-shift-top-selftest four-state four-state-selftest slice-ports slice-dedup slice-dedup-selftest \
-  slvt-share slvt-share-selftest
+  route-full route-full-selftest slvt-share slvt-share-selftest
 
 verify: scan-shift-slice scan-shift-top four-state slvt-share
 verify-selftest: scan-shift-slice-selftest scan-shift-top-selftest four-state-selftest slvt-share-selftest
@@ -183,6 +183,50 @@ slice-dedup-selftest:
 	  $(call four_state,$(SLICE_DEDUP)/mutants/$$mutant/files.f,riu_slice_dedup_tb,$(SLICE_DEDUP_SEED),) \
 	    > $(SLICE_DEDUP)/mutants/$$mutant/run.log 2>&1; \
 	  $(SLICE_DEDUP_CHECK) --mutant $$mutant --log $(SLICE_DEDUP)/mutants/$$mutant/run.log --status $$? || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# ROUTE FIFO AT ITS DEPTH
+# The top-level bench's route_full test for the design review's row M6, in the simulator, with a
+# check module bound into the design that reads the route FIFO and the issue counters. edge_ready
+# is held low in relabel until 16 route entries are taken with every response entry reserved, four
+# times in each of six batches. Every hold must reach that point, no route may be written to a full
+# route queue or assembled out of order, and the bench must pass.
+ROUTE_FULL      := $(VERIFY)/route_full
+ROUTE_FULL_LIST  = python3 scripts/four_state/file_list.py --design designs/riu.json \
+  --model views/riu_sensor/riu_sensor_stim.sv --model views/riu_sensor/riu_sensor_model.sv \
+  $(foreach model,$(wildcard views/models/*.sv),--model $(model)) \
+  --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --bench tb/riu_tb_pkg.sv --bench tb/riu_tb.sv \
+  --bench tb/riu_route_check.sv
+ROUTE_FULL_CHECK = python3 scripts/route_mutants.py check
+
+route-full:
+	mkdir -p $(ROUTE_FULL)
+	$(ROUTE_FULL_LIST) --out $(ROUTE_FULL)/files.f
+	$(call bench_sim,$(ROUTE_FULL)/files.f,$(ROUTE_FULL)/cache,+test=route_full) > $(ROUTE_FULL)/run.log 2>&1; \
+	$(ROUTE_FULL_CHECK) --log $(ROUTE_FULL)/run.log --status $$?
+
+# Copies of the RTL with the fix reverted: a route store of one slot behind the head register
+# with the issue's route counter still at 16 must fail on a route written to a full route queue,
+# in the whole test and with the design review's pattern alone (pattern 1, every key of a beat to
+# one slice and the next beat's to another), and so must a store of 14 slots, one route short.
+# The one-slot store with the counter at 1 must fail because the route FIFO never reaches 16 beats.
+# A store of 15 slots holds the 16 routes and must pass.
+ROUTE_FULL_RUNS := store_one_slot:all store_one_slot:1 store_fourteen_slots:all route_depth_one:all \
+  store_fifteen_slots:all
+
+route-full-selftest:
+	mkdir -p $(ROUTE_FULL)/mutants
+	$(ROUTE_FULL_LIST) --out $(ROUTE_FULL)/files.f
+	@failed=0; \
+	for run in $(ROUTE_FULL_RUNS); do \
+	  mutant=$${run%%:*}; pattern=$${run#*:}; \
+	  python3 scripts/route_mutants.py build --mutant $$mutant --files $(ROUTE_FULL)/files.f \
+	    --dir $(ROUTE_FULL)/mutants || exit 1; \
+	  log=$(ROUTE_FULL)/mutants/$$mutant/pattern_$$pattern.log; \
+	  $(call bench_sim,$(ROUTE_FULL)/mutants/$$mutant/files.f,$(ROUTE_FULL)/mutants/$$mutant/cache,+test=route_full \
+	    $$([ $$pattern = all ] || echo +route_pattern=$$pattern)) > $$log 2>&1; \
+	  $(ROUTE_FULL_CHECK) --mutant $$mutant --log $$log --status $$? || failed=1; \
 	done; \
 	test $$failed -eq 0
 

@@ -709,6 +709,15 @@ module riu_tb;
     end
   end
 
+  // ROUTE CHECK COUNTS
+  // Written only by the route check module, which make route-full binds into the design for the route_full test
+  bit route_check_bound = 1'b0;
+  int route_check_errors = 0;
+  int route_full_cycles = 0;    // cycles with 16 route entries taken and every response entry reserved
+  int route_full_reached = 0;   // times that this began
+  int route_queue_most = 0;     // most routes held between their write and their beat's assembly
+  int route_store_slots = 0;
+
   // REFERENCE MODEL CASES, read from files that the reference model writes
   logic [31:0]  case_summary [0:15];
   logic [127:0] case_smp [0:2047];
@@ -2740,6 +2749,184 @@ module riu_tb;
       run_batch(random_batch("sweep_end", 1001, 19, 700), 20000);
     endtask
 
+    // ROUTE FIFO AT ITS DEPTH
+    // Design review row M6. Every batch repeats a block of 16 beats that holds 16 keys of each slice, so
+    // any 16 beats in a row reserve every response entry exactly. edge_ready is held low in relabel until
+    // the route FIFO holds 16 beats with every response entry reserved, then released for a while, and
+    // held again while enough beats are left. The route check module counts the cycles at that point and
+    // checks every route write and assembly; a run without it fails.
+    localparam int ROUTE_BLOCK = 16;
+    localparam int ROUTE_HOLDS = 4;
+    localparam int ROUTE_HOLD_LIMIT = 400;
+
+    // slices of the block's 64 lanes, 16 of each, in one of several arrangements
+    function automatic void route_block(int pattern, ref logic [1:0] lanes [64]);
+      logic [1:0] spare;
+      int pick;
+      for (int beat = 0; beat < ROUTE_BLOCK; beat++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          case (pattern)
+            0: lanes[4 * beat + lane] = 2'(beat + lane);    // one key of each slice in every beat, lanes rotating
+            1: lanes[4 * beat + lane] = 2'(beat);           // every key of a beat to one slice, the next beat to another
+            2: lanes[4 * beat + lane] = 2'(beat / 4);       // four beats in a row to one slice
+            default: lanes[4 * beat + lane] = 2'(lane);
+          endcase
+        end
+      end
+
+      // both keys of each edge to one slice, edges shuffled
+      if (pattern == 3) begin
+        for (int edge_index = 0; edge_index < 2 * ROUTE_BLOCK; edge_index++) begin
+          lanes[2 * edge_index] = 2'(edge_index % 4);
+          lanes[2 * edge_index + 1] = 2'(edge_index % 4);
+        end
+        for (int edge_index = 2 * ROUTE_BLOCK - 1; edge_index > 0; edge_index--) begin
+          pick = int'(test_random.below(edge_index + 1));
+          spare = lanes[2 * edge_index];
+          lanes[2 * edge_index] = lanes[2 * pick];
+          lanes[2 * edge_index + 1] = lanes[2 * pick];
+          lanes[2 * pick] = spare;
+          lanes[2 * pick + 1] = spare;
+        end
+      end
+
+      // lanes shuffled over the whole block
+      if (pattern == 4) begin
+        for (int slot = 4 * ROUTE_BLOCK - 1; slot > 0; slot--) begin
+          pick = int'(test_random.below(slot + 1));
+          spare = lanes[slot];
+          lanes[slot] = lanes[pick];
+          lanes[pick] = spare;
+        end
+      end
+
+      // every key of a beat to one slice, beats shuffled
+      if (pattern == 5) begin
+        for (int beat = 0; beat < ROUTE_BLOCK; beat++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            lanes[4 * beat + lane] = 2'(beat);
+          end
+        end
+        for (int beat = ROUTE_BLOCK - 1; beat > 0; beat--) begin
+          pick = int'(test_random.below(beat + 1));
+          spare = lanes[4 * beat];
+          for (int lane = 0; lane < 4; lane++) begin
+            lanes[4 * beat + lane] = lanes[4 * pick + lane];
+            lanes[4 * pick + lane] = spare;
+          end
+        end
+      end
+    endfunction
+
+    function automatic riu_batch route_batch(string name, int pattern, int edge_count, int shift);
+      logic [1:0] lanes [64];
+      logic [29:0] pool [4][$];
+      logic [29:0] endpoints [$];
+      logic [1:0] slice;
+      route_block(pattern, lanes);
+      for (int slice_index = 0; slice_index < 4; slice_index++) begin
+        for (int index = 0; index < 60; index++) begin
+          pool[slice_index].push_back(make_id(28'(test_random.next32()), 2'(slice_index), shift));
+        end
+      end
+      for (int index = 0; index < 2 * edge_count; index++) begin
+        slice = lanes[index % (4 * ROUTE_BLOCK)];
+        endpoints.push_back(pool[slice][test_random.below(60)]);
+      end
+      return listed_batch(name, shift, endpoints);
+    endfunction
+
+    // a beat waits at the edge output, which in the first hold is the first beat of relabel
+    task automatic wait_beat_waiting(riu_batch batch);
+      longint deadline;
+      deadline = cycle + 20000;
+      while (edge_valid !== 1'b1 && cycle < deadline) begin
+        @(negedge clk);
+      end
+      if (edge_valid !== 1'b1) begin
+        fail($sformatf("%s: no edge beat within 20000 cycles", batch.name));
+      end
+    endtask
+
+    task automatic test_route_full();
+      riu_batch batch;
+      string names [6] = '{"spread", "slice_per_beat", "slice_per_four_beats", "slice_per_edge", "shuffled",
+                           "slice_per_beat_shuffled"};
+      int counts [6] = '{512, 512, 512, 512, 511, 512};
+      int holds;
+      int reached;
+      int waited;
+      int first_cycles;
+      int total_holds;
+      int only;
+      int batches;
+      only = -1;
+      void'($value$plusargs("route_pattern=%d", only));   // one pattern alone
+      power_on();
+      write_settings(32'h0, 32'h0, 32'h1);
+      total_holds = 0;
+      batches = 0;
+      foreach (names[pattern]) begin
+        if (only >= 0 && pattern != only) begin
+          continue;
+        end
+        batches++;
+        batch = route_batch({"route_", names[pattern]}, pattern, counts[pattern], int'(test_random.below(29)));
+        traffic(0, 1'b1, 0, 100, 0);
+        launch(batch);
+        note(batch.summary());
+
+        // hold in relabel, the first time from its first beat on
+        holds = 0;
+        while (holds < ROUTE_HOLDS && exp_edge.size() >= 2 + ROUTE_BLOCK + 4) begin
+          traffic(0, 1'b1, 0, 100, 0);
+          reached = route_full_reached;
+          first_cycles = route_full_cycles;
+          wait_beat_waiting(batch);
+          waited = 0;
+          while (route_full_reached == reached && waited < ROUTE_HOLD_LIMIT) begin
+            @(negedge clk);
+            waited++;
+          end
+          if (route_full_reached == reached) begin
+            fail($sformatf("%s: hold %0d: route FIFO not at 16 beats with every response entry reserved after %0d cycles of edge_ready low (%0d edge beats left)",
+                           batch.name, holds + 1, waited, exp_edge.size()));
+            break;
+          end
+          wait_clk(int'(test_random.range(1, 12)));
+          note($sformatf("%s: hold %0d: route FIFO at 16 beats with every response entry reserved %0d cycles after a beat waited, for %0d cycles",
+                         batch.name, holds + 1, waited, route_full_cycles - first_cycles));
+          holds++;
+
+          // release for a while
+          traffic(0, 1'b1, 100, 100, 0);
+          wait_clk(int'(test_random.range(2, 24)));
+        end
+        total_holds += holds;
+        if (holds != ROUTE_HOLDS) begin
+          fail($sformatf("%s: %0d of %0d holds reached the route FIFO's depth", batch.name, holds, ROUTE_HOLDS));
+        end
+
+        // the rest of the batch with edge_ready at random
+        traffic(0, 1'b1, 60, 100, 0);
+        wait_drained(batch, 20000);
+        check_end(batch);
+      end
+
+      if (batches == 0) begin
+        fail($sformatf("route_full: no pattern %0d", only));
+      end
+      if (!route_check_bound) begin
+        fail("route_full: the route check module is not bound into the design; run the test with make route-full");
+      end
+      if (route_check_errors != 0) begin
+        fail($sformatf("route_full: %0d route check errors", route_check_errors));
+      end
+      $display("route_full: %0d of %0d holds reached 16 route entries with every response entry reserved, %0d cycles in all; route queue at most %0d beats against a head register and %0d store slots; %0d route check errors",
+               total_holds, ROUTE_HOLDS * batches, route_full_cycles, route_queue_most, route_store_slots,
+               route_check_errors);
+    endtask
+
     // DISPATCH
     // A run may name several tests, separated by commas, which follow one another
     task automatic run_test();
@@ -2766,6 +2953,7 @@ module riu_tb;
         "reset_sweep": test_reset_sweep();
         "cycles": test_cycles();
         "spill_found": test_spill_found();
+        "route_full": test_route_full();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -2801,6 +2989,7 @@ module riu_tb;
       "reset_both": return 20000.0;
       "cycles": return 300000.0;
       "spill_found": return 40000.0;
+      "route_full": return 40000.0;
       default: return 150000.0;
     endcase
   endfunction
