@@ -23,7 +23,9 @@ bench), before ``spill_found`` was added. A bench test marked "not written" does
 M4 are tested by a directed test at the slice's ports, ``make slice-dedup``, whose three cases drive one
 slice with keys aimed at chosen sets and judge every result with the test's own scoreboard; ``make
 slice-dedup-selftest`` builds scratch copies of the RTL with one row's fix reverted each and fails unless
-each makes its case fail. Both run in ``make test`` from commit 1201707, after release 1.0.
+each makes its case fail. Both run in ``make test`` from commit 1201707, after release 1.0. Row M6 is
+tested by the top-level bench's ``route_full`` run, which sign-off does not run (``make route-full`` and its
+self-test, in ``make test`` from commit 15f733f).
 
 Coverage passes (3 of 3 items) at commit 186747a. At the same commit the mutants check catches 29 of 30
 mutants over all modules and 20 of 20 in control logic. The one survivor, survivor 3 in the ingress queue's
@@ -361,8 +363,13 @@ no:cacheprovider model scripts``, no run record).
      - high
      - 16 route entries, as many beats as the response FIFOs can reserve (plan, Top again).
      - ``make model``, relabel model (models of commit 04df7b7, no run record). Run record Release 1.0,
-       commit d967582. Bench test in ``backpressure`` with ``edge_ready`` low until every response entry
-       is reserved, beats spread over the four slices: not written.
+       commit d967582. Bench test ``route_full`` (``make route-full``, commit 15f733f, no run record):
+       ``edge_ready`` low in relabel until 16 route entries are taken with every response entry reserved,
+       24 times over six beat patterns, among them every key of a beat to one slice and the next beat's
+       to another; a check module bound into the design fails on a route written to a full route queue.
+       24 of 24 holds reach the condition. ``make route-full-selftest`` shows it failing on the RTL with a
+       route store of one slot and of 14 slots behind the counter of 16. The route store has one slot
+       more than the counter can use: a store of 15 slots also passes.
    * - M7
      - With one queue entry, a beat with two keys for one slice never issues and the batch stops.
        Counterexample of the relabel model with ``DEPTH`` at 1 (Protocol models, Choices and

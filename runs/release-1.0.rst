@@ -409,7 +409,11 @@ What was not run
   states and the dedup model 1,082,511, with no error.
 - The DRC draws of seeds 11 to 14 ran on the working build of commit 8f3d02d, whose layouts equal the
   release's (Layouts, above); they were not run again on the release run's build.
-- The commits after d967582 change documents and run records, and commit 1201707 adds a directed test
-  at the slice's ports (``make slice-dedup`` and its self-test, in ``make test``). Neither the flow nor the
-  sign-off command reads any of them (its reports list their inputs); the release run did not run that test.
+- The commits after d967582 change documents and run records and add tests: commit 1201707 a directed
+  test at the slice's ports (``make slice-dedup``), commit 15f733f the ``route_full`` run of the
+  top-level bench (``make route-full``), each with its self-test, in ``make test``. The flow reads none of
+  them. The sign-off command reads the top-level bench file, to which 15f733f adds that run; sign-off runs
+  its twelve other runs, and the continuous integration run of commit 15f733f gave the release's bench,
+  coverage and mutant figures again (``bench_batch_cycles`` 4,536, 99.1% of lines, 98.8% of branches,
+  29 of 30 and 20 of 20 mutants). The release run ran neither new test.
 - The Monte Carlo of review P2 is in its own record (Relabel stall Monte Carlo and cycle tie), not in this run.

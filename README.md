@@ -94,9 +94,14 @@ figures are estimates. The run table is [runs/index.rst](runs/index.rst).
   with that SPEF passes.
 - The slice's hold slack at FF is +7.1 ps at sign-off, little above the 4 to 6 ps that flat timing has been
   seen to lose inside a block elsewhere; flat timing across both levels gives +13.1 ps there.
-- Review row M6 names a bench test that is not written; the relabel model covers it (`make model`, 994,040
-  states at d967582). Rows M1 to M4 got their directed test at the slice's ports after the release
-  (`make slice-dedup`, commit 1201707, continuous integration); it is not part of the release run.
+- Review rows M1 to M4 and M6 got their tests after the release, in continuous integration and not in the
+  release run: a directed test at the slice's ports (`make slice-dedup`, commit 1201707) and the top-level
+  bench's `route_full` run (`make route-full`, commit 15f733f), each with a self-test on reverted copies
+  of the RTL. A repeated key with the stale word's own tag cannot show the M1 revert at the ports.
+- In the simulator's four-state runs, every run of the top-level bench reports 60 failures of slice
+  assertions at 1.5 ns, while both resets are held and the slices' reset flops are still unknown; the
+  simulator then exits 1. `make route-full` lists them and counts only failures after the bench's 24-cycle
+  reset. The assertions' `disable iff` does not hold them off on an unknown reset.
 - The router's extraction reads some nets lighter than sign-off's; the ECO stage extracts with OpenROAD
   for that reason ([tools/README.rst](tools/README.rst)).
 
@@ -118,7 +123,8 @@ The test command, which continuous integration runs, is:
 It runs the reference model's and the project's checks' own tests (with the flat-timing judge's self-test),
 the directed tests at the slice's ports (legal traffic, and a command with keys that must fail; the dedup
 cases of review rows M1 to M4, `make slice-dedup`, with `make slice-dedup-selftest` showing each case fail on
-a copy of the RTL with that row's fix reverted), the check
+a copy of the RTL with that row's fix reverted), the top-level bench's `route_full` run of review row M6
+(`make route-full`, with `make route-full-selftest` on copies of the RTL with a smaller route store), the check
 that the integration notes' slice port budget table matches the slice's constraints, the testbench at both
 levels with coverage and mutants, the slice's flow through placement with its placement gate, the floorplan
 and scan check and the equivalence of the placed slice with the RTL, and the early sign-off of both levels.
