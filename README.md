@@ -102,6 +102,8 @@ figures are estimates. The run table is [runs/index.rst](runs/index.rst).
   assertions at 1.5 ns, while both resets are held and the slices' reset flops are still unknown; the
   simulator then exits 1. `make route-full` lists them and counts only failures after the bench's 24-cycle
   reset. The assertions' `disable iff` does not hold them off on an unknown reset.
+- The spine's route store has one slot more than the route counter lets it use: with the head register, 15
+  slots hold the 16 routes, and a copy with 15 passes `route_full` (about 10 flops unused; no fault).
 - The router's extraction reads some nets lighter than sign-off's; the ECO stage extracts with OpenROAD
   for that reason ([tools/README.rst](tools/README.rst)).
 
