@@ -24,6 +24,12 @@ SRAM_NORTH_SPACE = 2.0
 # The memories' pins are M4 stubs on their west edge: a bank's origin on this grid, common to
 # the rows and the M4 tracks (0.048 um), puts every pin on a track for the router
 SRAM_GRID = 2.16
+# The row cells' layers reach up to 0.022 um past their row's edge, and the grid's rails, straps
+# and via stacks end on the rows' edge rails, up to 0.023 um past them (M5's line end). So the
+# core, which holds the rows and the grid, stays one row inside the die on its horizontal edges:
+# the south edge, the north edge of the hub and the notch's floor. The vertical edges need no
+# margin: the rows end on a cell's own boundary there, and the horizontal straps stop at the core.
+CORE_MARGIN_Y = ROW_HEIGHT
 
 
 def size_of(lef, macro):
@@ -62,6 +68,8 @@ def plan(slice_size, sensor_size, sram_size):
     slice_y = down(notch_y - slice_height, ROW_HEIGHT)
     slice_top = round(slice_y + slice_height, 3)
     die = [0, 0, die_width, 0, die_width, notch_y, notch_x, notch_y, notch_x, die_height, 0, die_height]
+    bottom, notch_floor, top = CORE_MARGIN_Y, round(notch_y - CORE_MARGIN_Y, 3), round(die_height - CORE_MARGIN_Y, 3)
+    core = [0, bottom, die_width, bottom, die_width, notch_floor, notch_x, notch_floor, notch_x, top, 0, top]
 
     # REGIONS
     spine = [0, 0, die_width, slice_y]
@@ -90,6 +98,7 @@ def plan(slice_size, sensor_size, sram_size):
 
     return {
         "die": die,
+        "core": core,
         "die_width": die_width,
         "die_height": die_height,
         "notch": [notch_x, notch_y],
@@ -133,8 +142,9 @@ def main():
     lines += ["]", ""]
     pathlib.Path(args.tcl).write_text("\n".join(lines))
 
-    outline = " ".join(tcl_value(value) for value in floorplan["die"])
-    pathlib.Path(args.mk).write_text(f"export DIE_AREA = {outline}\nexport CORE_AREA = {outline}\n")
+    die = " ".join(tcl_value(value) for value in floorplan["die"])
+    core = " ".join(tcl_value(value) for value in floorplan["core"])
+    pathlib.Path(args.mk).write_text(f"export DIE_AREA = {die}\nexport CORE_AREA = {core}\n")
 
 
 if __name__ == "__main__":
