@@ -23,7 +23,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(RIU_SLICE_LIB_FAST) $(RIU_SENSOR_LIB_FAST)
 # The slices' layout is merged into the GDS; the memories and the sensor are black boxes without one
 export ADDITIONAL_GDS = $(RIU_SLICE_GDS)
-export GDS_ALLOW_EMPTY = fake.*|riu_sensor
+export GDS_ALLOW_EMPTY = $(RIU_GDS_ALLOW_EMPTY)
 
 # FLOORPLAN
 # DIE_AREA and CORE_AREA are the L-shaped outline that outline.py derives from the slice's size

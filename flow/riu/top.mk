@@ -21,6 +21,8 @@ RIU_SLICE_LIB := $(RIU_BUILD)/views/riu_slice_ss.lib
 RIU_SLICE_LIB_FAST := $(RIU_SLICE_LIB)
 endif
 RIU_SLICE_GDS := $(BUILD)/riu_slice/orfs/results/asap7/riu_slice/base/6_final.gds
+# The memories and the sensor are black boxes without a layout
+RIU_GDS_ALLOW_EMPTY := fake.*|riu_sensor
 ifneq ($(wildcard views/riu_sensor/riu_sensor.lef),)
 RIU_SENSOR_LEF := $(ROOT)/views/riu_sensor/riu_sensor.lef
 RIU_SENSOR_LIB := $(firstword $(wildcard $(ROOT)/views/riu_sensor/riu_sensor_ss*.lib))
@@ -66,7 +68,7 @@ RIU_FLOW := $(ORFS_MAKE) DESIGN_CONFIG=$(ROOT)/flow/riu/config.mk WORK_HOME=$(RI
 	DONT_USE_CELLS="$(ASAP7_DONT_USE_LAYOUT)" \
 	RIU_ROOT=$(ROOT) RIU_NETLIST=$(RIU_NETLIST) \
 	RIU_SLICE_LEF=$(RIU_SLICE_LEF) RIU_SLICE_LIB=$(RIU_SLICE_LIB) RIU_SLICE_LIB_FAST=$(RIU_SLICE_LIB_FAST) \
-	RIU_SLICE_GDS=$(RIU_SLICE_GDS) \
+	RIU_SLICE_GDS=$(RIU_SLICE_GDS) RIU_GDS_ALLOW_EMPTY='$(RIU_GDS_ALLOW_EMPTY)' \
 	RIU_SENSOR_LEF=$(RIU_SENSOR_LEF) RIU_SENSOR_LIB=$(RIU_SENSOR_LIB) RIU_SENSOR_LIB_FAST=$(RIU_SENSOR_LIB_FAST) \
 	RIU_GEOMETRY_MK=$(RIU_GEOMETRY_MK) RIU_GEOMETRY_TCL=$(RIU_GEOMETRY_TCL) \
 	-o $(RIU_RESULTS)/1_2_yosys.v -o $(RIU_RESULTS)/1_2_yosys.sdc
@@ -165,11 +167,25 @@ eco-top:
 	done; \
 	echo "eco-top: still changing after $(lastword $(RIU_ECO_ROUNDS)) rounds, unchecked"; exit 1
 
-# The flow writes 6_final.odb and its DEF before it extracts the parasitics
+# The flow writes 6_final.odb and its DEF before it extracts the parasitics.
+# The stock merge adds the slice's copy of every standard cell and via cell to the kit's and the
+# DEF's, so those cells would hold their shapes twice. 6_final.gds is therefore written again from
+# the final DEF with the flow's technology file: each cell once, with the kit's shapes, and the
+# slice as its own GDS's cell tree. The merge fails where the slice holds a cell of the same name
+# with other shapes.
+RIU_KIT_GDS := $(foreach vt,$(ASAP7_VT),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+RIU_KLAYOUT_TECH := $(RIU_ORFS)/objects/asap7/riu/base/klayout.lyt
+
 final-top:
 	test -f $(RIU_RESULTS)/5_route.odb || $(MAKE) --no-print-directory route-top
 	rm -f $(RIU_RESULTS)/6_*
 	$(RIU_FLOW) $(RIU_RESULTS)/6_final.gds > $(RIU_BUILD)/logs/final.log 2>&1
+	rm -f $(RIU_RESULTS)/6_final.gds
+	$(PYTHON_EXE) flow/common/merge_gds.py --def $(RIU_RESULTS)/6_final.def --tech $(RIU_KLAYOUT_TECH) \
+		$(if $(GDS_LAYER_MAP),--layer-map $(GDS_LAYER_MAP)) --top riu --kit $(RIU_KIT_GDS) \
+		--block riu_slice $(RIU_SLICE_GDS) --allow-empty '$(RIU_GDS_ALLOW_EMPTY)' \
+		--out $(RIU_RESULTS)/6_final.gds > $(RIU_BUILD)/logs/merge_gds.log 2>&1 || { tail -20 $(RIU_BUILD)/logs/merge_gds.log; exit 1; }
+	grep '^\[INFO\] riu:' $(RIU_BUILD)/logs/merge_gds.log
 	cp $(RIU_RESULTS)/6_final.def $(RIU_BUILD)/def/6_final.def
 	$(call RIU_TREE_REPORT,final,6_final,,extracted)
 	cat $(RIU_BUILD)/reports/final.summary

@@ -8,7 +8,8 @@
 #   sign-off's own slack where its run timed this layout
 # - read-back: each level's LEF and Liberty linked under its netlist's ports, with the arcs that its
 #   paths need, and each netlist linked against the views it uses
-# - GDS: the top cell, every cell of the netlists, and the slice's GDS unchanged inside the top's
+# - GDS: the top cell, every cell of the netlists, the slice's GDS unchanged inside the top's, every
+#   shape inside the LEF's outline, and no cell holding a shape twice (a standard cell holds the kit's)
 # The timer sessions run one after another on TOOL_CPUS. views-selftest damages copies of the bundle's
 # files and passes only when each check fails on its copy. Include this file after the level
 # fragments, tools/tools.mk and flow/handoff.mk.
@@ -46,7 +47,8 @@ HANDOFF_EXPECTED := MANIFEST SHA256SUMS \
 port_budgets = python3 scripts/handoff/port_budgets.py --rtl rtl/riu_slice.sv --module riu_slice \
   --mode func $(HANDOFF_SDC.riu_slice.func) --mode shift $(HANDOFF_SDC.riu_slice.shift) --doc $(1)
 
-.PHONY: views-check handoff-ports handoff-readback handoff-gds port-budgets port-budgets-selftest views-selftest
+.PHONY: views-check handoff-ports handoff-readback handoff-gds port-budgets port-budgets-selftest views-selftest \
+  gds-selftest
 
 # $(call handoff_check,NAME,COMMAND): the command's output is shown and kept; a failure is noted
 # and the checks after it still run
@@ -134,12 +136,16 @@ handoff-readback:
 	@$(call handoff_readback_all,$(HANDOFF_CHECKED),$(HANDOFF_READBACK),$(HANDOFF_CORNERS))
 
 # GDS
+# The kit's GDS of the standard cells of every threshold, which each standard cell must match
+HANDOFF_KIT_GDS := $(foreach vt,$(ASAP7_VT),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+
 # $(call handoff_gds.LEVEL,BUNDLE)
 handoff_gds.riu_slice = $(PYTHON_EXE) scripts/handoff/gds_check.py --gds $(1)/riu_slice/riu_slice.gds --top riu_slice \
-  --netlist $(1)/riu_slice/riu_slice.v --lef $(1)/riu_slice/riu_slice.lef --no-layout $(HANDOFF_NO_LAYOUT)
+  --netlist $(1)/riu_slice/riu_slice.v --lef $(1)/riu_slice/riu_slice.lef --no-layout $(HANDOFF_NO_LAYOUT) \
+  --kit $(HANDOFF_KIT_GDS)
 handoff_gds.riu = $(PYTHON_EXE) scripts/handoff/gds_check.py --gds $(1)/riu/riu.gds --top riu --netlist $(1)/riu/riu.v \
   --lef $(1)/riu/riu.lef --inner riu_slice $(1)/riu_slice/riu_slice.gds --inner-netlist $(1)/riu_slice/riu_slice.v \
-  --no-layout $(HANDOFF_NO_LAYOUT)
+  --no-layout $(HANDOFF_NO_LAYOUT) --kit $(HANDOFF_KIT_GDS) --die-def $(HANDOFF_DEF.riu)
 
 handoff-gds:
 	@status=0; $(foreach level,$(HANDOFF_LEVELS),$(call handoff_gds.$(level),$(HANDOFF_CHECKED)) || status=1;) exit $$status
@@ -206,5 +212,34 @@ views-selftest:
 	$(call handoff_must_fail,sdc_delay,$(call handoff_port_judge,$(HANDOFF_SELFTEST)/sdc_delay/ports,riu_slice,func,ss),\
 	  'riu_slice func SS: key_data\[0\] setup slack .* with the written ones')
 	$(MAKE) --no-print-directory port-budgets-selftest
+	$(MAKE) --no-print-directory gds-selftest
 	@if ls $(HANDOFF_SELFTEST)/*/failed > /dev/null 2>&1; then echo "views self-test: FAIL:"; cat $(HANDOFF_SELFTEST)/*/failed; exit 1; fi
 	@echo "views self-test: PASS, every check failed on its damaged copy"
+
+# A shape moved past the slice's outline, a via cell and a standard cell each with one shape twice,
+# and the intact slice held to an L-shaped die outline that leaves out its north-east quarter: the GDS
+# check must fail on each, and pass on the intact slice GDS. It needs the bundle's slice only.
+gds-selftest:
+	test -f $(HANDOFF)/riu_slice/riu_slice.gds || { echo "gds-selftest: no bundle, run make views first"; exit 1; }
+	rm -rf $(addprefix $(HANDOFF_SELFTEST)/,gds_outline gds_doubled gds_kit_cell gds_notch gds_intact)
+	$(call handoff_overlay,gds_outline) && $(call handoff_damage,gds_outline,riu_slice/riu_slice.gds,gds-move-shape riu_slice 20/0)
+	$(call handoff_must_fail,gds_outline,$(call handoff_gds.riu_slice,$(call SELFTEST_BUNDLE,gds_outline)),\
+	  'shapes past the LEF.s 124.2 x 178.2 um outline: layer 20/0. east side. [0-9.]+ um. 1 shapes. in riu_slice \(1\)')
+	$(call handoff_overlay,gds_doubled) && $(call handoff_damage,gds_doubled,riu_slice/riu_slice.gds,gds-double-shape VIA_VIA12 21/0)
+	$(call handoff_must_fail,gds_doubled,$(call handoff_gds.riu_slice,$(call SELFTEST_BUNDLE,gds_doubled)),\
+	  'cell VIA_VIA12 holds shapes twice. on layers 21/0 \(1\)')
+	$(call handoff_overlay,gds_kit_cell) && \
+	  $(call handoff_damage,gds_kit_cell,riu_slice/riu_slice.gds,gds-double-shape SDFHx1_ASAP7_75t_R 19/0)
+	$(call handoff_must_fail,gds_kit_cell,$(call handoff_gds.riu_slice,$(call SELFTEST_BUNDLE,gds_kit_cell)),\
+	  'cell SDFHx1_ASAP7_75t_R differs from the kit.s cell on layers 19/0')
+	@mkdir -p $(HANDOFF_SELFTEST)/gds_notch && printf 'UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 124200 0 ) ( 124200 89100 ) ( 62100 89100 ) ( 62100 178200 ) ( 0 178200 ) ;\n' \
+	  > $(HANDOFF_SELFTEST)/gds_notch/notch.def
+	$(call handoff_must_fail,gds_notch,$(call handoff_gds.riu_slice,$(HANDOFF)) --die-def $(HANDOFF_SELFTEST)/gds_notch/notch.def,\
+	  'shapes in the die.s cut-out \(62.1.89.1.124.2.178.2\) um: layer 19/0')
+	@mkdir -p $(HANDOFF_SELFTEST)/gds_intact; echo "== self-test gds_intact"; \
+	if $(call handoff_gds.riu_slice,$(HANDOFF)) > $(HANDOFF_SELFTEST)/gds_intact/check.log 2>&1; \
+	then echo "self-test gds_intact: PASS, the intact slice GDS passes"; \
+	else echo "self-test gds_intact: FAIL, the intact slice GDS fails"; echo gds_intact > $(HANDOFF_SELFTEST)/gds_intact/failed; fi
+	@for case in gds_outline gds_doubled gds_kit_cell gds_notch gds_intact; do \
+	  if [ -f $(HANDOFF_SELFTEST)/$$case/failed ]; then echo "GDS self-test: FAIL"; exit 1; fi; done
+	@echo "GDS self-test: PASS"

@@ -81,13 +81,25 @@ def gds(source, target, action, name, value):
     elif action == "clear-layer":
         layer, datatype = map(int, value.split("/"))
         cell.shapes(layout.layer(layer, datatype)).clear()
+    elif action in ("move-shape", "double-shape"):
+        layer, datatype = map(int, value.split("/"))
+        shapes = cell.shapes(layout.layer(layer, datatype))
+        if shapes.is_empty():
+            raise SystemExit(f"damage: cell {name} has no shape on {value}")
+        # The shape farthest east, so that moving it puts it past the cell's east edge
+        shape = max(shapes.each(), key=lambda item: item.bbox().right)
+        if action == "move-shape":
+            shape.transform(db.DTrans(cell.dbbox().right + 1.0 - shape.dbbox().left, 0.0))
+        else:
+            shapes.insert(shape)
     layout.write(str(target))
 
 
 def main():
     parser = argparse.ArgumentParser(description="Damaged copies of hand-off files for the checks' self-test")
     parser.add_argument("kind", choices=["lef-pin", "liberty-pin", "liberty-arc", "liberty-cell", "sdc-line",
-                                         "sdc-delay", "byte", "gds-delete-cell", "gds-rename", "gds-clear-layer"])
+                                         "sdc-delay", "byte", "gds-delete-cell", "gds-rename", "gds-clear-layer",
+                                         "gds-move-shape", "gds-double-shape"])
     parser.add_argument("source", type=Path)
     parser.add_argument("target", type=Path)
     parser.add_argument("words", nargs="*")
