@@ -7,7 +7,7 @@ BUILD := $(ROOT)/build
 all: help
 
 help:
-	@echo "targets: test, model, synth-slice, place-slice, slice, synth-top, place-top, top, views, views-selftest, signoff, release, drc-seeds"
+	@echo "targets: test, model, synth-slice, place-slice, slice, synth-top, place-top, top, views, views-selftest, port-compare, signoff, release, drc-seeds"
 
 include tools/tools.mk
 include flow/riu_slice/slice.mk
@@ -33,6 +33,7 @@ test: test-units test-function test-flow test-early
 test-units:
 	python3 -m pytest -q -p no:cacheprovider model scripts
 	$(MAKE) --no-print-directory flat-timing-selftest
+	$(MAKE) --no-print-directory port-compare-selftest
 	$(MAKE) --no-print-directory slice-ports
 	$(MAKE) --no-print-directory slice-dedup slice-dedup-selftest
 	$(MAKE) --no-print-directory route-full route-full-selftest
@@ -68,6 +69,7 @@ test-early: place-slice
 include flow/handoff.mk
 include scripts/handoff/checks.mk
 -include scripts/flat_timing.mk
+-include scripts/port_compare.mk
 -include scripts/postroute.mk
 include scripts/drc_seeds.mk
 
@@ -107,10 +109,11 @@ signoff release:
 	$(call signoff_step,slvt share,$(MAKE) --no-print-directory slvt-share)
 	$(call signoff_step,floorplan slice,$(MAKE) --no-print-directory check-floorplan-slice CHECK_SLICE_DEF=$(SLICE_RESULTS)/6_final.def)
 	$(call signoff_step,floorplan top,$(MAKE) --no-print-directory check-floorplan-top CHECK_TOP_DEF=$(RIU_BUILD)/def/6_final.def)
-	$(call signoff_step,flat timing,$(MAKE) --no-print-directory flat-timing)
 	$(call signoff_step,sensor keep-out,$(MAKE) --no-print-directory check-sensor-keepout)
 	$(call signoff_step,ir drop,$(MAKE) --no-print-directory check-ir)
 	$(call signoff_step,clock tree,$(MAKE) --no-print-directory check-clock-tree)
 	$(call signoff_step,views,$(MAKE) --no-print-directory views)
+	$(call signoff_step,flat timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,slice models,$(MAKE) --no-print-directory port-compare)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make $@: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "make $@: every step passed"

@@ -47,11 +47,17 @@ views: top-views
 	$(MAKE) --no-print-directory handoff-bundle
 	$(MAKE) --no-print-directory views-check
 
+# The top's models are timed on riu.spef, extracted once from the final DEF as sign-off extracts
+# it; the bundle copies that same file
+RIU_SPEF := $(RIU_VIEWS)/riu.spef
 top-views:
 	mkdir -p $(RIU_VIEWS)
+	rm -f $(RIU_VIEWS)/*.spef
 	grep -v set_driving_cell sdc/riu_func.sdc > $(RIU_VIEWS)/riu_views.sdc
 	VIEW_DB=$(RIU_RESULTS)/6_final.odb VIEW_LEF=$(RIU_VIEWS)/riu.lef \
 	$(LAYOUT_SCRIPT) flow/common/abstract.tcl > $(RIU_VIEWS)/lef.log 2>&1
+	@echo "parasitics: riu"
+	@$(call extract_level,riu,$(RIU_SPEF)) > $(RIU_VIEWS)/extract.log 2>&1
 	$(call top_model,ss,$(RIU_LIBS))
 	$(call top_model,tt,$(RIU_TYPICAL_LIBS))
 	$(call top_model,ff,$(RIU_LIBS_FAST))
@@ -59,15 +65,16 @@ top-views:
 # $(call top_model,CORNER,LIBERTY)
 define top_model
 @echo "timing model: riu $(1)"
-@VIEW_DB=$(RIU_RESULTS)/6_final.odb VIEW_SDC=$(RIU_VIEWS)/riu_views.sdc VIEW_ROUTED=1 \
+@VIEW_DB=$(RIU_RESULTS)/6_final.odb VIEW_SDC=$(RIU_VIEWS)/riu_views.sdc VIEW_ROUTED=1 VIEW_SPEF=$(RIU_SPEF) \
 VIEW_LIBERTY='$(2)' VIEW_MODEL=$(RIU_VIEWS)/riu_$(1).lib VIEW_CELL=riu \
 $(LAYOUT_SCRIPT) flow/common/model.tcl > $(RIU_VIEWS)/model_$(1).log 2>&1
 endef
 
-# The bundle. Layouts, netlists, abstracts and models are copied; the SPEF is extracted again from
-# the final DEF by OpenROAD, with the kit's rules and the platform's via resistances, as sign-off
-# extracts it (the router's own extraction reads some nets lighter); the constraints are written
-# from the final layout with that SPEF, one session for each level, mode and corner.
+# The bundle. Layouts, netlists, abstracts, models and SPEF are copied. Each level's SPEF is the one
+# that its models were timed on, extracted from the final DEF by OpenROAD with the kit's rules and
+# the platform's via resistances, as sign-off extracts it (the router's own extraction reads some
+# nets lighter); the constraints are written from the final layout with that SPEF, one session for
+# each level, mode and corner.
 handoff-bundle:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)/logs
 	mkdir -p $(HANDOFF)/riu_slice $(HANDOFF)/riu $(HANDOFF)/riu_sensor $(HANDOFF_WORK)/logs
@@ -81,7 +88,7 @@ handoff-bundle:
 	cp $(RIU_SENSOR_LEF) $(RIU_SENSOR_LIB) $(RIU_SENSOR_LIB_TYPICAL) $(RIU_SENSOR_LIB_FAST) \
 	  views/riu_sensor/riu_sensor_model.sv views/riu_sensor/riu_sensor_stim.sv $(HANDOFF)/riu_sensor/
 	$(MAKE) --no-print-directory handoff-liberty
-	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_extract,$(level)) && ) true
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_spef,$(level)) && ) true
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call handoff_sdc,$(level),$(mode),$(corner)) && ))) true
 	python3 flow/common/manifest.py --bundle $(HANDOFF) --repository $(ROOT)
@@ -93,11 +100,18 @@ handoff-liberty:
 	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach lib,$(call asap7_libs,$(call kit_corner,$(corner))),\
 	    $(if $(findstring /asap7sc7p5t_SEQ_,$(lib)),$(lib))))
 
-# $(call handoff_extract,LEVEL)
-handoff_extract = echo "parasitics: $(1)" && \
-  EXTRACT_LEF='$(HANDOFF_LEF.$(1))' EXTRACT_DEF=$(HANDOFF_DEF.$(1)) EXTRACT_SPEF=$(HANDOFF)/$(1)/$(1).spef \
-  EXTRACT_UNITS_LIBERTY=$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
-  $(OPENROAD_SCRIPT) flow/common/extract.tcl > $(HANDOFF_WORK)/logs/extract_$(1).log 2>&1
+# $(call extract_level,LEVEL,SPEF): the level's final DEF extracted as sign-off extracts it
+extract_level = EXTRACT_LEF='$(HANDOFF_LEF.$(1))' EXTRACT_DEF=$(HANDOFF_DEF.$(1)) EXTRACT_SPEF=$(2) \
+  EXTRACT_UNITS_LIBERTY=$(ASAP7_EXTRACT_UNITS_LIBERTY) $(OPENROAD_SCRIPT) flow/common/extract.tcl
+
+# $(call handoff_spef,LEVEL): the SPEF that the level's models were timed on. It must be newer
+# than the final DEF, so that a layout made again without its views fails here.
+HANDOFF_SPEF.riu_slice := $(SLICE_SPEF)
+HANDOFF_SPEF.riu := $(RIU_SPEF)
+handoff_spef = echo "parasitics: $(1) from $(HANDOFF_SPEF.$(1))" && \
+  test -f $(HANDOFF_SPEF.$(1)) && test $(HANDOFF_SPEF.$(1)) -nt $(HANDOFF_DEF.$(1)) && \
+  cp $(HANDOFF_SPEF.$(1)) $(HANDOFF)/$(1)/$(1).spef && \
+  cp $(dir $(HANDOFF_SPEF.$(1)))extract.log $(HANDOFF_WORK)/logs/extract_$(1).log
 
 # $(call handoff_sdc,LEVEL,MODE,CORNER)
 handoff_sdc = echo "constraints: $(1) $(2) $(3)" && \

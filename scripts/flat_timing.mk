@@ -1,13 +1,15 @@
 # FLAT TIMING ACROSS BOTH LEVELS
 # The top's final netlist is linked with the slice's in each of its four instances, and the
-# slice's SPEF is read once for each instance by its path. The three corners run side by side on
+# slice's SPEF is read once for each instance by its path. Both SPEFs are the ones that the views
+# and the hand-off bundle carry, extracted from the final DEFs as sign-off extracts them (slice-views
+# and top-views), so flat timing runs after make views. The three corners run side by side on
 # cores of their own, each corner's two modes one after the other. Include this file after the
 # level fragments and tools/tools.mk.
 FLAT               := $(BUILD)/flat
 FLAT_TOP_NETLIST   ?= $(RIU_RESULTS)/6_final.v
-FLAT_TOP_SPEF      ?= $(RIU_RESULTS)/6_final.spef
+FLAT_TOP_SPEF      ?= $(RIU_SPEF)
 FLAT_SLICE_NETLIST ?= $(abspath $(SLICE_RESULTS)/6_final.v)
-FLAT_SLICE_SPEF    ?= $(abspath $(SLICE_RESULTS)/6_final.spef)
+FLAT_SLICE_SPEF    ?= $(abspath $(SLICE_SPEF))
 FLAT_SLICES        := u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_MODES         := func shift
 FLAT_CORNERS       := SS TT FF

@@ -22,6 +22,10 @@ ASAP7_CELL_LEFS := $(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(ASAP7_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
   $(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 
+# EXTRACTION
+# A cell library only sets the units in which the platform states the via resistances
+ASAP7_EXTRACT_UNITS_LIBERTY := $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+
 # MEMORY MACROS
 # The macros' Liberty is typical only, in ns: it is read after the cells
 ASAP7_MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib

@@ -15,12 +15,51 @@ if {$routed} {
 }
 read_sdc $::env(VIEW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# The routed block's wires come from the SPEF that goes out with it (flow/common/extract.tcl on
+# the final DEF), never from the router's own extraction, which reads most nets heavier and some
+# lighter; on the slice that moved port slack at SS by up to 10 ps against flat timing. The
+# router's session still writes the model, since it reads the final database with its built tree
+# as is, and the SPEF fixes every wire, so only the parasitics change.
 if {$routed} {
+  set spef $::env(VIEW_SPEF)
+  if {![file exists $spef]} {
+    error "no extracted parasitics at $spef"
+  }
   set_propagated_clock [all_clocks]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef [file rootname $::env(VIEW_MODEL)].spef
-  read_spef [file rootname $::env(VIEW_MODEL)].spef
+  read_spef $spef
+
+  # A driver without parasitics is allowed only where it drives nothing, since the extraction
+  # writes no net for an unread output (such as a memory's unused read bits)
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "the annotation report could not be read"
+  }
+  set loaded {}
+  set listing 0
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {[string match Found* $name]} {
+      if {$listing} {
+        break
+      }
+      set listing [regexp {^Found \d+ unannotated drivers} $name]
+      continue
+    }
+    if {!$listing || $name eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet -of_objects [get_ports -quiet $name]]}]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + \
+        [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+      lappend loaded $name
+    }
+  }
+  puts "parasitics: $spef, $unannotated drivers without parasitics, [llength $loaded] of them with loads"
+  if {[llength $loaded]} {
+    error "drivers with loads but no parasitics in $spef: [lrange $loaded 0 9]"
+  }
 } else {
   estimate_parasitics -placement
 }

@@ -21,7 +21,7 @@ SLICE_TYPICAL_LIBERTY := $(call asap7_libs,TT) $(ASAP7_MACRO_LIBS)
 SLICE_FAST_LIBERTY := $(call asap7_libs,FF) $(ASAP7_MACRO_LIBS)
 
 .PHONY: synth-slice slice-depths place-slice slice-reports slice-pictures slice-views slice \
-  cts-slice grt-slice route-slice final-slice
+  cts-slice grt-slice route-slice final-slice slice-model-selftest
 
 slice: place-slice slice-views
 
@@ -149,14 +149,21 @@ endef
 # The abstract LEF and a slow, a typical and a fast Liberty model of the slice, each in a session
 # of its own: from the routed slice (6_final) when it is newer than the placement, else from the
 # placement (VIEW_STAGE=2_floorplan gives the LEF alone, before placement). The routed models are
-# timed through the built clock tree on extracted wires.
+# timed through the built clock tree on the wires of riu_slice.spef, extracted once from the final
+# DEF as sign-off extracts it (extract_level in flow/handoff.mk); the hand-off bundle copies that
+# same file. The top is built and timed with these models, so its slack at the slices' pins rests
+# on the same wires as sign-off's.
 VIEW_STAGE ?= $(if $(shell test $(SLICE_RESULTS)/6_final.odb -nt $(SLICE_RESULTS)/3_place.odb && echo routed),6_final,3_place)
+SLICE_SPEF := $(SLICE_VIEWS)/riu_slice.spef
 slice-views:
 	mkdir -p $(SLICE_VIEWS)
 	@echo "views from $(VIEW_STAGE).odb"
+	rm -f $(SLICE_VIEWS)/*.spef
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/riu_slice_views.sdc
 	VIEW_DB=$(SLICE_RESULTS)/$(VIEW_STAGE).odb VIEW_LEF=$(SLICE_VIEWS)/riu_slice.lef \
 	$(LAYOUT_SCRIPT) flow/common/abstract.tcl > $(SLICE_VIEWS)/lef.log 2>&1
+	$(if $(filter 6_final,$(VIEW_STAGE)), \
+	  echo "parasitics: riu_slice" && $(call extract_level,riu_slice,$(SLICE_SPEF)) > $(SLICE_VIEWS)/extract.log 2>&1)
 	$(if $(filter 3_place 6_final,$(VIEW_STAGE)), \
 	  $(call slice_model,ss,$(SLICE_SLOW_LIBERTY)) && \
 	  $(call slice_model,tt,$(SLICE_TYPICAL_LIBERTY)) && \
@@ -164,11 +171,24 @@ slice-views:
 	echo "$(VIEW_STAGE)" > $(SLICE_VIEWS)/STAGE
 	touch $(SLICE_VIEWS)/READY
 
-# $(call slice_model,CORNER,LIBERTY)
+# The model session must refuse parasitics that leave loaded drivers without wires: a copy of the
+# SPEF without every tenth net must fail it
+slice-model-selftest:
+	test -f $(SLICE_SPEF) || { echo "slice-model-selftest: no $(SLICE_SPEF), run make slice-views first"; exit 1; }
+	mkdir -p $(SLICE_VIEWS)/selftest
+	awk '/^\*D_NET/ { net++; drop = net % 10 == 0 } !drop { print } /^\*END/ { drop = 0 }' $(SLICE_SPEF) \
+	  > $(SLICE_VIEWS)/selftest/cut.spef
+	$(call slice_model,ss,$(SLICE_SLOW_LIBERTY),$(SLICE_VIEWS)/selftest/cut.spef,$(SLICE_VIEWS)/selftest) \
+	  && { echo "slice-model-selftest: FAIL, the model was written on the cut SPEF"; exit 1; } || true
+	grep -q "drivers with loads but no parasitics" $(SLICE_VIEWS)/selftest/model_ss.log \
+	  || { echo "slice-model-selftest: FAIL, the session did not stop for the missing parasitics"; exit 1; }
+	@echo "slice-model-selftest: PASS, the model session refused the cut SPEF"
+
+# $(call slice_model,CORNER,LIBERTY[,SPEF,FOLDER])
 define slice_model
 echo "timing model: $(1)" && \
 VIEW_DB=$(SLICE_RESULTS)/$(VIEW_STAGE).odb VIEW_SDC=$(SLICE_VIEWS)/riu_slice_views.sdc \
-VIEW_ROUTED=$(if $(filter 6_final,$(VIEW_STAGE)),1,0) \
-VIEW_LIBERTY='$(2)' VIEW_MODEL=$(SLICE_VIEWS)/riu_slice_$(1).lib VIEW_CELL=riu_slice \
-$(LAYOUT_SCRIPT) flow/common/model.tcl > $(SLICE_VIEWS)/model_$(1).log 2>&1
+VIEW_ROUTED=$(if $(filter 6_final,$(VIEW_STAGE)),1,0) VIEW_SPEF=$(or $(3),$(SLICE_SPEF)) \
+VIEW_LIBERTY='$(2)' VIEW_MODEL=$(or $(4),$(SLICE_VIEWS))/riu_slice_$(1).lib VIEW_CELL=riu_slice \
+$(LAYOUT_SCRIPT) flow/common/model.tcl > $(or $(4),$(SLICE_VIEWS))/model_$(1).log 2>&1
 endef
