@@ -37,6 +37,7 @@ test-units:
 	$(MAKE) --no-print-directory slice-ports
 	$(MAKE) --no-print-directory slice-dedup slice-dedup-selftest
 	$(MAKE) --no-print-directory route-full route-full-selftest
+	$(MAKE) --no-print-directory slice-broken-selftest
 	$(MAKE) --no-print-directory cycle-tie cycle-tie-selftest
 	$(call port_budgets,doc/integration.rst) --check
 	$(MAKE) --no-print-directory port-budgets-selftest

@@ -14,7 +14,7 @@ YOSYS          ?= yosys
 
 .PHONY: verify verify-selftest scan-shift-slice scan-shift-slice-selftest scan-shift-top \
   scan-shift-top-selftest four-state four-state-selftest slice-ports slice-dedup slice-dedup-selftest \
-  route-full route-full-selftest slvt-share slvt-share-selftest
+  route-full route-full-selftest slice-broken-selftest slvt-share slvt-share-selftest
 
 verify: scan-shift-slice scan-shift-top four-state slvt-share
 verify-selftest: scan-shift-slice-selftest scan-shift-top-selftest four-state-selftest slvt-share-selftest
@@ -227,6 +227,55 @@ route-full-selftest:
 	  $(call bench_sim,$(ROUTE_FULL)/mutants/$$mutant/files.f,$(ROUTE_FULL)/mutants/$$mutant/cache,+test=route_full \
 	    $$([ $$pattern = all ] || echo +route_pattern=$$pattern)) > $$log 2>&1; \
 	  $(ROUTE_FULL_CHECK) --mutant $$mutant --log $$log --status $$? || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# SLICE BENCH CHECKS ON BROKEN COPIES
+# Each copy of the RTL changes one line, as the slice's sign-off mutants do, and the bench test
+# that answers it must fail with its own message: a spill flag of one set raised without a displaced
+# key (set 92 whenever it is not written, set 178 always) must put miss_unspilled off the cycle
+# model, and lane 0 comparing at the probe distance outside a probe must fail an edge beat after a
+# core reset cut a probe. The lanes' probe registers have no reset, so in four states that copy
+# would fail from power-up already; its relabel lanes start at ones, as sign-off's mutant runs do.
+SLICE_BROKEN      := $(VERIFY)/slice_broken
+SLICE_BROKEN_LIST  = python3 scripts/four_state/file_list.py --design designs/riu.json \
+  --model views/riu_sensor/riu_sensor_stim.sv --model views/riu_sensor/riu_sensor_model.sv \
+  $(foreach model,$(wildcard views/models/*.sv),--model $(model)) \
+  --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --bench tb/riu_tb_pkg.sv --bench tb/riu_tb.sv
+SLICE_BROKEN_CASES := spill_set_92:riu_slice_table:overflow,spill_found \
+  spill_set_178:riu_slice_table:overflow,spill_found relabel_lane0_distance:riu_slice_relabel:reset_core
+SLICE_BROKEN_EDIT_spill_set_92 := s/if (write_enable \&\& write_spill \&\& (write_home == 9'(s))) begin/if ((write_enable \&\& write_spill \&\& (write_home == 9'(s))) != (s == 92)) begin/
+SLICE_BROKEN_EDIT_spill_set_178 := s/if (write_enable \&\& write_spill \&\& (write_home == 9'(s))) begin/if ((write_enable \&\& write_spill \&\& (write_home == 9'(s))) || (s == 178)) begin/
+SLICE_BROKEN_EDIT_relabel_lane0_distance := s/assign expected_distance = ((state == PROBE_COMPARE) \&\&/assign expected_distance = (((state == PROBE_COMPARE) || (j == 0)) \&\&/
+SLICE_BROKEN_MESSAGE_spill_set_92 := miss_unspilled: BATCH_CYCLES [0-9]*, the cycle model gives
+SLICE_BROKEN_MESSAGE_spill_set_178 := miss_unspilled: BATCH_CYCLES [0-9]*, the cycle model gives
+SLICE_BROKEN_MESSAGE_relabel_lane0_distance := CHECK FAILED.*edge beat [0-9]* of 48: expected
+
+slice-broken-selftest:
+	mkdir -p $(SLICE_BROKEN)
+	$(SLICE_BROKEN_LIST) --out $(SLICE_BROKEN)/files.f
+	@failed=0; \
+	for case in $(SLICE_BROKEN_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; module=$${rest%%:*}; test=$${rest#*:}; dir=$(SLICE_BROKEN)/$$name; \
+	  mkdir -p $$dir; \
+	  case $$name in \
+	    spill_set_92) edit="$(SLICE_BROKEN_EDIT_spill_set_92)"; message="$(SLICE_BROKEN_MESSAGE_spill_set_92)";; \
+	    spill_set_178) edit="$(SLICE_BROKEN_EDIT_spill_set_178)"; message="$(SLICE_BROKEN_MESSAGE_spill_set_178)";; \
+	    *) edit="$(SLICE_BROKEN_EDIT_relabel_lane0_distance)"; message="$(SLICE_BROKEN_MESSAGE_relabel_lane0_distance)";; \
+	  esac; \
+	  sed "$$edit" rtl/$$module.sv > $$dir/$$module.sv; \
+	  if [ "$$(diff rtl/$$module.sv $$dir/$$module.sv | grep -c '^>')" != 1 ]; then \
+	    echo "slice bench self-test $$name: the edit does not change exactly one line of $$module.sv"; exit 1; fi; \
+	  sed "s#$(ROOT)/rtl/$$module.sv#$$dir/$$module.sv#" $(SLICE_BROKEN)/files.f > $$dir/files.f; \
+	  grep -q "^$$dir/$$module.sv$$" $$dir/files.f || { echo "slice bench self-test $$name: file list not changed"; exit 1; }; \
+	  start=$$([ $$module = riu_slice_relabel ] && echo "$(call bench_sim_ones,$$module)"); \
+	  $(call bench_sim,$$dir/files.f,$$dir/cache,$$start +test=$$test +seed=$$([ $$test = reset_core ] && echo 2 || echo 1)) \
+	    > $$dir/run.log 2>&1; \
+	  if grep -q '^BENCH FAIL' $$dir/run.log && grep -q "$$message" $$dir/run.log; then \
+	    echo "slice bench self-test $$name: PASS, +test=$$test fails: $$(grep -m1 "$$message" $$dir/run.log)"; \
+	  else \
+	    echo "slice bench self-test $$name: FAIL, +test=$$test does not fail as expected (see $$dir/run.log)"; failed=1; \
+	  fi; \
 	done; \
 	test $$failed -eq 0
 

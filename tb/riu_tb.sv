@@ -1213,6 +1213,52 @@ module riu_tb;
       return listed_batch(name, shift, endpoints);
     endfunction
 
+    // FAR PROBES
+    // Eight home sets of slice 0, eight sets apart, each full with its next six sets, and the store full.
+    // Two more keys of each home go seven sets on, so relabel probes seven sets for each of them. The
+    // relabel stream is the keys found at home first, then the displaced keys in rounds.
+    localparam int PROBE_HOMES = 8;
+    localparam int PROBE_ROUNDS = 4;
+
+    function automatic riu_batch probe_batch(string name, int first, int shift);
+      logic [29:0] displaced [$];
+      logic [29:0] endpoints [$];
+      int home;
+      int salt;
+      salt = int'(test_random.below(30000));
+
+      // sets past the homes first, so that the first lookups are in sets that never spill
+      for (int offset = 1; offset < DISPLACEMENT; offset++) begin
+        for (int index = 0; index < PROBE_HOMES; index++) begin
+          home = (first + 8 * index) % SETS;
+          for (int way = 0; way < WAYS; way++) begin
+            endpoints.push_back(make_id({3'd6, 16'(salt + 2 * offset + way), 9'((home + offset) % SETS)}, 2'd0, shift));
+          end
+        end
+      end
+      for (int index = 0; index < PROBE_HOMES; index++) begin
+        home = (first + 8 * index) % SETS;
+        for (int way = 0; way < WAYS; way++) begin
+          endpoints.push_back(make_id({3'd7, 16'(salt + way), 9'(home)}, 2'd0, shift));
+        end
+      end
+      for (int slot = 0; slot < STORE_DEPTH; slot++) begin
+        endpoints.push_back(make_id({3'd5, 16'(salt + slot), 9'(first)}, 2'd0, shift));
+      end
+      for (int index = 0; index < PROBE_HOMES; index++) begin
+        home = (first + 8 * index) % SETS;
+        for (int key = 0; key < WAYS; key++) begin
+          displaced.push_back(make_id({3'd4, 16'(salt + key), 9'(home)}, 2'd0, shift));
+        end
+      end
+      for (int round = 0; round < PROBE_ROUNDS; round++) begin
+        foreach (displaced[index]) begin
+          endpoints.push_back(displaced[index]);
+        end
+      end
+      return listed_batch(name, shift, endpoints);
+    endfunction
+
     // STORE BURSTS
     // A burst of one slice's keys gives its dedup a backlog, so it takes a key every cycle. Each key that
     // goes to the store is looked up again in the next two cycles, while its insert is still pending.
@@ -1490,6 +1536,18 @@ module riu_tb;
                        last_batch_cycles));
       end else if (last_batch_cycles != case_cycles[0]) begin
         fail($sformatf("spill_found: BATCH_CYCLES %0d, the cycle model gives %0d", last_batch_cycles, case_cycles[0]));
+      end
+
+      // Slice 0 past 1,024 keys, with no set spilled: every set holds two keys and has a third that the
+      // full list leaves out. Each such key misses its home set while the store has room, so relabel
+      // answers 16'hFFFF at once and probes no neighbour set. A spill flag raised in any set without a
+      // displaced key would add a probe of up to seven sets to that set's lookup.
+      run_reference_case("miss_unspilled", 40000);
+      read_case_cycles("miss_unspilled");
+      note($sformatf("miss_unspilled: BATCH_CYCLES %0d; cycle model %0d", last_batch_cycles, case_cycles[0]));
+      if (last_batch_cycles != case_cycles[0]) begin
+        fail($sformatf("miss_unspilled: BATCH_CYCLES %0d, the cycle model gives %0d", last_batch_cycles,
+                       case_cycles[0]));
       end
     endtask
 
@@ -2379,6 +2437,51 @@ module riu_tb;
       start(batch);
       wait_drained(batch, 40000);
       check_end(batch);
+
+      reset_in_probes();
+    endtask
+
+    // CORE RESET WHILE RELABEL PROBES
+    // The reset cuts slice 0's relabel in a run of far probes, at four points seven cycles apart. One
+    // pair of displaced keys holds the lanes for 30 cycles, 14 of them on its first key, so one of the
+    // points falls there. The next batch starts with keys found at home in sets that never spill, and
+    // each must be answered at displacement 0 whatever probe the reset cut.
+    localparam int PROBE_RESET_POINTS = 4;
+    localparam int PROBE_RESET_STEP = 7;
+
+    task automatic reset_in_probes();
+      riu_batch batch;
+      int first;
+      int shift;
+      int fast_beats;
+      first = int'(test_random.below(SETS));
+      shift = int'(test_random.below(29));
+      // each home and its next six sets, and the store, before the displaced keys
+      fast_beats = (DISPLACEMENT * PROBE_HOMES * WAYS + STORE_DEPTH) / 4;
+      traffic(0, 1'b1, 100, 100, 0);
+      for (int point = 0; point <= PROBE_RESET_POINTS; point++) begin
+        batch = probe_batch($sformatf("probe_reset_%0d", point), first, shift);
+        if (batch.displaced[0] != 2 * PROBE_HOMES || batch.err_table || batch.err_list) begin
+          fail($sformatf("bench: the probe batch displaces %0d keys", batch.displaced[0]));
+        end
+        launch(batch);
+        note(batch.summary());
+        if (point == PROBE_RESET_POINTS) begin
+          wait_drained(batch, 20000);
+          check_end(batch);
+          break;
+        end
+
+        // two beats into the displaced keys, then the point's offset
+        wait_progress(PHASE_RELABEL, fast_beats + 2);
+        if (exp_edge.size() < 8) begin
+          fail("bench: the probe batch ends before its reset point");
+        end
+        wait_clk(PROBE_RESET_STEP * point);
+        core_reset(8);
+        wait_until_time(rst_n_rise_time + 6.0 * hclk_period);
+        check_core_cleared($sformatf("after a core reset in relabel probes, point %0d", point));
+      end
     endtask
 
     // FABRIC RESET ALONE
@@ -2984,7 +3087,7 @@ module riu_tb;
       "overflow": return 80000.0;
       "registers": return 30000.0;
       "alarm": return 10000.0;
-      "reset_core": return 35000.0;
+      "reset_core": return 45000.0;
       "reset_fabric": return 25000.0;
       "reset_both": return 20000.0;
       "cycles": return 300000.0;
