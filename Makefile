@@ -20,10 +20,11 @@ include scripts/verify.mk
 # CONTINUOUS INTEGRATION
 # The README's test command: the model and check tests, the directed tests at the slice's ports (port
 # rules, and the dedup cases of the design review's rows M1 to M4, each with its reverts), the
-# top-level bench's full route FIFO test of row M6 with its reverts, the cycle model tied to the
-# bench, the integration notes' slice port budget table against the slice's constraints, the bench
-# at both levels with coverage and mutants, the slice through placement with its gate, floorplan
-# check and equivalence, and the early sign-off of both levels
+# top-level bench's full route FIFO test of row M6 with its reverts, an assertion of the bench made
+# to fail after reset, the cycle model tied to the bench, the integration notes' slice port budget
+# table against the slice's constraints, the bench at both levels with coverage and mutants, the
+# slice through placement with its gate, floorplan check and equivalence, and the early sign-off of
+# both levels
 CI := build/ci
 SIGNOFF_CORES ?= 6
 
@@ -38,6 +39,7 @@ test-units:
 	$(MAKE) --no-print-directory slice-dedup slice-dedup-selftest
 	$(MAKE) --no-print-directory route-full route-full-selftest
 	$(MAKE) --no-print-directory slice-broken-selftest
+	$(MAKE) --no-print-directory four-state-bench-selftest
 	$(MAKE) --no-print-directory cycle-tie cycle-tie-selftest
 	$(call port_budgets,doc/integration.rst) --check
 	$(MAKE) --no-print-directory port-budgets-selftest

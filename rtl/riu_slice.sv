@@ -319,12 +319,13 @@ module riu_slice #(
   // ports). The ingress queue would rank such a command after the keys, but no sender may rely
   // on it. The check is armed once the reset has been held for two cycles in a row: the top's
   // reset synchronizer passes no reset for its first cycles, so a reset register that powers up
-  // high must not arm it while the top's registers still hold their power-up state.
+  // high must not arm it while the top's registers still hold their power-up state. Only a reset
+  // known to be high counts, and the check stays off while the reset or the arming is unknown.
   logic [1:0] port_reset_cycles = 2'd0;
   logic       port_armed;
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst !== 1'b1) begin
       port_reset_cycles <= (port_reset_cycles == 2'd2) ? 2'd2 : 2'd0;
     end else if (port_reset_cycles != 2'd2) begin
       port_reset_cycles <= port_reset_cycles + 2'd1;
@@ -333,7 +334,7 @@ module riu_slice #(
 
   assign port_armed = (port_reset_cycles == 2'd2);
 
-  command_without_keys : assert property (@(posedge clk) disable iff (rst || !port_armed)
+  command_without_keys : assert property (@(posedge clk) disable iff (rst !== 1'b0 || port_armed !== 1'b1)
     cmd_valid |-> (key_valid == 4'd0));
 
 endmodule

@@ -119,11 +119,13 @@ module riu_slice_control (
   // The checks are armed once the reset has been held for two cycles in a row, so neither a
   // power-up state from before any reset nor a reset register that powers up high is judged. The
   // count starts from its declared value; a count that powers up all ones or all zeros is unarmed.
+  // Only a reset known to be high counts, and the checks stay off while the reset or the arming is
+  // unknown, because the reset flop holds X until the top's reset synchronizer has filled.
   logic [1:0] reset_cycles = 2'd0;
   logic       armed;
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst !== 1'b1) begin
       reset_cycles <= (reset_cycles == 2'd2) ? 2'd2 : 2'd0;
     end else if (reset_cycles != 2'd2) begin
       reset_cycles <= reset_cycles + 2'd1;
@@ -133,6 +135,6 @@ module riu_slice_control (
   assign armed = (reset_cycles == 2'd2);
 
   // A batch starts only on a quiet slice
-  assert property (@(posedge clk) disable iff (rst || !armed) start_fire |-> !active && dedup_drained && list_idle);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) start_fire |-> !active && dedup_drained && list_idle);
 
 endmodule

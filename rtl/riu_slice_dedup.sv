@@ -299,11 +299,13 @@ module riu_slice_dedup (
   // The checks are armed once the reset has been held for two cycles in a row, so neither a
   // power-up state from before any reset nor a reset register that powers up high is judged. The
   // count starts from its declared value; a count that powers up all ones or all zeros is unarmed.
+  // Only a reset known to be high counts, and the checks stay off while the reset or the arming is
+  // unknown, because the reset flop holds X until the top's reset synchronizer has filled.
   logic [1:0] reset_cycles = 2'd0;
   logic       armed;
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst !== 1'b1) begin
       reset_cycles <= (reset_cycles == 2'd2) ? 2'd2 : 2'd0;
     end else if (reset_cycles != 2'd2) begin
       reset_cycles <= reset_cycles + 2'd1;
@@ -313,13 +315,13 @@ module riu_slice_dedup (
   assign armed = (reset_cycles == 2'd2);
 
   // At most 1,024 keys are listed
-  assert property (@(posedge clk) disable iff (rst || !armed) unique_total <= 11'd1024);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) unique_total <= 11'd1024);
 
   // The loop is never in two states at once
-  assert property (@(posedge clk) disable iff (rst || !armed) (normal + probe_read + probing) <= 2'd1);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) (normal + probe_read + probing) <= 2'd1);
 
   // A key is placed in one place only, and the store never takes a seventeenth key
-  assert property (@(posedge clk) disable iff (rst || !armed) !(way_insert && store_place));
-  assert property (@(posedge clk) disable iff (rst || !armed) store_place |-> !store_full);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) !(way_insert && store_place));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) store_place |-> !store_full);
 
 endmodule

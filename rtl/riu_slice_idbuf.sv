@@ -236,11 +236,13 @@ module riu_slice_idbuf (
   // The checks are armed once the reset has been held for two cycles in a row, so neither a
   // power-up state from before any reset nor a reset register that powers up high is judged. The
   // count starts from its declared value; a count that powers up all ones or all zeros is unarmed.
+  // Only a reset known to be high counts, and the checks stay off while the reset or the arming is
+  // unknown, because the reset flop holds X until the top's reset synchronizer has filled.
   logic [1:0] reset_cycles = 2'd0;
   logic       armed;
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst !== 1'b1) begin
       reset_cycles <= (reset_cycles == 2'd2) ? 2'd2 : 2'd0;
     end else if (reset_cycles != 2'd2) begin
       reset_cycles <= reset_cycles + 2'd1;
@@ -250,13 +252,13 @@ module riu_slice_idbuf (
   assign armed = (reset_cycles == 2'd2);
 
   // Scatter end comes alone, so no key is combined in its cycle
-  assert property (@(posedge clk) disable iff (rst || !armed) flush |-> (key_valid == 2'b00) && flush_ready);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) flush |-> (key_valid == 2'b00) && flush_ready);
 
   // Keys arrive only while the combiner has room
-  assert property (@(posedge clk) disable iff (rst || !armed) !(key_valid[1] && !key_valid[0]));
-  assert property (@(posedge clk) disable iff (rst || !armed) hold_load |-> !hold_valid || hold_write);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) !(key_valid[1] && !key_valid[0]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) hold_load |-> !hold_valid || hold_write);
 
   // Dedup takes keys only from a filled row buffer
-  assert property (@(posedge clk) disable iff (rst || !armed) feed_take |-> feed_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) feed_take |-> feed_valid);
 
 endmodule

@@ -176,11 +176,13 @@ module riu_slice_ingress #(
   // The checks are armed once the reset has been held for two cycles in a row, so neither a
   // power-up state from before any reset nor a reset register that powers up high is judged. The
   // count starts from its declared value; a count that powers up all ones or all zeros is unarmed.
+  // Only a reset known to be high counts, and the checks stay off while the reset or the arming is
+  // unknown, because the reset flop holds X until the top's reset synchronizer has filled.
   logic [1:0] reset_cycles = 2'd0;
   logic       armed;
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst !== 1'b1) begin
       reset_cycles <= (reset_cycles == 2'd2) ? 2'd2 : 2'd0;
     end else if (reset_cycles != 2'd2) begin
       reset_cycles <= reset_cycles + 2'd1;
@@ -200,12 +202,12 @@ module riu_slice_ingress #(
   end
 
   // Credits keep the keys within DEPTH entries, and at most one command waits
-  assert property (@(posedge clk) disable iff (rst || !armed) {1'b0, occupancy} + {3'd0, item_count} <= 6'(ENTRIES));
-  assert property (@(posedge clk) disable iff (rst || !armed) queued_commands + {1'b0, cmd_valid} <= 2'd1 + {1'b0, cmd_fire});
-  assert property (@(posedge clk) disable iff (rst || !armed) {1'b0, occupancy} - {4'd0, queued_commands} <= 6'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) {1'b0, occupancy} + {3'd0, item_count} <= 6'(ENTRIES));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) queued_commands + {1'b0, cmd_valid} <= 2'd1 + {1'b0, cmd_fire});
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) {1'b0, occupancy} - {4'd0, queued_commands} <= 6'(DEPTH));
 
   // The one-hot pointers never point at two entries
-  assert property (@(posedge clk) disable iff (rst || !armed) (read_place & (read_place - ENTRIES'(1))) == '0);
-  assert property (@(posedge clk) disable iff (rst || !armed) (write_place & (write_place - ENTRIES'(1))) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) (read_place & (read_place - ENTRIES'(1))) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) (write_place & (write_place - ENTRIES'(1))) == '0);
 
 endmodule

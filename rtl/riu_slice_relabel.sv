@@ -203,11 +203,13 @@ module riu_slice_relabel (
   // The checks are armed once the reset has been held for two cycles in a row, so neither a
   // power-up state from before any reset nor a reset register that powers up high is judged. The
   // count starts from its declared value; a count that powers up all ones or all zeros is unarmed.
+  // Only a reset known to be high counts, and the checks stay off while the reset or the arming is
+  // unknown, because the reset flop holds X until the top's reset synchronizer has filled.
   logic [1:0] reset_cycles = 2'd0;
   logic       armed;
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst !== 1'b1) begin
       reset_cycles <= (reset_cycles == 2'd2) ? 2'd2 : 2'd0;
     end else if (reset_cycles != 2'd2) begin
       reset_cycles <= reset_cycles + 2'd1;
@@ -232,16 +234,16 @@ module riu_slice_relabel (
   end
 
   // Answers leave in order, lane 0 first, and at most four lookups are open between the lanes and the response register
-  assert property (@(posedge clk) disable iff (rst || !armed) resp_valid != 2'b10);
-  assert property (@(posedge clk) disable iff (rst || !armed) 8'(taken - answered) <= 8'd4);
-  assert property (@(posedge clk) disable iff (rst || !armed) lane_valid != 2'b10);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) resp_valid != 2'b10);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) 8'(taken - answered) <= 8'd4);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) lane_valid != 2'b10);
 
   // Keys leave the queue only while the lanes can take them
-  assert property (@(posedge clk) disable iff (rst || !armed) (active && (pop_valid != 2'b00)) |-> !stall);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) (active && (pop_valid != 2'b00)) |-> !stall);
 
   // Lanes whose keys are all found at home or in the store never stall, and a stall always probes
-  assert property (@(posedge clk) disable iff (rst || !armed)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1)
     ((state == LOOKUP) && ((lane_valid & ~found) == 2'b00)) |-> !stall);
-  assert property (@(posedge clk) disable iff (rst || !armed) needs_stop |=> (state == PROBE_READ));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) needs_stop |=> (state == PROBE_READ));
 
 endmodule

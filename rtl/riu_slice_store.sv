@@ -121,11 +121,13 @@ module riu_slice_store (
   // The checks are armed once the reset has been held for two cycles in a row, so neither a
   // power-up state from before any reset nor a reset register that powers up high is judged. The
   // count starts from its declared value; a count that powers up all ones or all zeros is unarmed.
+  // Only a reset known to be high counts, and the checks stay off while the reset or the arming is
+  // unknown, because the reset flop holds X until the top's reset synchronizer has filled.
   logic [1:0] reset_cycles = 2'd0;
   logic       armed;
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst !== 1'b1) begin
       reset_cycles <= (reset_cycles == 2'd2) ? 2'd2 : 2'd0;
     end else if (reset_cycles != 2'd2) begin
       reset_cycles <= reset_cycles + 2'd1;
@@ -134,6 +136,6 @@ module riu_slice_store (
 
   assign armed = (reset_cycles == 2'd2);
 
-  assert property (@(posedge clk) disable iff (rst || !armed) insert |-> !full);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) insert |-> !full);
 
 endmodule

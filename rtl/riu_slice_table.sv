@@ -91,11 +91,13 @@ module riu_slice_table (
   // The checks are armed once the reset has been held for two cycles in a row, so neither a
   // power-up state from before any reset nor a reset register that powers up high is judged. The
   // count starts from its declared value; a count that powers up all ones or all zeros is unarmed.
+  // Only a reset known to be high counts, and the checks stay off while the reset or the arming is
+  // unknown, because the reset flop holds X until the top's reset synchronizer has filled.
   logic [1:0] reset_cycles = 2'd0;
   logic       armed;
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst !== 1'b1) begin
       reset_cycles <= (reset_cycles == 2'd2) ? 2'd2 : 2'd0;
     end else if (reset_cycles != 2'd2) begin
       reset_cycles <= reset_cycles + 2'd1;
@@ -105,6 +107,6 @@ module riu_slice_table (
   assign armed = (reset_cycles == 2'd2);
 
   // Relabel lanes pair keys of different banks only
-  assert property (@(posedge clk) disable iff (rst || !armed) !(read_enable[0] && read_enable[1] && (read_set[1:0] == read_set[10:9])));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) !(read_enable[0] && read_enable[1] && (read_set[1:0] == read_set[10:9])));
 
 endmodule

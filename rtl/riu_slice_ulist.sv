@@ -122,11 +122,13 @@ module riu_slice_ulist (
   // The checks are armed once the reset has been held for two cycles in a row, so neither a
   // power-up state from before any reset nor a reset register that powers up high is judged. The
   // count starts from its declared value; a count that powers up all ones or all zeros is unarmed.
+  // Only a reset known to be high counts, and the checks stay off while the reset or the arming is
+  // unknown, because the reset flop holds X until the top's reset synchronizer has filled.
   logic [1:0] reset_cycles = 2'd0;
   logic       armed;
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst !== 1'b1) begin
       reset_cycles <= (reset_cycles == 2'd2) ? 2'd2 : 2'd0;
     end else if (reset_cycles != 2'd2) begin
       reset_cycles <= reset_cycles + 2'd1;
@@ -136,7 +138,7 @@ module riu_slice_ulist (
   assign armed = (reset_cycles == 2'd2);
 
   // Readout starts only after the list is complete
-  assert property (@(posedge clk) disable iff (rst || !armed) !(write_request && pull));
-  assert property (@(posedge clk) disable iff (rst || !armed) !(append_valid && flush));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) !(write_request && pull));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || armed !== 1'b1) !(append_valid && flush));
 
 endmodule

@@ -265,9 +265,10 @@ module riu_spine_reassembly (
     end
   end
 
-  // The check is armed by the first core reset, so a power-up state from before any reset is not judged
+  // The check is armed by the first core reset, so a power-up state from before any reset is not judged.
+  // Only a reset known to be high arms it, and it stays off while the reset is unknown.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (core_rst === 1'b1) begin
       probe_armed <= 1'b1;
     end
   end
@@ -276,10 +277,10 @@ module riu_spine_reassembly (
   // its probes. A set spills only after both of its ways and the whole overflow store are taken, so a
   // slice with fewer than 19 unique keys has no spilled set and is held to the 7 cycles. Only a slice
   // that may hold one may answer later, within two slow-path lookups.
-  relabel_round_trip : assert property (@(posedge clk) disable iff (core_rst || !probe_armed)
+  relabel_round_trip : assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || probe_armed !== 1'b1)
     (probe_pending && (probe_age >= ROUND_TRIP) && !assemble) |-> (&(response_ready | spill_possible)));
 
-  relabel_slow_path : assert property (@(posedge clk) disable iff (core_rst || !probe_armed)
+  relabel_slow_path : assert property (@(posedge clk) disable iff (core_rst !== 1'b0 || probe_armed !== 1'b1)
     (probe_pending && (probe_age >= ROUND_TRIP + SLOW_PATH_MOST)) |-> assemble);
 
 endmodule

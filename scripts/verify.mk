@@ -13,11 +13,12 @@ VERILATOR      ?= verilator
 YOSYS          ?= yosys
 
 .PHONY: verify verify-selftest scan-shift-slice scan-shift-slice-selftest scan-shift-top \
-  scan-shift-top-selftest four-state four-state-selftest slice-ports slice-dedup slice-dedup-selftest \
-  route-full route-full-selftest slice-broken-selftest slvt-share slvt-share-selftest
+  scan-shift-top-selftest four-state four-state-selftest four-state-bench-selftest slice-ports \
+  slice-dedup slice-dedup-selftest route-full route-full-selftest slice-broken-selftest slvt-share slvt-share-selftest
 
 verify: scan-shift-slice scan-shift-top four-state slvt-share
-verify-selftest: scan-shift-slice-selftest scan-shift-top-selftest four-state-selftest slvt-share-selftest
+verify-selftest: scan-shift-slice-selftest scan-shift-top-selftest four-state-selftest four-state-bench-selftest \
+  slvt-share-selftest
 
 # SCAN SHIFT
 # The placed netlist, with its chains stitched, shifts a pseudo-random pattern of the chain length
@@ -119,6 +120,26 @@ four-state-selftest:
 	  --remove-reset rtl/riu_spine_reassembly.sv "edge_last <= 1'b0;"
 	$(call four_state_must_fail,no_reset,$(FOUR_STATE)/files_no_reset.f,)
 
+# ASSERTIONS OF THE FOUR-STATE BENCH
+# The assertions hold off while their reset or their arming is unknown, so the top-level bench reports
+# nothing before the reset ends (make route-full fails on any report). A scratch copy of the RTL in which
+# the dedup's bound on listed keys is tightened to one key must make the bench's small_odd test exit
+# non-zero with that assertion's reports, every one after the reset, and no other report.
+FOUR_STATE_BENCH      := $(VERIFY)/four_state_bench
+FOUR_STATE_BENCH_LIST  = python3 scripts/four_state/file_list.py --design designs/riu.json \
+  --model views/riu_sensor/riu_sensor_stim.sv --model views/riu_sensor/riu_sensor_model.sv \
+  $(foreach model,$(wildcard views/models/*.sv),--model $(model)) \
+  --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --bench tb/riu_tb_pkg.sv --bench tb/riu_tb.sv
+FOUR_STATE_BENCH_TEST = python3 scripts/four_state/assertion_selftest.py
+
+four-state-bench-selftest:
+	mkdir -p $(FOUR_STATE_BENCH)
+	$(FOUR_STATE_BENCH_LIST) --out $(FOUR_STATE_BENCH)/files.f
+	$(FOUR_STATE_BENCH_TEST) build --files $(FOUR_STATE_BENCH)/files.f --dir $(FOUR_STATE_BENCH)/scratch
+	$(call bench_sim,$(FOUR_STATE_BENCH)/scratch/files.f,$(FOUR_STATE_BENCH)/scratch/cache,+test=small_odd) \
+	  > $(FOUR_STATE_BENCH)/scratch/run.log 2>&1; \
+	$(FOUR_STATE_BENCH_TEST) check --dir $(FOUR_STATE_BENCH)/scratch --log $(FOUR_STATE_BENCH)/scratch/run.log --status $$?
+
 # SLICE PORTS
 # A directed test at the slice's own ports, on its RTL and the project's memory models. The legal
 # run (reset, keys alone in every lane pattern, each command alone) must pass its own checks of
@@ -191,7 +212,8 @@ slice-dedup-selftest:
 # check module bound into the design that reads the route FIFO and the issue counters. edge_ready
 # is held low in relabel until 16 route entries are taken with every response entry reserved, four
 # times in each of six batches. Every hold must reach that point, no route may be written to a full
-# route queue or assembled out of order, and the bench must pass.
+# route queue or assembled out of order, the queue must fill the head register and every store
+# slot, and the bench must pass with no report of the simulator at all.
 ROUTE_FULL      := $(VERIFY)/route_full
 ROUTE_FULL_LIST  = python3 scripts/four_state/file_list.py --design designs/riu.json \
   --model views/riu_sensor/riu_sensor_stim.sv --model views/riu_sensor/riu_sensor_model.sv \
@@ -209,11 +231,12 @@ route-full:
 # Copies of the RTL with the fix reverted: a route store of one slot behind the head register
 # with the issue's route counter still at 16 must fail on a route written to a full route queue,
 # in the whole test and with the design review's pattern alone (pattern 1, every key of a beat to
-# one slice and the next beat's to another), and so must a store of 14 slots, one route short.
-# The one-slot store with the counter at 1 must fail because the route FIFO never reaches 16 beats.
-# A store of 15 slots holds the 16 routes and must pass.
+# one slice and the next beat's to another), and so must a store of 14 slots, one route short of
+# the RTL's 15. The one-slot store with the counter at 1 must fail because the route FIFO never
+# reaches 16 beats. A store of 16 slots, one more than the counter lets the queue use, must fail
+# because its last slot is never taken.
 ROUTE_FULL_RUNS := store_one_slot:all store_one_slot:1 store_fourteen_slots:all route_depth_one:all \
-  store_fifteen_slots:all
+  store_sixteen_slots:all
 
 route-full-selftest:
 	mkdir -p $(ROUTE_FULL)/mutants
