@@ -29,9 +29,9 @@ module riu_spine_reassembly (
   output logic         edge_done
 );
 
-  logic [7:0]  stored_slice [16];
-  logic [15:0] stored_upper;
-  logic [15:0] stored_last;
+  logic [7:0]  stored_slice [15];
+  logic [14:0] stored_upper;
+  logic [14:0] stored_last;
   logic [7:0]  next_slice;
   logic [3:0]  next_lane_valid;
   logic [11:0] next_count;
@@ -42,7 +42,7 @@ module riu_spine_reassembly (
   logic [7:0]  route_rank;
   logic [3:0]  store_write_pointer;
   logic [3:0]  store_read_pointer;
-  logic [4:0]  stored;
+  logic [3:0]  stored;
   logic        store_push;
   logic        head_valid;
   logic [7:0]  head_slice;
@@ -65,7 +65,10 @@ module riu_spine_reassembly (
   // ROUTE QUEUE
   // The head entry sits in its own register, so the lane selects come straight from flops.
   // A route is written to the store whenever the head is taken; it counts only if the head stays.
-  assign store_push = route_push && head_valid && !(assemble && (stored == 5'd0));
+  // The issue holds at most 16 routes (the route counter's depth), and frees an entry only a cycle
+  // after its beat is assembled, so the queue never holds more than 16: the head and 15 store slots.
+  // The pointers therefore wrap from slot 14 to slot 0, and the count of stored routes needs 4 bits.
+  assign store_push = route_push && head_valid && !(assemble && (stored == 4'd0));
 
   always_ff @(posedge clk) begin
     if (route_push && head_valid) begin
@@ -79,18 +82,18 @@ module riu_spine_reassembly (
     if (core_rst) begin
       store_write_pointer <= 4'd0;
       store_read_pointer <= 4'd0;
-      stored <= 5'd0;
+      stored <= 4'd0;
       head_valid <= 1'b0;
     end else begin
       if (store_push) begin
-        store_write_pointer <= store_write_pointer + 4'd1;
+        store_write_pointer <= (store_write_pointer == 4'd14) ? 4'd0 : store_write_pointer + 4'd1;
       end
-      if (assemble && (stored != 5'd0)) begin
-        store_read_pointer <= store_read_pointer + 4'd1;
+      if (assemble && (stored != 4'd0)) begin
+        store_read_pointer <= (store_read_pointer == 4'd14) ? 4'd0 : store_read_pointer + 4'd1;
       end
-      stored <= stored + {4'd0, store_push} - {4'd0, assemble && (stored != 5'd0)};
+      stored <= stored + {3'd0, store_push} - {3'd0, assemble && (stored != 4'd0)};
       if (assemble) begin
-        head_valid <= (stored != 5'd0) || route_push;
+        head_valid <= (stored != 4'd0) || route_push;
       end else if (route_push) begin
         head_valid <= 1'b1;
       end
@@ -118,7 +121,7 @@ module riu_spine_reassembly (
   );
 
   always_ff @(posedge clk) begin
-    if (assemble && (stored != 5'd0)) begin
+    if (assemble && (stored != 4'd0)) begin
       head_slice <= next_slice;
       head_rank <= next_rank;
       head_lane_valid <= next_lane_valid;

@@ -1,5 +1,6 @@
-"""Reverts of the route FIFO fix of the design review (row M6) in scratch copies of the RTL, and the verdicts
-of the top-level bench's route_full test on the real RTL and on each revert."""
+"""Reverts of the route FIFO fix of the design review (row M6), and a route store one slot larger than its use,
+in scratch copies of the RTL, and the verdicts of the top-level bench's route_full test on the real RTL and on
+each copy."""
 import argparse
 import pathlib
 import re
@@ -13,26 +14,31 @@ SUMMARY = re.compile(r"^route_full: (\d+) of (\d+) holds reached 16 route entrie
 HOLD_MISSED = "route FIFO not at 16 beats with every response entry reserved"
 WRITTEN_FULL = "route check: route written while the route queue is full"
 
-# The bench holds both resets for its first 24 clk cycles (1 ns each). Assertions of the slices fail at
-# the first edges there on unknown reset flops in every run of this bench in the simulator, so failures
-# before that time are listed and not counted.
-RESET_END_PS = 24000
-
 # DESIGN REVIEW REVERTS
 # A patch is a list of (file, text, replacement), and each text must occur exactly once.
+
+
+# The RTL's store has 15 slots behind the head register, as many as the route counter's 16 entries use
+STORE_SLOTS = 15
 
 
 def store_slots(slots):
     """The route store behind the head register with SLOTS slots, its pointers wrapping there"""
     return [
         ("rtl/riu_spine_reassembly.sv",
-         "  logic [7:0]  stored_slice [16];\n",
+         f"  logic [7:0]  stored_slice [{STORE_SLOTS}];\n",
          f"  logic [7:0]  stored_slice [{slots}];   // MUTANT M6: {slots} store slots\n"),
         ("rtl/riu_spine_reassembly.sv",
-         "        store_write_pointer <= store_write_pointer + 4'd1;\n",
+         f"  logic [{STORE_SLOTS - 1}:0] stored_upper;\n",
+         f"  logic [{slots - 1}:0] stored_upper;\n"),
+        ("rtl/riu_spine_reassembly.sv",
+         f"  logic [{STORE_SLOTS - 1}:0] stored_last;\n",
+         f"  logic [{slots - 1}:0] stored_last;\n"),
+        ("rtl/riu_spine_reassembly.sv",
+         f"        store_write_pointer <= (store_write_pointer == 4'd{STORE_SLOTS - 1}) ? 4'd0 : store_write_pointer + 4'd1;\n",
          f"        store_write_pointer <= (store_write_pointer == 4'd{slots - 1}) ? 4'd0 : store_write_pointer + 4'd1;\n"),
         ("rtl/riu_spine_reassembly.sv",
-         "        store_read_pointer <= store_read_pointer + 4'd1;\n",
+         f"        store_read_pointer <= (store_read_pointer == 4'd{STORE_SLOTS - 1}) ? 4'd0 : store_read_pointer + 4'd1;\n",
          f"        store_read_pointer <= (store_read_pointer == 4'd{slots - 1}) ? 4'd0 : store_read_pointer + 4'd1;\n"),
     ]
 
@@ -49,13 +55,13 @@ ROUTE_DEPTH_ONE = STORE_ONE_SLOT + [
      "  localparam logic [4:0] ROUTE_DEPTH = 5'd1;   // MUTANT M6: one route entry\n"),
 ]
 
-# name: (what is reverted, how the test must fail, patch)
+# name: (what is reverted, how the test must fail, patch); "pass" marks a copy that must still pass
 MUTANTS = {
     "store_fourteen_slots": ("route store of 14 slots, 15 routes with the head, route counter at 16", "overflow",
                              store_slots(14)),
-    "store_fifteen_slots": ("route store of 15 slots, 16 routes with the head, route counter at 16", "pass",
-                            store_slots(15)),
     "store_one_slot": ("route store of one slot, route counter at 16", "overflow", STORE_ONE_SLOT),
+    "store_sixteen_slots": ("route store of 16 slots, one more than the route counter uses", "unused",
+                            store_slots(16)),
     "route_depth_one": ("route store of one slot and route counter at 1", "not_reached", ROUTE_DEPTH_ONE),
 }
 
@@ -92,27 +98,22 @@ def build(args):
 
 
 def simulator_errors(lines):
-    """Error reports of the simulator after the bench's first reset, and the count of earlier ones."""
+    """Every error report of the simulator, with the time and scope line of a failed assertion"""
     counted = []
-    early = 0
     for index, line in enumerate(lines):
         if not line.startswith("ERROR"):
             continue
         following = lines[index + 1] if index + 1 < len(lines) else ""
         time = re.match(r"^ +Time: (\d+) ", following)
-        if (time and int(time.group(1)) < RESET_END_PS and "concurrent assertion failed" in line
-                and "Scope: riu_tb.dut.u_slice" in following):
-            early += 1
-        else:
-            counted.append(line + ("\n" + following if time else ""))
-    return counted, early
+        counted.append(line + ("\n" + following if time else ""))
+    return counted
 
 
 def check(args):
     log = pathlib.Path(args.log).read_text()
     lines = log.splitlines()
     passed = "BENCH PASS" in lines and not any(line.startswith("BENCH FAIL") for line in lines)
-    errors, early = simulator_errors(lines)
+    errors = simulator_errors(lines)
     summary = SUMMARY.search(log)
     shown = [line for line in lines if line.startswith(("route_full", "BENCH", "CHECK FAILED"))
              or ("] route_" in line and ": hold " in line)]
@@ -123,20 +124,22 @@ def check(args):
     if len(errors) > 6:
         print(f"... {len(errors) - 6} more simulator errors")
 
-    # Real RTL, or a copy that must still pass: the bench passes, every hold reaches the point, and
-    # nothing is reported after reset
+    # Real RTL, or a copy that must still pass: the bench passes, every hold reaches the point, the
+    # route queue fills the head register and every store slot, and the simulator reports nothing
+    # at any time and exits 0
+    if summary:
+        holds, total, cycles, most, slots, check_errors = (int(value) for value in summary.groups())
     label = "route full" if not args.mutant else f"route full self-test M6 ({MUTANTS[args.mutant][0]}, must pass)"
     if not args.mutant or MUTANTS[args.mutant][1] == "pass":
-        if summary:
-            holds, total, cycles, most, slots, check_errors = (int(value) for value in summary.groups())
-        if passed and summary and holds == total and total > 0 and cycles > 0 and check_errors == 0 and not errors:
+        if (passed and summary and holds == total and total > 0 and cycles > 0 and check_errors == 0 and not errors
+                and args.status == 0 and most == slots + 1):
             print(f"{label}: PASS, {holds} of {total} holds at 16 route entries with every response entry "
                   f"reserved, {cycles} cycles, route queue at most {most} of {slots + 1}; exit {args.status}, "
-                  f"{early} slice assertion failures before the first reset")
+                  f"no simulator errors")
             return 0
         print(f"{label}: FAIL, bench {'PASS' if passed else 'FAIL'}, "
-              f"{'no summary line' if not summary else f'{holds} of {total} holds, {check_errors} route check errors'}, "
-              f"{len(errors)} simulator errors after reset, exit {args.status}, log {args.log}")
+              f"{'no summary line' if not summary else f'{holds} of {total} holds, {check_errors} route check errors, route queue at most {most} of {slots + 1}'}, "
+              f"{len(errors)} simulator errors, exit {args.status}, log {args.log}")
         return 1
 
     # Revert: the bench fails, for the reason that the revert must give
@@ -147,6 +150,10 @@ def check(args):
     if expected == "overflow":
         caught = not passed and overflow > 0
         reason = f"{overflow} route writes to a full route queue, {route_errors} route check errors"
+    elif expected == "unused":
+        caught = bool(summary) and most < slots + 1
+        reason = (f"the route queue at most {most} of {slots + 1}, so a store slot is never used"
+                  if summary else "no summary line")
     else:
         caught = not passed and missed > 0 and route_errors == 0
         reason = f"{missed} holds without the route FIFO at 16 beats, {route_errors} route check errors"

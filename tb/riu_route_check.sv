@@ -19,7 +19,7 @@ module riu_route_check #(
   input  logic        route_upper,
   input  logic        route_last,
   input  int          store_slots,
-  input  logic [4:0]  stored,
+  input  logic [3:0]  stored,
   input  logic        store_push,
   input  logic        assemble,
   input  logic        head_valid,
