@@ -66,11 +66,12 @@ cycle-tie: cycle-tie-runs
 cycle-tie-runs:
 	mkdir -p $(CYCLE_TIE)
 	$(CYCLE_TIE_LIST) --out $(CYCLE_TIE)/files.f
-	@for run in $(CYCLE_TIE_RUNS); do \
+	@failed=0; for run in $(CYCLE_TIE_RUNS); do \
 	  log=$(CYCLE_TIE)/$${run//,/_}.log; echo "bench +test=$$run -> $$log"; \
 	  $(call bench_sim,$(CYCLE_TIE)/files.f,$(CYCLE_TIE)/cache,+test=$$run +cycle_trace) > $$log 2>&1; \
-	  grep -v '^TRACE' $$log | tail -1; \
-	done
+	  status=$$?; grep -v '^TRACE' $$log | tail -1; \
+	  if [ $$status -ne 0 ]; then echo "bench +test=$$run: the simulator exits $$status"; failed=1; fi; \
+	done; test $$failed -eq 0
 
 # Two variants must fail: the model one cycle off, and the relabel lanes that stall for a key found
 # in a spilled set, which the bench's spill_found test must catch at the ports. The cycle model with
