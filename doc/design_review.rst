@@ -6,7 +6,8 @@ the first plan (R1 to R10), the fixed plan (S1 to S4), and the specification wri
 The layout runs then showed three faults of the plan's own figures (P8 to P10), and a failed gate-level run
 showed one fault of the slice's assertions (P11). The protocol models then checked the credit, queue and
 dedup rules of the specification, and the counterexample to each rule that we did not choose is a row too
-(M1 to M7). Each row gives the failing case, its severity, the fix or the reason for none, and the test or
+(M1 to M7). Release 1.0 was then reviewed as chip integration would take its bundle, with its open items
+and the slice's own mutant draw (V1 to V8). Each row gives the failing case, its severity, the fix or the reason for none, and the test or
 make target that covers it, with the run record and the commit of each run. A figure that comes from the
 plan's reasoning and not from a run is marked so.
 
@@ -368,8 +369,8 @@ no:cacheprovider model scripts``, no run record).
        24 times over six beat patterns, among them every key of a beat to one slice and the next beat's
        to another; a check module bound into the design fails on a route written to a full route queue.
        24 of 24 holds reach the condition. ``make route-full-selftest`` shows it failing on the RTL with a
-       route store of one slot and of 14 slots behind the counter of 16. The route store has one slot
-       more than the counter can use: a store of 15 slots also passes.
+       route store of one slot and of 14 slots behind the counter of 16. The store had one slot more than
+       the counter can use; it has 15 since row V5.
    * - M7
      - With one queue entry, a beat with two keys for one slice never issues and the batch stops.
        Counterexample of the relabel model with ``DEPTH`` at 1 (Protocol models, Choices and
@@ -379,6 +380,101 @@ no:cacheprovider model scripts``, no run record).
      - ``make model``, relabel model (models of commit 04df7b7, no run record). ``skew``, beats with four
        keys for one slice: run record First passes of the top-level bench, commit ca3c165. Run record
        Release 1.0, commit d967582.
+   * - V1
+     - Review of release 1.0. The top's GDS reaches up to 0.023 um past its LEF outline on the south and
+       north edges: the row cells' own layers by up to 0.022 um, the M1 and M2 rails and their vias by
+       0.009 um, and the M3 to M5 via stacks and M5 and M9 straps of the grid by up to 0.023 um, since the
+       core was the die and the grid ended on the edge rails. A neighbour that abuts the outline meets
+       those shapes. The bundle's GDS check only noted it.
+     - high
+     - The top's core keeps one row (0.27 um) from the die's south and north edges and the notch's floor
+       (``flow/riu/outline.py``); the die, the slice row and the pin sides are unchanged. The bundle's GDS
+       check fails on any shape past the LEF's outline or inside the die's notch.
+     - The grid-built database of the new floorplan has no supply shape past the die, where the release's
+       had 22,924. The GDS check on the release-1.0 bundle fails the top with 34 lines on the north and
+       south sides (0.005 to 0.023 um) and passes the slice; ``make gds-selftest`` shows the outline and
+       notch checks fail on damaged slice copies. Run record Release 1.0.1: the bundle's GDS check passes
+       both levels.
+   * - V2
+     - Review of release 1.0. The stock merge that builds the top's GDS adds the slice's copy of each
+       standard cell and via cell to the kit's, so 247 cells (238 standard, 9 via) hold their shapes twice,
+       and a chip-level merge would add a third copy.
+     - medium
+     - The top's final stage writes its GDS again from the final DEF (``flow/common/merge_gds.py``): each
+       standard cell once from the kit's GDS, each via cell once, the slice as its own cell tree, and a
+       failure on a same-named cell with other shapes. The GDS check fails on a cell with a shape twice and
+       on a standard cell that differs from the kit's.
+     - On the release-1.0 inputs the merge gives the same flattened shapes on all 51 layers (XOR empty)
+       and no doubled cell; the GDS check fails the release-1.0 top on 247 doubled cells. ``make
+       gds-selftest``. Sign-off's ``drc`` and ``lvs`` on the new GDS: run record Release 1.0.1.
+   * - V3
+     - Review of release 1.0. Both levels' Liberty models were timed on the router's own extraction, while
+       the bundle hands over OpenROAD's SPEF, extracted as sign-off extracts it. The top was built and timed
+       with the slice's model, so its slack at the slice pins rested on other wires: at SS on the
+       release-1.0 layouts, the slice pins' slacks differ from flat timing by up to 10.1 ps, output hold
+       optimistic by up to 10.0 ps on 130 pin checks. Flat timing read the router's SPEF too.
+     - medium
+     - Each level's SPEF is extracted once from its final DEF as sign-off extracts it; the SS, TT and FF
+       models are timed on it, one corner a session, and the bundle copies that file. Flat timing reads the
+       same SPEFs. ``make port-compare`` holds the top's slack at every slice pin, with the slices as their
+       models, to flat timing within 5 ps at SS and FF in both modes.
+     - ``make port-compare`` on the release-1.0 layouts: at most 4.7 ps with the new slice models, 10.1 ps
+       (790 pin checks beyond 5 ps) with the release's, which fail it; ``make port-compare-selftest``
+       and ``make slice-model-selftest``. Run record Release 1.0.1.
+   * - V4
+     - Review of release 1.0. Every four-state run of the top-level bench reported 60 failures of slice
+       assertions at 1.5 ns and exited 1: the reset flops were still unknown, the arming counters took the
+       unknown reset as held, and ``disable iff (rst || !armed)`` gave X, which does not hold a check off.
+       ``make route-full`` filtered them, which could also hide a real early failure, and the cycle tie read
+       only the bench's log.
+     - medium
+     - Every assertion holds off unless its reset is known low and its arming known high, and arming counts
+       only a reset known high; assertions only, both levels' synthesized netlists byte for byte the same.
+       ``make route-full`` and the cycle tie fail on any non-zero exit of the simulator.
+     - The twelve bench runs in four states exit 0 with no report; ``make four-state-bench-selftest``
+       plants a failing bound in the dedup's assertion and passes only if the run exits 1 with its reports,
+       the first at 575.5 ns, none before the reset ends; ``make cycle-tie-runs`` fails on that copy. Both
+       in ``make test``.
+   * - V5
+     - Review of release 1.0. The route counter holds at most 16 routes and frees one a cycle after its beat
+       is assembled, so the head register and 15 store slots hold every route: the 16th slot (10 flops)
+       never filled, and the count of stored routes had a bit it never set.
+     - low
+     - 15 store slots with the pointers wrapping at 14, and a 4-bit count: 11 flops fewer.
+     - ``make route-full``: 24 of 24 holds at 16 routes, the queue filling the head and all 15 slots;
+       ``make route-full-selftest`` fails on stores of 1 and 14 slots, on the counter at 1, and on the old
+       16 slots, whose last slot is never taken. Bench, coverage and mutants: run record Release 1.0.1.
+   * - V6
+     - Review of release 1.0. DRC is a sample: the five draws of release 1.0 covered 44.0% of the slice's
+       10 um windows and 56.3% of the top's; the rest were not checked.
+     - medium
+     - Further draws on the release-1.0.1 layouts (``make drc-seeds``), with the share that all draws cover
+       together.
+     - Run record Release 1.0.1, DRC coverage.
+   * - V7
+     - Review of release 1.0. The slice's own mutant draw left four survivors (26 of 30, the bar) that no
+       document listed: lane 0 comparing at the probe distance outside a probe (3), a reset value of
+       ``unique_count`` (6), and a set's spill flag raised without a displaced key, inverted (15) or stuck
+       at 1 (29). The README gave the top's draw only.
+     - medium
+     - Bench checks within sign-off's twelve runs: ``spill_found`` also runs ``miss_unspilled``, a miss in
+       each of the 512 sets that never spilled, and holds its ``BATCH_CYCLES`` to the cycle model's 2,693
+       (a wrong spill flag costs a 7-set probe, 16 cycles); ``reset_core`` cuts four lane-0 probes with an
+       8-cycle core reset and checks the next batch's IDs, since the lanes' probe registers have no reset.
+     - The slice's sign-off mutants: 29 of 30, 20 of 20 in control logic (3, 15 and 29 caught by
+       ``reset_core`` and ``overflow,spill_found``); ``make slice-broken-selftest`` shows each check fail on
+       a one-line broken copy. Run record Release 1.0.1.
+   * - V8
+     - Review of release 1.0, found by the work on V7. The reset value of the slice's ``unique_count`` (and
+       by reading, not simulated, those of ``err_table`` and ``err_list``) shows at no port of the top: the
+       spine's status registers clear on the same core reset, and the sequencer reads a slice's count only
+       two cycles after that slice's ``busy`` follows a START. Slice mutant 6 therefore survives.
+     - low
+     - None. The value is the slice's defined output during reset, which the plan's slice port table does
+       not state; a test at the slice's own ports would be needed to see it.
+     - Simulation of mutant 6 in all twelve runs from zero and all-ones starts, every top-level port
+       dumped on every clock edge: no port differs, while ``u_slice0.unique_count`` differs on 50 to 1,336
+       lines a run (no run record). It stays listed as a survivor.
 
 Found sound: the single-edge batch worked through the model, offsets and bases across slices, ``SLICE_SHIFT``
 at 0 and 28, a 12-bit base (at most 3,072) and local IDs up to 4,095, displacement across set 511, a
