@@ -2,19 +2,19 @@ name,figure,value
 riu,bench_alarm_cycles,3
 riu,bench_batch_cycles,4536
 riu,bench_scatter_ids_per_cycle,4
-riu,cell_area_um2,4000.13
-riu,core_area_um2,189043
+riu,cell_area_um2,3873.09
+riu,core_area_um2,188755
 riu,die_area_um2,189043
 riu,excepted_endpoints,824
 riu,exceptions,25
-riu,hold_slack_ns,0.013607
+riu,hold_slack_ns,0.012612
 riu,max_delays_ns,8
 riu,period_ns,1
-riu,power_mw,229.863
-riu,setup_slack_ns,0.061946
-riu,synth_cells,17081
-riu,timed_endpoints,22805
-riu,wire_length_um,626708
+riu,power_mw,229.323
+riu,setup_slack_ns,0.053082
+riu,synth_cells,16744
+riu,timed_endpoints,22761
+riu,wire_length_um,654545
 riu_slice,bench_alarm_cycles,3
 riu_slice,bench_batch_cycles,4536
 riu_slice,bench_scatter_ids_per_cycle,4
