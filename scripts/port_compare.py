@@ -184,7 +184,12 @@ def judge(folder, modes, corners, slices, tolerance, allow_path, table_path):
             print(f"FAIL ... and {len(failures) - len(shown)} more")
         print(f"port comparison: FAIL, {len(failures)} problems")
         return 1
-    print(f"port comparison: PASS, every slice pin within {tolerance:g} ps of flat timing")
+    excused_total = sum(entry["used"] for entry in entries)
+    if excused_total:
+        print(f"port comparison: PASS, every slice pin within {tolerance:g} ps of flat timing but {excused_total} "
+              f"pin checks allowed with their cause ({allow_path})")
+    else:
+        print(f"port comparison: PASS, every slice pin within {tolerance:g} ps of flat timing")
     return 0
 
 
