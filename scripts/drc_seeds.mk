@@ -3,7 +3,8 @@
 # draws another sample at each level of DRC_SEED_LEVELS, in a run of its own, and the table gives
 # per run the windows, the judged markers and the stock-rule counts, and per level the share of
 # the die that all draws cover together, the sign-off run's own draw (seed 0) included when its
-# report is there. Include this file after the level fragments and tools/tools.mk.
+# report is there, and the windows covered among those at least half in rows of cells and among the
+# rest. Include this file after the level fragments and tools/tools.mk.
 DRC_SEEDS       ?= 11 12 13 14
 DRC_SEED_LEVELS ?= riu_slice riu
 DRC_SEED_JOBS   ?= 4
@@ -29,7 +30,11 @@ drc_seed_runs = --level $(1)=signoff/$(1).toml \
   $(if $(wildcard build/signoff/$(1)/drc/violations.txt),--run $(1):0=build/signoff/$(1)) \
   $(foreach seed,$(DRC_SEEDS),--run $(1):$(seed)=$(DRC_SEEDS_OUT)/$(1)_$(seed))
 
-DRC_SEEDS_TABLE = $(PINNED) python3 scripts/drc_seeds.py -j $(DRC_SEED_JOBS) \
+# The kit's row cells (standard, tap, fill and decap cells), by which the table splits the windows
+# into those mostly in rows of cells and the rest
+DRC_ROW_CELLS ?= _ASAP7_75t_[A-Z]+$$
+
+DRC_SEEDS_TABLE = $(PINNED) python3 scripts/drc_seeds.py -j $(DRC_SEED_JOBS) --row-cells '$(DRC_ROW_CELLS)' \
   $(foreach level,$(DRC_SEED_LEVELS),$(call drc_seed_runs,$(level))) \
   --table $(DRC_SEEDS_OUT)/summary.md --json $(DRC_SEEDS_OUT)/summary.json
 

@@ -54,6 +54,36 @@ def layout_box(gds_path):
     return layout.top_cell().dbbox()
 
 
+def row_share(gds_path, pattern, grid):
+    """The share of each window that placed row cells cover (their cells' boxes, at any depth of the
+    hierarchy), by column and row. Windows with little of it lie over macros without rows, among them
+    the memories and the sensor, which have no layout here, or over channels without cells."""
+    layout = db.Layout()
+    try:
+        layout.read(str(gds_path))
+    except RuntimeError as error:
+        raise CannotRun(f"{gds_path}: cannot read: {error}")
+    wanted = re.compile(pattern)
+    rows = db.Region()
+    found = 0
+    instances = layout.top_cell().begin_instances_rec()
+    while not instances.at_end():
+        cell = instances.inst_cell()
+        if wanted.search(cell.name):
+            rows.insert(cell.bbox().transformed(instances.trans() * instances.inst_trans()))
+            found += 1
+        instances.next()
+    if not found:
+        raise CannotRun(f"{gds_path}: no placed cell matches the row cells' pattern {pattern!r}")
+    rows.merge()
+    share = np.zeros((grid.columns, grid.rows))
+    for column in range(grid.columns):
+        for row in range(grid.rows):
+            square = db.Region(grid.box((column, row)).to_itype(layout.dbu))
+            share[column, row] = (rows & square).area() / square.area()
+    return share
+
+
 def level_files(config):
     """The routed DEF and the GDS that the level's sign-off configuration names, from the
     project's root like the sign-off command."""
@@ -225,14 +255,19 @@ def main():
     parser.add_argument("--table", help="file for the table")
     parser.add_argument("--json", help="file for the figures")
     parser.add_argument("-j", "--jobs", type=int, default=1)
+    parser.add_argument("--row-cells", metavar="REGEX",
+                        help="names of the row cells, to split each level's windows by the share that rows of cells cover")
     args = parser.parse_args()
 
     try:
         grids = {}
+        row_shares = {}
         for entry in args.level:
             level, _, config = entry.partition("=")
             def_path, gds_path = level_files(config)
             grids[level] = Grid(die_outline(def_path), layout_box(gds_path))
+            if args.row_cells:
+                row_shares[level] = row_share(gds_path, args.row_cells, grids[level])
         runs = []
         for entry in args.run:
             key, _, folder = entry.partition("=")
@@ -263,6 +298,21 @@ def main():
         share = sum(grid.overlap[square] for square in union)
         rows.append(f"| {level} | {', '.join(run['seed'] for run in level_runs)} | {len(union)} of {len(grid.on_die())} | {100 * share:.1f}% |")
         figures["levels"][level] = {"union": len(union), "on_die": len(grid.on_die()), "area_share": share}
+    if row_shares:
+        rows += ["", "| level | windows at least half in rows of cells: in the union | the other windows (macros, channels): "
+                 "in the union |", "|---|---|---|"]
+        for level, grid in grids.items():
+            level_runs = [run for run in runs if run["level"] == level]
+            if not level_runs:
+                continue
+            union = {square for run in level_runs for square in run["squares"]}
+            kinds = {"rows": [0, 0], "other": [0, 0]}
+            for square in grid.on_die():
+                kind = "rows" if row_shares[level][square] >= 0.5 else "other"
+                kinds[kind][1] += 1
+                kinds[kind][0] += square in union
+            rows.append(f"| {level} | {kinds['rows'][0]} of {kinds['rows'][1]} | {kinds['other'][0]} of {kinds['other'][1]} |")
+            figures["levels"][level]["by_rows"] = kinds
     text = "\n".join(rows) + "\n"
     print(text, end="")
     if args.table:

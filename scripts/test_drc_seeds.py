@@ -116,3 +116,32 @@ def test_window_off_the_die(tmp_path):
     assert result.returncode == 0, result.stdout
     assert "| blk | 11 | 2 of 6 (1 off the die) |" in result.stdout
     assert "| blk | 11 | 1 of 5 | 20.0% |" in result.stdout
+
+
+# With --row-cells the windows split by the share of row cells: one window full of them, the rest empty
+def test_windows_by_rows_of_cells(tmp_path):
+    run = make_run(tmp_path / "a", [(0, 0), (2, 1)], [])
+    result = table(tmp_path, ("11", run))
+    assert result.returncode == 0, result.stdout
+    layout = db.Layout()
+    layout.read(str(tmp_path / "blk.gds"))
+    row_cell = layout.create_cell("FILLER_ASAP7_75t_R")
+    row_cell.shapes(layout.layer(235, 5)).insert(db.DBox(0, 0, 1, 0.27))
+    top = layout.cell("blk")
+    for column in range(10):
+        for row in range(37):
+            top.insert(db.DCellInstArray(row_cell.cell_index(), db.DTrans(column * 1.0, row * 0.27)))
+    layout.write(str(tmp_path / "blk.gds"))
+    command = [sys.executable, str(SCRIPT), "--level", "blk=blk.toml", "--run", f"blk:11={run}", "--row-cells", "_ASAP7_75t_"]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "| blk | 1 of 1 | 1 of 5 |" in result.stdout
+
+
+def test_row_cells_not_found_cannot_run(tmp_path):
+    run = make_run(tmp_path / "a", [(0, 0)], [])
+    table(tmp_path, ("11", run))
+    command = [sys.executable, str(SCRIPT), "--level", "blk=blk.toml", "--run", f"blk:11={run}", "--row-cells", "_NOSUCH_"]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=tmp_path)
+    assert result.returncode == 1
+    assert "no placed cell matches the row cells' pattern" in result.stdout
