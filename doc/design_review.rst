@@ -31,7 +31,9 @@ self-test, in ``make test`` from commit 15f733f).
 Coverage passes (3 of 3 items) at commit 186747a. At the same commit the mutants check catches 29 of 30
 mutants over all modules and 20 of 20 in control logic. The one survivor, survivor 3 in the ingress queue's
 lane ranking, is kept under the slice port rule (interface specification, Slice ports), because we found no
-input at the top's ports that shows it (run record Coverage and mutants of the top-level bench). The
+input at the top's ports that shows it (run record Coverage and mutants of the top-level bench). In the
+release run of release 1.0.1 (commit 9438099) the top's draw catches 29 of 30 and 20 of 20 with the same
+survivor, and the slice's own draw 29 of 30 and 20 of 20 (rows V7 and V8). The
 reference model's tests and those of the project's own checks run with ``python3 -m pytest model
 scripts``. All 121 pass (40 of the model, 81 of the checks) at commit d342357 (``python3 -m pytest -q -p
 no:cacheprovider model scripts``, no run record).
@@ -393,8 +395,8 @@ no:cacheprovider model scripts``, no run record).
      - The grid-built database of the new floorplan has no supply shape past the die, where the release's
        had 22,924. The GDS check on the release-1.0 bundle fails the top with 34 lines on the north and
        south sides (0.005 to 0.023 um) and passes the slice; ``make gds-selftest`` shows the outline and
-       notch checks fail on damaged slice copies. Run record Release 1.0.1: the bundle's GDS check passes
-       both levels.
+       notch checks fail on damaged slice copies. Run record Release 1.0.1, commit 9438099: the bundle's
+       GDS check passes both levels.
    * - V2
      - Review of release 1.0. The stock merge that builds the top's GDS adds the slice's copy of each
        standard cell and via cell to the kit's, so 247 cells (238 standard, 9 via) hold their shapes twice,
@@ -406,7 +408,8 @@ no:cacheprovider model scripts``, no run record).
        on a standard cell that differs from the kit's.
      - On the release-1.0 inputs the merge gives the same flattened shapes on all 51 layers (XOR empty)
        and no doubled cell; the GDS check fails the release-1.0 top on 247 doubled cells. ``make
-       gds-selftest``. Sign-off's ``drc`` and ``lvs`` on the new GDS: run record Release 1.0.1.
+       gds-selftest``. Sign-off's ``drc`` and ``lvs`` pass on the new GDS: run record Release 1.0.1, commit
+       9438099.
    * - V3
      - Review of release 1.0. Both levels' Liberty models were timed on the router's own extraction, while
        the bundle hands over OpenROAD's SPEF, extracted as sign-off extracts it. The top was built and timed
@@ -420,7 +423,9 @@ no:cacheprovider model scripts``, no run record).
        models, to flat timing within 5 ps at SS and FF in both modes.
      - ``make port-compare`` on the release-1.0 layouts: at most 4.7 ps with the new slice models, 10.1 ps
        (790 pin checks beyond 5 ps) with the release's, which fail it; ``make port-compare-selftest``
-       and ``make slice-model-selftest``. Run record Release 1.0.1.
+       and ``make slice-model-selftest``. Run record Release 1.0.1, commit 9438099: every slice pin within
+       5 ps but one, ``u_slice2/resp_id[1]`` at FF, 5.2 ps optimistic, allowed with its cause (a slice
+       output buffer driving 23.2 fF of the top's wire).
    * - V4
      - Review of release 1.0. Every four-state run of the top-level bench reported 60 failures of slice
        assertions at 1.5 ns and exited 1: the reset flops were still unknown, the arming counters took the
@@ -431,10 +436,11 @@ no:cacheprovider model scripts``, no run record).
      - Every assertion holds off unless its reset is known low and its arming known high, and arming counts
        only a reset known high; assertions only, both levels' synthesized netlists byte for byte the same.
        ``make route-full`` and the cycle tie fail on any non-zero exit of the simulator.
-     - The twelve bench runs in four states exit 0 with no report; ``make four-state-bench-selftest``
-       plants a failing bound in the dedup's assertion and passes only if the run exits 1 with its reports,
-       the first at 575.5 ns, none before the reset ends; ``make cycle-tie-runs`` fails on that copy. Both
-       in ``make test``.
+     - The twelve bench runs in four states exit 0 with no report (commit e0b3130, no run record); ``make
+       four-state-bench-selftest`` plants a failing bound in the dedup's assertion and passes only if the
+       run exits 1 with its reports, the first at 575.5 ns, none before the reset ends; ``make
+       cycle-tie-runs`` fails on that copy. Both in ``make test``. The four-state reset step of run record
+       Release 1.0.1, commit 9438099, exits 0.
    * - V5
      - Review of release 1.0. The route counter holds at most 16 routes and frees one a cycle after its beat
        is assembled, so the head register and 15 store slots hold every route: the 16th slot (10 flops)
@@ -443,14 +449,19 @@ no:cacheprovider model scripts``, no run record).
      - 15 store slots with the pointers wrapping at 14, and a 4-bit count: 11 flops fewer.
      - ``make route-full``: 24 of 24 holds at 16 routes, the queue filling the head and all 15 slots;
        ``make route-full-selftest`` fails on stores of 1 and 14 slots, on the counter at 1, and on the old
-       16 slots, whose last slot is never taken. Bench, coverage and mutants: run record Release 1.0.1.
+       16 slots, whose last slot is never taken. Bench, coverage, mutants and the sign-off's equivalence of
+       the top: run record Release 1.0.1, commit 9438099.
    * - V6
      - Review of release 1.0. DRC is a sample: the five draws of release 1.0 covered 44.0% of the slice's
        10 um windows and 56.3% of the top's; the rest were not checked.
      - medium
-     - Further draws on the release-1.0.1 layouts (``make drc-seeds``), with the share that all draws cover
-       together.
-     - Run record Release 1.0.1, DRC coverage.
+     - Further draws on the release-1.0.1 layouts (``signoff run ... --only drc --seed N``), with the share
+       that all draws cover together and its split by windows in rows of cells (``scripts/drc_seeds.py
+       --row-cells``). Open: short of the 75% asked.
+     - Run record Release 1.0.1, DRC coverage (commit 9438099's layouts): 16 draws of the slice cover 61.1%
+       of its windows, 111 of the 134 in rows of cells and 32 of the 100 others; 4 draws of the top cover
+       47.4%. No draw judged a marker. The draws favour windows full of cells, and the last five of the
+       slice added 12 windows in all; the top's took about two hours each beside the release runs.
    * - V7
      - Review of release 1.0. The slice's own mutant draw left four survivors (26 of 30, the bar) that no
        document listed: lane 0 comparing at the probe distance outside a probe (3), a reset value of
@@ -463,7 +474,7 @@ no:cacheprovider model scripts``, no run record).
        8-cycle core reset and checks the next batch's IDs, since the lanes' probe registers have no reset.
      - The slice's sign-off mutants: 29 of 30, 20 of 20 in control logic (3, 15 and 29 caught by
        ``reset_core`` and ``overflow,spill_found``); ``make slice-broken-selftest`` shows each check fail on
-       a one-line broken copy. Run record Release 1.0.1.
+       a one-line broken copy. Run record Release 1.0.1, commit 9438099.
    * - V8
      - Review of release 1.0, found by the work on V7. The reset value of the slice's ``unique_count`` (and
        by reading, not simulated, those of ``err_table`` and ``err_list``) shows at no port of the top: the

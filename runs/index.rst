@@ -159,7 +159,19 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - one M4 edge over capacity at global routing, clean after detailed routing
      - 0 judged markers at both levels, five draws each
      - 114,918 cells, 45 macros
+   * - :doc:`release-1.0.1`
+     - 9438099 (sign-off record at 9eb5a63)
+     - both levels, ``make release`` from a clean checkout
+     - GDS, SIGNOFF PASS at both levels under the release bars, every own check, ``make views`` with the
+       stricter GDS checks, flat timing and the slice models against flat timing: every step passed
+     - +53.1 at sign-off (top), +43.2 (slice)
+     - 0
+     - +12.6 (top), +7.1 (slice)
+     - one gcell edge over capacity at global routing, clean after detailed routing
+     - 0 judged markers on every draw; 16 draws of the slice (61.1% of its windows), 4 of the top (47.4%)
+     - 114,089 cells, 45 macros
 
 Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). Both
-levels are signed off at release 1.0: ``make release`` from a clean checkout of commit d967582 gave SIGNOFF
-PASS at each under the release bars and passed every own check and the hand-off views (:doc:`release-1.0`).
+levels are signed off at release 1.0.1: ``make release`` from a clean checkout of commit 9438099 gave SIGNOFF
+PASS at each under the release bars and passed every own check and the hand-off views
+(:doc:`release-1.0.1`). The release before it, 1.0, is commit d967582 (:doc:`release-1.0`).
