@@ -156,11 +156,12 @@ and its GDS is the same record for record but for its write dates. Its figures a
 The top's setup slack at sign-off fell from +61.9 to +53.1 ps and flat timing's from +38.6 to +15.0 ps.
 The top was laid out again with the slice models timed on sign-off's extraction, the core one row inside
 the die and 11 fewer flops in the spine, so its repair and routing differ throughout. Flat timing now reads
-the hand-off SPEFs, which read most slice nets heavier than the router's, and its worst path is the top's
-``u_ctrl.u_core_reset.stage[1]`` to the output ``edge_valid``, whose budget flat timing counts from the
-register nearest the mean clock arrival over both levels, a slice register: the two clock paths share only
-the first three buffers, so the derate's pessimism is larger. Sign-off, which counts that budget from a top
-register, gives the same path +76.6 ps.
+the hand-off SPEFs (the router's extraction, which it read before, gives most slice nets more capacitance),
+and its worst path is the top's ``u_ctrl.u_core_reset.stage[1]`` to the output ``edge_valid``. Flat timing
+counts that output's budget from the register nearest the mean clock arrival over both levels, here
+``u_slice0/u_table.spill_flags[29]``, whose clock path leaves the launching register's after the first
+three buffers of the tree; sign-off counts it from a top register and gives the same path +76.6 ps. The
+difference was not analysed further; both pass.
 
 The GDS checks on the release-1.0 GDS
 -------------------------------------
