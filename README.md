@@ -194,7 +194,8 @@ with the sign-off command's release bars (`--release`), under which an item of t
 `make drc-seeds DRC_SEEDS="11 12 13 14"` runs the sign-off DRC of both levels again on other draws of
 windows, one run for each seed (`DRC_SEED_LEVELS` picks the levels), and writes `build/drc_seeds/summary.md`:
 the windows, judged markers and stock-rule counts of each run, and the share of each die that all draws
-cover together, the sign-off run's own draw included. `make drc-seeds-selftest` shows that the table fails
+cover together, the sign-off run's own draw included, split between the windows at least half in rows of
+cells and the others. `make drc-seeds-selftest` shows that the table fails
 on a damaged copy of a run.
 
 ## Tools
