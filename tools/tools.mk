@@ -34,6 +34,12 @@ LAYOUT_SCRIPT = $(PINNED) $(LAYPNR) -no_init -threads $(TOOL_THREADS) -exit
 # nets lighter than sign-off's and left pins over their slew limit that only sign-off saw
 OPENROAD_SCRIPT = $(PINNED) $(OPENROAD) -no_init -threads $(TOOL_THREADS) -exit
 
+# TIMING IN OPENSTA
+# OpenSTA, the timer that sign-off runs, times the top beside the router's timer where their port
+# budgets differ (make port-budget)
+STA ?= sta
+STA_SCRIPT = $(PINNED) $(STA) -no_splash -no_init -exit
+
 # PICTURES
 # The router draws nothing, so pictures come from OpenROAD reading a DEF
 OPENROAD_PICTURE = QT_QPA_PLATFORM=offscreen $(PINNED) $(OPENROAD) -no_init -no_splash -threads 4 -exit
