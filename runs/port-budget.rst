@@ -61,6 +61,9 @@ output delay from its ``-reference_pin``:
 - OpenSTA counts the setup budget from the late arrival (577.7 ps) and the hold budget from the early one
   (504.1 ps), with no reconvergence credit.
 
+A one-off OpenSTA session at func SS (``report_arrival``, not a make target) gave early and late arrivals
+of 505.11 and 577.19 ps at ``u_hub_queue.entry_key[1][82]``, the router's figures, and 504.07 and 577.74 ps
+at OpenSTA's reference register, so each timer takes the other side of the same arrival window.
 At SS the early and late arrivals of a register lie about 72 ps apart, so the router's timer reads each
 output budget about 30 to 70 ps tighter than sign-off does, by that spread less its reconvergence credit.
 OpenSTA gives ``edge_valid`` +76.8 ps against sign-off's +76.6 ps. The two timers also pick different
