@@ -36,7 +36,7 @@ OPENROAD_SCRIPT = $(PINNED) $(OPENROAD) -no_init -threads $(TOOL_THREADS) -exit
 
 # TIMING IN OPENSTA
 # OpenSTA, the timer that sign-off runs, times the top beside the router's timer where their port
-# budgets differ (make port-budget)
+# budgets differ (make budget-timers)
 STA ?= sta
 STA_SCRIPT = $(PINNED) $(STA) -no_splash -no_init -exit
 
