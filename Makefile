@@ -7,7 +7,7 @@ BUILD := $(ROOT)/build
 all: help
 
 help:
-	@echo "targets: test, model, synth-slice, place-slice, slice, synth-top, place-top, top, views, views-selftest, port-compare, port-budget, signoff, release, drc-seeds"
+	@echo "targets: test, model, synth-slice, place-slice, slice, synth-top, place-top, top, views, views-selftest, port-compare, budget-timers, signoff, release, drc-seeds"
 
 include tools/tools.mk
 include flow/riu_slice/slice.mk

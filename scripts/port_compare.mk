@@ -81,21 +81,21 @@ port-compare-selftest:
 # The top timed as sign-off times it (slice models, hand-off SPEF) at SS and FF in the func mode,
 # once in the router's timer and once in OpenSTA, the timer that sign-off runs, with the worst
 # path of each port of BUDGET_PORTS, setup and hold, and the register that each counts the port's
-# budget from (scripts/port_budget.tcl). It judges nothing; it explains why flat timing's port
+# budget from (scripts/budget_timers.tcl). It judges nothing; it explains why flat timing's port
 # slack differs from sign-off's.
-BUDGET_DIR   ?= $(BUILD)/port_budget
+BUDGET_DIR   ?= $(BUILD)/budget_timers
 BUDGET_PORTS ?= edge_valid smp_ready uniq_valid
 BUDGET_MODE  ?= func
 
-.PHONY: port-budget
-port-budget:
+.PHONY: budget-timers
+budget-timers:
 	@mkdir -p $(BUDGET_DIR)
 	@$(foreach corner,$(COMPARE_CORNERS),$(foreach timer,router opensta,\
 	  ( $(call budget_session,$(timer),$(corner)) ) & )) wait
 	@printf 'timer\tcorner\tport\tcheck\tslack_ps\treconvergence_ps\tcapture_pin\tcapture_time_ps\n' > $(BUDGET_DIR)/table.tsv
 	@for timer in router opensta; do for corner in $(COMPARE_CORNERS); do \
 	  file=$(BUDGET_DIR)/$${timer}_$$corner/budget.tsv; \
-	  test -f $$file && grep -q '^status	done' $$file || { echo "port-budget: $$timer $$corner did not finish"; exit 1; }; \
+	  test -f $$file && grep -q '^status	done' $$file || { echo "budget-timers: $$timer $$corner did not finish"; exit 1; }; \
 	  awk -F'\t' -v t=$$timer -v c=$$corner '$$1 == "path" { print t "\t" c "\t" $$2 "\t" $$3 "\t" $$4 "\t" $$5 "\t" $$6 "\t" $$7 }' $$file \
 	    >> $(BUDGET_DIR)/table.tsv; done; done
 	@column -t -s '	' $(BUDGET_DIR)/table.tsv
@@ -110,6 +110,6 @@ BUDGET_TIMER=$(1) BUDGET_MODE=$(BUDGET_MODE) BUDGET_CORNER=$(2) BUDGET_ROOT=$(RO
 BUDGET_SDC=sdc/riu_$(BUDGET_MODE).sdc BUDGET_OUT=$(abspath $(BUDGET_DIR)/$(1)_$(2)) \
 BUDGET_LIBERTY='$(call compare_liberty.model,$(2))' BUDGET_PORTS='$(BUDGET_PORTS)' \
 BUDGET_TOP_NETLIST=$(abspath $(COMPARE_TOP_NETLIST)) BUDGET_TOP_SPEF=$(abspath $(COMPARE_TOP_SPEF)) \
-$(call budget_command.$(1),$(2)) scripts/port_budget.tcl > $(BUDGET_DIR)/$(1)_$(2)/session.log 2>&1; \
-echo "port budget: $(1) $(2) ended with exit $$?"
+$(call budget_command.$(1),$(2)) scripts/budget_timers.tcl > $(BUDGET_DIR)/$(1)_$(2)/session.log 2>&1; \
+echo "budget timers: $(1) $(2) ended with exit $$?"
 endef
