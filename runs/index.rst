@@ -170,8 +170,8 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - one gcell edge over capacity at global routing, clean after detailed routing
      - 0 judged markers on every draw; 16 draws of the slice (61.1% of its windows), 4 of the top (47.4%)
      - 114,089 cells, 45 macros
-   * - :doc:`port-budget`
-     - 2171d77, on the layouts of 9438099
+   * - :doc:`budget-timers`
+     - 4d055df, on the layouts of 9438099
      - ``riu``, worst outputs, in the router's timer and in OpenSTA
      - timing only: the cause of flat timing's +15.0 ps against sign-off's +76.6 ps on ``edge_valid``
      - +41.6 (router's timer), +76.8 (OpenSTA), SS

@@ -161,7 +161,7 @@ and its worst path is the top's ``u_ctrl.u_core_reset.stage[1]`` to the output `
 counts that output's budget from the register nearest the mean clock arrival over both levels, here
 ``u_slice0/u_table.spill_flags[29]``, whose clock path leaves the launching register's after the first
 three buffers of the tree; sign-off counts it from a top register and gives the same path +76.6 ps. Both
-pass. The difference was analysed after this release (:doc:`port-budget`): the router's timer, which
+pass. The difference was analysed after this release (:doc:`budget-timers`): the router's timer, which
 flat timing runs in, counts a setup budget from the reference register's early clock arrival and credits
 reconvergence, where OpenSTA, which sign-off runs, counts it from the late arrival; at SS that reads the
 budget 35 ps tighter on the top's own reference register (+41.6 against +76.8 ps), and the slice

@@ -8,16 +8,17 @@ same path +76.6 ps. This run finds the cause. It changes no design file and no l
 What was run
 ------------
 
-``make port-budget`` (``scripts/port_budget.tcl``, commit 2171d77) in the release build of commit
-9438099 (the clean checkout of the release-1.0.1 run, with this commit's two scripts copied in), on
-2026-12-26. It times the top as sign-off does, with the slices as their Liberty models, the hand-off SPEF
-and the func SDC with the tree declared built, at SS and FF, once in the router's timer and once in
-OpenSTA, the timer that sign-off runs. For the three outputs with the least setup slack at sign-off it
-reports the worst setup and hold path, the register clock pin that the output budget counts from, its
-capture time and the reconvergence credit. The router's timer has the same netlist, SPEF and SDC in both
-sessions; the only change between the two rows of a port is the timer.
+``make budget-timers`` (``scripts/budget_timers.tcl``, commit 4d055df) in the release build of commit
+9438099 (the clean checkout of the release-1.0.1 run, with that commit's ``scripts/port_compare.mk``,
+``scripts/budget_timers.tcl`` and ``tools/tools.mk`` copied in), on 2026-12-26. It times the top as
+sign-off does, with the slices as their Liberty models, the hand-off SPEF and the func SDC with the tree
+declared built, at SS and FF, once in the router's timer and once in OpenSTA, the timer that sign-off
+runs. For the three outputs with the least setup slack at sign-off it reports the worst setup and hold
+path, the register clock pin that the output budget counts from, its capture time and the reconvergence
+credit. Both sessions read the same netlist, SPEF and SDC; the only change between the two rows of a port
+is the timer.
 
-Result (``build/port_budget/table.tsv``, slack and times in ps):
+Result (``build/budget_timers/table.tsv``, slack and times in ps):
 
 .. code-block:: text
 

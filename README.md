@@ -38,7 +38,7 @@ Every figure below is from the release run, `make release` on a clean checkout o
 | hold, slice, every corner | slack >= 0 | +7.1 ps (FF) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
 | setup, top, `func` and `shift`, every corner | slack >= 0 | +53.1 ps (`func`, SS) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
 | hold, top, `func` and `shift`, every corner | slack >= 0 | +12.6 ps (FF) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| flat timing across both levels, every mode and corner | slack >= 0 | setup +15.0 ps, hold +12.6 ps (`make flat-timing`, on the hand-off SPEFs); the worst path, to `edge_valid`, has +76.6 ps at sign-off, since the router's timer counts output budgets from the reference register more tightly than sign-off's (`make port-budget`) | [release-1.0.1](runs/release-1.0.1.rst), [port-budget](runs/port-budget.rst) | 9438099, 2171d77 |
+| flat timing across both levels, every mode and corner | slack >= 0 | setup +15.0 ps, hold +12.6 ps (`make flat-timing`, on the hand-off SPEFs); the worst path, to `edge_valid`, has +76.6 ps at sign-off, since the router's timer counts output budgets from the reference register more tightly than sign-off's (`make budget-timers`) | [release-1.0.1](runs/release-1.0.1.rst), [budget-timers](runs/budget-timers.rst) | 9438099, 4d055df |
 | slice models against flat timing | within 5 ps at every slice pin (review V3) | every slice pin within 5 ps at SS and FF in both modes but `u_slice2/resp_id[1]`, setup at FF, 5.2 ps optimistic, allowed with its cause (`make port-compare`) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
 | batch of 4,096 edges, 1,024 unique IDs | <= 5,400 cycles | 4,536 cycles (`bench_batch_cycles`); cycle model tied to the RTL: mean 4,596.6, max 5,264 over 200,000 batches | [release-1.0.1](runs/release-1.0.1.rst), [relabel-monte-carlo](runs/relabel-monte-carlo.rst) | 9438099, 603ab06 |
 | scatter rate | >= 3.5 keys a cycle | 4.0 (`bench_scatter_ids_per_cycle`) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
