@@ -457,11 +457,11 @@ no:cacheprovider model scripts``, no run record).
      - medium
      - Further draws on the release-1.0.1 layouts (``signoff run ... --only drc --seed N``), with the share
        that all draws cover together and its split by windows in rows of cells (``scripts/drc_seeds.py
-       --row-cells``). Open: short of the 75% asked.
-     - Run record Release 1.0.1, DRC coverage (commit 9438099's layouts): 16 draws of the slice cover 61.1%
-       of its windows, 111 of the 134 in rows of cells and 32 of the 100 others; 4 draws of the top cover
-       47.4%. No draw judged a marker. The draws favour windows full of cells, and the last five of the
-       slice added 12 windows in all; the top's took about two hours each beside the release runs.
+       --row-cells``), until it reached 75% at each level.
+     - Run record Release 1.0.1, DRC coverage (commit 9438099's layouts): 42 draws of the slice cover 76.9%
+       of its windows, 124 of the 134 in rows of cells and 56 of the 100 others; 11 draws of the top cover
+       75.9%, 732 of its 933 windows in rows of cells and 489 of the 675 others. No draw judged a marker.
+       The 54 and 387 windows that no draw reached were not checked.
    * - V7
      - Review of release 1.0. The slice's own mutant draw left four survivors (26 of 30, the bar) that no
        document listed: lane 0 comparing at the probe distance outside a probe (3), a reset value of

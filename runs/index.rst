@@ -168,7 +168,7 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - 0
      - +12.6 (top), +7.1 (slice)
      - one gcell edge over capacity at global routing, clean after detailed routing
-     - 0 judged markers on every draw; 16 draws of the slice (61.1% of its windows), 4 of the top (47.4%)
+     - 0 judged markers on every draw; 42 draws of the slice (76.9% of its windows), 11 of the top (75.9%)
      - 114,089 cells, 45 macros
    * - :doc:`budget-timers`
      - 4d055df, on the layouts of 9438099

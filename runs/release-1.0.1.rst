@@ -139,7 +139,7 @@ Release 1.0 figures are from its run record (commit d967582); release 1.0.1 figu
      - 229.3 mW
    * - DRC coverage of the windows on the die, slice / top
      - 44.0% / 56.3%, five draws each
-     - 61.1% / 47.4%, 16 and 4 draws (75% asked; open)
+     - 76.9% / 75.9%, 42 and 11 draws (75% asked), the later draws after the release run
    * - GDS shapes past the outline, top
      - up to 0.023 um, on 34 layer and side pairs (south and north)
      - none, and none in the notch
@@ -327,13 +327,21 @@ run's own draws are those of the sign-off record run (the same layouts and seed 
 ``signoff run signoff/LEVEL.toml --only drc --seed N``, each with its own ``--out``, on the layouts of the
 sign-off record run at commit 9eb5a63, whose routed DEFs are byte for byte the release run's and whose GDS
 files are the same record for record but for their write dates. The slice's layout is also release 1.0's,
-so the slice's draws 11 to 14 of release 1.0 count for it too; its draws 15 to 20 and from 23 on ran on the
-working build, whose slice layout is the same. The table was written by ``scripts/drc_seeds.py`` (commit
-edfcccf) with ``--row-cells``:
+so the slice's draws 11 to 14 of release 1.0 count for it too; its other draws ran on the working build,
+whose slice DEF is byte for byte the same and whose GDS differs only in its dates.
+
+The draws ran in two sets. The first (slice 15 to 20 and 23 to 27, top 21 to 23) ran beside the release
+runs and left the coverage short, at 61.1% of the slice's windows and 47.4% of the top's. The second ran
+after release 1.0.1 had landed, on 2026-12-26 from 05:31 to 08:30 UTC, on the idle machine: top draws 24 to
+29 three side by side with four jobs each (56 to 65 minutes a draw by the ``drc`` check's own time) and
+30 with six (36 minutes), and slice draws 28 to 41, 61 to 64, 101 to 104, 141, 142, 181 and 182, one to
+five side by side with three jobs each (11 to 16 minutes a draw). Every draw that was started in the second set finished and counts;
+the seeds were chosen before their runs, and no draw was left out. The table was written by
+``scripts/drc_seeds.py`` (commit edfcccf, unchanged since) with ``--row-cells``, in 4 min 35 s:
 
 .. code-block:: text
 
-   cd <checkout of the sign-off record run> && python3 scripts/drc_seeds.py -j 8 --row-cells '_ASAP7_75t_[A-Z]+$' \
+   cd <checkout of the sign-off record run> && python3 scripts/drc_seeds.py -j 14 --row-cells '_ASAP7_75t_[A-Z]+$' \
      --level riu_slice=signoff/riu_slice.toml --level riu=signoff/riu.toml \
      --run riu_slice:0=build/signoff/riu_slice --run riu_slice:11=build/drc_seeds/riu_slice_11 ... \
      --run riu:0=build/signoff/riu --run riu:21=build/drc_seeds/riu_21 ... --table summary.md
@@ -356,29 +364,69 @@ edfcccf) with ``--row-cells``:
    | riu_slice | 25 | 47 of 234 | 0 | 16905: GATE.S.1 11, LIG.LISD.S.7 420, LIG.S.4-5 1755, M1.S.2 1810, M4.S.3 5, M4.S.4 1, M4.S.5 700, M5.S.5 124, V0.S.1 115, V2.M3.AUX.2 2598, V4.M5.AUX.2 5538, V5.M6.AUX.2 3828 | pass |
    | riu_slice | 26 | 47 of 234 | 0 | 16217: GATE.S.1 11, LIG.LISD.S.7 260, LIG.S.4-5 1753, M1.S.2 1793, M4.S.3 12, M4.S.4 4, M4.S.5 674, M5.S.5 116, V0.S.1 78, V2.M3.AUX.2 2505, V4.M5.AUX.2 5440, V5.M6.AUX.2 3571 | pass |
    | riu_slice | 27 | 47 of 234 | 0 | 17545: LIG.LISD.S.7 372, LIG.S.4-5 1996, M1.S.2 2048, M4.S.3 7, M4.S.4 3, M4.S.5 775, M5.S.5 100, V0.S.1 110, V2.M3.AUX.2 2731, V4.M5.AUX.2 5631, V5.M6.AUX.2 3772 | pass |
+   | riu_slice | 28 | 47 of 234 | 0 | 17199: LIG.LISD.S.7 260, LIG.S.4-5 1942, M1.S.2 2008, M4.S.3 15, M4.S.4 3, M4.S.5 826, M5.S.5 96, V0.S.1 78, V2.M3.AUX.2 2680, V4.M5.AUX.2 5520, V5.M6.AUX.2 3771 | pass |
+   | riu_slice | 29 | 47 of 234 | 0 | 15619: LIG.LISD.S.7 380, LIG.S.4-5 1685, M1.S.2 1732, M4.S.3 12, M4.S.4 4, M4.S.5 588, M5.S.5 90, V0.S.1 98, V2.M3.AUX.2 2431, V4.M5.AUX.2 5259, V5.M6.AUX.2 3340 | pass |
+   | riu_slice | 30 | 47 of 234 | 0 | 18169: GATE.S.1 11, LIG.LISD.S.7 316, LIG.S.4-5 2056, M1.S.2 2066, M4.S.3 10, M4.S.4 4, M4.S.5 806, M5.S.5 104, V0.S.1 87, V2.M3.AUX.2 2860, V4.M5.AUX.2 5832, V5.M6.AUX.2 4017 | pass |
+   | riu_slice | 31 | 47 of 234 | 0 | 16712: GATE.S.1 11, LIG.LISD.S.7 174, LIG.S.4-5 1875, M1.S.2 1921, M4.S.3 16, M4.S.4 2, M4.S.5 856, M5.S.5 112, V0.S.1 64, V2.M3.AUX.2 2572, V4.M5.AUX.2 5233, V5.M6.AUX.2 3876 | pass |
+   | riu_slice | 32 | 47 of 234 | 0 | 17516: GATE.S.1 11, LIG.LISD.S.7 116, LIG.S.4-5 1948, M1.S.2 2011, M4.S.3 12, M4.S.4 4, M4.S.5 804, M5.S.5 134, V0.S.1 41, V2.M3.AUX.2 2700, V4.M5.AUX.2 5588, V5.M6.AUX.2 4147 | pass |
+   | riu_slice | 33 | 47 of 234 | 0 | 17751: GATE.S.1 11, LIG.LISD.S.7 430, LIG.S.4-5 1922, M1.S.2 1978, M4.S.3 10, M4.S.4 4, M4.S.5 744, M5.S.5 126, V0.S.1 126, V2.M3.AUX.2 2695, V4.M5.AUX.2 5704, V5.M6.AUX.2 4001 | pass |
+   | riu_slice | 34 | 47 of 234 | 0 | 16654: GATE.S.1 11, LIG.LISD.S.7 326, LIG.S.4-5 1707, M1.S.2 1748, M4.S.3 14, M4.S.4 2, M4.S.5 763, M5.S.5 122, V0.S.1 84, V2.M3.AUX.2 2591, V4.M5.AUX.2 5401, V5.M6.AUX.2 3885 | pass |
+   | riu_slice | 35 | 47 of 234 | 0 | 16123: GATE.S.1 11, LIG.LISD.S.7 370, LIG.S.4-5 1747, M1.S.2 1794, M4.S.3 8, M4.S.4 4, M4.S.5 684, M5.S.5 96, V0.S.1 102, V2.M3.AUX.2 2437, V4.M5.AUX.2 5435, V5.M6.AUX.2 3435 | pass |
+   | riu_slice | 36 | 47 of 234 | 0 | 18078: GATE.S.1 11, LIG.LISD.S.7 528, LIG.S.4-5 2026, M1.S.2 2075, M4.S.3 11, M4.S.4 3, M4.S.5 780, M5.S.5 112, V0.S.1 154, V2.M3.AUX.2 2793, V4.M5.AUX.2 5592, V5.M6.AUX.2 3993 | pass |
+   | riu_slice | 37 | 47 of 234 | 0 | 16863: LIG.LISD.S.7 424, LIG.S.4-5 1932, M1.S.2 2000, M4.S.3 10, M4.S.4 4, M4.S.5 685, M5.S.5 82, V0.S.1 116, V2.M3.AUX.2 2571, V4.M5.AUX.2 5550, V5.M6.AUX.2 3489 | pass |
+   | riu_slice | 38 | 47 of 234 | 0 | 17349: GATE.S.1 11, LIG.LISD.S.7 162, LIG.S.4-5 1942, M1.S.2 2020, M4.S.3 3, M4.S.4 1, M4.S.5 738, M5.S.5 120, V0.S.1 51, V2.M3.AUX.2 2698, V4.M5.AUX.2 5770, V5.M6.AUX.2 3833 | pass |
+   | riu_slice | 39 | 47 of 234 | 0 | 16385: GATE.S.1 11, LIG.LISD.S.7 524, LIG.S.4-5 1784, M1.S.2 1837, M4.S.3 13, M4.S.4 3, M4.S.5 696, M5.S.5 96, V0.S.1 142, V2.M3.AUX.2 2427, V4.M5.AUX.2 5278, V5.M6.AUX.2 3574 | pass |
+   | riu_slice | 40 | 47 of 234 | 0 | 16593: GATE.S.1 11, LIG.LISD.S.7 460, LIG.S.4-5 1809, M1.S.2 1872, M4.S.3 8, M4.S.4 2, M4.S.5 623, M5.S.5 84, V0.S.1 127, V2.M3.AUX.2 2619, V4.M5.AUX.2 5658, V5.M6.AUX.2 3320 | pass |
+   | riu_slice | 41 | 47 of 234 | 0 | 16639: GATE.S.1 11, LIG.LISD.S.7 56, LIG.S.4-5 1952, M1.S.2 2020, M4.S.3 14, M4.S.4 4, M4.S.5 724, M5.S.5 106, V0.S.1 28, V2.M3.AUX.2 2643, V4.M5.AUX.2 5407, V5.M6.AUX.2 3674 | pass |
+   | riu_slice | 61 | 47 of 234 | 0 | 16900: LIG.LISD.S.7 438, LIG.S.4-5 1899, M1.S.2 1949, M4.S.3 15, M4.S.4 5, M4.S.5 710, M5.S.5 104, V0.S.1 123, V2.M3.AUX.2 2640, V4.M5.AUX.2 5354, V5.M6.AUX.2 3663 | pass |
+   | riu_slice | 62 | 47 of 234 | 0 | 16371: GATE.S.1 11, LIG.LISD.S.7 112, LIG.S.4-5 2032, M1.S.2 2069, M4.S.3 16, M4.S.4 4, M4.S.5 674, M5.S.5 98, V0.S.1 35, V2.M3.AUX.2 2592, V4.M5.AUX.2 5329, V5.M6.AUX.2 3399 | pass |
+   | riu_slice | 63 | 47 of 234 | 0 | 16586: LIG.LISD.S.7 524, LIG.S.4-5 1876, M1.S.2 1915, M4.S.3 9, M4.S.4 3, M4.S.5 644, M5.S.5 100, V0.S.1 138, V2.M3.AUX.2 2542, V4.M5.AUX.2 5300, V5.M6.AUX.2 3535 | pass |
+   | riu_slice | 64 | 47 of 234 | 0 | 16070: GATE.S.1 11, LIG.LISD.S.7 304, LIG.S.4-5 1606, M1.S.2 1645, M4.S.3 12, M4.S.4 4, M4.S.5 698, M5.S.5 118, V0.S.1 92, V2.M3.AUX.2 2567, V4.M5.AUX.2 5506, V5.M6.AUX.2 3507 | pass |
+   | riu_slice | 101 | 47 of 234 | 0 | 16821: GATE.S.1 11, LIG.LISD.S.7 260, LIG.S.4-5 1922, M1.S.2 1983, M4.S.3 14, M4.S.4 2, M4.S.5 733, M5.S.5 106, V0.S.1 77, V2.M3.AUX.2 2563, V4.M5.AUX.2 5320, V5.M6.AUX.2 3830 | pass |
+   | riu_slice | 102 | 47 of 234 | 0 | 18406: LIG.LISD.S.7 728, LIG.S.4-5 1941, M1.S.2 1991, M4.S.3 11, M4.S.4 3, M4.S.5 794, M5.S.5 106, V0.S.1 194, V2.M3.AUX.2 2829, V4.M5.AUX.2 5768, V5.M6.AUX.2 4041 | pass |
+   | riu_slice | 103 | 47 of 234 | 0 | 16123: LIG.LISD.S.7 180, LIG.S.4-5 1763, M1.S.2 1834, M4.S.3 16, M4.S.4 4, M4.S.5 745, M5.S.5 94, V0.S.1 55, V2.M3.AUX.2 2547, V4.M5.AUX.2 5415, V5.M6.AUX.2 3470 | pass |
+   | riu_slice | 104 | 47 of 234 | 0 | 17352: GATE.S.1 11, LIG.LISD.S.7 484, LIG.S.4-5 1989, M1.S.2 2064, M4.S.3 13, M4.S.4 5, M4.S.5 710, M5.S.5 98, V0.S.1 135, V2.M3.AUX.2 2594, V4.M5.AUX.2 5330, V5.M6.AUX.2 3919 | pass |
+   | riu_slice | 141 | 47 of 234 | 0 | 17487: GATE.S.1 11, LIG.LISD.S.7 706, LIG.S.4-5 1867, M1.S.2 1887, M4.S.3 9, M4.S.4 5, M4.S.5 666, M5.S.5 94, V0.S.1 190, V2.M3.AUX.2 2823, V4.M5.AUX.2 5788, V5.M6.AUX.2 3441 | pass |
+   | riu_slice | 142 | 47 of 234 | 0 | 15759: LIG.LISD.S.7 258, LIG.S.4-5 1716, M1.S.2 1797, M4.S.3 12, M4.S.4 2, M4.S.5 675, M5.S.5 96, V0.S.1 83, V2.M3.AUX.2 2526, V4.M5.AUX.2 5298, V5.M6.AUX.2 3296 | pass |
+   | riu_slice | 181 | 47 of 234 | 0 | 16282: GATE.S.1 11, LIG.LISD.S.7 44, LIG.S.4-5 1973, M1.S.2 2018, M4.S.3 9, M4.S.4 3, M4.S.5 743, M5.S.5 98, V0.S.1 31, V2.M3.AUX.2 2459, V4.M5.AUX.2 5232, V5.M6.AUX.2 3661 | pass |
+   | riu_slice | 182 | 47 of 234 | 0 | 18078: LIG.LISD.S.7 476, LIG.S.4-5 1940, M1.S.2 1982, M4.S.3 14, M4.S.4 2, M4.S.5 852, M5.S.5 126, V0.S.1 139, V2.M3.AUX.2 2795, V4.M5.AUX.2 5700, V5.M6.AUX.2 4052 | pass |
    | riu | 0 | 389 of 1944 (30 off the die) | 0 | 304479: GATE.S.1 286, LIG.LISD.S.7 583, LIG.S.4-5 6331, M1.S.2 6965, M4.S.3 42, M4.S.4 20, M4.S.5 2440, M5.S.5 1046, V0.S.1 159, V1.S.4 2, V2.M3.AUX.2 16644, V4.M5.AUX.2 39343, V5.M6.AUX.2 23863, V6.M7.AUX.2 33519, V7.M8.AUX.2 173236 | pass |
    | riu | 21 | 389 of 1944 (28 off the die) | 0 | 301240: GATE.S.1 319, LIG.LISD.S.7 442, LIG.S.4-5 6026, M1.S.2 6592, M4.S.3 48, M4.S.4 20, M4.S.5 2464, M5.S.5 970, V0.S.1 129, V1.S.4 2, V2.M3.AUX.2 16014, V4.M5.AUX.2 38677, V5.M6.AUX.2 23144, V6.M7.AUX.2 32932, V7.M8.AUX.2 173461 | pass |
    | riu | 22 | 389 of 1944 (43 off the die) | 0 | 299712: GATE.S.1 297, LIG.LISD.S.7 791, LIG.S.4-5 7222, M1.S.2 7840, M4.S.3 41, M4.S.4 17, M4.S.5 2786, M5.S.5 1028, V0.S.1 224, V1.S.4 4, V2.M3.AUX.2 16253, V4.M5.AUX.2 38119, V5.M6.AUX.2 24542, V6.M7.AUX.2 32577, V7.M8.AUX.2 167971 | pass |
    | riu | 23 | 389 of 1944 (29 off the die) | 0 | 304921: GATE.S.1 341, LIG.LISD.S.7 234, LIG.S.4-5 6532, M1.S.2 7060, M4.S.3 42, M4.S.4 16, M4.S.5 2476, M5.S.5 1034, V0.S.1 74, V1.S.4 4, V2.M3.AUX.2 16790, V4.M5.AUX.2 39651, V5.M6.AUX.2 23814, V6.M7.AUX.2 33040, V7.M8.AUX.2 173813 | pass |
-   
+   | riu | 24 | 389 of 1944 (45 off the die) | 0 | 293273: GATE.S.1 319, LIG.LISD.S.7 1102, LIG.S.4-5 6354, M1.S.2 6924, M4.S.3 51, M4.S.4 21, M4.S.5 2396, M5.S.5 1010, V0.S.1 292, V1.S.4 4, V2.M3.AUX.2 16133, V4.M5.AUX.2 38037, V5.M6.AUX.2 23487, V6.M7.AUX.2 31459, V7.M8.AUX.2 165684 | pass |
+   | riu | 25 | 389 of 1944 (30 off the die) | 0 | 300220: GATE.S.1 330, LIG.LISD.S.7 194, LIG.S.4-5 6523, M1.S.2 7132, M4.S.3 49, M4.S.4 21, M4.S.5 2605, M5.S.5 1062, V0.S.1 74, V1.S.4 4, V2.M3.AUX.2 15905, V4.M5.AUX.2 38756, V5.M6.AUX.2 24637, V6.M7.AUX.2 32638, V7.M8.AUX.2 170290 | pass |
+   | riu | 26 | 389 of 1944 (31 off the die) | 0 | 302550: GATE.S.1 286, LIG.LISD.S.7 560, LIG.S.4-5 6689, M1.S.2 7302, M4.S.3 52, M4.S.4 22, M4.S.5 2600, M5.S.5 1065, V0.S.1 169, V1.S.4 4, V2.M3.AUX.2 16363, V4.M5.AUX.2 38598, V5.M6.AUX.2 23674, V6.M7.AUX.2 32667, V7.M8.AUX.2 172499 | pass |
+   | riu | 27 | 389 of 1944 (37 off the die) | 0 | 297442: GATE.S.1 319, LIG.LISD.S.7 114, LIG.S.4-5 6281, M1.S.2 6826, M4.S.3 42, M4.S.4 18, M4.S.5 2470, M5.S.5 985, V0.S.1 52, V1.S.4 4, V2.M3.AUX.2 16871, V4.M5.AUX.2 38773, V5.M6.AUX.2 23313, V6.M7.AUX.2 32461, V7.M8.AUX.2 168913 | pass |
+   | riu | 28 | 389 of 1944 (23 off the die) | 0 | 310347: GATE.S.1 330, LIG.LISD.S.7 621, LIG.S.4-5 6114, M1.S.2 6719, M4.S.3 44, M4.S.4 18, M4.S.5 2479, M5.S.5 1104, V0.S.1 183, V1.S.4 4, V2.M3.AUX.2 16086, V4.M5.AUX.2 39311, V5.M6.AUX.2 24387, V6.M7.AUX.2 34073, V7.M8.AUX.2 178874 | pass |
+   | riu | 29 | 389 of 1944 (29 off the die) | 0 | 305924: GATE.S.1 319, LIG.LISD.S.7 826, LIG.S.4-5 6372, M1.S.2 6907, M4.S.3 44, M4.S.4 18, M4.S.5 2411, M5.S.5 1065, V0.S.1 229, V1.S.4 4, V2.M3.AUX.2 16380, V4.M5.AUX.2 39410, V5.M6.AUX.2 23953, V6.M7.AUX.2 33256, V7.M8.AUX.2 174730 | pass |
+   | riu | 30 | 389 of 1944 (32 off the die) | 0 | 303735: GATE.S.1 319, LIG.LISD.S.7 566, LIG.S.4-5 6314, M1.S.2 6896, M4.S.3 40, M4.S.4 20, M4.S.5 2453, M5.S.5 985, V0.S.1 165, V1.S.4 4, V2.M3.AUX.2 16284, V4.M5.AUX.2 39465, V5.M6.AUX.2 23998, V6.M7.AUX.2 33302, V7.M8.AUX.2 172924 | pass |
+
    | level | runs | windows on the die in the union | share of the die's area |
    |---|---|---|---|
-   | riu_slice | 0, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 23, 24, 25, 26, 27 | 143 of 234 | 61.1% |
-   | riu | 0, 21, 22, 23 | 763 of 1608 | 47.4% |
-   
+   | riu_slice | 0, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32, 33, 34, 35, 36, 37, 38, 39, 40, 41, 61, 62, 63, 64, 101, 102, 103, 104, 141, 142, 181, 182 | 180 of 234 | 76.9% |
+   | riu | 0, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30 | 1221 of 1608 | 75.9% |
+
    | level | windows at least half in rows of cells: in the union | the other windows (macros, channels): in the union |
    |---|---|---|
-   | riu_slice | 111 of 134 | 32 of 100 |
-   | riu | 477 of 933 | 286 of 675 |
+   | riu_slice | 124 of 134 | 56 of 100 |
+   | riu | 732 of 933 | 489 of 675 |
 
 No draw judged a marker; every marker lies in a rule that stock blocks break too. Together the draws cover
-61.1% (143 of 234) of the slice's windows and 47.4% (763 of 1,608) of the top's, short of the 75% that the review of release 1.0
-asked for (review V6 stays open). Further draws add few windows, since the draws favour windows full of
-cells: the slice's sixteen draws reached 111 of the 134 windows that lie at least half in rows of cells (83%) but 32 of the 100 others, over the memories (which have no layout here) and channels, and the last five draws added 12 windows in all; the top's four draws reached 477 of its 933 windows in rows of cells and 286 of the 675 others, adding 167, 123 and 114 windows. The windows that no draw reached were not checked.
+76.9% (180 of 234) of the slice's windows in 42 draws and 75.9% (1,221 of 1,608) of the top's in 11 draws,
+at least the 75% that the review of release 1.0 asked for (review V6). The windows that no draw reached
+were not checked: 54 of the slice's, 44 of them less than half in rows of cells (over the memories, which
+have no layout here, and the channels), and 387 of the top's, 186 of them less than half in rows of
+cells. The draws favour windows full of cells, so each adds fewer new windows than the last. In the order
+of the table, the draws added these windows to the union:
 
-Four more draws of the top (seeds 24 to 27) and two of the slice (seeds 28 and 29) were started and stopped
-unfinished at 04:53 UTC, so that this release could land; they count for nothing. A draw of the top took
-about two hours on two cores beside the sign-off and release runs, one of the slice 12 to 40 minutes.
+- slice: 47, 26, 13, 10, 7, 5, 6, 3, 2, 8, 4, 3, 2, 3, 3, 1, 1, 5, 1, 0, 1, 3, 2, 1, 0, 3, 3, 4, 4, 0, 2, 0,
+  0, 2, 1, 1, 1, 0, 0, 2, 0, 0;
+- top: 359, 167, 123, 114, 86, 78, 73, 74, 54, 49, 44.
+
+Before the second set, four draws of the top (seeds 24 to 27) and two of the slice (seeds 28 and 29) had
+been started and stopped unfinished at 04:53 UTC, so that this release could land. They counted for
+nothing; the second set ran those seeds again from an empty folder.
 
 The sign-off record
 -------------------
@@ -392,7 +440,8 @@ commit. The release run's figures were compared with that record at both levels.
 What was not run
 ----------------
 
-- DRC over the whole die: each draw checks a fifth of the windows (DRC coverage, above).
+- DRC over the whole die: each draw checks a fifth of the windows, and all draws together left 23.1% of
+  the slice's windows and 24.1% of the top's unchecked (DRC coverage, above).
 - ``make views-selftest`` on this run's bundle; ``make gds-selftest`` ran on the release-1.0 bundle.
 - ``make model`` (no change to the Murphi models or the rules they check).
 - The capacitance and slew check of the slice's output nets in the flat session at SS and TT.
