@@ -335,8 +335,9 @@ runs and left the coverage short, at 61.1% of the slice's windows and 47.4% of t
 after release 1.0.1 had landed, on 2026-12-26 from 05:31 to 08:30 UTC, on the idle machine: top draws 24 to
 29 three side by side with four jobs each (56 to 65 minutes a draw by the ``drc`` check's own time) and
 30 with six (36 minutes), and slice draws 28 to 41, 61 to 64, 101 to 104, 141, 142, 181 and 182, one to
-five side by side with three jobs each (11 to 16 minutes a draw). Every draw that was started in the second set finished and counts;
-the seeds were chosen before their runs, and no draw was left out. The table was written by
+five side by side with three jobs each (11 to 16 minutes a draw). Every draw started in the second set
+finished, and every one is in the table. The draws stopped once both levels had passed 75%: one queued
+top draw (seed 31) and the slice's further queued seeds were not started. The table was written by
 ``scripts/drc_seeds.py`` (commit edfcccf, unchanged since) with ``--row-cells``, in 4 min 35 s:
 
 .. code-block:: text
@@ -417,7 +418,7 @@ No draw judged a marker; every marker lies in a rule that stock blocks break too
 at least the 75% that the review of release 1.0 asked for (review V6). The windows that no draw reached
 were not checked: 54 of the slice's, 44 of them less than half in rows of cells (over the memories, which
 have no layout here, and the channels), and 387 of the top's, 186 of them less than half in rows of
-cells. The draws favour windows full of cells, so each adds fewer new windows than the last. In the order
+cells. The draws favour windows full of cells, so later draws add fewer new windows. In the order
 of the table, the draws added these windows to the union:
 
 - slice: 47, 26, 13, 10, 7, 5, 6, 3, 2, 8, 4, 3, 2, 3, 3, 1, 1, 5, 1, 0, 1, 3, 2, 1, 0, 3, 3, 4, 4, 0, 2, 0,
