@@ -144,6 +144,11 @@ slice-broken-selftest` shows each check fail on a one-line broken copy of the RT
   it must; it has no step that splits such a net.
 - The router's own extraction differs from sign-off's, so the ECO stage, the models, the hand-off SPEF and
   flat timing all extract with OpenROAD ([tools/README.rst](tools/README.rst)).
+- The router's timer, which repair, the ECO stage, flat timing and the model comparison run in, counts a
+  port budget from the other side of its reference register's arrival window than OpenSTA, which sign-off
+  runs: on the three tightest outputs it reads setup 18 to 35 ps and hold 18 to 56 ps tighter
+  ([budget-timers](runs/budget-timers.rst)). A tile that times the block in another timer sees other
+  port slacks; the integration notes, Port budgets, say so.
 
 ### Hand-off bundle
 
