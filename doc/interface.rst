@@ -337,7 +337,8 @@ Registers are 32-bit words on ``haddr[11:0]``. Bits not listed read 0 and ignore
      - ``THROTTLE_MASK``
      - RW
      - 0
-     - [0] ``MASK``: 1 = the alarm does not raise ``throttle``
+     - [0] ``MASK``: 1 = the alarm does not raise ``throttle``, [15:8] ``HOLD``: cycles that ``throttle`` stays
+       high after the alarm falls (release 1.1 and later)
    * - 0x030
      - ``IRQ_ENABLE``
      - RW
@@ -382,7 +383,10 @@ Fields
    * - ``SENSOR_CODE``
      - The sensor's ``code[7:0]``, sampled every ``clk`` cycle.
    * - ``MASK``
-     - Holds ``throttle`` low while 1.
+     - Holds ``throttle`` low while 1, and ends a running hold.
+   * - ``HOLD``
+     - ``clk`` cycles that ``throttle`` stays high after the alarm falls (see Sensor and throttle). 0 gives the
+       behaviour of release 1.0.1. The field exists from release 1.1, and reads 0 and ignores writes before.
 
 Bus responses
 ~~~~~~~~~~~~~
@@ -430,7 +434,8 @@ Transfers between the clocks
 While neither reset is asserted:
 
 - A ``START`` is accepted or refused within 32 ``clk`` cycles after the data phase of its ``CTRL`` write.
-- ``SENSOR_CTRL`` and ``THROTTLE_MASK`` travel together as one value to the sensor pins and the mask stage.
+- ``SENSOR_CTRL`` and ``THROTTLE_MASK`` (``MASK`` and ``HOLD``) travel together as one value to the sensor
+  pins and the mask stage.
   Values arrive in the order written, each whole. A value that is followed by another write before its own
   transfer has begun may be skipped, and the last value written arrives within 32 ``clk`` cycles after the
   data phase of its write.
@@ -466,11 +471,56 @@ Sensor and throttle
 The sensor's ``enable`` and ``trim`` pins follow ``SENSOR_CTRL``. Its ``alarm`` and ``code`` outputs change
 300 ps after a ``clk`` edge. If ``alarm`` rises after edge ``n``, the capture flop takes it at edge ``n + 1``,
 the mask stage at edge ``n + 2`` (with the core's copy of ``MASK`` at that edge), and ``throttle`` rises after
-edge ``n + 3``. It falls the same way, 3 cycles after ``alarm`` falls. The bench reports this delay as
-``alarm_cycles``, whose limit is 3.
+edge ``n + 3``. With ``HOLD = 0`` it falls the same way, 3 cycles after ``alarm`` falls. The bench reports
+this delay, rise and fall at ``HOLD = 0``, as ``alarm_cycles``, whose limit is 3.
 
 ``throttle`` and the alarm path are reset only by the core control reset (from ``hresetn``). A core data
 reset leaves them working.
+
+Throttle hold
+~~~~~~~~~~~~~
+
+From release 1.1, ``throttle`` stays high for ``HOLD`` further cycles after the alarm falls, so that an alarm
+that hovers at its threshold does not toggle it every few cycles. If ``alarm`` falls after edge ``n``, the
+mask stage takes the fall at edge ``n + 2`` and ``throttle`` falls after edge ``n + 3 + HOLD``. The hold
+uses the ``HOLD`` that the core's copy holds at edge ``n + 2``, that is, the value that the copy took at edge
+``n + 1`` or before. A settings transfer that changes the copy at edge ``n + 2`` or later applies from the
+next fall. The bench reports the fall delay at ``HOLD = 255`` as ``throttle_release_cycles``, which must be
+258. The rise is unchanged at 3 cycles.
+
+The table gives the outcome in each case. ``n`` is the edge after which ``alarm`` falls, and ``m`` the edge at
+which the core's copy of the settings changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``throttle``
+   * - ``HOLD = 0``
+     - Cycle for cycle as release 1.0.1, at every port.
+   * - ``alarm`` rises again after edge ``r``, with ``n < r <= n + HOLD``
+     - Stays high without a gap. The hold starts again from the next fall.
+   * - ``alarm`` rises again after edge ``r``, with ``r > n + HOLD``
+     - Low after edges ``n + 3 + HOLD`` to ``r + 2``, high again after edge ``r + 3``. With ``r = n + HOLD + 1``
+       it is low for exactly one cycle.
+   * - ``MASK`` set during a hold (copy changes at edge ``m``)
+     - Low after edge ``m + 2`` at the latest, as for a high alarm. The running hold ends.
+   * - ``MASK`` cleared after a hold that it ended
+     - Rises only for an alarm that is high, 3 cycles after the mask stage sees it unmasked. The ended hold does
+       not resume.
+   * - ``HOLD`` written during a hold
+     - The running hold keeps its count. The new value applies from the next fall whose edge ``n + 2`` comes
+       after the copy changed.
+   * - core control reset (from ``hresetn``) during a hold
+     - Low from the first ``clk`` edge at which the reset is asserted inside, and the hold ends. ``HOLD`` and
+       ``MASK`` read 0 after the fabric reset.
+   * - core data reset (``rst_n``) during a hold
+     - No effect: the hold runs to its end.
+   * - scan shift (``test_mode`` and ``scan_en`` high)
+     - Not defined. Only functional mode is specified.
+
+``HOLD`` reads back from the fabric register, like ``MASK``: a read right after a write returns the new
+value, whether or not it has reached the core.
 
 Capacity errors
 ---------------

@@ -840,3 +840,65 @@ Depths of 10 to 16 hold 3.5 keys a cycle, and no depth reaches 25,000 cells. We 
 nearest the estimate that holds the rate with the most margin. The top's credit counters start from their
 own constant of 16, because the top never overrides the slice's parameter, so a change of depth must change
 both.
+
+Release 1.1: throttle hold ECO
+------------------------------
+
+The tile's power manager asks that ``throttle`` stay high for a programmable time after the alarm falls, so
+that an alarm that hovers at its threshold does not toggle it every few cycles. ``THROTTLE_MASK`` gains
+``HOLD`` in bits [15:8] (Gregale-RIU interface specification, Throttle hold). The change is made as a
+functional ECO on the routed top of release 1.0.1. The slices are not touched, and ``rtl/``, ``tb/`` and
+the layout scripts stay at release 1.0.1, so that make still rebuilds the database that the ECO starts from.
+
+Logic
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - flops
+   * - register bank (``hclk``)
+     - ``throttle_hold[7:0]``, reset by ``hresetn``, written with ``MASK`` from ``hwdata[15:8]``, read back
+       in ``hrdata[15:8]``
+     - 8
+   * - settings handshake
+     - held word from 8 to 16 bits (``held_data[15:8]``), loaded like the other 8
+     - 8
+   * - sensor interface (``clk``)
+     - core copy ``throttle_hold[7:0]``, reset by the core control reset, loaded with the other settings
+     - 8
+   * - mask stage (``clk``)
+     - ``hold_count[7:0]``: cleared by ``MASK``, loaded from the copy while the mask stage is high, then
+       counted down to 0; ``throttle`` takes ``alarm_unmasked || (hold_count != 0 && !MASK)``
+     - 8
+
+The count is loaded at every edge at which the mask stage is high, so its last load is at the edge at which
+the mask stage takes the alarm's fall (edge ``n + 2``), with the copy's value from edge ``n + 1``. It then
+reaches 0 after ``HOLD`` edges, and ``throttle`` falls one edge later than at ``HOLD = 0`` for each count.
+``MASK`` clears the count before the load and gates it out of ``throttle``, so it ends a hold. With
+``HOLD = 0`` the count stays 0 and ``throttle`` is the mask stage delayed by one cycle, as before. The
+estimate is 32 flops and 60 to 100 gates: the write and read-back multiplexers of ``HOLD``, the held word's
+enables, the copy's enables and reset, and the counter's decrement, zero test and load.
+
+ECO flow
+~~~~~~~~
+
+- The RTL and bench change are patches in ``eco/``, which make applies to copies of ``rtl/`` and ``tb/`` in
+  the build folder. The patched RTL is synthesized like the top, as the reference of sign-off's
+  equivalence.
+- The ECO stage reads the release-1.0.1 routed top and edits its netlist by query. Each new cell is placed
+  on free sites near the logic that it joins: the fabric flops by the register bank's ``THROTTLE_MASK`` flop
+  and the held word, the core flops by the mask stage and the ``throttle`` flop. Fill and decap are removed
+  only under the new cells, and no existing cell moves.
+- New flops are scan flops (``SDFH``), stitched into the chain of their own clock next to the nearest flop
+  of that chain: chain 8 for ``hclk``, a core chain for ``clk``. Each takes its clock from the nearest leaf
+  net of its clock whose driver leads back to the clock port through buffers and inverters only, since the
+  patched RTL puts none of them behind a clock gate (review T4).
+- Only the new and changed nets are routed again, and fill and decap then go back into the gaps. Timing is
+  repaired on the new cells only, by size or by buffers on free sites.
+- ``signoff/riu_eco1.toml`` follows the top's configuration, with the same limits, a ``[frozen]`` table that
+  keeps ports, pins, pin order, outline and placement against the release-1.0.1 routed top with no
+  exception, and its own targets: no cell moved, at most 300 cells added and ``throttle_release_cycles`` at
+  258.
