@@ -12,6 +12,7 @@ help:
 include tools/tools.mk
 include flow/riu_slice/slice.mk
 include flow/riu/top.mk
+include flow/riu_eco1/eco1.mk
 include model/model.mk
 include scripts/checks.mk
 include tools/equivalence.mk
