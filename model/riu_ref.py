@@ -1234,6 +1234,113 @@ def cycle_summary(rows, column):
     }
 
 
+# THROTTLE
+# The alarm path, one clk edge at a time. Element k of every list is the value after edge k: the
+# capture flop's alarm, the core's copies of MASK and HOLD, and the core control reset asserted
+# inside at that edge. The reset also clears the capture flop and both copies, so the caller gives
+# them as 0 in its cycles. With HOLD 0 this is the path of release 1.0.1.
+THROTTLE_OPEN = 2   # a level that the interface leaves free
+
+
+@dataclass
+class ThrottleState:
+    captured: int = 0
+    unmasked: int = 0     # mask stage
+    count: int = 0        # hold cycles left
+    mask: int = 0
+    hold: int = 0
+    mask_rose: int = 0    # the copy of MASK rose at this edge
+
+
+def throttle_step(last, captured, mask, hold, reset=0):
+    """The state after the next edge and the level of throttle after it (0, 1 or THROTTLE_OPEN)."""
+    if reset:
+        return ThrottleState(), 0
+    level = int(bool(last.unmasked or (last.count and not last.mask)))
+    # MASK that reaches the copy during a hold drops throttle two edges later at the latest, as for
+    # a high alarm, so the edge right after the copy changed may still show the hold
+    if last.mask_rose and last.count and not last.unmasked:
+        level = THROTTLE_OPEN
+    if last.mask:
+        count = 0
+    elif last.unmasked:
+        count = last.hold
+    else:
+        count = max(last.count - 1, 0)
+    state = ThrottleState(captured=int(bool(captured)), unmasked=int(bool(last.captured and not last.mask)),
+                          count=count, mask=int(bool(mask)), hold=hold & 0xFF,
+                          mask_rose=int(bool(mask and not last.mask)))
+    return state, level
+
+
+def throttle_levels(captured, mask, hold, reset=None):
+    """throttle after each edge, from the per-edge lists; the state before the first edge is the reset one."""
+    reset = reset or [0] * len(captured)
+    state = ThrottleState()
+    levels = []
+    for values in zip(captured, mask, hold, reset):
+        state, level = throttle_step(state, *values)
+        levels.append(level)
+    return levels
+
+
+def alarm_captured(alarm):
+    """The capture flop's alarm from the sensor's alarm output after each edge."""
+    return [0] + list(alarm[:-1])
+
+
+def throttle_stimulus(seed, cycles):
+    """Random per-edge inputs that meet every case of the hold: alarms short and long, returns during
+    and just after a hold, MASK and HOLD changing at any point, and control resets."""
+    rng = random.Random(seed)
+    alarm = []
+    mask = []
+    hold = []
+    reset = []
+    level = 0
+    left = 0
+    mask_copy = 0
+    hold_copy = 0
+    reset_left = 0
+    for _ in range(cycles):
+        if left == 0:
+            level ^= 1
+            if level:
+                left = rng.choice([1, 1, 2, 3, rng.randrange(4, 40)])
+            else:
+                left = rng.choice([1, 2, hold_copy, hold_copy + 1, hold_copy + 2, rng.randrange(1, 80)]) or 1
+        left -= 1
+        if rng.randrange(60) == 0:
+            hold_copy = rng.choice([0, 1, 2, 3, 4, 5, rng.randrange(256), 255])
+        if rng.randrange(150) == 0:
+            mask_copy ^= 1
+        if reset_left == 0 and rng.randrange(700) == 0:
+            reset_left = rng.randrange(1, 12)
+        if reset_left:
+            reset_left -= 1
+            mask_copy = 0
+            hold_copy = 0
+        alarm.append(level)
+        mask.append(mask_copy)
+        hold.append(hold_copy)
+        reset.append(int(reset_left > 0))
+    captured = alarm_captured(alarm)
+    captured = [0 if cleared else value for value, cleared in zip(captured, reset)]
+    return captured, mask, hold, reset
+
+
+def write_throttle_trace(directory, seed, cycles, command):
+    """throttle.hex for $readmemh, one edge a line: reset, captured alarm, MASK, HOLD, then the level
+    in bits 1:0 (2 is free)."""
+    captured, mask, hold, reset = throttle_stimulus(seed, cycles)
+    levels = throttle_levels(captured, mask, hold, reset)
+    words = [(cleared << 12) | (alarm << 11) | (masked << 10) | (held << 2) | level
+             for cleared, alarm, masked, held, level in zip(reset, captured, mask, hold, levels)]
+    os.makedirs(directory, exist_ok=True)
+    write_hex(os.path.join(directory, "throttle.hex"), words, 4, command)
+    return levels
+
+
 # COMMAND LINE
 
 def main(argv=None):
@@ -1267,6 +1374,8 @@ def main(argv=None):
     parser.add_argument("--jobs", type=int, default=1, help="processes for --cycle-monte-carlo")
     parser.add_argument("--rows", help="file for the rows of --cycle-monte-carlo, one batch a line")
     parser.add_argument("--rows-in", nargs="+", help="summarize rows files of runs in parts as one run")
+    parser.add_argument("--throttle-trace", type=int, metavar="CYCLES",
+                        help="write throttle.hex to --out: random alarm, MASK, HOLD and resets with throttle")
     args = parser.parse_args(argv)
     command = "python3 model/riu_ref.py " + " ".join(sys.argv[1:] if argv is None else argv)
     global RELABEL_FOUND_STALL
@@ -1339,6 +1448,14 @@ def main(argv=None):
         worst = max(rows, key=lambda row: row[2] - row[1])
         print(f"batches that the stall slows: {sum(1 for gain in gains if gain)}, by up to {max(gains)} cycles"
               f" (seed {worst[0]}: {worst[2]} against {worst[1]})")
+        return 0
+
+    if args.throttle_trace:
+        if not args.out:
+            raise SystemExit("--throttle-trace needs --out")
+        levels = write_throttle_trace(args.out, args.seed, args.throttle_trace, command)
+        print(f"command: {command}")
+        print(f"throttle: {args.throttle_trace} edges, {levels.count(1)} high, {levels.count(THROTTLE_OPEN)} free")
         return 0
 
     if args.throughput:

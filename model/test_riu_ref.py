@@ -1,4 +1,5 @@
 import os
+import random
 import sys
 
 import pytest
@@ -362,3 +363,152 @@ def test_cycle_tie_reads_a_trace(tmp_path):
     assert cycle_tie.main(["compare", "--add-cycles", "1", str(log)]) == 1
     log.write_text("\n".join(lines[:-1]) + "\nBENCH FAIL\n")
     assert cycle_tie.main(["compare", str(log)]) == 1
+
+
+# THROTTLE HOLD
+# Edges are numbered from 0; the sensor's alarm output after edge k is alarm[k]
+
+def throttle_run(alarm, hold, mask=None, reset=None):
+    cycles = len(alarm)
+    hold = hold if isinstance(hold, list) else [hold] * cycles
+    mask = mask or [0] * cycles
+    captured = model.alarm_captured(alarm)
+    if reset:
+        captured = [0 if cleared else value for value, cleared in zip(captured, reset)]
+    return model.throttle_levels(captured, mask, hold, reset)
+
+
+def alarm_pulses(cycles, *pulses):
+    """Alarm high after edges rise + 1 to fall of each (rise, fall): it rises after edge rise and falls after edge fall."""
+    alarm = [0] * cycles
+    for rise, fall in pulses:
+        for edge in range(rise, fall):
+            alarm[edge] = 1
+    return alarm
+
+
+def high_edges(levels):
+    return [edge for edge, level in enumerate(levels) if level == 1]
+
+
+@pytest.mark.parametrize("hold", [0, 1, 4, 100, 255])
+def test_throttle_rises_after_three_and_falls_after_three_plus_hold(hold):
+    levels = throttle_run(alarm_pulses(400, (10, 50)), hold)
+    assert high_edges(levels) == list(range(13, 53 + hold))
+    assert model.THROTTLE_OPEN not in levels
+
+
+def test_hold_zero_is_release_1_0_1():
+    rng = random.Random(5)
+    alarm = [rng.randrange(2) for _ in range(600)]
+    mask = [int(rng.randrange(40) == 0) for _ in range(600)]
+    levels = throttle_run(alarm, 0, mask)
+    captured = model.alarm_captured(alarm)
+    # throttle is the mask stage one edge later, the mask stage the capture flop under the copy of MASK
+    expected = [0, 0] + [int(captured[edge - 2] and not mask[edge - 2]) for edge in range(2, 600)]
+    assert levels == expected
+
+
+def test_one_cycle_alarm_at_hold_zero():
+    assert high_edges(throttle_run(alarm_pulses(20, (5, 6)), 0)) == [8]
+
+
+def test_return_within_hold_leaves_no_gap():
+    # HOLD 4, falls after edge 100 and rises again after edge 104 = n + HOLD
+    levels = throttle_run(alarm_pulses(200, (50, 100), (104, 120)), 4)
+    assert high_edges(levels) == list(range(53, 123 + 4))
+
+
+def test_return_one_cycle_late_gives_one_cycle_low():
+    # design review T1: falls after 100, rises after 105, throttle low after edge 107 alone
+    levels = throttle_run(alarm_pulses(200, (50, 100), (105, 120)), 4)
+    assert [edge for edge in range(53, 127) if levels[edge] == 0] == [107]
+    assert levels[108] == 1 and levels[126] == 1 and levels[127] == 0
+
+
+@pytest.mark.parametrize("gap", [1, 2, 3, 4, 5, 6, 7, 9])
+def test_return_after_gap(gap):
+    hold = 4
+    levels = throttle_run(alarm_pulses(200, (50, 100), (100 + gap, 130)), hold)
+    low = [edge for edge in range(53, 133 + hold) if levels[edge] == 0]
+    if gap <= hold:
+        assert low == []
+    else:
+        assert low == list(range(100 + 3 + hold, 100 + gap + 3))
+
+
+def test_mask_ends_a_hold_and_the_hold_does_not_resume():
+    cycles = 500
+    alarm = alarm_pulses(cycles, (10, 20), (200, 210))
+    mask = [1 if 60 <= edge < 100 else 0 for edge in range(cycles)]
+    levels = throttle_run(alarm, 200, mask)
+    # copy of MASK changes at edge 60: low after 62 at the latest, free after 61
+    assert levels[60] == 1
+    assert levels[61] == model.THROTTLE_OPEN
+    assert all(level == 0 for level in levels[62:203])
+    # cleared at 100 with the alarm low: nothing; the next alarm holds again
+    assert high_edges(levels) == list(range(13, 61)) + list(range(203, 213 + 200))
+
+
+def test_mask_cleared_under_a_high_alarm_raises_throttle_two_edges_later():
+    cycles = 200
+    alarm = alarm_pulses(cycles, (10, 150))
+    mask = [1 if 30 <= edge < 80 else 0 for edge in range(cycles)]
+    levels = throttle_run(alarm, 3, mask)
+    # set at 30 under the high alarm: low after 32; cleared at 80: high after 82
+    assert levels[31] == 1 and levels[32] == 0 and levels[81] == 0 and levels[82] == 1
+    assert high_edges(levels) == list(range(13, 32)) + list(range(82, 153 + 3))
+
+
+def test_mask_set_at_the_fall_ends_the_hold():
+    alarm = alarm_pulses(100, (10, 20))
+    for change in range(19, 26):
+        mask = [1 if edge >= change else 0 for edge in range(100)]
+        levels = throttle_run(alarm, 30, mask)
+        assert all(level == 0 for level in levels[change + 2:])
+        assert model.THROTTLE_OPEN not in levels[:change + 1]
+
+
+def test_hold_written_during_a_hold_applies_from_the_next_fall():
+    cycles = 600
+    alarm = alarm_pulses(cycles, (10, 20), (300, 310))
+    hold = [100 if edge < 60 else 20 for edge in range(cycles)]
+    levels = throttle_run(alarm, hold)
+    assert high_edges(levels) == list(range(13, 123)) + list(range(303, 333))
+
+
+@pytest.mark.parametrize("change,used", [(19, 9), (20, 9), (21, 9), (22, 5), (23, 5)])
+def test_settings_transfer_at_the_fall(change, used):
+    # the alarm falls after edge 20; the copy taken at edge 21 = n + 1 or before is the one used
+    hold = [5 if edge < change else 9 for edge in range(100)]
+    levels = throttle_run(alarm_pulses(100, (10, 20)), hold)
+    assert high_edges(levels) == list(range(13, 23 + used))
+
+
+def test_control_reset_ends_a_hold():
+    cycles = 300
+    reset = [1 if 40 <= edge < 48 else 0 for edge in range(cycles)]
+    hold = [0 if 40 <= edge else 100 for edge in range(cycles)]
+    levels = throttle_run(alarm_pulses(cycles, (10, 20)), hold, reset=reset)
+    assert high_edges(levels) == list(range(13, 40))
+
+
+def test_throttle_trace_covers_the_cases():
+    captured, mask, hold, reset = model.throttle_stimulus(1, 4096)
+    levels = model.throttle_levels(captured, mask, hold, reset)
+    assert levels.count(model.THROTTLE_OPEN) >= 2
+    assert sum(reset) > 0 and 255 in hold and levels.count(1) > 500
+
+
+# The bench runs its own model over this file; it must be what the model writes now
+def test_throttle_trace_is_committed(tmp_path):
+    committed = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "bench",
+                             "throttle_hold", "throttle.hex")
+    with open(committed) as handle:
+        lines = handle.read().splitlines()
+    words = lines[0].split()
+    seed = int(words[words.index("--seed") + 1])
+    cycles = int(words[words.index("--throttle-trace") + 1])
+    model.write_throttle_trace(tmp_path, seed, cycles, "test")
+    with open(tmp_path / "throttle.hex") as handle:
+        assert handle.read().splitlines()[1:] == lines[1:]
