@@ -491,3 +491,143 @@ Found sound: the single-edge batch worked through the model, offsets and bases a
 at 0 and 28, a 12-bit base (at most 3,072) and local IDs up to 4,095, displacement across set 511, a
 displaced entry next to a native key with the same tag, the reset lengths against both synchronizers, slice
 area at 53%, the slice's macro placement, and M7 tracks over the slices (plan, Floorplan).
+
+Review of release 1.1
+---------------------
+
+The throttle hold of release 1.1 changes the specification and is made as an ECO on the routed top of
+release 1.0.1 (plan, Release 1.1: throttle hold ECO). The plan's own review of the change gave rows T1 to T5.
+A reviewer who had no part in the change then got the statement of work, the changed specification and the
+ECO plan, worked the hold's cases, the wider settings word, each reset in mid-hold, scan, the free sites
+and the frozen layout's budgets through them, and gave rows T6 to T15. The specification and the plan were
+fixed before the ECO's sign-off. The ECO's bench runs are those of the top with ``alarm`` extended to
+``alarm,throttle_hold,throttle_random``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 26 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - With ``HOLD = 4``, an alarm that falls after edge 100 and rises after edge 105 leaves ``throttle`` low
+       for one cycle (it falls after 107 and rises after 108), against a plain "no gap" rule.
+     - medium
+     - The no-gap rule holds for a return after edge ``n + HOLD`` at the latest; a later return leaves the
+       cycles in between low (interface, Throttle hold).
+     - ``throttle_hold``: low times 1 to 7 at ``HOLD = 4``, no gap up to 4 and exactly one low cycle at 5;
+       the reference model's test of the same case.
+   * - T2
+     - The frozen check leaves cells without signal pins out of both netlists, so an exception for the fill
+       under the new cells matches nothing and fails.
+     - low
+     - Placement is kept with no exception.
+     - The ECO's sign-off ``frozen`` check (ports, pins, pin order, outline and placement, no exception).
+   * - T3
+     - ``HOLD`` reads ``hwdata[14]`` and ``hwdata[15]``, so a copy of the top's unread-input entry names
+       inputs that are now read and fails the structure check.
+     - low
+     - The ECO's entry names ``hwdata[16]`` to ``hwdata[31]`` and the ignored controls, with its reason
+       given for 16 writable bits.
+     - The ECO's sign-off ``structure`` check.
+   * - T4
+     - About half of the pocket's ``hclk`` sinks sit behind clock gates. A ``HOLD`` flop on a gated leaf loads
+       only with a status transfer, so a ``THROTTLE_MASK`` write is lost.
+     - high
+     - Each new flop takes the nearest leaf net that leads back to its clock port through buffers and
+       inverters only (the stage's search stops at a clock gate).
+     - The ECO's sign-off ``equiv`` (clocks and enables) and ``gatesim``; ``registers`` and ``throttle_hold``
+       read ``HOLD`` back and see it at ``throttle``, and fail on a copy whose fabric ``HOLD`` flop loads
+       only with a status transfer.
+   * - T5
+     - The base bench fails ``throttle`` high seven cycles after the alarm's last high cycle, and its delay
+       task gives up after 12 cycles, so every hold over 3 fails.
+     - medium
+     - The patched bench's bound is 6 + ``HOLD`` and the delay task waits up to 260 cycles.
+     - ``FIGURE throttle_release_cycles 258`` at ``HOLD = 255``, the ECO's goal of exactly 258.
+   * - T6
+     - The plan's logic table gave the hold count no reset. A fabric reset in mid-hold would leave the count
+       running, so ``throttle`` rises after the reset with ``HOLD`` reading 0, and from power-up the count
+       is unknown, which makes ``throttle`` unknown.
+     - high
+     - The count is cleared by the core control reset (plan, Release 1.1: throttle hold ECO, Logic); the
+       interface's reset tables name the count and the copy of ``HOLD``.
+     - ``throttle_hold``: ``hresetn`` and both resets during a hold; the four-state reset simulation of
+       the patched design; a bench copy whose count has no reset fails.
+   * - T7
+     - The row "``MASK`` cleared after a hold" gave the rise as 3 cycles after the mask stage, against
+       "2 cycles after the core's copy changes" elsewhere (1 cycle after the mask stage).
+     - medium
+     - The row gives high after edge ``m + 2`` if the capture flop held the alarm high at edge ``m``,
+       otherwise 3 cycles after the alarm rises.
+     - ``throttle_hold``: ``MASK`` cleared under a high and under a low alarm.
+   * - T8
+     - "Low after edge ``m + 2`` at the latest" for ``MASK`` set in a hold is a bound, where the design gives
+       ``m + 1`` with the alarm low and ``m + 2`` with it high.
+     - low
+     - Both outcomes are stated.
+     - ``throttle_hold``: ``MASK`` set in a hold with the alarm low and with it high; the reference
+       model's tests.
+   * - T9
+     - Which ``HOLD`` a hold uses depends on an edge ``m`` that no port shows, so a ``HOLD`` write just before
+       the alarm's fall had no stated outcome; and after ``HOLD`` is written to 0 during a hold the old hold
+       runs on, against the row "``HOLD = 0``: as release 1.0.1".
+     - medium
+     - A "Requests that meet" row: free order, the old or the new value, never a mix of bits. The
+       ``HOLD = 0`` row holds with no hold running.
+     - ``throttle_hold``: a transfer swept over 16 offsets around the fall, each outcome checked against
+       the two allowed values; ``throttle_random``.
+   * - T10
+     - The reset tables, the table of ports during a reset, the plan's definition of ``alarm_cycles`` and the
+       integration notes' chain lengths did not follow the change.
+     - low
+     - Updated with the change; the chain lengths are those of the ECO's stage report.
+     - The ECO's scan shift through every chain (``make scan-shift-eco1``).
+   * - T11
+     - A sign-off configuration that follows the top's would name ``designs/riu.json``: the bench, coverage
+       and mutants would run the release-1.0.1 RTL and bench, the ``rtl`` check would fail, and
+       ``throttle_release_cycles`` would never be reported.
+     - medium
+     - The ECO has its own design file, ``designs/riu_eco1.json``, which names the patched copies and the
+       hold tests.
+     - The ECO's sign-off ``bench``, ``coverage``, ``mutants``, ``rtl`` and ``goals`` checks.
+   * - T12
+     - The mask stage stands beside the sensor, where the top's routing is tightest (run record Release 1.0).
+       The copies and the counter there add 16 flops, about 60 gates and nine wires of about 200 um from
+       the pocket.
+     - medium
+     - Kept by the mask stage, as the ECO plan places them. Each new cell keeps 4 sites from every other
+       cell, and the nine wires are driven by ``BUFx12f`` at the pocket. Global routing may not move other
+       nets' guides. Detailed routing still moves wires of other nets near the mask stage to reach the new
+       pins; the record counts them.
+     - The ECO's sign-off ``routing``, ``drc`` and ``electrical`` checks and its ``nets_rerouted`` figure
+       (run record ECO 1: throttle hold).
+   * - T13
+     - The new flops load existing clock leaves, which delays those leaves' other sinks, and no existing cell
+       may be changed to mend a miss.
+     - low
+     - None needed if the added load fits: measured.
+     - The ECO's sign-off ``slack`` and ``clocks`` checks in every mode and corner, and ``make
+       check-clock-tree`` on the ECO's top.
+   * - T14
+     - New flops stitched "next to the nearest flop" could fall between a synchronizer's two stages, which
+       loads the first stage.
+     - low
+     - The new flops go into their chain ahead of a flop that is not a synchronizer's second stage (MASK's
+       fabric flop and the mask stage).
+     - The ECO's sign-off ``crossings`` check and the scan shift through every chain.
+   * - T15
+     - The SDC's exception and sign-off's qualified crossing name ``u_ctrl.u_settings_handshake.held_data*``;
+       new held-word flops with another name would be timed as a synchronous path with a hold check.
+     - low
+     - The new flops are named ``held_data[15:8]`` of ``u_settings_handshake``.
+     - The ECO's sign-off ``crossings``, ``exceptions`` and ``slack`` checks.
+
+Found sound in release 1.1: ``HOLD`` at 0, 1, 4 and 255 (the fall after edge ``n + 3 + HOLD``), a re-rise at
+``n + HOLD`` and ``n + HOLD + 1``, a one-cycle alarm (high for ``1 + HOLD`` cycles), a ``HOLD`` write during a
+hold, ``MASK`` over the count's load, the 16-bit settings word through the two-phase handshake, ``rst_n``
+alone in mid-hold, the sensor keep-out (its rows are cut), room in the pocket, the ``throttle`` output path
+(the new gate is on the D side), the ``hrdata`` read-back path, and the frozen check's keep list.

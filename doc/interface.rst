@@ -496,24 +496,27 @@ which the core's copy of the settings changes.
 
    * - case
      - ``throttle``
-   * - ``HOLD = 0``
-     - Cycle for cycle as release 1.0.1, at every port.
+   * - ``HOLD = 0`` in the core's copy, no hold running
+     - Cycle for cycle as release 1.0.1, at every port. A hold that started with a larger value runs to its
+       end.
    * - ``alarm`` rises again after edge ``r``, with ``n < r <= n + HOLD``
      - Stays high without a gap. The hold starts again from the next fall.
    * - ``alarm`` rises again after edge ``r``, with ``r > n + HOLD``
      - Low after edges ``n + 3 + HOLD`` to ``r + 2``, high again after edge ``r + 3``. With ``r = n + HOLD + 1``
        it is low for exactly one cycle.
    * - ``MASK`` set during a hold (copy changes at edge ``m``)
-     - Low after edge ``m + 2`` at the latest, as for a high alarm. The running hold ends.
-   * - ``MASK`` cleared after a hold that it ended
-     - Rises only for an alarm that is high, 3 cycles after the mask stage sees it unmasked. The ended hold does
-       not resume.
+     - The running hold ends. Low after edge ``m + 1`` if the capture flop held the alarm low at edge ``m``,
+       otherwise after edge ``m + 2``, as for a high alarm.
+   * - ``MASK`` cleared after a hold that it ended (copy changes at edge ``m``)
+     - The ended hold does not resume. High after edge ``m + 2`` if the capture flop held the alarm high at
+       edge ``m``, otherwise 3 cycles after the alarm rises.
    * - ``HOLD`` written during a hold
      - The running hold keeps its count. The new value applies from the next fall whose edge ``n + 2`` comes
        after the copy changed.
    * - core control reset (from ``hresetn``) during a hold
-     - Low from the first ``clk`` edge at which the reset is asserted inside, and the hold ends. ``HOLD`` and
-       ``MASK`` read 0 after the fabric reset.
+     - Low from the first ``clk`` edge at which the reset is asserted inside. The hold count and the core's
+       copies of ``HOLD`` and ``MASK`` are cleared, so no hold runs after the reset. ``HOLD`` and ``MASK``
+       read 0 after the fabric reset.
    * - core data reset (``rst_n``) during a hold
      - No effect: the hold runs to its end.
    * - scan shift (``test_mode`` and ``scan_en`` high)
@@ -625,11 +628,11 @@ after it rises. ``hresetn`` acts directly on the fabric logic at ``hclk`` edges,
    * - ``EDGE_COUNT``, ``SLICE_SHIFT``, ``SENSOR_CTRL``, ``THROTTLE_MASK``, ``IRQ_ENABLE``, ``IRQ_STATUS``
      - kept
      - cleared to 0
-   * - sensor ``enable`` and ``trim`` pins, core copy of ``MASK``
+   * - sensor ``enable`` and ``trim`` pins, core copies of ``MASK`` and ``HOLD``
      - kept
      - cleared to 0
-   * - alarm path and ``throttle``
-     - kept and working
+   * - alarm path, hold count and ``throttle``
+     - kept and working; a running hold runs to its end
      - cleared; ``throttle`` low
    * - ``SENSOR_CODE``
      - kept
@@ -661,7 +664,7 @@ its own row.
      - not affected
      - low
    * - ``throttle``
-     - follows the alarm, 3 cycles
+     - follows the alarm: rises 3 cycles after it, falls 3 + ``HOLD`` cycles after it
      - low from at most 4 ``clk`` cycles after ``hresetn`` falls
    * - sensor ``enable``, ``trim``
      - not affected
@@ -738,6 +741,9 @@ Each case gives the outcome, or says that the order is free and how to tell the 
        software enables it
    * - ``MASK`` changed while the alarm is high
      - ``throttle`` follows the new value 2 cycles after the core's copy changes
+   * - ``HOLD`` written shortly before the alarm falls
+     - free order: the hold uses the old or the new value, never a mix of their bits; the fall after edge
+       ``n + 3`` plus the old or the new ``HOLD`` tells which (see Throttle hold)
    * - ``rst_n`` falls while a sampler beat is offered
      - taken only in cycles before the core data reset is asserted inside, and then lost with the batch
    * - ``rst_n`` falls while an output beat waits for ready

@@ -415,7 +415,8 @@ The bench reports three figures from its workload run:
      - at least 3.5
      - 4.0
    * - ``alarm_cycles``
-     - ``clk`` edges from the sensor's alarm rising to ``throttle`` rising
+     - ``clk`` edges from the sensor's alarm rising to ``throttle`` rising, and falling to falling at
+       ``HOLD = 0``
      - at most 3
      - 3
 
@@ -864,14 +865,16 @@ Logic
        in ``hrdata[15:8]``
      - 8
    * - settings handshake
-     - held word from 8 to 16 bits (``held_data[15:8]``), loaded like the other 8
+     - held word from 8 to 16 bits (``held_data[15:8]`` of ``u_settings_handshake``, so that the crossing's
+       constraints and sign-off entry name them with the other 8), loaded like the other 8
      - 8
    * - sensor interface (``clk``)
      - core copy ``throttle_hold[7:0]``, reset by the core control reset, loaded with the other settings
      - 8
    * - mask stage (``clk``)
-     - ``hold_count[7:0]``: cleared by ``MASK``, loaded from the copy while the mask stage is high, then
-       counted down to 0; ``throttle`` takes ``alarm_unmasked || (hold_count != 0 && !MASK)``
+     - ``hold_count[7:0]``: cleared by the core control reset and by ``MASK``, loaded from the copy while the
+       mask stage is high, then counted down to 0; ``throttle`` takes
+       ``alarm_unmasked || (hold_count != 0 && !MASK)``
      - 8
 
 The count is loaded at every edge at which the mask stage is high, so its last load is at the edge at which
@@ -892,12 +895,17 @@ ECO flow
   on free sites near the logic that it joins: the fabric flops by the register bank's ``THROTTLE_MASK`` flop
   and the held word, the core flops by the mask stage and the ``throttle`` flop. Fill and decap are removed
   only under the new cells, and no existing cell moves.
-- New flops are scan flops (``SDFH``), stitched into the chain of their own clock next to the nearest flop
-  of that chain: chain 8 for ``hclk``, a core chain for ``clk``. Each takes its clock from the nearest leaf
+- New flops are scan flops (``SDFH``), stitched into the chain of their own clock ahead of a flop beside
+  them that is not a synchronizer's second stage, so that no synchronizer pair is split: chain 8 for
+  ``hclk``, a core chain for ``clk``. Each takes its clock from the nearest leaf
   net of its clock whose driver leads back to the clock port through buffers and inverters only, since the
   patched RTL puts none of them behind a clock gate (review T4).
 - Only the new and changed nets are routed again, and fill and decap then go back into the gaps. Timing is
   repaired on the new cells only, by size or by buffers on free sites.
+- The mask stage stands beside the sensor, where the top's routing is tightest, and the core copies are
+  loaded from the pocket. The held bits and the valid strobe therefore run down the spine as nine new wires,
+  each driven by a buffer at the pocket. The new flops load existing clock leaves, which delays those
+  leaves' other sinks by a few picoseconds; the ECO's sign-off times every mode and corner with them.
 - ``signoff/riu_eco1.toml`` follows the top's configuration, with the same limits, a ``[frozen]`` table that
   keeps ports, pins, pin order, outline and placement against the release-1.0.1 routed top with no
   exception, and its own targets: no cell moved, at most 300 cells added and ``throttle_release_cycles`` at
