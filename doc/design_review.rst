@@ -561,7 +561,7 @@ fixed before the ECO's sign-off. The ECO's bench runs are those of the top with 
      - The row "``MASK`` cleared after a hold" gave the rise as 3 cycles after the mask stage, against
        "2 cycles after the core's copy changes" elsewhere (1 cycle after the mask stage).
      - medium
-     - The row gives high after edge ``m + 2`` if the capture flop held the alarm high at edge ``m``,
+     - The row gives high after edge ``m + 2`` if the capture flop took the alarm high at edge ``m``,
        otherwise 3 cycles after the alarm rises.
      - ``throttle_hold``: ``MASK`` cleared under a high and under a low alarm.
    * - T8

@@ -508,7 +508,7 @@ which the core's copy of the settings changes.
      - The running hold ends. Low after edge ``m + 1`` if the capture flop held the alarm low at edge ``m``,
        otherwise after edge ``m + 2``, as for a high alarm.
    * - ``MASK`` cleared after a hold that it ended (copy changes at edge ``m``)
-     - The ended hold does not resume. High after edge ``m + 2`` if the capture flop held the alarm high at
+     - The ended hold does not resume. High after edge ``m + 2`` if the capture flop took the alarm high at
        edge ``m``, otherwise 3 cycles after the alarm rises.
    * - ``HOLD`` written during a hold
      - The running hold keeps its count. The new value applies from the next fall whose edge ``n + 2`` comes

@@ -1238,8 +1238,8 @@ def cycle_summary(rows, column):
 # The alarm path, one clk edge at a time. Element k of every list is the value after edge k: the
 # capture flop's alarm, the core's copies of MASK and HOLD, and the core control reset asserted
 # inside at that edge. The reset also clears the capture flop and both copies, so the caller gives
-# them as 0 in its cycles. With HOLD 0 this is the path of release 1.0.1.
-THROTTLE_OPEN = 2   # a level that the interface leaves free
+# them as 0 in its cycles. With HOLD 0 this is the path of release 1.0.1. Every case of the hold
+# table gives one level at every edge, so the model has no free level.
 
 
 @dataclass
@@ -1249,18 +1249,14 @@ class ThrottleState:
     count: int = 0        # hold cycles left
     mask: int = 0
     hold: int = 0
-    mask_rose: int = 0    # the copy of MASK rose at this edge
 
 
 def throttle_step(last, captured, mask, hold, reset=0):
-    """The state after the next edge and the level of throttle after it (0, 1 or THROTTLE_OPEN)."""
+    """The state after the next edge and the level of throttle after it."""
     if reset:
         return ThrottleState(), 0
+    # MASK in the copy stops the hold at the next edge, the mask stage one edge later
     level = int(bool(last.unmasked or (last.count and not last.mask)))
-    # MASK that reaches the copy during a hold drops throttle two edges later at the latest, as for
-    # a high alarm, so the edge right after the copy changed may still show the hold
-    if last.mask_rose and last.count and not last.unmasked:
-        level = THROTTLE_OPEN
     if last.mask:
         count = 0
     elif last.unmasked:
@@ -1268,8 +1264,7 @@ def throttle_step(last, captured, mask, hold, reset=0):
     else:
         count = max(last.count - 1, 0)
     state = ThrottleState(captured=int(bool(captured)), unmasked=int(bool(last.captured and not last.mask)),
-                          count=count, mask=int(bool(mask)), hold=hold & 0xFF,
-                          mask_rose=int(bool(mask and not last.mask)))
+                          count=count, mask=int(bool(mask)), hold=hold & 0xFF)
     return state, level
 
 
@@ -1331,7 +1326,7 @@ def throttle_stimulus(seed, cycles):
 
 def write_throttle_trace(directory, seed, cycles, command):
     """throttle.hex for $readmemh, one edge a line: reset, captured alarm, MASK, HOLD, then the level
-    in bits 1:0 (2 is free)."""
+    in bit 0."""
     captured, mask, hold, reset = throttle_stimulus(seed, cycles)
     levels = throttle_levels(captured, mask, hold, reset)
     words = [(cleared << 12) | (alarm << 11) | (masked << 10) | (held << 2) | level
@@ -1455,7 +1450,7 @@ def main(argv=None):
             raise SystemExit("--throttle-trace needs --out")
         levels = write_throttle_trace(args.out, args.seed, args.throttle_trace, command)
         print(f"command: {command}")
-        print(f"throttle: {args.throttle_trace} edges, {levels.count(1)} high, {levels.count(THROTTLE_OPEN)} free")
+        print(f"throttle: {args.throttle_trace} edges, {levels.count(1)} high")
         return 0
 
     if args.throughput:

@@ -366,7 +366,8 @@ def test_cycle_tie_reads_a_trace(tmp_path):
 
 
 # THROTTLE HOLD
-# Edges are numbered from 0; the sensor's alarm output after edge k is alarm[k]
+# Edges are numbered from 0; the sensor's alarm output after edge k is alarm[k], and the capture
+# flop holds at edge k what it took at edge k - 1, captured[k - 1]
 
 def throttle_run(alarm, hold, mask=None, reset=None):
     cycles = len(alarm)
@@ -387,15 +388,28 @@ def alarm_pulses(cycles, *pulses):
     return alarm
 
 
+def mask_from(cycles, *spans):
+    """Copy of MASK set at edge first and cleared at edge last of each (first, last)."""
+    mask = [0] * cycles
+    for first, last in spans:
+        for edge in range(first, last):
+            mask[edge] = 1
+    return mask
+
+
 def high_edges(levels):
     return [edge for edge, level in enumerate(levels) if level == 1]
+
+
+def first_low(levels, start):
+    return next(edge for edge in range(start, len(levels)) if levels[edge] == 0)
 
 
 @pytest.mark.parametrize("hold", [0, 1, 4, 100, 255])
 def test_throttle_rises_after_three_and_falls_after_three_plus_hold(hold):
     levels = throttle_run(alarm_pulses(400, (10, 50)), hold)
     assert high_edges(levels) == list(range(13, 53 + hold))
-    assert model.THROTTLE_OPEN not in levels
+    assert set(levels) == {0, 1}
 
 
 def test_hold_zero_is_release_1_0_1():
@@ -407,6 +421,14 @@ def test_hold_zero_is_release_1_0_1():
     # throttle is the mask stage one edge later, the mask stage the capture flop under the copy of MASK
     expected = [0, 0] + [int(captured[edge - 2] and not mask[edge - 2]) for edge in range(2, 600)]
     assert levels == expected
+
+
+def test_hold_zero_written_during_a_hold_lets_it_run_to_its_end():
+    # the copy changes from 100 to 0 at edge 40, after the fall's edge n + 2 = 22
+    cycles = 400
+    hold = [100 if edge < 40 else 0 for edge in range(cycles)]
+    levels = throttle_run(alarm_pulses(cycles, (10, 20), (200, 210)), hold)
+    assert high_edges(levels) == list(range(13, 123)) + list(range(203, 213))
 
 
 def test_one_cycle_alarm_at_hold_zero():
@@ -440,33 +462,79 @@ def test_return_after_gap(gap):
 def test_mask_ends_a_hold_and_the_hold_does_not_resume():
     cycles = 500
     alarm = alarm_pulses(cycles, (10, 20), (200, 210))
-    mask = [1 if 60 <= edge < 100 else 0 for edge in range(cycles)]
-    levels = throttle_run(alarm, 200, mask)
-    # copy of MASK changes at edge 60: low after 62 at the latest, free after 61
-    assert levels[60] == 1
-    assert levels[61] == model.THROTTLE_OPEN
-    assert all(level == 0 for level in levels[62:203])
-    # cleared at 100 with the alarm low: nothing; the next alarm holds again
+    levels = throttle_run(alarm, 200, mask_from(cycles, (60, 100)))
+    # copy of MASK set at edge 60 with the alarm low: low after 61; cleared at 100 with the alarm
+    # low: nothing; the next alarm holds again
+    assert levels[60] == 1 and levels[61] == 0
+    assert all(level == 0 for level in levels[61:203])
     assert high_edges(levels) == list(range(13, 61)) + list(range(203, 213 + 200))
 
 
-def test_mask_cleared_under_a_high_alarm_raises_throttle_two_edges_later():
+@pytest.mark.parametrize("change", range(22, 40))
+def test_mask_set_during_a_hold_with_the_alarm_low_ends_it_after_m_plus_1(change):
+    # the alarm falls after edge 20, the mask stage takes the fall at 22 and the hold runs
     cycles = 200
-    alarm = alarm_pulses(cycles, (10, 150))
-    mask = [1 if 30 <= edge < 80 else 0 for edge in range(cycles)]
-    levels = throttle_run(alarm, 3, mask)
+    levels = throttle_run(alarm_pulses(cycles, (10, 20)), 50, mask_from(cycles, (change, cycles)))
+    assert high_edges(levels) == list(range(13, change + 1))
+
+
+@pytest.mark.parametrize("change", [31, 32, 33, 40, 50])
+def test_mask_set_during_a_hold_with_the_alarm_high_ends_it_after_m_plus_2(change):
+    # falls after 20 and rises again after 30, inside HOLD 50: throttle stays high; the capture flop
+    # holds the alarm high at edges 32 and later
+    cycles = 200
+    alarm = alarm_pulses(cycles, (10, 20), (30, 60))
+    captured = model.alarm_captured(alarm)
+    levels = throttle_run(alarm, 50, mask_from(cycles, (change, cycles)))
+    end = change + 1 if not captured[change - 1] else change + 2
+    assert end == (change + 1 if change <= 31 else change + 2)
+    assert high_edges(levels) == list(range(13, end))
+
+
+@pytest.mark.parametrize("change", range(17, 26))
+def test_mask_set_at_the_fall(change):
+    # falls after 20: the capture flop holds the alarm high at edges up to 21, low from 22
+    alarm = alarm_pulses(100, (10, 20))
+    levels = throttle_run(alarm, 30, mask_from(100, (change, 100)))
+    end = change + 2 if change <= 21 else change + 1
+    assert high_edges(levels) == list(range(13, end))
+
+
+def test_mask_set_under_a_high_alarm_with_no_hold():
+    levels = throttle_run(alarm_pulses(100, (10, 60)), 0, mask_from(100, (30, 100)))
+    assert high_edges(levels) == list(range(13, 32))
+
+
+@pytest.mark.parametrize("hold", [0, 1, 3])
+def test_mask_cleared_under_a_high_alarm_raises_throttle_after_m_plus_2(hold):
+    cycles = 200
+    levels = throttle_run(alarm_pulses(cycles, (10, 150)), hold, mask_from(cycles, (30, 80)))
     # set at 30 under the high alarm: low after 32; cleared at 80: high after 82
     assert levels[31] == 1 and levels[32] == 0 and levels[81] == 0 and levels[82] == 1
-    assert high_edges(levels) == list(range(13, 32)) + list(range(82, 153 + 3))
+    assert high_edges(levels) == list(range(13, 32)) + list(range(82, 153 + hold))
 
 
-def test_mask_set_at_the_fall_ends_the_hold():
-    alarm = alarm_pulses(100, (10, 20))
-    for change in range(19, 26):
-        mask = [1 if edge >= change else 0 for edge in range(100)]
-        levels = throttle_run(alarm, 30, mask)
-        assert all(level == 0 for level in levels[change + 2:])
-        assert model.THROTTLE_OPEN not in levels[:change + 1]
+@pytest.mark.parametrize("rise", [70, 80, 81, 82, 90])
+def test_mask_cleared_after_a_hold_that_it_ended(rise):
+    # HOLD 200 from the fall after 20, ended by MASK at edge 40, which is cleared at edge 82; the
+    # alarm rises again after edge rise, so the capture flop takes it at rise + 1
+    cycles = 400
+    alarm = alarm_pulses(cycles, (10, 20), (rise, 120))
+    levels = throttle_run(alarm, 200, mask_from(cycles, (40, 82)))
+    captured = model.alarm_captured(alarm)
+    # high after 82 + 2 if the capture flop took the alarm high at edge 82, else 3 cycles after it rises
+    start = 84 if captured[82] else rise + 3
+    assert start == max(84, rise + 3)
+    assert high_edges(levels) == list(range(13, 41)) + list(range(start, 123 + 200))
+
+
+def test_mask_cleared_as_the_alarm_falls():
+    # the alarm rose under MASK and falls after edge 81, so the capture flop takes the fall at 82,
+    # the edge at which the copy of MASK is cleared: throttle stays low and no hold starts
+    cycles = 400
+    alarm = alarm_pulses(cycles, (10, 20), (60, 81))
+    levels = throttle_run(alarm, 200, mask_from(cycles, (40, 82)))
+    assert high_edges(levels) == list(range(13, 41))
 
 
 def test_hold_written_during_a_hold_applies_from_the_next_fall():
@@ -485,6 +553,16 @@ def test_settings_transfer_at_the_fall(change, used):
     assert high_edges(levels) == list(range(13, 23 + used))
 
 
+@pytest.mark.parametrize("old,new", [(0x0F, 0xF0), (0xF0, 0x0F)])
+def test_hold_meeting_the_fall_is_old_or_new_never_a_mix(old, new):
+    # the copy changes whole, so the fall comes after n + 3 + old or n + 3 + new, never with a mix of their bits
+    for change in range(15, 28):
+        hold = [old if edge < change else new for edge in range(400)]
+        levels = throttle_run(alarm_pulses(400, (10, 20)), hold)
+        fall = first_low(levels, 13)
+        assert fall == 23 + (new if change <= 21 else old)
+
+
 def test_control_reset_ends_a_hold():
     cycles = 300
     reset = [1 if 40 <= edge < 48 else 0 for edge in range(cycles)]
@@ -493,11 +571,69 @@ def test_control_reset_ends_a_hold():
     assert high_edges(levels) == list(range(13, 40))
 
 
+def test_control_reset_clears_the_count_and_both_copies():
+    # the reset at edge 40 clears the copies even where the caller still gives them: no hold runs
+    # after it, and the next fall holds with the copies given after the reset
+    cycles = 400
+    reset = [1 if edge == 40 else 0 for edge in range(cycles)]
+    state = model.ThrottleState()
+    for edge, alarm in enumerate(model.alarm_captured(alarm_pulses(cycles, (10, 20)))):
+        state, level = model.throttle_step(state, alarm, 0, 100, reset[edge])
+        if edge == 40:
+            assert state == model.ThrottleState() and level == 0
+        if edge > 40:
+            assert level == 0
+
+
+# MASK CHANGES IN RANDOM TRACES
+# Every change of the copy of MASK, checked against the rows of the hold table as written
+
+def mask_events(captured, mask, hold, reset, levels):
+    """Counts of MASK set while throttle is high, with the capture flop holding the alarm low (a hold)
+    and high at edge m, and of MASK cleared with it taking the alarm high and low at edge m, after
+    checking each."""
+    counts = {"set_low": 0, "set_high": 0, "cleared_high": 0, "cleared_low": 0}
+    cycles = len(levels)
+    for edge in range(2, cycles - 300):
+        if reset[edge - 1] or any(reset[edge:edge + 4]):
+            continue
+        if mask[edge] and not mask[edge - 1] and all(mask[edge:edge + 3]) and levels[edge] == 1:
+            # set while throttle is high: low after m + 1 with the alarm low at edge m, else after m + 2
+            if captured[edge - 1]:
+                assert levels[edge + 1] == 1 and levels[edge + 2] == 0, edge
+                counts["set_high"] += 1
+            else:
+                assert levels[edge + 1] == 0, edge
+                counts["set_low"] += 1
+        if mask[edge - 1] and not mask[edge] and not any(mask[edge:edge + 300]):
+            assert levels[edge + 1] == 0, edge
+            if captured[edge]:
+                assert levels[edge + 2] == 1, edge
+                counts["cleared_high"] += 1
+            else:
+                # 3 cycles after the alarm rises
+                rise = next((later for later in range(edge, cycles - 4) if captured[later + 1]), None)
+                if rise is not None and not any(reset[edge:rise + 4]):
+                    assert not any(levels[edge + 1:rise + 3]) and levels[rise + 3] == 1, edge
+                    counts["cleared_low"] += 1
+    return counts
+
+
+@pytest.mark.parametrize("seed", range(1, 6))
+def test_random_mask_changes_meet_the_table(seed):
+    captured, mask, hold, reset = model.throttle_stimulus(seed, 20000)
+    levels = model.throttle_levels(captured, mask, hold, reset)
+    counts = mask_events(captured, mask, hold, reset, levels)
+    assert min(counts.values()) >= 1, counts
+
+
 def test_throttle_trace_covers_the_cases():
     captured, mask, hold, reset = model.throttle_stimulus(1, 4096)
     levels = model.throttle_levels(captured, mask, hold, reset)
-    assert levels.count(model.THROTTLE_OPEN) >= 2
+    assert set(levels) == {0, 1}
     assert sum(reset) > 0 and 255 in hold and levels.count(1) > 500
+    counts = mask_events(captured, mask, hold, reset, levels)
+    assert counts["set_low"] >= 1 and counts["cleared_high"] + counts["cleared_low"] >= 1, counts
 
 
 # The bench runs its own model over this file; it must be what the model writes now
