@@ -306,6 +306,11 @@ set throttle_n [gate AOI21x1_ASAP7_75t_R eco1_throttle_n core [list A1 $nonzero 
 connect $throttle_nor $unmasked_pin $throttle_n
 
 puts $report "cells added: [llength $::new_cells], of them flops: [llength $::new_flops]"
+set cell_list [open $::env(ECO_CELLS_OUT) w]
+foreach entry $::new_cells {
+  puts $cell_list [[lindex $entry 0] getName]
+}
+close $cell_list
 
 # PLACEMENT
 # Each group goes near the flops that it joins: the fabric logic and the sources of the long wires
