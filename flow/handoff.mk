@@ -41,7 +41,7 @@ HANDOFF_SDC.riu_slice.shift := sdc/riu_slice_shift.sdc
 HANDOFF_SDC.riu.func := sdc/riu_func.sdc
 HANDOFF_SDC.riu.shift := sdc/riu_shift.sdc
 
-.PHONY: views top-views handoff-bundle handoff-liberty
+.PHONY: views top-views top-lef handoff-bundle handoff-liberty
 
 views: top-views
 	$(MAKE) --no-print-directory handoff-bundle
@@ -54,13 +54,20 @@ top-views:
 	mkdir -p $(RIU_VIEWS)
 	rm -f $(RIU_VIEWS)/*.spef
 	grep -v set_driving_cell sdc/riu_func.sdc > $(RIU_VIEWS)/riu_views.sdc
-	VIEW_DB=$(RIU_RESULTS)/6_final.odb VIEW_LEF=$(RIU_VIEWS)/riu.lef \
-	$(LAYOUT_SCRIPT) flow/common/abstract.tcl > $(RIU_VIEWS)/lef.log 2>&1
+	$(call top_lef)
 	@echo "parasitics: riu"
 	@$(call extract_level,riu,$(RIU_SPEF)) > $(RIU_VIEWS)/extract.log 2>&1
 	$(call top_model,ss,$(RIU_LIBS))
 	$(call top_model,tt,$(RIU_TYPICAL_LIBS))
 	$(call top_model,ff,$(RIU_LIBS_FAST))
+
+# The abstract alone, which an ECO's views are held to (HANDOFF_KEPT_LEF in the views check)
+top-lef:
+	mkdir -p $(RIU_VIEWS)
+	$(call top_lef)
+
+top_lef = VIEW_DB=$(RIU_RESULTS)/6_final.odb VIEW_LEF=$(RIU_VIEWS)/riu.lef \
+  $(LAYOUT_SCRIPT) flow/common/abstract.tcl > $(RIU_VIEWS)/lef.log 2>&1
 
 # $(call top_model,CORNER,LIBERTY)
 define top_model

@@ -84,9 +84,12 @@ scan-shift-top-selftest: $(SCAN_TOP_NET) $(SCAN_SLICE_NET)
 # minimum lengths; every control output must be 0 or 1 from 4 cycles after the release, for 200
 # idle cycles and through one short batch. The sensor and memories run on their models, and the
 # kit cells behind the reset bypass and clock-gate wrappers on the kit's own models.
+# FOUR_STATE_DESIGN names another design description, such as the ECO's patched copy (with FOUR_STATE
+# for its folder).
 FOUR_STATE       := $(VERIFY)/four_state
 FOUR_STATE_SEED  ?= 1
-FOUR_STATE_LIST   = python3 scripts/four_state/file_list.py --design designs/riu.json \
+FOUR_STATE_DESIGN ?= designs/riu.json
+FOUR_STATE_LIST   = python3 scripts/four_state/file_list.py --design $(FOUR_STATE_DESIGN) \
   --model views/riu_sensor/riu_sensor_stim.sv --model views/riu_sensor/riu_sensor_model.sv \
   $(foreach model,$(wildcard views/models/*.sv),--model $(model)) \
   --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --bench scripts/four_state/four_state_tb.sv
@@ -319,3 +322,56 @@ slvt-share-selftest:
 	test $$status -eq 1 && grep -q 'SLVT share: FAIL 40.00%' $(VERIFY)/slvt/over.log
 	python3 scripts/slvt_share.py --def tests/cases/slvt/limit.def
 	@echo "SLVT share self-test: PASS"
+
+# ALARM LATENCY ON THE ROUTED NETLIST
+# The top's routed netlist, with the slice's RTL in its four copies and the models of the sensor and
+# memories, from an unknown state: HOLD is written 0 and then 255 and read back, and the sensor's
+# alarm raised and dropped at each. throttle must rise 3 cycles after the alarm and fall 3 + HOLD
+# cycles after it (3 and 258). The netlist is the ECO's, unless ALARM_LATENCY_NETLIST names another.
+# Kit cells of the LVT and SLVT thresholds run on renamed copies of the RVT models.
+ALARM_LATENCY         := $(VERIFY)/alarm_latency
+ALARM_LATENCY_NETLIST ?= $(RIU_ECO1_RESULTS)/6_final.v
+ALARM_LATENCY_MODELS   = --model views/riu_sensor/riu_sensor_stim.sv --model views/riu_sensor/riu_sensor_model.sv \
+  $(foreach model,$(wildcard views/models/*.sv),--model $(model)) --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+ALARM_LATENCY_BENCH    = --bench scripts/alarm_latency/alarm_latency_tb.sv
+
+.PHONY: alarm-latency alarm-latency-selftest
+
+# $(call alarm_latency_run,FILE_LIST,LOG): the simulator's exit status, with the bench's summary shown
+define alarm_latency_run
+$(call four_state,$(1),alarm_latency_tb,1,) > $(2) 2>&1; status=$$?; \
+grep -h '^alarm latency\|ERROR\|Error' $(2) | head -20; exit $$status
+endef
+
+alarm-latency:
+	@test -f $(ALARM_LATENCY_NETLIST) || { echo "alarm latency: no netlist $(ALARM_LATENCY_NETLIST)"; exit 1; }
+	mkdir -p $(ALARM_LATENCY)
+	python3 scripts/four_state/file_list.py --design designs/riu_slice.json --netlist $(ALARM_LATENCY_NETLIST) \
+	  $(ALARM_LATENCY_MODELS) --scratch $(ALARM_LATENCY)/kit $(ALARM_LATENCY_BENCH) --out $(ALARM_LATENCY)/files.f
+	@( $(call alarm_latency_run,$(ALARM_LATENCY)/files.f,$(ALARM_LATENCY)/run.log) ); status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^alarm latency: PASS' $(ALARM_LATENCY)/run.log; then \
+	  echo "alarm latency on $(ALARM_LATENCY_NETLIST): PASS"; \
+	else \
+	  echo "alarm latency on $(ALARM_LATENCY_NETLIST): FAIL, exit $$status, log $(ALARM_LATENCY)/run.log"; exit 1; \
+	fi
+
+# The bench must pass on the patched RTL, and fail on release 1.0.1's routed netlist, which has no
+# HOLD: the write is not read back and throttle falls 3 cycles after the alarm at HOLD 255
+ALARM_LATENCY_SELFTEST := $(VERIFY)/alarm_latency_selftest
+
+alarm-latency-selftest: eco1-sources
+	mkdir -p $(ALARM_LATENCY_SELFTEST)
+	python3 scripts/four_state/file_list.py --design designs/riu_eco1.json $(ALARM_LATENCY_MODELS) \
+	  $(ALARM_LATENCY_BENCH) --out $(ALARM_LATENCY_SELFTEST)/rtl.f
+	@( $(call alarm_latency_run,$(ALARM_LATENCY_SELFTEST)/rtl.f,$(ALARM_LATENCY_SELFTEST)/rtl.log) ) && \
+	  grep -q '^alarm latency: PASS' $(ALARM_LATENCY_SELFTEST)/rtl.log || \
+	  { echo "alarm latency self-test: FAIL, the patched RTL does not pass"; exit 1; }
+	@echo "alarm latency self-test: the patched RTL passes"
+	$(MAKE) --no-print-directory alarm-latency ALARM_LATENCY_NETLIST=$(RIU_RESULTS)/6_final.v \
+	  ALARM_LATENCY=$(ALARM_LATENCY_SELFTEST)/base > $(ALARM_LATENCY_SELFTEST)/base.log 2>&1; \
+	status=$$?; cat $(ALARM_LATENCY_SELFTEST)/base.log; \
+	if [ $$status -ne 0 ] && grep -q 'HOLD 255: fall 3 cycles, expected 258' $(ALARM_LATENCY_SELFTEST)/base/run.log; then \
+	  echo "alarm latency self-test: PASS, release 1.0.1's netlist fails"; \
+	else \
+	  echo "alarm latency self-test: FAIL, release 1.0.1's netlist does not fail on the fall at HOLD 255"; exit 1; \
+	fi

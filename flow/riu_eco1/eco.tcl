@@ -620,5 +620,12 @@ check_placement -verbose
 
 write_db $::env(ECO_DB_OUT)
 write_def $::env(ECO_DEF_OUT)
-write_verilog $::env(ECO_NETLIST_OUT)
+# The netlist leaves out the cells without logic, as the flow's final netlist does
+set physical {}
+foreach library [$db getLibs] {
+  foreach master [$library getMasters] {
+    if {[is_fill $master] || [string match TAPCELL* [$master getName]]} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $::env(ECO_NETLIST_OUT)
 close $report

@@ -1,8 +1,9 @@
 # ECO 1: THROTTLE HOLD ON THE RELEASE-1.0.1 TOP
 # The stage reads the routed top that make has just built (6_final.odb) and writes the ECO's
 # database, DEF and netlist; the GDS is merged from its DEF as the top's is.
-ECO1_BUILD   := $(BUILD)/riu_eco1
-ECO1_RESULTS := $(ECO1_BUILD)/results
+# Include this file after flow/riu_eco1/sources.mk, which names the ECO's build folders.
+ECO1_BUILD   := $(RIU_ECO1)
+ECO1_RESULTS := $(RIU_ECO1_RESULTS)
 ECO1_LOGS    := $(ECO1_BUILD)/logs
 ECO1_PADDING_SITES ?= 4
 

@@ -1,4 +1,5 @@
 import argparse
+import functools
 import json
 import pathlib
 import re
@@ -6,12 +7,37 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
-KIT_CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s+\w+\s*\(", re.M)
+KIT_CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s+(?:\w+|\\\S+)\s*\(", re.M)
 THRESHOLDS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+COPIED = set()
 
 
+@functools.lru_cache(maxsize=None)
 def modules_of(path):
     return set(MODULE.findall(pathlib.Path(path).read_text()))
+
+
+def kit_model(kit, cell, scratch):
+    """The kit's model file that defines the cell. The kit has models of RVT cells only: a cell of
+    another threshold takes a scratch copy of the RVT file with every cell renamed to that threshold,
+    since the thresholds differ in timing alone."""
+    suffix = cell.rsplit("_", 1)[1]
+    threshold = THRESHOLDS[suffix]
+    for path in sorted(kit.glob(f"asap7sc7p5t_*_{threshold}_*.v")):
+        if cell in modules_of(path):
+            return path
+    rvt_cell = cell[:-len(suffix)] + "R"
+    for path in sorted(kit.glob("asap7sc7p5t_*_RVT_*.v")):
+        if rvt_cell in modules_of(path):
+            if scratch is None:
+                sys.exit(f"four-state: {cell} needs a renamed copy of {path.name}, and no --scratch folder")
+            copy = pathlib.Path(scratch) / path.name.replace("_RVT_", f"_{threshold}_")
+            if copy not in COPIED:
+                copy.parent.mkdir(parents=True, exist_ok=True)
+                copy.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", path.read_text()))
+                COPIED.add(copy)
+            return copy
+    sys.exit(f"four-state: no model of {cell} in {kit}")
 
 
 def main():
@@ -19,35 +45,33 @@ def main():
         description="File list of the design's RTL, its models and a bench for the simulator")
     parser.add_argument("--design", required=True, help="design description with the RTL files")
     parser.add_argument("--model", action="append", default=[], help="simulation model, in place of a stub")
+    parser.add_argument("--netlist", action="append", default=[],
+                        help="gate-level netlist, in place of the design files that define its modules")
     parser.add_argument("--kit", required=True, help="folder of the kit's cell models")
     parser.add_argument("--bench", action="append", required=True, help="bench file, in compile order")
     parser.add_argument("--out", required=True)
     parser.add_argument("--remove-reset", nargs=2, metavar=("FILE", "LINE"),
                         help="a scratch copy of FILE without the reset assignment LINE")
-    parser.add_argument("--scratch", help="folder of the scratch copy")
+    parser.add_argument("--scratch", help="folder of the scratch copies")
     args = parser.parse_args()
 
-    # A model takes the place of every design file that defines one of its modules
+    # A model or netlist takes the place of every design file that defines one of its modules
     modelled = set()
-    for model in args.model:
+    for model in args.model + args.netlist:
         modelled |= modules_of(ROOT / model)
     files = [name for name in json.loads((ROOT / args.design).read_text())["files"]
              if not modules_of(ROOT / name) & modelled]
-    paths = [ROOT / name for name in args.model + files]
+    paths = [ROOT / name for name in args.model + args.netlist + files]
 
-    # Kit cells instantiated in the RTL, from the kit's model files that define them
+    # Kit cells instantiated in the RTL and netlists, from the kit's model files that define them
     cells = set()
     for path in paths:
         cells |= set(KIT_CELL.findall(path.read_text()))
     kit_files = []
     for cell in sorted(cells):
-        threshold = THRESHOLDS[cell.rsplit("_", 1)[1]]
-        found = [path for path in sorted(pathlib.Path(args.kit).glob(f"asap7sc7p5t_*_{threshold}_*.v"))
-                 if cell in modules_of(path)]
-        if not found:
-            sys.exit(f"four-state: no model of {cell} in {args.kit}")
-        if found[0] not in kit_files:
-            kit_files.append(found[0])
+        found = kit_model(pathlib.Path(args.kit), cell, args.scratch)
+        if found not in kit_files:
+            kit_files.append(found)
 
     # Scratch copy with one reset assignment taken out
     if args.remove_reset:

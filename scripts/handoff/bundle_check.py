@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-from common import log_problems
+from common import log_problems, signoff_runs
 
 # Commands that a standalone constraint file may hold, and the object queries inside them
 COMMANDS = {
@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--expect", nargs="+", required=True, help="files that the bundle must hold")
     parser.add_argument("--logs", type=Path, nargs="*", default=[], help="logs of the sessions that wrote it")
     parser.add_argument("--signoff", type=Path, help="the sign-off command's output folder")
+    parser.add_argument("--signoff-run", action="append", default=[], metavar="LEVEL=RUN",
+                        help="a level's sign-off run, where it has another name than the level")
     parser.add_argument("--root", type=Path, default=Path("."))
     parser.add_argument("--levels", nargs="*", default=[])
     args = parser.parse_args()
@@ -120,8 +122,9 @@ def main():
 
     # The views that sign-off timed the top with, where its run is of this layout
     notes = []
+    runs = signoff_runs(args.signoff_run)
     for level in args.levels:
-        report = args.signoff / level / "report.json" if args.signoff else None
+        report = args.signoff / runs.get(level, level) / "report.json" if args.signoff else None
         if report is None or not report.is_file():
             notes.append(f"{level}: views not compared with sign-off's inputs (no report)")
             continue

@@ -10,6 +10,7 @@
 #   paths need, and each netlist linked against the views it uses
 # - GDS: the top cell, every cell of the netlists, the slice's GDS unchanged inside the top's, every
 #   shape inside the LEF's outline, and no cell holding a shape twice (a standard cell holds the kit's)
+# - kept LEF, where HANDOFF_KEPT_LEF names one: the top's LEF equals it, as an ECO keeps the abstract
 # The timer sessions run one after another on TOOL_CPUS. views-selftest damages copies of the bundle's
 # files and passes only when each check fails on its copy. Include this file after the level
 # fragments, tools/tools.mk and flow/handoff.mk.
@@ -21,6 +22,11 @@ HANDOFF_FAILED := $(HANDOFF_WORK)/failed_checks
 HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
 HANDOFF_TOLERANCE_PS ?= 1.0
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_KEPT_LEF ?=
+
+# LEVEL=RUN where a level's sign-off run has another name, such as riu=riu_eco1 for an ECO's top
+HANDOFF_SIGNOFF_RUNS ?=
+handoff_signoff_runs = $(foreach run,$(HANDOFF_SIGNOFF_RUNS),--signoff-run $(run))
 
 # What each level's netlist instantiates besides the kit's cells, and what has no layout: the
 # sensor is a black box and the kit's memories come as abstracts only
@@ -65,12 +71,20 @@ views-check:
 	$(call handoff_check,port slack,$(MAKE) --no-print-directory handoff-ports)
 	$(call handoff_check,read-back,$(MAKE) --no-print-directory handoff-readback)
 	$(call handoff_check,gds,$(MAKE) --no-print-directory handoff-gds)
+	$(if $(HANDOFF_KEPT_LEF),$(call handoff_check,kept lef,$(call handoff_kept_lef,$(HANDOFF),$(HANDOFF_KEPT_LEF))))
 	@if [ -s $(HANDOFF_FAILED) ]; then echo "views check: failed:"; cat $(HANDOFF_FAILED); exit 1; fi
 	@echo "views check: every check passed"
 
 # $(call handoff_bundle_check,BUNDLE)
 handoff_bundle_check = python3 scripts/handoff/bundle_check.py --bundle $(1) --expect $(HANDOFF_EXPECTED) \
-  --logs $(wildcard $(HANDOFF_WORK)/logs/*.log) --signoff $(HANDOFF_SIGNOFF) --root $(ROOT) --levels $(HANDOFF_LEVELS)
+  --logs $(wildcard $(HANDOFF_WORK)/logs/*.log) --signoff $(HANDOFF_SIGNOFF) $(handoff_signoff_runs) --root $(ROOT) \
+  --levels $(HANDOFF_LEVELS)
+
+# $(call handoff_kept_lef,BUNDLE,LEF)
+handoff_kept_lef = ( if cmp -s $(1)/riu/riu.lef $(2); then \
+  echo "kept LEF: PASS, riu/riu.lef equals $(2)"; \
+  else echo "kept LEF: FAIL, riu/riu.lef differs from $(2) or one is missing"; \
+  diff $(1)/riu/riu.lef $(2) | head -20; exit 1; fi )
 
 port-budgets:
 	$(call port_budgets,doc/integration.rst)
@@ -100,7 +114,8 @@ handoff_ports = echo "port slack: $(3) $(4) $(5) $(6)"; \
 
 # $(call handoff_port_judge,DIR,LEVELS,MODES,CORNERS)
 handoff_port_judge = python3 scripts/handoff/port_slack.py --dir $(1) --levels $(2) --modes $(3) --corners $(4) \
-  --tolerance-ps $(HANDOFF_TOLERANCE_PS) --signoff $(HANDOFF_SIGNOFF) --root $(ROOT) --table $(1)/port_slack.tsv
+  --tolerance-ps $(HANDOFF_TOLERANCE_PS) --signoff $(HANDOFF_SIGNOFF) $(handoff_signoff_runs) --root $(ROOT) \
+  --table $(1)/port_slack.tsv
 
 handoff-ports:
 	rm -rf $(HANDOFF_PORTS) && mkdir -p $(HANDOFF_PORTS)
@@ -211,6 +226,9 @@ views-selftest:
 	  $(call handoff_ports,$(call SELFTEST_BUNDLE,sdc_delay),$(HANDOFF_SELFTEST)/sdc_delay/ports,riu_slice,func,ss,written)
 	$(call handoff_must_fail,sdc_delay,$(call handoff_port_judge,$(HANDOFF_SELFTEST)/sdc_delay/ports,riu_slice,func,ss),\
 	  'riu_slice func SS: key_data\[0\] setup slack .* with the written ones')
+	$(call handoff_overlay,kept_lef) && $(call handoff_damage,kept_lef,riu/riu.lef,lef-pin edge_valid)
+	$(call handoff_must_fail,kept_lef,$(call handoff_kept_lef,$(call SELFTEST_BUNDLE,kept_lef),$(HANDOFF)/riu/riu.lef),\
+	  'kept LEF: FAIL. riu/riu.lef differs from')
 	$(MAKE) --no-print-directory port-budgets-selftest
 	$(MAKE) --no-print-directory gds-selftest
 	@if ls $(HANDOFF_SELFTEST)/*/failed > /dev/null 2>&1; then echo "views self-test: FAIL:"; cat $(HANDOFF_SELFTEST)/*/failed; exit 1; fi

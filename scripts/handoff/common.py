@@ -56,3 +56,14 @@ def print_failures(failures, each=12):
     for group, count in shown.items():
         if count > each:
             print(f"FAIL {group}: ... and {count - each} more")
+
+
+def signoff_runs(pairs):
+    """{level: run} from LEVEL=RUN words; a level not named has a run of its own name."""
+    runs = {}
+    for pair in pairs:
+        level, _, run = pair.partition("=")
+        if not level or not run:
+            raise SystemExit(f"--signoff-run {pair}: expected LEVEL=RUN")
+        runs[level] = run
+    return runs

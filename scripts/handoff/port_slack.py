@@ -4,7 +4,7 @@ import json
 import sys
 from pathlib import Path
 
-from common import print_failures, read_table, session_problems
+from common import print_failures, read_table, session_problems, signoff_runs
 
 SIDES = ("project", "written")
 CHECKS = {"max": "setup", "min": "hold"}
@@ -73,6 +73,8 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--tolerance-ps", type=float, default=1.0)
     parser.add_argument("--signoff", type=Path, help="the sign-off command's output folder")
+    parser.add_argument("--signoff-run", action="append", default=[], metavar="LEVEL=RUN",
+                        help="a level's sign-off run, where it has another name than the level")
     parser.add_argument("--root", type=Path, default=Path("."))
     parser.add_argument("--table", type=Path, required=True)
     args = parser.parse_args()
@@ -80,6 +82,7 @@ def main():
     failures = []
     rows = []
     summary = []
+    runs = signoff_runs(args.signoff_run)
     for level in args.levels:
         for mode in args.modes:
             for corner in args.corners:
@@ -107,7 +110,7 @@ def main():
                     failures.append(f"{name}: ports differ between the two sides: {only[:5]}")
 
                 signoff, reason = (None, "not asked") if args.signoff is None else \
-                    signoff_slacks(args.signoff, args.root, level, mode, corner)
+                    signoff_slacks(args.signoff, args.root, runs.get(level, level), mode, corner)
                 compared = 0
                 signoff_worst = 0.0
                 largest = 0.0
