@@ -598,20 +598,7 @@ foreach net [$block getNets] {
 }
 puts $report "existing nets routed again: $rerouted; nets without wires to route: $new_nets"
 global_route -end_incremental -congestion_iterations 0 -congestion_report_file $::env(ECO_CONGESTION)
-
-# Detailed routing may move sound wires to make way; the nets that the ECO does not touch are held
-# as they are, so that only the new and changed nets get new wires
-set held_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
 detailed_route -droute_end_iter 20 -verbose 0
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
 
 # Fill and decap go back into the gaps beside the new cells
 filler_placement $::env(FILL_CELLS)
