@@ -15,6 +15,23 @@ riu,setup_slack_ns,0.053082
 riu,synth_cells,16744
 riu,timed_endpoints,22761
 riu,wire_length_um,654545
+riu_eco1,bench_alarm_cycles,3
+riu_eco1,bench_batch_cycles,4536
+riu_eco1,bench_scatter_ids_per_cycle,4
+riu_eco1,bench_throttle_release_cycles,258
+riu_eco1,cell_area_um2,3900.51
+riu_eco1,core_area_um2,188755
+riu_eco1,die_area_um2,189043
+riu_eco1,excepted_endpoints,920
+riu_eco1,exceptions,25
+riu_eco1,hold_slack_ns,0.011545
+riu_eco1,max_delays_ns,8
+riu_eco1,period_ns,1
+riu_eco1,power_mw,229.364
+riu_eco1,setup_slack_ns,0.051322
+riu_eco1,synth_cells,16779
+riu_eco1,timed_endpoints,22889
+riu_eco1,wire_length_um,659210
 riu_slice,bench_alarm_cycles,3
 riu_slice,bench_batch_cycles,4536
 riu_slice,bench_scatter_ids_per_cycle,4
