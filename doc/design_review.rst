@@ -501,7 +501,8 @@ A reviewer who had no part in the change then got the statement of work, the cha
 ECO plan, worked the hold's cases, the wider settings word, each reset in mid-hold, scan, the free sites
 and the frozen layout's budgets through them, and gave rows T6 to T15. The specification and the plan were
 fixed before the ECO's sign-off. The ECO's bench runs are those of the top with ``alarm`` extended to
-``alarm,throttle_hold,throttle_random``.
+``alarm,throttle_hold,throttle_random``. The ECO's sign-off run is in run record ECO 1: throttle hold (the
+stage at commit d6724ef, SIGNOFF PASS), and the release run in run record Release 1.1.
 
 .. list-table::
    :header-rows: 1
