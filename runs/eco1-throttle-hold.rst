@@ -243,9 +243,10 @@ Worst slack of the top in each mode and corner, release 1.0.1's top (``signoff r
 
 The worst hold path at SS and TT is now new: ``hresetn`` to ``u_ctrl.u_regs.throttle_hold[0]``, an input
 whose budget starts at the clock edge. At FF the worst hold path is the existing scan path from
-``u_regs.status_copy[57]`` to ``u_regs.sensor_trim[2]``/SI in the pocket, 1.1 ps worse than before: its
-clock leaf now drives the new fabric flops too (review T13). The worst setup path at SS (``uniq_ready`` to
-``u_spine_unique.allocated[1]``) lost 1.8 ps with the moved wires of its neighbours. In ``shift`` mode at TT
+``u_regs.status_copy[57]`` to ``u_regs.sensor_trim[2]``/SI in the pocket, 1.1 ps worse than before: the
+capturing flop sits on ``clknet_leaf_2_hclk``, which now also clocks 12 new fabric flops (review T13). The worst setup path at SS (``uniq_ready`` to
+``u_spine_unique.allocated[1]``), which the ECO did not touch, lost 1.8 ps; which change of wiring or
+coupling moved it was not traced. In ``shift`` mode at TT
 and FF the worst setup path is now the new path from ``held_data[8]`` to the core's copy, which the
 functional constraints time as a crossing with a 1 ns bound. The output budgets lost at most 3.6 ps (``edge_valid``, +73.0 at SS).
 

@@ -180,8 +180,30 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      -
      -
      -
+   * - :doc:`eco1-throttle-hold`
+     - d6724ef (figures recorded at a9ae1e2)
+     - ``riu_eco1``: the throttle-hold ECO on the release-1.0.1 top
+     - GDS, SIGNOFF PASS (frozen ports, pins, pin order, outline and placement; 180 cells added, 0 moved)
+     - +51.3 (``func``, SS)
+     - 0
+     - +11.5 (FF)
+     - none after detailed routing; 506 nets routed again (180 new, 60 changed, 266 moved by the router)
+     - 0 judged markers on its draw (389 windows)
+     - 24,465 top cells (24,285 before), 5 macros
+   * - :doc:`release-1.1`
+     - a9ae1e2
+     - all three levels, ``make release`` from a clean checkout
+     - GDS, SIGNOFF PASS at the slice, the base top and the ECO's top under the release bars, every own
+       check on the ECO's top, the views, flat timing and the slice models: every step passed
+     - +51.3 at sign-off (ECO's top), +53.1 (base top), +43.2 (slice)
+     - 0
+     - +11.5 (ECO's top), +12.6 (base top), +7.1 (slice)
+     - as release 1.0.1; the ECO's route clean
+     - 0 judged markers on each level's draw
+     - 114,269 cells, 45 macros
 
-Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). Both
-levels are signed off at release 1.0.1: ``make release`` from a clean checkout of commit 9438099 gave SIGNOFF
-PASS at each under the release bars and passed every own check and the hand-off views
-(:doc:`release-1.0.1`). The release before it, 1.0, is commit d967582 (:doc:`release-1.0`).
+Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). All
+three levels are signed off at release 1.1: ``make release`` from a clean checkout of commit a9ae1e2 gave
+SIGNOFF PASS at the slice, the release-1.0.1 top and the ECO's top under the release bars and passed every
+own check and the hand-off views (:doc:`release-1.1`). The release before it, 1.0.1, is commit 9438099
+(:doc:`release-1.0.1`), and 1.0 before that is commit d967582 (:doc:`release-1.0`).

@@ -8,126 +8,154 @@ and outputs), the AHB-Lite control pocket and a sensor black box. Each `riu_slic
 a four-bank ID buffer, a two-way dedup table with a 16-entry overflow store, two relabel lanes and the
 unique list: 40 SRAM macros in all, about 115,000 cells.
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is **signed off by the sign-off command at both levels**. `make release` on a clean checkout of
-commit 9438099, in an empty build folder, built both levels from the checkout to GDS, ran the sign-off command
-on each under its release bars (no open item, figures compared with `runs/signoff.csv`), then every one of
-the project's own checks, the hand-off views, flat timing and the comparison of the slice models with flat
-timing, and **passed every step** (2026-12-26, 02:57 to 04:21 UTC, [release-1.0.1](runs/release-1.0.1.rst)):
+Release 1.1 adds a programmable throttle hold: once raised, `throttle` stays high for `HOLD` cycles
+(`THROTTLE_MASK[15:8]`) after the sensor's alarm falls, so that an alarm that hovers at its threshold does
+not toggle it ([interface specification](doc/interface.rst), Throttle hold). The change was made as a
+functional ECO on the routed top of release 1.0.1. The slices are untouched, and `rtl/`, `tb/` and the
+layout scripts stay at release 1.0.1, so that make rebuilds the database that the ECO starts from. The RTL
+and bench changes are patches in `eco/`, and the ECO stage (`make eco1-top`) edits the routed top by script:
+180 cells added, none moved ([eco1-throttle-hold](runs/eco1-throttle-hold.rst)).
 
-    SIGNOFF PASS riu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS riu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+Release 1.1 is **signed off by the sign-off command at all three levels**: the slice, the release-1.0.1 top
+that the ECO starts from, and the ECO's top, `riu_eco1`. `make release` on a clean checkout of commit
+a9ae1e2, in an empty build folder, built every level from the checkout to GDS, ran the ECO stage, ran the
+sign-off command on each level under its release bars (no open item, figures compared with
+`runs/signoff.csv`), then the project's own checks on the ECO's top, its hand-off views, flat timing and the
+comparison of the slice models with flat timing, and **passed every step** (2026-12-26, 13:15 to 15:11
+UTC, [release-1.1](runs/release-1.1.rst)):
+
+    SIGNOFF PASS riu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS riu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS riu_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    alarm latency on build/riu_eco1/results/6_final.v: PASS
+    kept LEF: PASS, riu/riu.lef equals build/riu/views_final/riu.lef
     views check: every check passed
     port comparison: PASS, every slice pin within 5 ps of flat timing but 2 pin checks allowed with their cause
     make release: every step passed
 
-The pending list `signoff/pending` is empty. The release before it is release 1.0, commit d967582
-([release-1.0](runs/release-1.0.rst)); it stays buildable from that commit.
+`lock` was not applicable in the clean checkout, which has no lock folder beside it; it passed in the
+record runs before the release, in the working tree.
+
+The pending list `signoff/pending` is empty. The release before it is release 1.0.1, commit 9438099
+([release-1.0.1](runs/release-1.0.1.rst)); its routed top is the ECO's start, and it stays buildable from
+that commit.
 
 ![Routed top level: four slices in the south leg, the hub with the edge buffer to the north, the notch at the northeast](runs/riu_routed.png)
 
+The picture is release 1.0.1's routed top; the ECO's 180 cells (pictures in its run record) do not show at
+this scale.
+
 ### Targets and results
 
-Every figure below is from the release run, `make release` on a clean checkout of commit 9438099
-([release-1.0.1](runs/release-1.0.1.rst)), unless the row names another run.
+Every figure below is from the release run, `make release` on a clean checkout of commit a9ae1e2
+([release-1.1](runs/release-1.1.rst)), and is of the ECO's top where the top is meant, unless the row names
+another run.
 
-| target | specification | measured at release 1.0.1 | run | commit |
+| target | specification | measured at release 1.1 | run | commit |
 |---|---|---|---|---|
-| setup at SS, 1.0 GHz, slice | slack >= 0 | +43.2 ps at sign-off, extracted, 5% OCV | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| hold, slice, every corner | slack >= 0 | +7.1 ps (FF) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| setup, top, `func` and `shift`, every corner | slack >= 0 | +53.1 ps (`func`, SS) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| hold, top, `func` and `shift`, every corner | slack >= 0 | +12.6 ps (FF) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| flat timing across both levels, every mode and corner | slack >= 0 | setup +15.0 ps, hold +12.6 ps (`make flat-timing`, on the hand-off SPEFs); the worst path, to `edge_valid`, has +76.6 ps at sign-off, since the router's timer counts output budgets from the reference register more tightly than sign-off's (`make budget-timers`) | [release-1.0.1](runs/release-1.0.1.rst), [budget-timers](runs/budget-timers.rst) | 9438099, 4d055df |
-| slice models against flat timing | within 5 ps at every slice pin (review V3) | every slice pin within 5 ps at SS and FF in both modes but `u_slice2/resp_id[1]`, setup at FF, 5.2 ps optimistic, allowed with its cause (`make port-compare`) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| batch of 4,096 edges, 1,024 unique IDs | <= 5,400 cycles | 4,536 cycles (`bench_batch_cycles`); cycle model tied to the RTL: mean 4,596.6, max 5,264 over 200,000 batches | [release-1.0.1](runs/release-1.0.1.rst), [relabel-monte-carlo](runs/relabel-monte-carlo.rst) | 9438099, 603ab06 |
-| scatter rate | >= 3.5 keys a cycle | 4.0 (`bench_scatter_ids_per_cycle`) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| alarm to `throttle` | <= 3 cycles | 3 on the RTL and on the routed netlist (`bench_alarm_cycles`, `gatesim`) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| die area | `riu` <= 189,100 um2, `riu_slice` <= 22,140 um2 | 189,043 um2 (532.44 x 355.05 um L), 22,132 um2 (124.2 x 178.2 um) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| GDS inside the outline, each cell once | (review V1, V2) | 0 shapes past the outline or in the notch, 0 cells with shapes twice, at both levels (`make views`) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| slice utilization | 53% | 52.7% of the die (cells, taps and memories), routed | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| channels between slices | <= 12 um | 11.88 um, routed | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| SLVT share | <= 32% of cells | 4.42% of 114,089 cells (slice 4.1%, top 5.6%) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| static IR drop in a slice | 1.0% of the 2.5% per rail | 0.56% | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| static IR drop, top to the slices' pins | 1.5% | 1.42% on `VDD`, 1.26% on `VSS` | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| IR drop summed over both levels | 2.5% per rail | 1.98% on `VDD`, 1.79% on `VSS` (`make check-ir`) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| IR drop at the sensor's supply pins | 1.5% | 0.49% on `VDD`, 1.07% on `VSS` (`make check-ir`) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| sensor keep-out | no cell within 4 um, no M1 to M5 wire over it | met (`make check-sensor-keepout`) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| clock trees | slice 175 +- 25 ps at SS, port registers within 50 ps of their mean, top balanced to the slices | slice 155.9 to 175.8 ps at SS; top port registers within 16.0 ps of their mean; balance within 42.9 ps (`make check-clock-tree`) | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged markers on every draw; 76.9% of the slice's windows (42 draws) and 75.9% of the top's (11 draws), at least the 75% of review V6; LVS traced clean | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| size | about 115,000 cells | 4 x 22,451 slice cells + 24,285 top cells = 114,089, routed | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| power | (no limit) | 229.3 mW at TT, estimate | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control logic | slice: 98.8% lines, 98.7% branches, 29 of 30, 20 of 20; top: 99.1%, 98.8%, 29 of 30, 20 of 20 | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
-| sign-off | SIGNOFF PASS at both levels | `riu_slice` PASS (29 checks), `riu` PASS (30 checks), release bars | [release-1.0.1](runs/release-1.0.1.rst) | 9438099 |
+| setup at SS, 1.0 GHz, slice | slack >= 0 | +43.2 ps at sign-off, extracted, 5% OCV | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| hold, slice, every corner | slack >= 0 | +7.1 ps (FF) | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| setup, top, `func` and `shift`, every corner | slack >= 0 | +51.3 ps (`func`, SS); release 1.0.1's top, which the ECO starts from, +53.1 ps | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| hold, top, `func` and `shift`, every corner | slack >= 0 | +11.5 ps (FF); release 1.0.1's top +12.6 ps | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| flat timing across both levels, every mode and corner | slack >= 0 | setup +10.2 ps, hold +11.6 ps (`make eco1-flat-timing`, on the hand-off SPEFs); the worst setup figure is an output budget, where sign-off's worst output, `edge_valid`, has +73.0 ps, since the router's timer counts output budgets from the reference register more tightly than sign-off's ([budget-timers](runs/budget-timers.rst)) | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| slice models against flat timing | within 5 ps at every slice pin (review V3) | every slice pin within 5 ps at SS and FF in both modes but `u_slice2/resp_id[1]`, setup at FF, 5.3 ps optimistic, allowed with its cause (`make eco1-port-compare`) | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| batch of 4,096 edges, 1,024 unique IDs | <= 5,400 cycles | 4,536 cycles (`bench_batch_cycles`) | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| scatter rate | >= 3.5 keys a cycle | 4.0 (`bench_scatter_ids_per_cycle`) | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| alarm to `throttle`, rise, and fall at `HOLD = 0` | <= 3 cycles | 3 on the RTL and on the routed netlist (`bench_alarm_cycles`, `gatesim`, `make alarm-latency`) | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| `throttle` release at `HOLD = 255` | exactly 258 cycles | 258 on the RTL and on the routed netlist (`bench_throttle_release_cycles`, `make alarm-latency`) | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| ECO: cells added, cells moved | at most 300, 0 | 180, 0 (`cells_added`, `cells_moved`); 0 removed or resized, 506 nets routed again | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| ECO: frozen ports, pins, pin order, outline, placement | unchanged since release 1.0.1's routed top | 0 changes in each (`frozen`, no exception) | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| die area | `riu` <= 189,100 um2, `riu_slice` <= 22,140 um2 | 189,043 um2 (532.44 x 355.05 um L), 22,132 um2 (124.2 x 178.2 um) | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| GDS inside the outline, each cell once, LEF as release 1.0.1's | (review V1, V2; ECO) | 0 shapes past the outline or in the notch, 0 cells with shapes twice, the top's LEF equal to release 1.0.1's (`make eco1-views`) | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| slice utilization | 53% | 52.7% of the die (cells, taps and memories), routed | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| channels between slices | <= 12 um | 11.88 um, routed | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| SLVT share | <= 32% of cells | 4.41% of 114,269 cells (slice 4.1%, top 5.6%) | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| static IR drop in a slice | 1.0% of the 2.5% per rail | 0.56% | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| static IR drop, top to the slices' pins | 1.5% | 1.42% on `VDD`, 1.26% on `VSS` | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| IR drop summed over both levels | 2.5% per rail | 1.98% on `VDD`, 1.79% on `VSS` (`make eco1-check-ir`) | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| IR drop at the sensor's supply pins | 1.5% | 0.49% on `VDD`, 1.07% on `VSS` (`make eco1-check-ir`) | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| sensor keep-out | no cell within 4 um, no M1 to M5 wire over it | met (`make eco1-check-sensor-keepout`) | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| clock trees | slice 175 +- 25 ps at SS, port registers within 50 ps of their mean, top balanced to the slices | slice 155.9 to 175.8 ps at SS; top port registers within 16.0 ps of their mean; balance within 42.8 ps (`make eco1-check-clock-tree`) | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged markers on every draw; the ECO's top: one draw of 389 windows, every window with a new cell among them; release 1.0.1's layouts: 76.9% of the slice's windows and 75.9% of the top's; LVS traced clean | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| size | about 115,000 cells | 4 x 22,451 slice cells + 24,465 top cells = 114,269, routed | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| power | (no limit) | 229.4 mW at TT, estimate | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control logic | slice: 98.8% lines, 98.7% branches, 29 of 30, 20 of 20; ECO's top: 99.1%, 98.8%, 29 of 30, 20 of 20 | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
+| sign-off | SIGNOFF PASS at every level | `riu_slice` PASS (28 checks), `riu` PASS (29 checks), `riu_eco1` PASS (30 checks), release bars; `lock` not applicable in the clean checkout, which has no lock folder beside it | [release-1.1](runs/release-1.1.rst) | a9ae1e2 |
 
 Timing through the memories rests on the kit's typical-only SRAM models with a 10% derate, so those
 figures are estimates. The run table is [runs/index.rst](runs/index.rst).
 
-### Against release 1.0
+### Against release 1.0.1
 
-| figure | release 1.0 (d967582) | release 1.0.1 (9438099) |
+| figure | release 1.0.1 (9438099) | release 1.1 (a9ae1e2) |
 |---|---|---|
 | setup, slice (SS) / hold, slice (FF) | +43.2 / +7.1 ps | +43.2 / +7.1 ps |
-| setup, top (`func`, SS) / hold, top (FF) | +61.9 / +13.6 ps | +53.1 ps / +12.6 ps |
-| flat timing, setup / hold | +38.6 / +13.1 ps (router's SPEF) | setup +15.0 ps, hold +12.6 ps (hand-off SPEFs) |
-| IR drop summed over both levels, `VDD` / `VSS` | 2.00% / 1.75% | 1.98% on `VDD`, 1.79% on `VSS` |
-| IR drop at the sensor's pins, `VDD` / `VSS` | 0.49% / 1.11% | 0.49% on `VDD`, 1.07% on `VSS` |
-| die area, `riu` / `riu_slice` | 189,043 / 22,132 um2 (given as 189,041 in its record, a misprint of 189,042.8) | 189,043 um2 / 22,132 um2 |
-| cells (4 slices and the top) | 114,918 | 114,089 |
-| SLVT share | 5.80% | 4.42% |
-| power at TT | 229.9 mW | 229.3 mW |
-| DRC coverage, slice / top | 44.0% / 56.3% (5 draws each) | 76.9% / 75.9% (42 and 11 draws; 75% asked) |
-| GDS shapes past the outline, top | up to 0.023 um on 34 layer sides | none (none in the notch either) |
-| cells with shapes twice, top's GDS | 247 | 0 |
-| slice's own mutant draw | 26 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| setup, top (`func`, SS) / hold, top (FF) | +53.1 / +12.6 ps | +51.3 / +11.5 ps (ECO's top) |
+| flat timing, setup / hold | +15.0 / +12.6 ps | +10.2 / +11.6 ps |
+| IR drop summed over both levels, `VDD` / `VSS` | 1.98% / 1.79% | 1.98% / 1.79% |
+| IR drop at the sensor's pins, `VDD` / `VSS` | 0.49% / 1.07% | 0.49% / 1.07% |
+| cells (4 slices and the top) | 114,089 | 114,269 |
+| SLVT share | 4.42% | 4.41% |
+| power at TT | 229.3 mW | 229.4 mW |
+| `throttle` release at `HOLD = 255` | (no `HOLD`) | 258 cycles |
+| ECO: cells added / removed / resized / moved, nets routed again |  | 180 / 0 / 0 / 0, 506 |
+| ECO: frozen ports, pins, pin order, outline, placement |  | 0 changes each |
 
 ### Closed in this release
 
-Each item is a row of the [design review](doc/design_review.rst) (V1 to V8), as a review of release 1.0.
+Each item is a row of the [design review](doc/design_review.rst), T1 to T15, in its review of release 1.1.
+The plan's own review gave T1 to T5, and a reviewer with no part in the change gave T6 to T15, each with
+its failing case, before the ECO's sign-off.
 
-- V1: the top's GDS lies inside its outline. The core keeps one row from the die's south and north edges and
-  the notch's floor, so no row cell, rail, strap or via reaches past the die; release 1.0's reached 0.023 um
-  past it. The bundle's GDS check fails on any shape past the LEF's outline or inside the notch, and fails on
-  the release-1.0 GDS.
-- V2: each standard cell and via cell is defined once in the top's GDS, with the kit's shapes, and the slice
-  is placed as its own cell tree (release 1.0: 247 cells held their shapes twice). The GDS check fails on a
-  doubled cell and on a standard cell that differs from the kit's, and fails on the release-1.0 GDS.
-- V3: both levels' Liberty models at SS, TT and FF are timed on the SPEF that the bundle hands over,
-  extracted as sign-off extracts it, one corner a session; flat timing reads the same SPEFs. `make
-  port-compare` holds the top's slack at every slice pin, with the slices as their models, within 5 ps of
-  flat timing at SS and FF (release 1.0's slice models were up to 10.1 ps off and fail it).
-- V4: the assertions hold off while their reset or arming is unknown, so every four-state run of the bench
-  exits 0 with no report before the reset ends (release 1.0: 60 reports at 1.5 ns and exit 1); both
-  levels' synthesized netlists are unchanged. `make route-full` and the cycle tie fail on any non-zero exit,
-  and `make four-state-bench-selftest` shows an assertion that fails after the reset failing the run.
-- V5: the spine's route store has the 15 slots that the route counter uses (11 flops fewer).
-- V6: further DRC draws on this release's layouts, after the release run, brought the windows checked to
-  76.9% of the slice's (42 draws) and 75.9% of the top's (11 draws), from 44.0% and 56.3%; no draw judged
-  a marker.
-- V7: the slice's own mutant draw now catches 29 of 30 (release 1.0: 26 of 30, survivors unlisted), with
-  two bench checks within sign-off's twelve runs (below).
-- Flat timing and the hand-off bundle now read one SPEF per level, the one that the models are timed on.
+- T1, T7 to T9: the specification gives `throttle` at every edge of each case of the hold: a return of the
+  alarm within `HOLD` cycles leaves no gap and a later one exactly the cycles in between, `MASK` set during
+  a hold ends it after edge `m + 1` or `m + 2` by the captured alarm, and a `HOLD` write that meets the
+  alarm's fall takes the old or the new value, never a mix. The bench's `throttle_hold` and
+  `throttle_random` runs check each case against the reference model, and fail on six broken copies of the
+  RTL.
+- T2, T3, T11: the ECO has its own sign-off configuration, `signoff/riu_eco1.toml`, with its own design
+  file naming the patched copies, the unread-input list without `hwdata[14]` and `hwdata[15]`, and a frozen
+  table with no exception.
+- T4: each new flop is clocked from the nearest leaf net of its clock that reaches the port through buffers
+  and inverters only; sign-off's equivalence proves every register's clock and enable.
+- T5: the bench's bound on `throttle` after the alarm is 6 + `HOLD`, and the release delay at `HOLD = 255`
+  is 258 cycles, on the RTL, on both netlists and in `make alarm-latency` on the routed netlist.
+- T6: the hold count is cleared by the core control reset; the four-state reset simulation of the patched
+  design has no unknown control output.
+- T10, T14, T15: the reset tables and chain lengths follow the change; the new flops go into chains 4 and 8
+  ahead of flops that are not synchronizer stages, and the new held-word flops keep the `held_data` names
+  that the crossing's constraints name.
+- T12, T13: the new cells by the mask stage are spaced 4 sites apart and the wires to them driven by
+  `BUFx12f`; the router still moved wires of 266 other nets to reach the new pins (Open, below). The new
+  sinks cost the worst hold path at FF 1.1 ps.
 
 ### Coverage and mutants
 
 | level | lines | branches | mutants, all | mutants, control logic | survivor |
 |---|---|---|---|---|---|
 | `riu_slice` (slice's own draw) | 98.8% | 98.7% | 29 of 30 | 20 of 20 | 6: bit 5 of `unique_count`'s reset value (`rtl/riu_slice_control.sv`); it shows at no port of the top (review V8) |
-| `riu` (top's draw) | 99.1% | 98.8% | 29 of 30 | 20 of 20 | a bit of the ingress queue's lane ranking (`rtl/riu_slice_ingress.sv`), which only a command with keys in one cycle would use; the slice port rule forbids that input ([bench-mutants](runs/bench-mutants.rst)) |
-
-The slice's survivors of release 1.0 (lane 0 comparing at the probe distance outside a probe, and a set's
-spill flag raised without a displaced key, inverted or stuck at 1) are caught by `reset_core`, which cuts four
-lane-0 probes with an 8-cycle core reset and checks the next batch, and by `overflow,spill_found`, which
-now also holds a batch of 512 misses in unspilled sets to the cycle model's `BATCH_CYCLES` exactly. `make
-slice-broken-selftest` shows each check fail on a one-line broken copy of the RTL.
+| `riu` (top's draw, release-1.0.1 RTL) | 99.1% | 98.8% | 29 of 30 | 20 of 20 | a bit of the ingress queue's lane ranking (`rtl/riu_slice_ingress.sv`), which only a command with keys in one cycle would use; the slice port rule forbids that input ([bench-mutants](runs/bench-mutants.rst)) |
+| `riu_eco1` (the patched RTL) | 99.1% | 98.8% | 29 of 30 | 20 of 20 | the same bit of the ingress queue's lane ranking |
 
 ### Open
 
-- DRC is sampled: all draws on this release's layouts together checked 76.9% of the slice's 10 um windows
-  (42 draws) and 75.9% of the top's (11 draws), which meets the 75% that the review of release 1.0 asked
-  for (review V6). The other windows were not checked: 54 of the slice's, 44 of them over the memories
-  and channels, and 387 of the top's. Each draw takes a fifth of the windows and favours those full of
-  cells, so the slice's last twelve draws added 9 windows in all.
+- The far end of the ECO's valid strobe, which runs about 200 um from the control pocket to the mask stage
+  through a channel without rows, has 317 ps of slew at SS against the limit of 320 ps. The stage gives the
+  wire no layer of its own; M6 and M7 would leave more margin.
+- Detailed routing of the ECO moved wires of 266 nets that the ECO did not touch, near the mask stage and in
+  the pocket, to reach the new pins; the stage routes only the new and changed nets, but the router may
+  move sound wires to make way. Sign-off counts them in `nets_rerouted` (506). The ECO's DRC draw checked
+  every window with a new cell and 73 of the 89 windows that such wires pass through.
+- The ECO stage sizes its new cells in its script (the drivers of the wires to the mask stage, after the
+  first trial's slew misses); it has no step that repairs timing by itself, since no new path missed.
+- The bench knows the edge at which a settings transfer reaches the core only relative to a reference
+  write, and a `HOLD` whose bits arrive apart is caught by the directed test alone, not by the random one.
+- DRC is sampled: all draws on release 1.0.1's layouts together checked 76.9% of the slice's 10 um windows
+  (42 draws) and 75.9% of the top's (11 draws), which meets the 75% that the review of release 1.0 asked for
+  (review V6). The ECO's top had one draw, 389 of its 1,944 windows. Windows that no draw reached were not
+  checked.
 - The kit's memories have typical views only (derated 10%) and no layout, so figures through them are
   estimates; the sensor's views are the project's stand-ins from the statement of work, to be replaced by
   the analog team's (integration notes, Sensor views, with the checks to run again).
@@ -139,12 +167,12 @@ slice-broken-selftest` shows each check fail on a one-line broken copy of the RT
   seen to lose inside a block elsewhere; flat timing across both levels gives +12.8 ps there.
 - A repeated key with the stale word's own tag cannot show review M1's revert at the slice's ports; the
   directed test catches it only with a new tag.
-- The top's ECO stage only upsizes the drivers of nets over the slew limit. In one trial layout during
-  this work a pin stayed over the limit behind an inverter of the largest size, and the stage failed, as
-  it must; it has no step that splits such a net.
-- The router's own extraction differs from sign-off's, so the ECO stage, the models, the hand-off SPEF and
+- The top's slew ECO stage only upsizes the drivers of nets over the slew limit. In one trial layout
+  during release 1.0.1's work a pin stayed over the limit behind an inverter of the largest size, and the
+  stage failed, as it must; it has no step that splits such a net.
+- The router's own extraction differs from sign-off's, so the slew ECO stage, the models, the hand-off SPEF and
   flat timing all extract with OpenROAD ([tools/README.rst](tools/README.rst)).
-- The router's timer, which repair, the ECO stage, flat timing and the model comparison run in, counts a
+- The router's timer, which repair, the slew ECO stage, flat timing and the model comparison run in, counts a
   port budget from the other side of its reference register's arrival window than OpenSTA, which sign-off
   runs: on the three tightest outputs it reads setup 18 to 35 ps and hold 18 to 56 ps tighter
   ([budget-timers](runs/budget-timers.rst)). A tile that times the block in another timer sees other
@@ -152,8 +180,8 @@ slice-broken-selftest` shows each check fail on a one-line broken copy of the RT
 
 ### Hand-off bundle
 
-`make views` (the last step of `make signoff` and `make release`) writes the bundle to `build/handoff/`
-from the routed databases of the run: for `riu` and `riu_slice` the GDS, abstract LEF, Liberty at SS, TT
+`make eco1-views` (a late step of `make signoff` and `make release`) writes the bundle to `build/handoff/`
+from the routed databases of the run: for `riu`, from the ECO's top, and `riu_slice` the GDS, abstract LEF, Liberty at SS, TT
 and FF, final netlist, SPEF and the constraints of each mode and corner, the sensor's views as the block was
 built with them, a `MANIFEST` naming the commit and a `SHA256SUMS` file. It then reads every view back and
 fails on any missing cell, pin or arc. Nothing of the bundle is committed: it rebuilds from the release
@@ -175,7 +203,7 @@ the RTL with a smaller and a larger route store), the slice bench checks of revi
 copies of the RTL (`make slice-broken-selftest`), an assertion made to fail after the reset in a four-state
 run of the bench (`make four-state-bench-selftest`, review V4), the cycle tie, the check
 that the integration notes' slice port budget table matches the slice's constraints, the testbench at both
-levels with coverage and mutants, the slice's flow through placement with its placement gate, the floorplan
+levels and on the ECO's patched copies (`make eco1-sources`), with coverage and mutants, the slice's flow through placement with its placement gate, the floorplan
 and scan check and the equivalence of the placed slice with the RTL, and the early sign-off of both levels.
 `make model` runs the Murphi models (outside continuous integration). `make cycle-tie` runs the bench's
 nominal batches, the overflow run and the workload in the simulator and fails unless the reference model's
@@ -183,11 +211,16 @@ cycle model gives each batch's `BATCH_CYCLES` exactly; `make cycle-tie-selftest`
 model one cycle off and that the bench's `spill_found` test fails on the relabel lanes of commit 1b69520;
 it also fails when the simulator exits non-zero.
 
-`make signoff` (outside continuous integration, about two hours) builds every level from the checkout to GDS,
-the top's ECO stage included, runs the sign-off command on the slice and then on the top, then the
-project's own checks: scan shift through every chain, the four-state reset simulation, the SLVT share, the
-floorplan of both levels, the sensor keep-out, IR drop over both levels and at the sensor, and the clock
-trees. Then `make views` writes the hand-off bundle of both levels in `build/handoff` and runs its checks
+`make signoff` (outside continuous integration, about two and a half hours) builds every level from the
+checkout to GDS, the top's slew ECO stage included, runs the sign-off command on the slice and then on the
+top, then synthesizes the patched RTL (`make synth-eco1`), runs release 1.1's ECO stage on the routed top
+(`make eco1-top`, with its pictures) and the sign-off command on the ECO's top. Then come the project's own
+checks: scan shift through every chain of both tops, the four-state reset simulation of the base and the
+patched design, the alarm latency on the ECO's routed netlist (`make alarm-latency`: rise 3, fall 3 and 258
+at `HOLD` 0 and 255; `make alarm-latency-selftest` shows it failing on release 1.0.1's netlist), and on the
+ECO's top the SLVT share, the floorplan, the sensor keep-out, IR drop over both levels and at the sensor, and
+the clock trees (each as `make eco1-CHECK`). Then `make eco1-views` writes the hand-off bundle of the slice
+and the ECO's top in `build/handoff`, holds the top's LEF equal to release 1.0.1's, and runs its checks
 (integration notes, Hand-off views), among them the GDS check, which fails on any shape past the outline or
 in the notch and on any cell defined twice; flat timing across both levels in every mode and corner runs on
 the bundle's SPEFs; and `make port-compare` holds the top's slack at every slice pin, with the slices as
