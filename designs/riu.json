@@ -81,7 +81,7 @@
       "+test=skew +seed=5",
       "+test=overflow,spill_found",
       "+test=registers",
-      "+test=alarm",
+      "+test=alarm,throttle_hold,throttle_random",
       "+test=reset_core +seed=2",
       "+test=reset_fabric +seed=4",
       "+test=reset_both +seed=6",

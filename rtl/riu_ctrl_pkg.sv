@@ -41,7 +41,8 @@ package riu_ctrl_pkg;
   localparam int SETTINGS_ENABLE = 0;
   localparam int SETTINGS_TRIM   = 1;
   localparam int SETTINGS_MASK   = 7;
-  localparam int SETTINGS_WIDTH  = 8;
+  localparam int SETTINGS_HOLD   = 8;
+  localparam int SETTINGS_WIDTH  = 16;
 
   // START WORD, FABRIC TO CORE
   localparam int START_SLICE_SHIFT = 13;

@@ -45,6 +45,7 @@ module riu_ctrl_regs
   logic        sensor_enable;
   logic [5:0]  sensor_trim;
   logic        throttle_mask;
+  logic [7:0]  throttle_hold;
   logic [2:0]  irq_enable;
   logic [2:0]  irq_status;
   logic        settings_pending;
@@ -54,6 +55,7 @@ module riu_ctrl_regs
   logic        sensor_enable_next;
   logic [5:0]  sensor_trim_next;
   logic        throttle_mask_next;
+  logic [7:0]  throttle_hold_next;
   logic [2:0]  irq_enable_next;
   logic [2:0]  irq_status_next;
   logic [2:0]  irq_clear;
@@ -83,6 +85,7 @@ module riu_ctrl_regs
   assign sensor_enable_next = written[REG_SENSOR_CTRL] ? hwdata[0] : sensor_enable;
   assign sensor_trim_next = written[REG_SENSOR_CTRL] ? hwdata[13:8] : sensor_trim;
   assign throttle_mask_next = written[REG_THROTTLE_MASK] ? hwdata[0] : throttle_mask;
+  assign throttle_hold_next = written[REG_THROTTLE_MASK] ? hwdata[15:8] : throttle_hold;
   assign irq_enable_next = written[REG_IRQ_ENABLE] ? hwdata[2:0] : irq_enable;
 
   // INTERRUPT EVENTS
@@ -100,6 +103,7 @@ module riu_ctrl_regs
       sensor_enable <= 1'b0;
       sensor_trim <= 6'd0;
       throttle_mask <= 1'b0;
+      throttle_hold <= 8'd0;
       irq_enable <= 3'd0;
       irq_status <= 3'd0;
       irq <= 1'b0;
@@ -109,6 +113,7 @@ module riu_ctrl_regs
       sensor_enable <= sensor_enable_next;
       sensor_trim <= sensor_trim_next;
       throttle_mask <= throttle_mask_next;
+      throttle_hold <= throttle_hold_next;
       irq_enable <= irq_enable_next;
       irq_status <= irq_status_next;
       irq <= |(irq_status_next & irq_enable_next);
@@ -133,7 +138,7 @@ module riu_ctrl_regs
   // SENSOR SETTINGS, a write while the handshake is busy or in reset is sent once it is free
   assign settings_write = written[REG_SENSOR_CTRL] || written[REG_THROTTLE_MASK];
   assign settings_send = settings_write || settings_pending;
-  assign settings_data = {throttle_mask_next, sensor_trim_next, sensor_enable_next};
+  assign settings_data = {throttle_hold_next, throttle_mask_next, sensor_trim_next, sensor_enable_next};
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -222,6 +227,7 @@ module riu_ctrl_regs
       end
       REG_THROTTLE_MASK: begin
         read_data[0] = throttle_mask_next;
+        read_data[15:8] = throttle_hold_next;
       end
       REG_IRQ_ENABLE: begin
         read_data[2:0] = irq_enable_next;

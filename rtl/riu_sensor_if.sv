@@ -24,6 +24,9 @@ module riu_sensor_if
 );
 
   logic       throttle_mask;
+  logic [7:0] throttle_hold;
+  logic [7:0] hold_count;
+  logic       holding;
   logic       alarm_captured;
   logic       alarm_unmasked;
   logic       alarm_previous;
@@ -39,14 +42,16 @@ module riu_sensor_if
       sensor_enable <= 1'b0;
       sensor_trim <= 6'd0;
       throttle_mask <= 1'b0;
+      throttle_hold <= 8'd0;
     end else if (settings_valid) begin
       sensor_enable <= settings_data[SETTINGS_ENABLE];
       sensor_trim <= settings_data[SETTINGS_TRIM +: 6];
       throttle_mask <= settings_data[SETTINGS_MASK];
+      throttle_hold <= settings_data[SETTINGS_HOLD +: 8];
     end
   end
 
-  // ALARM TO THROTTLE, capture, mask stage, throttle flop
+  // ALARM TO THROTTLE, capture, mask stage, hold counter, throttle flop
   always_ff @(posedge clk) begin
     if (ctl_rst) begin
       alarm_captured <= 1'b0;
@@ -56,8 +61,24 @@ module riu_sensor_if
     end else begin
       alarm_captured <= sensor_alarm;
       alarm_unmasked <= alarm_captured && !throttle_mask;
-      throttle <= alarm_unmasked;
+      throttle <= alarm_unmasked || holding;
       alarm_previous <= alarm_captured;
+    end
+  end
+
+  // The count loads HOLD while the mask stage is high and then runs down, so throttle falls HOLD
+  // cycles after the mask stage; MASK clears it before the load
+  assign holding = (hold_count != 8'd0) && !throttle_mask;
+
+  always_ff @(posedge clk) begin
+    if (ctl_rst) begin
+      hold_count <= 8'd0;
+    end else if (throttle_mask) begin
+      hold_count <= 8'd0;
+    end else if (alarm_unmasked) begin
+      hold_count <= throttle_hold;
+    end else if (hold_count != 8'd0) begin
+      hold_count <= hold_count - 8'd1;
     end
   end
 

@@ -3,9 +3,9 @@
 # slice's SPEF is read once for each instance by its path. Both SPEFs are the ones that the views
 # and the hand-off bundle carry, extracted from the final DEFs as sign-off extracts them (slice-views
 # and top-views), so flat timing runs after make views. The three corners run side by side on
-# cores of their own, each corner's two modes one after the other. Include this file after the
-# level fragments and tools/tools.mk.
-FLAT               := $(BUILD)/flat
+# cores of their own, each corner's two modes one after the other. The functional mode takes the
+# constraints of CHECK_BIN. Include this file after the level fragments and tools/tools.mk.
+FLAT               := $(BUILD)/flat$(CHECK_SUFFIX)
 FLAT_TOP_NETLIST   ?= $(RIU_RESULTS)/6_final.v
 FLAT_TOP_SPEF      ?= $(RIU_SPEF)
 FLAT_SLICE_NETLIST ?= $(abspath $(SLICE_RESULTS)/6_final.v)
@@ -36,7 +36,7 @@ flat-timing: flat-timing-sessions
 	$(FLAT_JUDGE) judge --dir $(FLAT) $(FLAT_JUDGE_OPTIONS) --summary $(FLAT)/summary.txt \
 	  --input top_netlist=$(FLAT_TOP_NETLIST) --input top_spef=$(FLAT_TOP_SPEF) \
 	  --input slice_netlist=$(FLAT_SLICE_NETLIST) --input slice_spef=$(FLAT_SLICE_SPEF) \
-	  $(foreach mode,$(FLAT_MODES),--input sdc_$(mode)=$(ROOT)/sdc/riu_$(mode).sdc)
+	  $(foreach mode,$(FLAT_MODES),--input sdc_$(mode)=$(ROOT)/$(call top_mode_sdc,$(mode)))
 
 # Every session runs again each time, so the figures always belong to the files as they are
 flat-timing-sessions:
@@ -47,7 +47,7 @@ flat-timing-sessions:
 # and a failed session stops nothing, since the judge reports it
 define flat_session
 rm -rf $(FLAT)/$(1)_$(2) && mkdir -p $(FLAT)/$(1)_$(2) && start=$$(date +%s) && \
-{ FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=sdc/riu_$(1).sdc FLAT_ROOT=$(ROOT) FLAT_OUT=$(FLAT)/$(1)_$(2) \
+{ FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(call top_mode_sdc,$(1)) FLAT_ROOT=$(ROOT) FLAT_OUT=$(FLAT)/$(1)_$(2) \
   FLAT_LIBERTY='$(call flat_liberty,$(2))' FLAT_SLICES='$(FLAT_SLICES)' \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \

@@ -2,11 +2,11 @@
 # For each slice instance and pin, the worst setup and hold slack of the paths through it, once in
 # the top's timing with the slices as their Liberty models and once flat (the slices' netlists
 # with their SPEF read under each path), on the top's hand-off SPEF, at SS and FF, both with the
-# top's constraints as its own timing resolves them (scripts/port_compare.tcl). The judge fails
+# top's constraints of CHECK_BIN as its own timing resolves them (scripts/port_compare.tcl). The judge fails
 # on a difference beyond 5 ps that the allow-list does not name with its cause. Set
 # COMPARE_SLICE_VIEWS to another views folder (and COMPARE_DIR) to judge older models. Include
 # this file after the level fragments, tools/tools.mk and flow/handoff.mk.
-COMPARE_DIR          ?= $(BUILD)/port_compare
+COMPARE_DIR          ?= $(BUILD)/port_compare$(CHECK_SUFFIX)
 COMPARE_SLICE_VIEWS  ?= $(SLICE_VIEWS)
 COMPARE_TOP_NETLIST  ?= $(RIU_RESULTS)/6_final.v
 COMPARE_TOP_SPEF     ?= $(RIU_SPEF)
@@ -56,7 +56,7 @@ port-compare-sessions:
 define compare_session
 mkdir -p $(COMPARE_DIR)/$(2)_$(3) && rm -f $(COMPARE_DIR)/$(2)_$(3)/$(1).* && start=$$(date +%s) && \
 { COMPARE_KIND=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) COMPARE_ROOT=$(ROOT) \
-  COMPARE_SDC=$(if $(filter model,$(1)),sdc/riu_$(2).sdc,$(COMPARE_DIR)/$(2)_$(3)/model.sdc) \
+  COMPARE_SDC=$(if $(filter model,$(1)),$(call top_mode_sdc,$(2)),$(COMPARE_DIR)/$(2)_$(3)/model.sdc) \
   COMPARE_WRITE_SDC=$(COMPARE_DIR)/$(2)_$(3)/model.sdc \
   COMPARE_OUT=$(COMPARE_DIR)/$(2)_$(3)/$(1).tsv COMPARE_LIBERTY='$(call compare_liberty.$(1),$(3))' \
   COMPARE_SLICES='$(COMPARE_SLICES)' COMPARE_SKIP_PINS='$(COMPARE_SKIP_PINS)' \
@@ -83,7 +83,7 @@ port-compare-selftest:
 # path of each port of BUDGET_PORTS, setup and hold, and the register that each counts the port's
 # budget from (scripts/budget_timers.tcl). It judges nothing; it explains why flat timing's port
 # slack differs from sign-off's.
-BUDGET_DIR   ?= $(BUILD)/budget_timers
+BUDGET_DIR   ?= $(BUILD)/budget_timers$(CHECK_SUFFIX)
 BUDGET_PORTS ?= edge_valid smp_ready uniq_valid
 BUDGET_MODE  ?= func
 
@@ -107,7 +107,7 @@ budget_command.opensta = $(let TOOL_CPUS,$(COMPARE_CPUS.$(1)),$(STA_SCRIPT))
 define budget_session
 rm -rf $(BUDGET_DIR)/$(1)_$(2) && mkdir -p $(BUDGET_DIR)/$(1)_$(2) && \
 BUDGET_TIMER=$(1) BUDGET_MODE=$(BUDGET_MODE) BUDGET_CORNER=$(2) BUDGET_ROOT=$(ROOT) \
-BUDGET_SDC=sdc/riu_$(BUDGET_MODE).sdc BUDGET_OUT=$(abspath $(BUDGET_DIR)/$(1)_$(2)) \
+BUDGET_SDC=$(call top_mode_sdc,$(BUDGET_MODE)) BUDGET_OUT=$(abspath $(BUDGET_DIR)/$(1)_$(2)) \
 BUDGET_LIBERTY='$(call compare_liberty.model,$(2))' BUDGET_PORTS='$(BUDGET_PORTS)' \
 BUDGET_TOP_NETLIST=$(abspath $(COMPARE_TOP_NETLIST)) BUDGET_TOP_SPEF=$(abspath $(COMPARE_TOP_SPEF)) \
 $(call budget_command.$(1),$(2)) scripts/budget_timers.tcl > $(BUDGET_DIR)/$(1)_$(2)/session.log 2>&1; \

@@ -54,14 +54,14 @@ check-sensor-keepout-selftest:
 	@echo "sensor keep-out self-test: PASS"
 
 # IR DROP
-# The sign-off runs' voltage files of both levels
-IR_TOP_DIR   ?= build/signoff/riu/ir
-IR_SLICE_DIR ?= build/signoff/riu_slice/ir
+# The voltage files of both levels' sign-off runs in CHECK_BIN, each at that bin's power
+IR_TOP_DIR   ?= build/signoff/riu$(CHECK_SUFFIX)/ir
+IR_SLICE_DIR ?= build/signoff/riu_slice$(CHECK_SUFFIX)/ir
 
 check-ir:
 	mkdir -p $(POSTROUTE)
 	set -o pipefail; python3 $(POSTROUTE_SCRIPTS)/ir_drop.py --top $(IR_TOP_DIR) --slice $(IR_SLICE_DIR) \
-	  | tee $(POSTROUTE)/ir_drop.log
+	  | tee $(POSTROUTE)/ir_drop$(CHECK_SUFFIX).log
 
 IR_TEST = python3 $(POSTROUTE_SCRIPTS)/ir_drop.py --slice $(POSTROUTE_CASES)/ir_slice --top $(POSTROUTE_CASES)
 
@@ -80,8 +80,9 @@ check-ir-selftest:
 # propagated clocks and freshly extracted wires, and writes every register and macro clock pin's
 # arrival; the script then judges both levels. The slice's registers inside the top arrive at the
 # top's arrival at the slice's clk pin plus the slice's own tree at the same corner, from the slice's
-# session alone.
-CLOCK_DIR        = $(POSTROUTE)/clock
+# session alone. The functional constraints and the port registers' band, 5% of the period, are
+# those of CHECK_BIN.
+CLOCK_DIR        = $(POSTROUTE)/clock$(CHECK_SUFFIX)
 CLOCK_SLICE_DB  ?= $(SLICE_RESULTS)/6_final.odb
 CLOCK_TOP_DB    ?= $(RIU_RESULTS)/6_final.odb
 CLOCK_RULES      = $(ASAP7_DIR)/rcx_patterns.rules
@@ -114,13 +115,13 @@ endef
 check-clock-tree: TOOL_CPUS = $(POSTROUTE_CPUS)
 check-clock-tree: TOOL_THREADS = $(POSTROUTE_THREADS)
 check-clock-tree:
-	$(foreach corner,$(CLOCK_CORNERS),$(call clock_session,riu_slice,$(corner),$(CLOCK_SLICE_DB),$(SLICE_SDC),\
+	$(foreach corner,$(CLOCK_CORNERS),$(call clock_session,riu_slice,$(corner),$(CLOCK_SLICE_DB),$(SLICE_FUNC_SDC.$(CHECK_BIN)),\
 	  $(CLOCK_SLICE_LIBERTY.$(corner)),scan_en test_mode,,$(CLOCK_DIR)/slice_$(corner).tsv))
-	$(foreach corner,$(CLOCK_CORNERS),$(call clock_session,riu,$(corner),$(CLOCK_TOP_DB),sdc/riu_func.sdc,\
+	$(foreach corner,$(CLOCK_CORNERS),$(call clock_session,riu,$(corner),$(CLOCK_TOP_DB),$(TOP_FUNC_SDC.$(CHECK_BIN)),\
 	  $(CLOCK_TOP_LIBERTY.$(corner)),rst_n scan_en test_mode,u_slice0 u_slice1 u_slice2 u_slice3,$(CLOCK_DIR)/top_$(corner).tsv))
-	set -o pipefail; python3 $(POSTROUTE_SCRIPTS)/clock_tree.py \
+	set -o pipefail; python3 $(POSTROUTE_SCRIPTS)/clock_tree.py --period-ps $(BIN_PERIOD_PS.$(CHECK_BIN)) \
 	  $(foreach corner,$(CLOCK_CORNERS),--slice $(corner)=$(CLOCK_DIR)/slice_$(corner).tsv --top $(corner)=$(CLOCK_DIR)/top_$(corner).tsv) \
-	  | tee $(POSTROUTE)/clock_tree.log
+	  | tee $(POSTROUTE)/clock_tree$(CHECK_SUFFIX).log
 
 # A slice of four flops whose port register hangs eight buffers behind the others must fail on its
 # port-register spread and on the stated insertion delay; the session reads the netlist unplaced

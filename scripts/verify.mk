@@ -327,10 +327,11 @@ slvt-share-selftest:
 # The top's routed netlist, with the slice's RTL in its four copies and the models of the sensor and
 # memories, from an unknown state: HOLD is written 0 and then 255 and read back, and the sensor's
 # alarm raised and dropped at each. throttle must rise 3 cycles after the alarm and fall 3 + HOLD
-# cycles after it (3 and 258). The netlist is the ECO's, unless ALARM_LATENCY_NETLIST names another.
+# cycles after it (3 and 258). The netlist is the top's routed one, unless ALARM_LATENCY_NETLIST names
+# another.
 # Kit cells of the LVT and SLVT thresholds run on renamed copies of the RVT models.
 ALARM_LATENCY         := $(VERIFY)/alarm_latency
-ALARM_LATENCY_NETLIST ?= $(RIU_ECO1_RESULTS)/6_final.v
+ALARM_LATENCY_NETLIST ?= $(RIU_RESULTS)/6_final.v
 ALARM_LATENCY_MODELS   = --model views/riu_sensor/riu_sensor_stim.sv --model views/riu_sensor/riu_sensor_model.sv \
   $(foreach model,$(wildcard views/models/*.sv),--model $(model)) --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 ALARM_LATENCY_BENCH    = --bench scripts/alarm_latency/alarm_latency_tb.sv
@@ -355,23 +356,28 @@ alarm-latency:
 	  echo "alarm latency on $(ALARM_LATENCY_NETLIST): FAIL, exit $$status, log $(ALARM_LATENCY)/run.log"; exit 1; \
 	fi
 
-# The bench must pass on the patched RTL, and fail on release 1.0.1's routed netlist, which has no
-# HOLD: the write is not read back and throttle falls 3 cycles after the alarm at HOLD 255
+# The bench must pass on the RTL, and fail on a copy whose throttle flop ignores the hold count, as
+# release 1.0.1's did: throttle then falls 3 cycles after the alarm at HOLD 255
 ALARM_LATENCY_SELFTEST := $(VERIFY)/alarm_latency_selftest
+ALARM_LATENCY_BROKEN_EDIT := s/throttle <= alarm_unmasked || holding;/throttle <= alarm_unmasked;/
 
-alarm-latency-selftest: eco1-sources
-	mkdir -p $(ALARM_LATENCY_SELFTEST)
-	python3 scripts/four_state/file_list.py --design designs/riu_eco1.json $(ALARM_LATENCY_MODELS) \
+alarm-latency-selftest:
+	mkdir -p $(ALARM_LATENCY_SELFTEST)/broken
+	python3 scripts/four_state/file_list.py --design designs/riu.json $(ALARM_LATENCY_MODELS) \
 	  $(ALARM_LATENCY_BENCH) --out $(ALARM_LATENCY_SELFTEST)/rtl.f
 	@( $(call alarm_latency_run,$(ALARM_LATENCY_SELFTEST)/rtl.f,$(ALARM_LATENCY_SELFTEST)/rtl.log) ) && \
 	  grep -q '^alarm latency: PASS' $(ALARM_LATENCY_SELFTEST)/rtl.log || \
-	  { echo "alarm latency self-test: FAIL, the patched RTL does not pass"; exit 1; }
-	@echo "alarm latency self-test: the patched RTL passes"
-	$(MAKE) --no-print-directory alarm-latency ALARM_LATENCY_NETLIST=$(RIU_RESULTS)/6_final.v \
-	  ALARM_LATENCY=$(ALARM_LATENCY_SELFTEST)/base > $(ALARM_LATENCY_SELFTEST)/base.log 2>&1; \
-	status=$$?; cat $(ALARM_LATENCY_SELFTEST)/base.log; \
-	if [ $$status -ne 0 ] && grep -q 'HOLD 255: fall 3 cycles, expected 258' $(ALARM_LATENCY_SELFTEST)/base/run.log; then \
-	  echo "alarm latency self-test: PASS, release 1.0.1's netlist fails"; \
+	  { echo "alarm latency self-test: FAIL, the RTL does not pass"; exit 1; }
+	@echo "alarm latency self-test: the RTL passes"
+	sed '$(ALARM_LATENCY_BROKEN_EDIT)' rtl/riu_sensor_if.sv > $(ALARM_LATENCY_SELFTEST)/broken/riu_sensor_if.sv
+	test "$$(diff rtl/riu_sensor_if.sv $(ALARM_LATENCY_SELFTEST)/broken/riu_sensor_if.sv | grep -c '^>')" = 1
+	sed 's#$(ROOT)/rtl/riu_sensor_if.sv#$(ALARM_LATENCY_SELFTEST)/broken/riu_sensor_if.sv#' $(ALARM_LATENCY_SELFTEST)/rtl.f \
+	  > $(ALARM_LATENCY_SELFTEST)/broken.f
+	grep -q '^$(ALARM_LATENCY_SELFTEST)/broken/riu_sensor_if.sv$$' $(ALARM_LATENCY_SELFTEST)/broken.f
+	@( $(call alarm_latency_run,$(ALARM_LATENCY_SELFTEST)/broken.f,$(ALARM_LATENCY_SELFTEST)/broken.log) ); \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'HOLD 255: fall 3 cycles, expected 258' $(ALARM_LATENCY_SELFTEST)/broken.log; then \
+	  echo "alarm latency self-test: PASS, the copy without the hold fails"; \
 	else \
-	  echo "alarm latency self-test: FAIL, release 1.0.1's netlist does not fail on the fall at HOLD 255"; exit 1; \
+	  echo "alarm latency self-test: FAIL, the copy without the hold does not fail on the fall at HOLD 255"; exit 1; \
 	fi

@@ -22,6 +22,8 @@ name = "riu_slice"
 lef = "build/riu_slice/views/riu_slice.lef"
 gds = "build/riu_slice/orfs/results/asap7/riu_slice/base/6_final.gds"
 lib = { slow = "build/riu_slice/views/riu_slice_ss.lib", typical = "build/riu_slice/views/riu_slice_tt.lib", fast = "build/riu_slice/views/riu_slice_ff.lib" }
+# The slice run of this bin, which the levels check and the slices' power read
+report = "build/signoff/riu_slice/report.json"
 
 # SENSOR
 # The analog team's black box; its model reads the bench's stimulus package
@@ -87,8 +89,8 @@ reason = "held words load only when a request is raised and are read only once t
 # INPUTS THAT THE SLAVE IGNORES
 [[allow]]
 what = "unread_input"
-names = ["hburst", "hmastlock", "hprot", "htrans[0]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "an AHB-Lite slave of single-word registers: bursts, protection and locked transfers are accepted and ignored, SEQ is taken like NONSEQ, and no register is wider than 14 writable bits (SENSOR_CTRL[13:8])"
+names = ["hburst", "hmastlock", "hprot", "htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "an AHB-Lite slave of single-word registers: bursts, protection and locked transfers are accepted and ignored, SEQ is taken like NONSEQ, and no register is wider than 16 writable bits (THROTTLE_MASK[15:8], HOLD)"
 
 # SCAN
 [[inserted]]
@@ -98,8 +100,10 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement; the RTL passes the slice chains straight to the ports and ties scan_out[8] low"
 
 # POWER
-# Macro power from the statement of work, Targets, and the sensor's own figure. The feed points
-# lie on the M9 straps under the tile's bumps, in signoff/riu_bumps.toml.
+# Macro power from the statement of work, Targets, and the sensor's own figure. The slice's
+# memories take theirs from their Liberty views in the slice's own run, so only the edge buffer's
+# are added here. The feed points lie on the M9 straps under the tile's bumps, in
+# signoff/riu_bumps.toml.
 [power]
 macro_mw.fakeram7_256x256 = 6.0
 macro_mw.riu_sensor = 1.5

@@ -36,6 +36,9 @@ package riu_tb_pkg;
   localparam int LIST_DEPTH   = 1024;
   localparam int MAX_EDGES    = 4096;
 
+  // writable fields of THROTTLE_MASK: HOLD and MASK
+  localparam logic [31:0] THROTTLE_MASK_FIELDS = 32'h0000_FF01;
+
   localparam logic [15:0] LOCAL_NONE = 16'hFFFF;
   localparam logic [31:0] WORD_EMPTY = 32'hFFFF_FFFF;
 
@@ -316,6 +319,42 @@ package riu_tb_pkg;
                        displaced[0] + displaced[1] + displaced[2] + displaced[3], table_drops, list_drops);
     endfunction
   endclass
+
+  // THROTTLE MODEL
+  // The alarm path one clk edge at a time, as the reference model gives it: the state after an edge
+  // from the state after the one before, the capture flop's alarm, the core's copies of MASK and HOLD,
+  // and the core control reset at that edge. Every case of the hold table gives one level.
+  typedef struct packed {
+    logic       captured;
+    logic       unmasked;   // mask stage
+    logic [7:0] count;      // hold cycles left
+    logic       mask;       // core copy of MASK
+    logic [7:0] hold;       // core copy of HOLD
+    logic       level;      // throttle
+  } throttle_state;
+
+  function automatic throttle_state throttle_next(throttle_state last, logic captured, logic mask, logic [7:0] hold,
+                                                  logic reset);
+    throttle_state next;
+    next = '0;
+    if (reset) begin
+      return next;
+    end
+    // MASK in the copy stops the hold at the next edge, the mask stage one edge later
+    next.level = last.unmasked || (last.count != 8'd0 && !last.mask);
+    if (last.mask) begin
+      next.count = 8'd0;
+    end else if (last.unmasked) begin
+      next.count = last.hold;
+    end else if (last.count != 8'd0) begin
+      next.count = last.count - 8'd1;
+    end
+    next.unmasked = last.captured && !last.mask;
+    next.captured = captured;
+    next.mask = mask;
+    next.hold = hold;
+    return next;
+  endfunction
 
   // STIMULUS BUILDERS
 

@@ -9,6 +9,7 @@ export ASAP7_USE_VT = $(ASAP7_VT)
 export CORNER = WC
 
 # NETLIST AND CONSTRAINTS
+# make names the constraints of the bin that the layout closes to on the flow's command line
 export SYNTH_NETLIST_FILES = $(RIU_NETLIST)
 export SDC_FILE = $(RIU_ROOT)/sdc/riu_func.sdc
 export RIU_SDC = $(SDC_FILE)

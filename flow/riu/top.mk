@@ -1,5 +1,6 @@
 # TOP LEVEL: SYNTHESIS, FLOORPLAN AND PLACEMENT OF riu
 include flow/common/asap7.mk
+include flow/common/bins.mk
 
 RIU_BUILD := $(BUILD)/riu
 RIU_ORFS := $(RIU_BUILD)/orfs
@@ -7,6 +8,7 @@ RIU_RESULTS := $(RIU_ORFS)/results/asap7/riu/base
 RIU_NETLIST := $(RIU_BUILD)/synth/riu.v
 RIU_GEOMETRY_TCL := $(RIU_BUILD)/floorplan/geometry.tcl
 RIU_GEOMETRY_MK := $(RIU_BUILD)/floorplan/geometry.mk
+RIU_FUNC_SDC := $(TOP_FUNC_SDC.$(LAYOUT_BIN))
 
 # VIEWS OF THE BLACK BOXES
 # The slice's own views once its layout has written them, else provisional ones of the planned size
@@ -58,13 +60,13 @@ RIU_SOURCES := $(filter-out rtl/riu_slice% rtl/riu_sensor.sv, \
 
 synth-top: $(RIU_NETLIST)
 
-$(RIU_NETLIST): $(RIU_SOURCES) sdc/riu_func.sdc $(RIU_SLICE_LIB) $(RIU_SENSOR_LIB) tools/synth.tcl
-	$(call synthesis,riu,$(RIU_SOURCES),sdc/riu_func.sdc,$(RIU_BUILD)/synth,,$(RIU_LIBS),$(RIU_LEFS),$(ASAP7_DONT_USE_SYNTH))
+$(RIU_NETLIST): $(RIU_SOURCES) $(RIU_FUNC_SDC) $(RIU_SLICE_LIB) $(RIU_SENSOR_LIB) tools/synth.tcl
+	$(call synthesis,riu,$(RIU_SOURCES),$(RIU_FUNC_SDC),$(RIU_BUILD)/synth,,$(RIU_LIBS),$(RIU_LEFS),$(ASAP7_DONT_USE_SYNTH))
 	python3 flow/common/cell_counts.py $@ > $(RIU_BUILD)/synth/counts.txt
 
 # FLOORPLAN AND PLACEMENT
 # The flow starts from the netlist above, at its floorplan step
-RIU_FLOW := $(ORFS_MAKE) DESIGN_CONFIG=$(ROOT)/flow/riu/config.mk WORK_HOME=$(RIU_ORFS) \
+RIU_FLOW := $(ORFS_MAKE) DESIGN_CONFIG=$(ROOT)/flow/riu/config.mk WORK_HOME=$(RIU_ORFS) SDC_FILE=$(ROOT)/$(RIU_FUNC_SDC) \
 	DONT_USE_CELLS="$(ASAP7_DONT_USE_LAYOUT)" \
 	RIU_ROOT=$(ROOT) RIU_NETLIST=$(RIU_NETLIST) \
 	RIU_SLICE_LEF=$(RIU_SLICE_LEF) RIU_SLICE_LIB=$(RIU_SLICE_LIB) RIU_SLICE_LIB_FAST=$(RIU_SLICE_LIB_FAST) \
@@ -79,7 +81,7 @@ floorplan-top: $(RIU_NETLIST) $(RIU_GEOMETRY_MK)
 	rm -rf $(RIU_ORFS)
 	mkdir -p $(RIU_BUILD)/logs $(RIU_RESULTS)
 	cp $(RIU_NETLIST) $(RIU_RESULTS)/1_2_yosys.v
-	cp sdc/riu_func.sdc $(RIU_RESULTS)/1_2_yosys.sdc
+	cp $(RIU_FUNC_SDC) $(RIU_RESULTS)/1_2_yosys.sdc
 	$(RIU_FLOW) floorplan > $(RIU_BUILD)/logs/floorplan.log 2>&1
 
 place-top: floorplan-top
@@ -103,7 +105,7 @@ place-top: floorplan-top
 # (whose bound ignores the clock latency) define no port registers, and the fabric tree must stay
 # in the control pocket.
 RIU_TREE_REPORT = REPORT_STAGE=$(1) REPORT_DIR=$(RIU_BUILD)/reports REPORT_DB=$(RIU_RESULTS)/$(2).odb \
-	REPORT_DEF='$(3)' REPORT_PARASITICS=$(4) REPORT_SDC=sdc/riu_func.sdc REPORT_CORNERS='slow fast' \
+	REPORT_DEF='$(3)' REPORT_PARASITICS=$(4) REPORT_SDC=$(RIU_FUNC_SDC) REPORT_CORNERS='slow fast' \
 	REPORT_SLOW_LIBERTY='$(RIU_LIBS)' REPORT_FAST_LIBERTY='$(RIU_LIBS_FAST)' \
 	REPORT_CLOCKS='clk hclk' REPORT_SKIP_PORTS='rst_n scan_en test_mode' REPORT_PARTITIONS=riu_slice \
 	REPORT_CLOCK_REGION='hclk pocket' REPORT_FLOORPLAN_TCL=$(RIU_GEOMETRY_TCL) \
@@ -153,7 +155,7 @@ eco-top:
 		EXTRACT_LEF='$(RIU_LEFS)' EXTRACT_UNITS_LIBERTY=$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
 		EXTRACT_DEF=$(RIU_ECO)/def/round_$$previous.def EXTRACT_SPEF=$(RIU_ECO)/round_$$round.spef \
 			$(OPENROAD_SCRIPT) flow/common/extract.tcl > $(RIU_ECO)/extract_$$round.log 2>&1 || exit 1; \
-		ECO_LIBERTY='$(RIU_LIBS)' ECO_SDC=sdc/riu_func.sdc ECO_SPEF=$(RIU_ECO)/round_$$round.spef ECO_SLEW_TARGET=300 \
+		ECO_LIBERTY='$(RIU_LIBS)' ECO_SDC=$(RIU_FUNC_SDC) ECO_SPEF=$(RIU_ECO)/round_$$round.spef ECO_SLEW_TARGET=300 \
 		ECO_DB_IN=$(RIU_ECO)/round_$$previous.odb ECO_DB_OUT=$(RIU_ECO)/round_$$round.odb \
 		ECO_DEF_OUT=$(RIU_ECO)/def/round_$$round.def ECO_SUMMARY=$(RIU_ECO)/round_$$round.summary \
 		FILL_CELLS='$(RIU_FILL_CELLS)' \
@@ -212,5 +214,5 @@ RIU_UNITS := $(RIU_BUILD)/units
 cells-by-unit: export SYNTH_KEEP_UNITS = 1
 cells-by-unit: $(RIU_SLICE_LIB) $(RIU_SENSOR_LIB)
 	rm -rf $(RIU_UNITS)
-	-$(call synthesis,riu,$(RIU_SOURCES),sdc/riu_func.sdc,$(RIU_UNITS),,$(RIU_LIBS),$(RIU_LEFS),$(ASAP7_DONT_USE_SYNTH))
+	-$(call synthesis,riu,$(RIU_SOURCES),$(RIU_FUNC_SDC),$(RIU_UNITS),,$(RIU_LIBS),$(RIU_LEFS),$(ASAP7_DONT_USE_SYNTH))
 	python3 flow/common/unit_cells.py $(RIU_UNITS)/cells.txt | tee $(RIU_UNITS)/units.txt

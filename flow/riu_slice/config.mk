@@ -4,7 +4,8 @@ export DESIGN_NICKNAME = riu_slice
 export WORK_HOME       = build/riu_slice/orfs
 
 # NETLIST AND CONSTRAINTS
-# The netlist comes from synthesis (synth-slice) as 1_2_yosys.v; the stock synthesis is skipped
+# The netlist comes from synthesis (synth-slice) as 1_2_yosys.v; the stock synthesis is skipped.
+# make names the constraints of the bin that the layout closes to on the flow's command line.
 export SDC_FILE = sdc/riu_slice.sdc
 
 # LIBRARIES

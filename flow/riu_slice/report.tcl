@@ -10,8 +10,9 @@ read_db $::env(REPORT_DB)
 write_def $::env(REPORT_DEF)
 
 # Functional mode at SS: scan and test held off
-read_sdc sdc/riu_slice.sdc
-read_sdc sdc/riu_slice_func.sdc
+foreach sdc $::env(REPORT_SDC) {
+  read_sdc $sdc
+}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {$::env(REPORT_PLACED)} {
   estimate_parasitics -placement

@@ -1,4 +1,5 @@
 include flow/common/asap7.mk
+include flow/common/bins.mk
 include tools/riu_slice_layout.mk
 
 # RIU SLICE
@@ -10,7 +11,7 @@ SLICE_CONFIG   := flow/riu_slice/config.mk
 SLICE_RESULTS  := $(SLICE_BUILD)/orfs/results/asap7/riu_slice/base
 SLICE_RTL_LIST ?= designs/riu_slice.json
 SLICE_SOURCES  ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(SLICE_RTL_LIST)'))['files']))")
-SLICE_SDC      := sdc/riu_slice.sdc
+SLICE_SDC      := $(SLICE_FUNC_SDC.$(LAYOUT_BIN))
 
 # INGRESS_DEPTH=N overrides the RTL's default
 INGRESS_DEPTH ?=
@@ -54,7 +55,7 @@ SLICE_SCRIPTS.2_4_floorplan_pdn    := flow/riu_slice/pdn.tcl flow/riu_slice/floo
 SLICE_SCRIPTS.3_1_place_gp_skip_io := flow/riu_slice/scan_swap.tcl flow/common/scan_swap.tcl
 SLICE_SCRIPTS.3_3_place_gp         := flow/riu_slice/scan_stitch.tcl flow/common/scan_stitch.tcl
 
-SLICE_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(SLICE_CONFIG) DONT_USE_CELLS="$(ASAP7_DONT_USE_LAYOUT)" \
+SLICE_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(SLICE_CONFIG) DONT_USE_CELLS="$(ASAP7_DONT_USE_LAYOUT)" SDC_FILE=$(SLICE_SDC) \
   SLICE_CTS_TOOL_ARGS="$(SLICE_CTS_TOOL_ARGS)" \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
@@ -81,6 +82,7 @@ define slice_report
 @echo "report: $(1) from $(2).odb"
 @REPORT_STAGE=$(1) REPORT_DIR=$(SLICE_REPORTS) REPORT_DB=$(SLICE_RESULTS)/$(2).odb \
 REPORT_DEF=$(SLICE_RESULTS)/$(2).def REPORT_PLACED=$(3) REPORT_LIBERTY='$(SLICE_SLOW_LIBERTY)' \
+REPORT_SDC='$(SLICE_SDC) sdc/riu_slice_func.sdc' \
 $(LAYOUT_SCRIPT) flow/riu_slice/report.tcl > $(SLICE_REPORTS)/$(1).log 2>&1
 endef
 

@@ -24,7 +24,7 @@ HANDOFF_TOLERANCE_PS ?= 1.0
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_KEPT_LEF ?=
 
-# LEVEL=RUN where a level's sign-off run has another name, such as riu=riu_eco1 for an ECO's top
+# LEVEL=RUN where a level's sign-off run has another name, such as riu=riu_1g2 for the 1.2 GHz bin's
 HANDOFF_SIGNOFF_RUNS ?=
 handoff_signoff_runs = $(foreach run,$(HANDOFF_SIGNOFF_RUNS),--signoff-run $(run))
 

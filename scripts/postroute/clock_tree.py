@@ -6,13 +6,15 @@ import sys
 # TARGETS
 # Specification, Clocks: each slice is built for an insertion delay of 175 ps at the slow corner, from
 # its clk pin to its registers and macro clock pins, within 25 ps; every port register lies within
-# 50 ps of the mean arrival of the port registers; the top's tree delivers the registers that talk to
+# 5% of the period of the mean arrival of the port registers (50 ps at 1.0 GHz, 41.7 ps at 1.2 GHz,
+# set by --period-ps); the top's tree delivers the registers that talk to
 # the slices at the slices' register arrival. The slice's port budgets allow the top's register at the
 # far end 50 ps off the slice's mean (specification, Slice), so that is the bound for the balance.
 SLICE_INSERTION = 175.0  # ps at the slow corner
 SLICE_INSERTION_CORNER = "SS"
 SLICE_TOLERANCE = 25.0  # ps
-PORT_SPREAD = 50.0  # ps from the port registers' mean
+PORT_SPREAD_SHARE = 0.05  # of the period, from the port registers' mean
+PORT_SPREAD = 50.0  # ps, at the default period of 1000 ps
 BALANCE = 50.0  # ps from the slice's port-register arrival
 SLICE_MASTER = "riu_slice"
 CORNERS = ["SS", "TT", "FF"]
@@ -139,7 +141,7 @@ def check_port_registers(report, level, name, corner, clock):
     mean, gap, farthest = spread(level, ports)
     report.add(gap <= PORT_SPREAD, item,
                f"{len(ports)} port registers, mean {mean:.1f} ps, farthest {gap:.1f} ps from it ({farthest.pin}), "
-               f"at most {PORT_SPREAD:.0f} ps")
+               f"at most {PORT_SPREAD:.1f} ps")
 
 
 def check_slice(report, slices):
@@ -246,7 +248,10 @@ def main():
     parser.add_argument("--slice", action="append", required=True, metavar="CORNER=FILE",
                         help="arrivals of the slice alone at a corner")
     parser.add_argument("--top", action="append", metavar="CORNER=FILE", help="arrivals of the top at a corner")
+    parser.add_argument("--period-ps", type=float, default=1000.0, help="core clock period of the bin")
     arguments = parser.parse_args()
+    global PORT_SPREAD
+    PORT_SPREAD = PORT_SPREAD_SHARE * arguments.period_ps
 
     report = Report()
     slices = {}

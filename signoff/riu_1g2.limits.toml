@@ -1,3 +1,5 @@
+# Gregale-RIU top, 1.2 GHz bin of release 2.0: the core clock at 0.833 ns and the link budgets as shares
+# of it; throttle, which leaves for the tile's power manager, and every other limit as in the 1.0 GHz bin
 kind = "block"
 kit = "asap7"
 cells = 30000
@@ -13,7 +15,7 @@ top_supply_layer = "M9"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.833
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
@@ -35,18 +37,19 @@ period_ns = 10.0
 uncertainty_ns = [0.010, 0.060]
 
 # SAMPLER LINK
+# The neighbours run on the same clock, so link budgets keep their share of the period
 [[timing.port]]
 name = ["smp_valid", "smp_data", "smp_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 
 # OUTPUT LINKS
 [[timing.port]]
 name = ["edge_valid", "edge_data", "edge_last", "edge_ready", "uniq_valid", "uniq_data", "uniq_last", "uniq_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 
 # THROTTLE
 [[timing.port]]
@@ -81,7 +84,7 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
-# THROUGHPUT AND ALARM
+# THROUGHPUT, ALARM AND THROTTLE HOLD
 [[goal]]
 figure = "bench_batch_cycles"
 max = 5400
@@ -93,6 +96,11 @@ min = 3.5
 [[goal]]
 figure = "bench_max_alarm_cycles"
 max = 3
+
+[[goal]]
+figure = "bench_throttle_release_cycles"
+min = 258
+max = 258
 
 # OUTLINE
 # The L-shaped die that four slices at 53% utilization give (bounding box of 532.44 x 355.05 um)

@@ -1,15 +1,17 @@
-include = ["signoff/riu_eco1.limits.toml", "signoff/riu_bumps.toml"]
-design = "designs/riu_eco1.json"
+# One layout in both bins: this configuration signs off the files of signoff/riu.toml under the
+# 1.2 GHz bin's limits
+include = ["signoff/riu_1g2.limits.toml", "signoff/riu_bumps.toml"]
+design = "designs/riu_1g2.json"
 
 [files]
-synth = "build/riu_eco1/synth/riu.v"
-def = "build/riu_eco1/results/6_final.def"
-gds = "build/riu_eco1/results/6_final.gds"
+synth = "build/riu/synth/riu.v"
+def = "build/riu/def/6_final.def"
+gds = "build/riu/orfs/results/asap7/riu/base/6_final.gds"
 
 # MODES
 [[mode]]
 name = "func"
-sdc = ["sdc/riu_func.sdc"]
+sdc = ["sdc/riu_1g2_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -22,6 +24,8 @@ name = "riu_slice"
 lef = "build/riu_slice/views/riu_slice.lef"
 gds = "build/riu_slice/orfs/results/asap7/riu_slice/base/6_final.gds"
 lib = { slow = "build/riu_slice/views/riu_slice_ss.lib", typical = "build/riu_slice/views/riu_slice_tt.lib", fast = "build/riu_slice/views/riu_slice_ff.lib" }
+# The slice run of this bin, which the levels check and the slices' power read
+report = "build/signoff/riu_slice_1g2/report.json"
 
 # SENSOR
 # The analog team's black box; its model reads the bench's stimulus package
@@ -97,32 +101,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement; the RTL passes the slice chains straight to the ports and ties scan_out[8] low"
 
-# FROZEN LAYOUT
-# The routed top of release 1.0.1 is edited in place. The check leaves cells without signal pins
-# out of both netlists, so placement is kept with no exception for the fill under the new cells.
-[frozen]
-start = "build/riu/orfs/results/asap7/riu/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-
 # POWER
-# Macro power from the statement of work, Targets, and the sensor's own figure. The feed points
-# lie on the M9 straps under the tile's bumps, in signoff/riu_bumps.toml.
+# Macro power from the statement of work, Targets, and the sensor's own figure. The slice's
+# memories take theirs from their Liberty views in the slice's own run, so only the edge buffer's
+# are added here. The feed points lie on the M9 straps under the tile's bumps, in
+# signoff/riu_bumps.toml.
 [power]
-macro_mw.fakeram7_256x256 = 6.0
+# 6 mW for each 256x256 macro at 1.0 GHz, scaled with the clock to 1.2 GHz
+macro_mw.fakeram7_256x256 = 7.2
 macro_mw.riu_sensor = 1.5
-
-# ECO
-# No cell of release 1.0.1 moves, the new logic stays within its cell budget, and the hold that
-# HOLD = 255 gives is measured by the bench
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 300
-
-[[goal]]
-figure = "bench_throttle_release_cycles"
-min = 258
-max = 258

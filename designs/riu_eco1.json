@@ -1,116 +1,0 @@
-{
-  "top": "riu",
-  "files": [
-    "build/riu_eco1/src/rtl/riu_clock_gate.sv",
-    "build/riu_eco1/src/rtl/riu_sync.sv",
-    "build/riu_eco1/src/rtl/riu_reset_sync.sv",
-    "build/riu_eco1/src/rtl/riu_sram_256x256.sv",
-    "build/riu_eco1/src/rtl/riu_sram_256x128.sv",
-    "build/riu_eco1/src/rtl/riu_regfile_128x64.sv",
-    "build/riu_eco1/src/rtl/riu_slice_match.sv",
-    "build/riu_eco1/src/rtl/riu_slice_ingress.sv",
-    "build/riu_eco1/src/rtl/riu_slice_idbuf.sv",
-    "build/riu_eco1/src/rtl/riu_slice_table.sv",
-    "build/riu_eco1/src/rtl/riu_slice_store.sv",
-    "build/riu_eco1/src/rtl/riu_slice_dedup.sv",
-    "build/riu_eco1/src/rtl/riu_slice_relabel.sv",
-    "build/riu_eco1/src/rtl/riu_slice_ulist.sv",
-    "build/riu_eco1/src/rtl/riu_slice_control.sv",
-    "build/riu_eco1/src/rtl/riu_slice.sv",
-    "build/riu_eco1/src/rtl/riu_ctrl_pkg.sv",
-    "build/riu_eco1/src/rtl/riu_cdc_handshake.sv",
-    "build/riu_eco1/src/rtl/riu_ahb_slave.sv",
-    "build/riu_eco1/src/rtl/riu_ctrl_regs.sv",
-    "build/riu_eco1/src/rtl/riu_ctrl_status.sv",
-    "build/riu_eco1/src/rtl/riu_sensor_if.sv",
-    "build/riu_eco1/src/rtl/riu_ctrl.sv",
-    "build/riu_eco1/src/rtl/riu_sequencer.sv",
-    "build/riu_eco1/src/rtl/riu_hub_ingress.sv",
-    "build/riu_eco1/src/rtl/riu_hub_buffer.sv",
-    "build/riu_eco1/src/rtl/riu_hub_reader.sv",
-    "build/riu_eco1/src/rtl/riu_hub_extract.sv",
-    "build/riu_eco1/src/rtl/riu_hub_queue.sv",
-    "build/riu_eco1/src/rtl/riu_hub_issue.sv",
-    "build/riu_eco1/src/rtl/riu_spine_forward.sv",
-    "build/riu_eco1/src/rtl/riu_spine_credit.sv",
-    "build/riu_eco1/src/rtl/riu_spine_status.sv",
-    "build/riu_eco1/src/rtl/riu_spine_response.sv",
-    "build/riu_eco1/src/rtl/riu_spine_lanes.sv",
-    "build/riu_eco1/src/rtl/riu_spine_reassembly.sv",
-    "build/riu_eco1/src/rtl/riu_spine_unique.sv",
-    "build/riu_eco1/src/rtl/riu.sv",
-    "build/riu_eco1/src/rtl/riu_sensor.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "hclk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "hresetn",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "riu_tb",
-    "files": [
-      "views/riu_sensor/riu_sensor_stim.sv",
-      "build/riu_eco1/src/tb/riu_tb_pkg.sv",
-      "build/riu_eco1/src/tb/riu_tb.sv"
-    ],
-    "plusargs": [
-      "+test=workload",
-      "+test=backpressure +seed=3",
-      "+test=small_odd",
-      "+test=back_to_back",
-      "+test=skew +seed=5",
-      "+test=overflow,spill_found",
-      "+test=registers",
-      "+test=alarm,throttle_hold,throttle_random",
-      "+test=reset_core +seed=2",
-      "+test=reset_fabric +seed=4",
-      "+test=reset_both +seed=6",
-      "+test=reset_sweep +seed=7"
-    ],
-    "data": [
-      "tests/cases/bench"
-    ],
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/plan.rst",
-  "model": "model/riu_ref.py",
-  "macros": [
-    "fakeram7_256x256",
-    "fakeram_256x128",
-    "fakeregfile_128x64",
-    "riu_sensor",
-    "riu_slice"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/riu/config.mk",
-    "sdc": [
-      "sdc/riu_func.sdc"
-    ]
-  },
-  "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
