@@ -205,6 +205,15 @@ foreach side {max min} {
     tally levels [list $side [expr {[regexp {^u_slice\d+/} $pin] ? "slices" : "top"}]] $slack
   }
 }
+# Each failing setup endpoint with its start point, for the record's path classes
+set failing_file [open $out/failing_setup.tsv w]
+foreach end [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0.0] {
+  set start [[$end path] start_path]
+  puts $failing_file [join [list [ps [$end slack]] [get_full_name [[$end vertex] pin]] \
+    [get_full_name [$start pin]] [string map {" " _} [$end check_role]]] \t]
+}
+close $failing_file
+
 foreach {label table} [list check $kinds level $levels] {
   dict for {key figures} $table {
     dict with figures {
