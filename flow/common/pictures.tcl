@@ -20,4 +20,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 set height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
-save_image -resolution [expr {$height / 1200.0}] $::env(PICTURE_PNG)
+set resolution [expr {$height / 1200.0}]
+save_image -resolution $resolution $::env(PICTURE_PNG)
+
+# SCALE BAR
+set length [expr {$height > 300.0 ? 100 : 20}]
+puts [exec python3 [file dirname [info script]]/scale_bar.py --png $::env(PICTURE_PNG) --um-per-pixel $resolution \
+  --length-um $length]
