@@ -23,7 +23,7 @@ Ports
      - 1
      -
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz or 1.2 GHz by speed bin (see Speed bins)
    * - ``rst_n``
      - in
      - 1
@@ -160,6 +160,45 @@ Ports
 
 Every output comes from a flop. ``smp_ready``, ``edge_valid`` and ``uniq_valid`` are also gated by the core
 data reset, so they are low in every ``clk`` cycle in which that reset is asserted inside (see Resets).
+
+Speed bins
+~~~~~~~~~~
+
+The design is delivered as one layout in two speed bins. Every cycle count in this document holds in both.
+Only the core clock and the budgets that follow it differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz bin
+     - 1.2 GHz bin
+   * - ``clk`` period in functional use
+     - 1.000 ns
+     - 0.833 ns
+   * - ``hclk`` period; both clocks in scan shift
+     - 2.000 ns; 10 ns
+     - 2.000 ns; 10 ns
+   * - sampler link, external delay in and out
+     - 400 ps
+     - 333 ps (40% of the period)
+   * - local-edge and unique-list links, external delay in and out
+     - 500 ps
+     - 417 ps (50% of the period)
+   * - ``throttle``, external delay
+     - 550 ps
+     - 550 ps
+   * - AHB-Lite, external delay on ``hclk``
+     - 1,000 ps
+     - 1,000 ps
+   * - ``rst_n`` low for at least (see Resets)
+     - 8 ``clk`` cycles
+     - 9 ``clk`` cycles
+
+The link budgets keep their share of the period, because the neighbours on the links run on ``clk``.
+``throttle`` goes to the tile's power manager on a clock of its own, so its budget stays in absolute time.
+The sensor's interface also stays in absolute time: ``alarm`` and ``code`` valid 300 ps after ``clk``, and
+150 ps of setup and 30 ps of hold on ``enable`` and ``trim``.
 
 Links
 -----
@@ -604,11 +643,18 @@ after it rises. ``hresetn`` acts directly on the fabric logic at ``hclk`` edges,
      - low for at least
      - clocks that must run
    * - ``rst_n``
-     - 8 ``clk`` cycles
+     - 8 ``clk`` cycles in the 1.0 GHz bin, 9 in the 1.2 GHz bin
      - ``clk``; ``hclk`` for the ERROR window to appear
    * - ``hresetn``
      - 4 ``hclk`` cycles
      - ``hclk`` and ``clk``
+
+The fabric sees the core data reset through two ``hclk`` flops, and must see it for three ``hclk``
+periods, 6 ns, to be sure of taking it with the first flop metastable. ``rst_n`` low for ``N`` ``clk``
+cycles keeps the core data reset asserted for at least ``N - 1`` cycles, because both its assertion and its
+release take 2 to 3 edges. In the 1.0 GHz bin, 8 cycles give 7 cycles of core data reset, 7.0 ns. In the
+1.2 GHz bin, 8 cycles would give only 5.8 ns, so the minimum is 9 cycles (7.5 ns of ``rst_n``), which give
+8 cycles of core data reset, 6.7 ns.
 
 .. list-table:: What each reset clears and keeps
    :header-rows: 1

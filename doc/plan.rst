@@ -850,6 +850,8 @@ that an alarm that hovers at its threshold does not toggle it every few cycles. 
 ``HOLD`` in bits [15:8] (Gregale-RIU interface specification, Throttle hold). The change is made as a
 functional ECO on the routed top of release 1.0.1. The slices are not touched, and ``rtl/``, ``tb/`` and
 the layout scripts stay at release 1.0.1, so that make still rebuilds the database that the ECO starts from.
+Release 2.0 takes the change into ``rtl/`` and ``tb/`` and drops the ECO stage from the build; release 1.1
+is rebuilt by ``make release`` at its own commit, a9ae1e2.
 
 Logic
 ~~~~~
@@ -910,3 +912,190 @@ ECO flow
   keeps ports, pins, pin order, outline and placement against the release-1.0.1 routed top with no
   exception, and its own targets: no cell moved, at most 300 cells added and ``throttle_release_cycles`` at
   258.
+
+Release 2.0: a 1.2 GHz speed grade
+----------------------------------
+
+The accelerator's fast bin runs the unit's core clock at 1.2 GHz. Release 2.0 is one layout of both levels,
+closed at a core period of 0.833 ns at SS, 0.63 V, 100 C, with hold at FF, in the same outlines, with the
+same macros, units and sizes and with release 1.1's function. The same files are signed off twice: under
+the 1.0 GHz limits (``riu_slice``, ``riu``) and under the 1.2 GHz limits (``riu_slice_1g2``, ``riu_1g2``).
+Each configuration has its own design file, whose clock target is the bin's period, and its own
+functional constraints. In each bin the slice is run first, and the top's configuration names that run's
+report, so the ``levels`` check and the slices' power come from the same bin (review G2). Every target in
+cycles holds as before.
+
+Bins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock or port
+     - 1.0 GHz bin
+     - 1.2 GHz bin
+   * - ``clk`` in ``func``
+     - 1.000 ns
+     - 0.833 ns
+   * - ``hclk`` in ``func``; both clocks in ``shift``
+     - 2.000 ns; 10 ns
+     - 2.000 ns; 10 ns
+   * - uncertainty (setup, hold); derates
+     - 30 ps (fabric 60 ps), 10 ps; 5% OCV, 10% on typical-only views
+     - the same
+   * - sampler link, in and out
+     - 400 ps
+     - 333.3 ps (40%)
+   * - local edges and unique list, in and out
+     - 500 ps
+     - 416.7 ps (50%)
+   * - ``throttle`` out
+     - 550 ps
+     - 550 ps
+   * - AHB-Lite, on ``hclk``
+     - 1,000 ps
+     - 1,000 ps
+   * - scan ports in ``func``
+     - 300 ps (core chains), 600 ps (``hclk`` chain)
+     - 250 ps, 600 ps
+   * - bound on ``rst_n`` and on each crossing into a first synchronizer stage or held word
+     - 1,000 ps
+     - 833 ps
+   * - bound on ``hresetn`` into the core control reset synchronizer
+     - 2,000 ps (one fabric period)
+     - 2,000 ps
+   * - ``rst_n`` low at least
+     - 8 ``clk`` cycles
+     - 9 ``clk`` cycles (interface specification, Resets)
+
+The link shares are rounded up to 0.1 ps so that the constraints are never looser than the share. The
+bench runs in both bins: the 1.2 GHz configurations give it ``clk`` at 0.833 ns, with ``hclk`` at 2.007 ns
+as in the 1.0 GHz bin, so the new clock ratio is simulated too.
+
+The slice's port budgets at 0.833 ns keep the 1.0 GHz bin's share of the period outside the slice: 375 ps
+for the spine inputs and the status outputs, 500 ps for ``rst_n`` and 250 ps for the scan ports
+(``sdc/riu_slice_1g2.sdc``, which derives them). Release 1.1's flat timing left at least 168 ps across both
+sides of every slice pin at 1.0 ns, so the 167 ps that the shorter period takes are shared between the
+levels in the same proportion.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Macro power is counted once. The slice's memories take their power from their Liberty views, which follow
+the workload's clock, so the slice adds no macro power in either bin (review G3). The top adds the
+statement of work's 6 mW for each 256x256 macro at 1.0 GHz and 7.2 mW at 1.2 GHz, and 1.5 mW for the
+sensor in both. The IR budget is unchanged: 1.0% inside a slice, 1.5% for the top, 2.5% per rail summed,
+and 1.5% at the sensor's supply pins.
+
+Release 1.1 measured 1.42% for the top and 0.56% for a slice at 1.0 GHz. At 1.2 times the current the top
+would reach about 1.7%, so its grid is redesigned for the 1.2 GHz bin's power within the same outline and
+bump pattern. The run record of the grid gives the change with its figures before and after.
+
+Where the time goes at 0.833 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The respin of release 1.1's function at 1.0 GHz (run record Release 2.0 respin) was timed at 0.833 ns in
+both timers. The classes below are its failing setup endpoints in flat timing, in the router's timer, with
+the worst slack of each class and the number of endpoints over all four slices. Sign-off's timer gave the
+slice -123.8 ps on the same files, on the same path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst slack, ps
+     - endpoints
+   * - slice: register file into the tag compares, stall and probe start (``u_relabel``)
+     - -123.7
+     - 296
+   * - slice: register file into the overflow store's search (``u_store.slot_hit``)
+     - -94.1
+     - 136
+   * - slice: register file through the stall into the ingress queue's count
+     - -84.5
+     - 88
+   * - slice: ingress queue head into the table's valid flags and ID buffer
+     - -76.3, -60.9
+     - 232
+   * - slice: input registers into the ingress queue
+     - -46.6
+     - 580
+   * - slice: register file into the dedup loop (``u_dedup``)
+     - -18.6
+     - 88
+   * - top: hub queue into the spine's credits and landing registers
+     - -97.6, -69.5
+     - 43
+   * - top: reassembly, and slice responses into it
+     - -55.0, -39.3
+     - 234
+   * - top: prefix sum and status into the sequencer
+     - -40.2, -29.9
+     - 27
+   * - top: ``uniq_ready`` and ``edge_ready`` into the output registers
+     - -29.7, -10.7
+     - 90
+   * - top: output ports ``uniq_valid``, ``edge_valid``
+     - -14.9, -5.6
+     - 2
+
+These are paths of a layout repaired for 1.0 ns. The same RTL, synthesized and laid out for 0.833 ns
+(run record Release 2.0 placement 1), closes the slice with the flow alone: synthesis meets 833 ps by its
+estimate with 7.1% SLVT, placement leaves +36.6 ps and the routed slice +22.6 ps in the router's timer.
+The top places at -47.1 ps before the tree's repair and routes to -16.6 ps, and every one of its nine
+failing endpoints starts at ``u_ctrl.u_core_reset.stage[1]`` in the control pocket: ``uniq_valid`` and the
+unique list's output register, which the core data reset gates and clears (review G1). That register's
+clock leaf is also about 80 ps later than the spine's.
+
+In the router's timer an output budget counts from the reference register's early clock arrival, about
+72 ps before the late one at SS, which sign-off's timer does not do (run record Budget timers). The plan's
+estimates for flat timing at 0.833 ns were ``edge_valid`` -73 ps, ``smp_ready`` -54 ps and ``uniq_valid``
+-17 ps. On the respin ``edge_valid`` reads -5.6 ps and ``uniq_valid`` -14.9 ps, and ``smp_ready`` does not
+fail. All three are gated by the core data reset from the control pocket, so the grade moves that gate to the
+pins rather than relying on where the reference register happens to sit.
+
+Changes, in order
+~~~~~~~~~~~~~~~~~
+
+No change alters a port's cycle behaviour. Each is asked for by a path class above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - change
+     - paths
+     - cycles at the ports
+   * - constraints
+     - Both levels are synthesized, placed, repaired and routed to the 1.2 GHz constraints at every stage,
+       the clock tree's repair and the ECO stage included.
+     - every class of the slice; the top's hub, spine and prefix-sum classes
+     - none
+   * - RTL
+     - Core data reset copies (``riu_reset_copy``): the sampler ingress, the reassembly and the unique
+       list each take a copy of the synchronizer's last stage, which samples its first stage at the same
+       edges. The copies are placed by their logic and pins and stay off the scan chains with the
+       synchronizer's stages.
+     - ``uniq_valid``, ``edge_valid``, ``smp_ready``, the output registers' loads
+     - none: each copy asserts and releases in the same cycle as ``core_rst``
+   * - placement and pins
+     - Port registers stay by their pins through the port buffers and the regions of the spine and the
+       pocket; the ``throttle`` flop stays by its pin on the notch's south face.
+     - output ports, ``throttle`` (253 ps for the unit's own path at 0.833 ns, 211 ps planned)
+     - none
+   * - cells
+     - The repair swaps thresholds before it upsizes; SLVT stays under 32% of all cells and is reported
+       for each level.
+     - remaining setup misses
+     - none
+   * - clocks
+     - Useful skew only within the slice's insertion window (175 +- 25 ps at SS) and the port registers'
+       band of 5% of the period (41.7 ps).
+     - any class left after the steps above
+     - none
+
+Each change is followed by the locked bench in both bins, coverage and mutants, the white-box checks, the
+cycle tie and sign-off's equivalence. A target that three different, well-founded attempts miss stays in
+``tb/pending`` with its best figure and what limits it; the 1.0 GHz bin's sign-off then still runs on the
+same files.
+
