@@ -8,7 +8,8 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_LEVELS := riu_slice riu
-HANDOFF_MODES := func shift
+# func_1g2 is the functional mode of the 1.2 GHz bin
+HANDOFF_MODES := func shift func_1g2
 HANDOFF_CORNERS := ss tt ff
 kit_corner = $(patsubst ss,SS,$(patsubst tt,TT,$(patsubst ff,FF,$(1))))
 
@@ -38,8 +39,10 @@ handoff_timer_libs = $(foreach lib,$(1),$(if $(findstring /asap7sc7p5t_SEQ_,$(li
 # The project's constraints of each mode, as the sign-off configurations list them
 HANDOFF_SDC.riu_slice.func := sdc/riu_slice.sdc sdc/riu_slice_func.sdc
 HANDOFF_SDC.riu_slice.shift := sdc/riu_slice_shift.sdc
+HANDOFF_SDC.riu_slice.func_1g2 := sdc/riu_slice_1g2.sdc sdc/riu_slice_func.sdc
 HANDOFF_SDC.riu.func := sdc/riu_func.sdc
 HANDOFF_SDC.riu.shift := sdc/riu_shift.sdc
+HANDOFF_SDC.riu.func_1g2 := sdc/riu_1g2_func.sdc
 
 .PHONY: views top-views top-lef handoff-bundle handoff-liberty
 

@@ -51,7 +51,8 @@ HANDOFF_EXPECTED := MANIFEST SHA256SUMS \
 
 # $(call port_budgets,DOCUMENT)
 port_budgets = python3 scripts/handoff/port_budgets.py --rtl rtl/riu_slice.sv --module riu_slice \
-  --mode func $(HANDOFF_SDC.riu_slice.func) --mode shift $(HANDOFF_SDC.riu_slice.shift) --doc $(1)
+  --mode func $(HANDOFF_SDC.riu_slice.func) --mode shift $(HANDOFF_SDC.riu_slice.shift) \
+  --mode func_1g2 $(HANDOFF_SDC.riu_slice.func_1g2) --doc $(1)
 
 .PHONY: views-check handoff-ports handoff-readback handoff-gds port-budgets port-budgets-selftest views-selftest \
   gds-selftest
@@ -115,6 +116,7 @@ handoff_ports = echo "port slack: $(3) $(4) $(5) $(6)"; \
 # $(call handoff_port_judge,DIR,LEVELS,MODES,CORNERS)
 handoff_port_judge = python3 scripts/handoff/port_slack.py --dir $(1) --levels $(2) --modes $(3) --corners $(4) \
   --tolerance-ps $(HANDOFF_TOLERANCE_PS) --signoff $(HANDOFF_SIGNOFF) $(handoff_signoff_runs) --root $(ROOT) \
+  --mode-run func_1g2=_1g2:func \
   --table $(1)/port_slack.tsv
 
 handoff-ports:

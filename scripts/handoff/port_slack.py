@@ -75,9 +75,18 @@ def main():
     parser.add_argument("--signoff", type=Path, help="the sign-off command's output folder")
     parser.add_argument("--signoff-run", action="append", default=[], metavar="LEVEL=RUN",
                         help="a level's sign-off run, where it has another name than the level")
+    parser.add_argument("--mode-run", action="append", default=[], metavar="MODE=SUFFIX:RUN_MODE",
+                        help="a bundle mode timed by the level's run with SUFFIX, under the run's mode RUN_MODE")
     parser.add_argument("--root", type=Path, default=Path("."))
     parser.add_argument("--table", type=Path, required=True)
     args = parser.parse_args()
+    mode_runs = {}
+    for pair in args.mode_run:
+        mode, _, rest = pair.partition("=")
+        suffix, _, run_mode = rest.partition(":")
+        if not mode or not run_mode:
+            raise SystemExit(f"--mode-run {pair}: expected MODE=SUFFIX:RUN_MODE")
+        mode_runs[mode] = (suffix, run_mode)
 
     failures = []
     rows = []
@@ -109,8 +118,9 @@ def main():
                     only = sorted(set(project) ^ set(written))
                     failures.append(f"{name}: ports differ between the two sides: {only[:5]}")
 
+                suffix, run_mode = mode_runs.get(mode, ("", mode))
                 signoff, reason = (None, "not asked") if args.signoff is None else \
-                    signoff_slacks(args.signoff, args.root, runs.get(level, level), mode, corner)
+                    signoff_slacks(args.signoff, args.root, runs.get(level, level) + suffix, run_mode, corner)
                 compared = 0
                 signoff_worst = 0.0
                 largest = 0.0
