@@ -632,3 +632,119 @@ Found sound in release 1.1: ``HOLD`` at 0, 1, 4 and 255 (the fall after edge ``n
 hold, ``MASK`` over the count's load, the 16-bit settings word through the two-phase handshake, ``rst_n``
 alone in mid-hold, the sensor keep-out (its rows are cut), room in the pocket, the ``throttle`` output path
 (the new gate is on the D side), the ``hrdata`` read-back path, and the frozen check's keep list.
+
+Review of release 2.0
+---------------------
+
+Release 2.0 closes both levels at 0.833 ns for the 1.2 GHz bin and signs the same files off in both bins
+(plan, Release 2.0: a 1.2 GHz speed grade). The plan's own review gave rows G1 to G5. A reviewer with no part
+in the grade then got the statement of work, the grade's plan, the interface specification's bins and
+resets, the constraints and configurations of both bins and the design as built, with the grade's first RTL
+change (copies of the core data reset's last stage by the link pins). The reviewer worked back-to-back
+inserts to one set, a relabel round trip to ``u_slice3``, a core data reset in mid-batch with the
+synchronizer's first stage metastable, scan shift, each crossing at 0.833 and 2.0 ns, the budgets and the
+power, and gave rows G6 to G10. The reset copies were dropped before any layout of them was signed off
+(G6), and the plan was changed with each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 26 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Flat timing runs in the router's timer, which counts an output budget from the reference register's
+       early clock arrival, about 72 ps before its late one at SS. At 0.833 ns the plan's estimates were
+       ``edge_valid`` -73 ps, ``smp_ready`` -54 ps and ``uniq_valid`` -17 ps; on the release-1.1 function
+       laid out for 1.0 ns they read -5.6 ps, no failure and -14.9 ps, and on the first layout for 0.833 ns
+       ``uniq_valid`` and the unique list's output register still failed by up to 16.6 ps, all from
+       ``u_ctrl.u_core_reset.stage[1]`` in the control pocket.
+     - high
+     - The plan lists the outputs with both timers' figures. The core data reset's synchronizer, its test
+       bypass and its select (instantiated cells, so that layout can find them) are placed in the spine by
+       the link outputs instead of in the pocket, and the unique list's data register, which the
+       specification leaves undefined in reset, no longer takes the reset. No copy of the last stage is made
+       (G6).
+     - Flat timing at 0.833 and 1.0 ns in every mode and corner; sign-off ``slack`` and ``crossings`` of
+       ``riu`` and ``riu_1g2``; the bench in both bins; equivalence (run records Release 2.0 attempts).
+   * - G2
+     - ``riu_slice`` and ``riu_slice_1g2`` sign off the same slice, and the top's ``levels`` check and the
+       slices' power come from a slice run. Without a named report ``riu_1g2`` could take the 1.0 GHz slice
+       run (44.5 mW a slice against 53.1 mW), so the grid would be checked at the wrong current.
+     - medium
+     - Each top configuration names its own bin's slice run by the slice macro's ``report``, and each bin runs
+       its slice before its top (``make signoff``).
+     - The ``levels`` and ``ir`` items of ``riu`` and ``riu_1g2``, reading ``build/signoff/riu_slice`` and
+       ``build/signoff/riu_slice_1g2`` (run record Release 2.0).
+   * - G3
+     - With 4.8 and 3.6 mW added for each slice memory, the slice would count its memories' 36.2 mW twice,
+       since their Liberty views already carry power that follows the clock, and its drop would reach about
+       1.15% against 1.0%.
+     - medium
+     - The slice adds no macro power in either bin; the top adds 6.0 mW for each 256x256 macro at 1.0 GHz
+       and 7.2 mW at 1.2 GHz, and 1.5 mW for the sensor.
+     - Power and IR of each level in each bin in the run record (Release 2.0).
+   * - G4
+     - Locking all of ``tb/`` would lock the slice dedup test and the route check, which are bound to internal
+       signals that the grade may retime.
+     - medium
+     - The lock holds the port-level benches and ``tests/cases/bench/`` only. The white-box checks follow the
+       RTL; no grade change so far touched a signal that they bind, so neither was changed.
+     - The lock check; ``make slice-dedup``, ``make route-full`` and their self-tests in ``make test``.
+   * - G5
+     - The fabric needs the core data reset for three ``hclk`` periods (6 ns). 8 ``clk`` cycles of ``rst_n``
+       keep it for 7 cycles, 5.8 ns at 0.833 ns, so a metastable first ``hclk`` stage could miss it.
+     - medium
+     - The 1.2 GHz bin asks for 9 cycles (interface specification, Resets, with the arithmetic), and the
+       constraints bound ``rst_n`` by one core period, 833 ps.
+     - The arithmetic in the specification; sign-off ``sdc`` and ``constrained`` of ``riu_1g2``. The bench
+       itself runs at 0.833 ns in the 1.2 GHz configurations, but resets with 8 cycles (G7).
+   * - G6
+     - The reset copies make the synchronizer's first stage feed four flops. Sign-off's reset scheme requires
+       the first stage to feed the second alone, so ``crossings`` fails in both bins. With the copies 200 to
+       300 um from the pocket, the first stage loses 130 to 200 ps of its settling time, and if it settles
+       late a copy asserts one cycle after ``core_rst``: ``smp_ready`` then stays high for a cycle in which
+       the hub and sequencer are in reset, and a beat is taken.
+     - high
+     - The copies were dropped. The whole synchronizer moves to the spine instead (G1), so both stages stay
+       together and a single ``core_rst`` net serves every unit.
+     - Sign-off ``crossings`` of ``riu`` and ``riu_1g2`` (run record Release 2.0).
+   * - G7
+     - The locked bench holds ``rst_n`` low for 8 cycles in every reset case, below the 1.2 GHz bin's minimum
+       of 9. The 1.2 GHz configurations therefore run ``reset_core``, ``reset_both`` and ``reset_sweep``
+       outside the specification and never at its minimum. They pass because the simulator models no
+       metastability.
+     - medium
+     - None in this release: the bench is locked at release 1.1. The README lists it as open.
+     - Not covered. The arithmetic of G5 stands alone.
+   * - G8
+     - The edge buffer's memories carry clock energy and leakage in their Liberty views (about 2.8 mW each at
+       1.0 GHz and 3.4 mW at 1.2 GHz, from the same tables as the slice's memories), and the top adds the
+       statement of work's 6.0 or 7.2 mW to each, so they count about 11 and 13 mW too much over the four.
+     - low
+     - None: the statement of work's figure is kept as a margin on the top's power and IR, and the plan says
+       so. The figure is an inference from the slice's tables, not read from the top's own power report.
+     - The top's power report in each bin (run record Release 2.0).
+   * - G9
+     - The 1.0 GHz bin's limits have no goal for the release at ``HOLD = 255``, and the ECO's configuration
+       that checked it has left the build, so the 1.0 GHz sign-off would pass with any figure.
+     - low
+     - ``signoff/riu.toml`` holds ``bench_throttle_release_cycles`` to exactly 258, as the 1.2 GHz limits do.
+     - Sign-off ``goals`` of ``riu``.
+   * - G10
+     - Roundings differ: the port band is 41.65 ps but the plan said 41.7 ps, and the interface gave the link
+       budgets as 333 and 417 ps while the constraints time 333.3 and 416.7 ps.
+     - low
+     - The plan and the project's clock check state 41.65 ps, and the interface gives 333.3 and 416.7 ps, the
+       shares rounded up.
+     - ``make check-clock-tree CHECK_BIN=1g2``; the interface specification, Speed bins.
+
+Found sound in release 2.0: the dedup loop and the 7-cycle round trip, which no grade change touches; the
+test-mode bypass and the scan set-up of the reset synchronizer; the held words and handshakes at 0.833 and
+2.0 ns (fabric-to-core words are taken at least 1,666 ps after their request, core-to-fabric ones at least
+4,000 ps after); the 9-cycle arithmetic; the link budgets at 40% and 50% and the slice's at 375 ps; and the
+IR estimate of about 1.7% for the top with release 1.1's grid at 1.2 times its current. The reviewer did not
+check the flops' settling constant or any layout.

@@ -181,10 +181,10 @@ Only the core clock and the budgets that follow it differ.
      - 2.000 ns; 10 ns
    * - sampler link, external delay in and out
      - 400 ps
-     - 333 ps (40% of the period)
+     - 333.3 ps (40% of the period, rounded up)
    * - local-edge and unique-list links, external delay in and out
      - 500 ps
-     - 417 ps (50% of the period)
+     - 416.7 ps (50% of the period, rounded up)
    * - ``throttle``, external delay
      - 550 ps
      - 550 ps

@@ -1090,7 +1090,7 @@ No change alters a port's cycle behaviour. Each is asked for by a path class abo
      - none
    * - clocks
      - Useful skew only within the slice's insertion window (175 +- 25 ps at SS) and the port registers'
-       band of 5% of the period (41.7 ps).
+       band of 5% of the period (41.65 ps).
      - any class left after the steps above
      - none
 

@@ -6,7 +6,7 @@ import sys
 # TARGETS
 # Specification, Clocks: each slice is built for an insertion delay of 175 ps at the slow corner, from
 # its clk pin to its registers and macro clock pins, within 25 ps; every port register lies within
-# 5% of the period of the mean arrival of the port registers (50 ps at 1.0 GHz, 41.7 ps at 1.2 GHz,
+# 5% of the period of the mean arrival of the port registers (50 ps at 1.0 GHz, 41.65 ps at 1.2 GHz,
 # set by --period-ps); the top's tree delivers the registers that talk to
 # the slices at the slices' register arrival. The slice's port budgets allow the top's register at the
 # far end 50 ps off the slice's mean (specification, Slice), so that is the bound for the balance.

@@ -8,6 +8,31 @@ and outputs), the AHB-Lite control pocket and a sensor black box. Each `riu_slic
 a four-bank ID buffer, a two-way dedup table with a 16-entry overflow store, two relabel lanes and the
 unique list: 40 SRAM macros in all, about 115,000 cells.
 
+## Release 2.0, in progress: a 1.2 GHz speed grade
+
+Release 2.0 closes both levels at a core period of 0.833 ns, in the same outlines, and signs the same files
+off in two speed bins: under the 1.0 GHz limits (`riu_slice`, `riu`) and under the 1.2 GHz limits
+(`riu_slice_1g2`, `riu_1g2`) ([implementation plan](doc/plan.rst), Release 2.0; [interface
+specification](doc/interface.rst), Speed bins). Release 1.1's throttle hold is now in `rtl/` and `tb/`, and
+the ECO stage has left the build; release 1.1 is rebuilt by `make release` at its own commit, a9ae1e2.
+
+The baseline of the grade is the respin of release 1.1's function at 1.0 GHz with the flow as it stood,
+commit 32e85ed, signed off under the 1.0 GHz limits ([release-2.0-respin](runs/release-2.0-respin.rst)):
+
+    SIGNOFF PASS riu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS riu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+| figure | release 1.1 (a9ae1e2) | respin (32e85ed) |
+|---|---|---|
+| setup / hold, slice | +43.2 / +7.1 ps | +43.2 / +7.1 ps |
+| setup / hold, top | +51.3 / +11.5 ps | +51.5 / +13.5 ps |
+| flat timing, setup / hold | +10.2 / +11.6 ps | +43.3 / +12.8 ps |
+| IR drop, slice / top | 0.56% / 1.42% | 0.56% / 1.42% |
+| power at TT, top | 229.4 mW | 229.5 mW |
+| cells | 114,269 | 114,612 |
+
+The sections below describe release 1.1, the last release.
+
 ## Release 1.1
 
 Release 1.1 adds a programmable throttle hold: once raised, `throttle` stays high for `HOLD` cycles
