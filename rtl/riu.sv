@@ -81,8 +81,8 @@ module riu (
   logic [47:0]  slice_base;
   logic [43:0]  batch_unique_count;
   logic         last_issued;
-  logic         edge_done;
-  logic         unique_done;
+  logic         edge_finished;
+  logic         unique_finished;
 
   // HUB SIGNALS
   logic [127:0] link_data;
@@ -207,8 +207,8 @@ module riu (
     .slice_err_table    (status_err_table),
     .slice_err_list     (status_err_list),
     .last_issued        (last_issued),
-    .edge_done          (edge_done),
-    .unique_done        (unique_done),
+    .edge_finished      (edge_finished),
+    .unique_finished    (unique_finished),
     .cmd_valid          (cmd_valid),
     .cmd_code           (cmd_code),
     .batch_load         (batch_load),
@@ -409,7 +409,7 @@ module riu (
     .edge_data        (edge_data),
     .edge_last        (edge_last),
     .edge_ready       (edge_ready),
-    .edge_done        (edge_done)
+    .edge_finished    (edge_finished)
   );
 
   // SPINE: UNIQUE LIST
@@ -428,7 +428,7 @@ module riu (
     .uniq_data         (uniq_data),
     .uniq_last         (uniq_last),
     .uniq_ready        (uniq_ready),
-    .unique_done       (unique_done)
+    .unique_finished   (unique_finished)
   );
 
   // SLICES

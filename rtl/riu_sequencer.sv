@@ -16,8 +16,8 @@ module riu_sequencer (
 
   // DATA PATH EVENTS
   input  logic        last_issued,
-  input  logic        edge_done,
-  input  logic        unique_done,
+  input  logic        edge_finished,    // the last edge beat transferred at the last edge
+  input  logic        unique_finished,  // the unique list ended at the last edge
 
   // COMMANDS
   output logic        cmd_valid,
@@ -65,6 +65,14 @@ module riu_sequencer (
   } phase_t;
 
   phase_t      phase;
+  phase_t      phase_now;
+  logic        relabel_ends;
+  logic        unique_ends;
+  logic        cmd_valid_held;
+  logic [1:0]  cmd_code_held;
+  logic        stat_busy_held;
+  logic        stat_done_held;
+  logic [35:0] base_sum;
   logic        start_ok;
   logic        accept;
   logic [3:0]  drain_count;
@@ -79,7 +87,7 @@ module riu_sequencer (
 
   // START CHECK
   assign start_ok = (start_edge_count != 13'd0) && (start_edge_count <= 13'd4096) && (start_slice_shift <= 5'd28);
-  assign accept = start_req && (phase == PHASE_IDLE) && start_ok;
+  assign accept = start_req && (phase_now == PHASE_IDLE) && start_ok;
 
   // PREFIX SUM
   assign count0 = slice_unique_count[10:0];
@@ -89,36 +97,59 @@ module riu_sequencer (
   assign base2 = {1'b0, count0} + {1'b0, count1};
   assign base3 = {1'b0, count0} + {1'b0, count1} + {1'b0, count2};
 
+  // The sums are registered every cycle beside the counts' own register, since the counts stand still
+  // from the cycle in which every slice is idle until the bases are taken a cycle after it
+  always_ff @(posedge clk) begin
+    base_sum <= {base3, base2, base1};
+  end
+
+  // LINK ENDS
+  // The link units register the last beat's transfer by their pins, so their late ready does not cross
+  // the die to this register in the same cycle. The phase, command and status that the transfer sets
+  // are formed here from that flag, so every output is what it would be had the transfer been seen
+  // directly, cycle for cycle.
+  assign relabel_ends = (phase == PHASE_RELABEL) && edge_finished;
+  assign unique_ends = (phase == PHASE_UNIQUE) && unique_finished;
+  assign phase_now = relabel_ends ? PHASE_UNIQUE : unique_ends ? PHASE_IDLE : phase;
+  assign cmd_valid = cmd_valid_held || relabel_ends;
+  assign cmd_code = relabel_ends ? CMD_UNIQUE : cmd_code_held;
+  assign stat_busy = stat_busy_held && !unique_ends;
+  assign stat_done = stat_done_held || unique_ends;
+
   // PHASE SEQUENCE
   always_ff @(posedge clk) begin
     if (core_rst) begin
       phase <= PHASE_IDLE;
-      cmd_valid <= 1'b0;
-      cmd_code <= CMD_START;
+      cmd_valid_held <= 1'b0;
+      cmd_code_held <= CMD_START;
       drain_count <= 4'd0;
-      stat_done <= 1'b0;
+      stat_done_held <= 1'b0;
       stat_start_refused <= 1'b0;
-      stat_busy <= 1'b0;
+      stat_busy_held <= 1'b0;
     end else begin
-      cmd_valid <= 1'b0;
+      phase <= phase_now;
+      cmd_valid_held <= 1'b0;
+      cmd_code_held <= cmd_code;
+      stat_done_held <= stat_done;
+      stat_busy_held <= stat_busy;
       if (start_req) begin
         stat_start_refused <= !accept;
       end
-      case (phase)
+      case (phase_now)
         PHASE_IDLE: begin
           if (accept) begin
             phase <= PHASE_SCATTER;
-            cmd_valid <= 1'b1;
-            cmd_code <= CMD_START;
-            stat_done <= 1'b0;
-            stat_busy <= 1'b1;
+            cmd_valid_held <= 1'b1;
+            cmd_code_held <= CMD_START;
+            stat_done_held <= 1'b0;
+            stat_busy_held <= 1'b1;
           end
         end
         PHASE_SCATTER: begin
           if (last_issued) begin
             phase <= PHASE_DRAIN;
-            cmd_valid <= 1'b1;
-            cmd_code <= CMD_SCATTER_END;
+            cmd_valid_held <= 1'b1;
+            cmd_code_held <= CMD_SCATTER_END;
             drain_count <= 4'd0;
           end
         end
@@ -131,22 +162,10 @@ module riu_sequencer (
         end
         PHASE_PREFIX: begin
           phase <= PHASE_RELABEL;
-          cmd_valid <= 1'b1;
-          cmd_code <= CMD_RELABEL;
+          cmd_valid_held <= 1'b1;
+          cmd_code_held <= CMD_RELABEL;
         end
-        PHASE_RELABEL: begin
-          if (edge_done) begin
-            phase <= PHASE_UNIQUE;
-            cmd_valid <= 1'b1;
-            cmd_code <= CMD_UNIQUE;
-          end
-        end
-        PHASE_UNIQUE: begin
-          if (unique_done) begin
-            phase <= PHASE_IDLE;
-            stat_done <= 1'b1;
-            stat_busy <= 1'b0;
-          end
+        PHASE_RELABEL, PHASE_UNIQUE: begin
         end
         default: begin
           phase <= PHASE_IDLE;
@@ -156,9 +175,9 @@ module riu_sequencer (
   end
 
   assign batch_load = cmd_valid && (cmd_code == CMD_START);
-  assign scatter_mode = (phase == PHASE_SCATTER);
-  assign relabel_mode = (phase == PHASE_RELABEL);
-  assign unique_mode = (phase == PHASE_UNIQUE) && !cmd_valid;
+  assign scatter_mode = (phase_now == PHASE_SCATTER);
+  assign relabel_mode = (phase_now == PHASE_RELABEL);
+  assign unique_mode = (phase_now == PHASE_UNIQUE) && !cmd_valid;
 
   // BATCH COPIES
   always_ff @(posedge clk) begin
@@ -184,8 +203,8 @@ module riu_sequencer (
     if (core_rst) begin
       slice_base <= 48'd0;
       batch_unique_count <= 44'd0;
-    end else if (phase == PHASE_PREFIX) begin
-      slice_base <= {base3, base2, base1, 12'd0};
+    end else if (phase_now == PHASE_PREFIX) begin
+      slice_base <= {base_sum, 12'd0};
       batch_unique_count <= slice_unique_count;
     end
   end
@@ -196,7 +215,7 @@ module riu_sequencer (
       stat_batch_cycles <= 32'd0;
     end else if (accept) begin
       stat_batch_cycles <= 32'd0;
-    end else if (phase != PHASE_IDLE) begin
+    end else if (phase_now != PHASE_IDLE) begin
       stat_batch_cycles <= stat_batch_cycles + 32'd1;
     end
   end
@@ -231,5 +250,11 @@ module riu_sequencer (
       stat_unique_count[11*s+:11] = slice_current[s] ? slice_unique_count[11*s+:11] : 11'd0;
     end
   end
+
+  // ASSERTIONS
+  // The bases come from sums registered a cycle before the prefix phase, so the counts must not move
+  // between that cycle and the prefix phase
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    (phase_now == PHASE_PREFIX) |-> (slice_unique_count == $past(slice_unique_count)));
 
 endmodule

@@ -26,9 +26,10 @@ module riu_spine_reassembly (
   output logic [63:0]  edge_data,
   output logic         edge_last,
   input  logic         edge_ready,
-  output logic         edge_done
+  output logic         edge_finished   // registered by the pins, the cycle after the last beat
 );
 
+  logic         edge_done;
   logic [7:0]  stored_slice [15];
   logic [14:0] stored_upper;
   logic [14:0] stored_last;
@@ -59,6 +60,8 @@ module riu_spine_reassembly (
   logic        skid_valid;
   logic        edge_loaded;
   logic [63:0] skid_data;
+  logic [63:0] data_next;
+  logic [63:0] data_if_held;
   logic        skid_last;
   logic        output_stall;
 
@@ -193,7 +196,6 @@ module riu_spine_reassembly (
   always_ff @(posedge clk) begin
     if (core_rst) begin
       edge_loaded <= 1'b0;
-      edge_data <= 64'd0;
       edge_last <= 1'b0;
       skid_valid <= 1'b0;
     end else if (output_stall) begin
@@ -202,16 +204,23 @@ module riu_spine_reassembly (
       end
     end else if (skid_valid) begin
       edge_loaded <= 1'b1;
-      edge_data <= skid_data;
       edge_last <= skid_last;
       skid_valid <= 1'b0;
     end else begin
       edge_loaded <= assemble;
       if (assemble) begin
-        edge_data <= beat;
         edge_last <= head_last;
       end
     end
+  end
+
+  // The data is not defined while the core data reset is asserted, so it takes no reset, and the late
+  // ready only picks between the two words formed in advance for its 64 flops
+  assign data_next = skid_valid ? skid_data : assemble ? beat : edge_data;
+  assign data_if_held = edge_loaded ? edge_data : data_next;
+
+  always_ff @(posedge clk) begin
+    edge_data <= edge_ready ? data_next : data_if_held;
   end
 
   // The synchronous reset clears the valid flop only at the next edge, so the synchronized reset also
@@ -227,6 +236,15 @@ module riu_spine_reassembly (
   end
 
   assign edge_done = edge_valid && edge_ready && edge_last;
+
+  // The sequencer takes the end a cycle later from this flop, which stands by the pins
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      edge_finished <= 1'b0;
+    end else begin
+      edge_finished <= edge_done;
+    end
+  end
 
   // RELABEL ROUND-TRIP CHECK
   // A beat issued into an empty relabel pipeline, with at most two keys for each slice, meets no contention

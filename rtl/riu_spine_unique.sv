@@ -20,7 +20,7 @@ module riu_spine_unique (
   output logic [127:0] uniq_data,
   output logic         uniq_last,
   input  logic         uniq_ready,
-  output logic         unique_done
+  output logic         unique_finished   // registered by the pins, the cycle after the list ends
 );
 
   localparam logic [3:0] BUFFER_DEPTH = 4'd8;
@@ -35,7 +35,12 @@ module riu_spine_unique (
   logic         slice_end;
   logic         pull_now;
   logic [3:0]   allocated;
+  logic         unique_done;
+  logic [127:0] data_if_ready;
+  logic [127:0] data_if_held;
   logic [3:0]   allocated_pulled;
+  logic [3:0]   allocated_if_ready;
+  logic [3:0]   allocated_if_held;
   logic         read_now;
   logic         return_valid;
   logic [119:0] return_data;
@@ -155,6 +160,8 @@ module riu_spine_unique (
   // The output ready arrives late, so it only picks between two counts formed in advance
   assign read_now = filled[read_pointer] && (!uniq_loaded || uniq_ready);
   assign allocated_pulled = allocated + {3'd0, pull_now};
+  assign allocated_if_ready = filled[read_pointer] ? (allocated_pulled - 4'd1) : allocated_pulled;
+  assign allocated_if_held = (filled[read_pointer] && !uniq_loaded) ? (allocated_pulled - 4'd1) : allocated_pulled;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -164,7 +171,7 @@ module riu_spine_unique (
       read_pointer <= 3'd0;
       filled <= 8'd0;
     end else begin
-      allocated <= read_now ? (allocated_pulled - 4'd1) : allocated_pulled;
+      allocated <= uniq_ready ? allocated_if_ready : allocated_if_held;
       if (pull_now) begin
         pull_pointer <= pull_pointer + 3'd1;
       end
@@ -223,15 +230,22 @@ module riu_spine_unique (
   always_ff @(posedge clk) begin
     if (core_rst) begin
       uniq_loaded <= 1'b0;
-      uniq_data <= 128'd0;
       uniq_last <= 1'b0;
     end else if (!uniq_loaded || uniq_ready) begin
       uniq_loaded <= read_now;
       if (read_now) begin
-        uniq_data <= padded;
         uniq_last <= read_meta[4];
       end
     end
+  end
+
+  // The data is not defined while the core data reset is asserted, so it takes no reset, and the late
+  // ready only picks between the two words formed in advance for its 128 flops
+  assign data_if_ready = filled[read_pointer] ? padded : uniq_data;
+  assign data_if_held = (filled[read_pointer] && !uniq_loaded) ? padded : uniq_data;
+
+  always_ff @(posedge clk) begin
+    uniq_data <= uniq_ready ? data_if_ready : data_if_held;
   end
 
   // The synchronized reset also gates the valid flop, so no beat transfers in the first reset cycle
@@ -239,5 +253,14 @@ module riu_spine_unique (
 
   // An empty list ends at once, with no beat
   assign unique_done = (uniq_valid && uniq_ready && uniq_last) || (unique_mode && (nonempty == 4'd0));
+
+  // The sequencer takes the end a cycle later from this flop, which stands by the pins
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      unique_finished <= 1'b0;
+    end else begin
+      unique_finished <= unique_done;
+    end
+  end
 
 endmodule
