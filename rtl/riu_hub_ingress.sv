@@ -38,6 +38,7 @@ module riu_hub_ingress (
   localparam logic [2:0] QUEUE_DEPTH = 3'd4;
 
   logic         ready_q;
+  logic         ready_q_n;
   logic         accept;
   logic [11:0]  remaining;
   logic [11:0]  remaining_next;
@@ -58,7 +59,16 @@ module riu_hub_ingress (
 
   // LINK HANDSHAKE
   assign accept = smp_valid && ready_q;
-  assign smp_ready = ready_q && !core_rst;
+
+  // The output gate is a cell of its own, so the layout can stand it at the smp_ready pin, away from
+  // the flop: smp_ready = ready_q && !core_rst
+  assign ready_q_n = !ready_q;
+
+  NOR2x2_ASAP7_75t_R u_ready_gate (
+    .A (ready_q_n),
+    .B (core_rst),
+    .Y (smp_ready)
+  );
 
   assign remaining_next = batch_load ? batch_beats : (remaining - {11'd0, accept});
 

@@ -9,6 +9,7 @@ module riu_reset_sync (
   logic [1:0] stage;
   logic       pin_reset;
   logic       bypass;
+  logic       functional_reset;
 
   // Assertion is synchronized too, so no reset edge reaches data paths between clock edges
   always_ff @(posedge clk) begin
@@ -26,6 +27,18 @@ module riu_reset_sync (
     .Y (bypass)
   );
 
-  assign rst_out = test_mode ? bypass : !stage[1];
+  // The select is built of cells of its own, so the layout can keep it beside the stages:
+  // rst_out = test_mode ? bypass : !stage[1], since bypass is low while test_mode is low
+  NOR2x1_ASAP7_75t_R u_functional (
+    .A (test_mode),
+    .B (stage[1]),
+    .Y (functional_reset)
+  );
+
+  OR2x6_ASAP7_75t_R u_select (
+    .A (bypass),
+    .B (functional_reset),
+    .Y (rst_out)
+  );
 
 endmodule

@@ -31,7 +31,12 @@ proc riu_region_of_name {name} {
   foreach flop {alarm_captured alarm_unmasked throttle} {
     if {[string match "u_ctrl.u_sensor_if.$flop\$*" $name]} { return spine }
   }
+  # The core data reset's synchronizer, its test bypass and its select stand in the spine, by the
+  # link outputs that the reset gates, and not in the pocket 250 um away
+  if {[string match u_ctrl.u_core_reset.* $name]} { return spine }
   if {[string match u_ctrl.* $name]} { return pocket }
+  # The prefix sums are registered by the slices' counts, which the spine's status register holds
+  if {[string match u_sequencer.base_sum* $name]} { return spine }
   if {[string match u_spine_credit.credit_return* $name]} { return spine }
   if {[string match u_spine_credit.* $name]} { return hub }
   if {[string match u_spine_* $name]} { return spine }
@@ -112,11 +117,27 @@ foreach region_name $::env(RIU_FENCES) {
   set group($region_name) [odb::dbGroup_create $region $region_name]
 }
 
-set members [dict create spine 0 pocket 0 hub 0 shared 0]
+# The sampler link's ready gate stands at the smp_ready pin, in a fence of its own two rows high: its
+# inputs come from the ingress in the hub and from the core data reset's synchronizer in the spine,
+# and the pin is on the west face, so a gate placed by its inputs left a long wire to the pin
+set pin_box [[lindex [[$block findBTerm smp_ready] getBPins] 0] getBBox]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+set gate_y [expr {[$core yMin] + (([$pin_box yMin] - [$core yMin]) / $row_height) * $row_height}]
+set gate_region [odb::dbRegion_create $block ready_gate]
+$gate_region setRegionType EXCLUSIVE
+odb::dbBox_create $gate_region [$core xMin] [expr {$gate_y - $row_height}] [expr {[$core xMin] + 4 * $dbu}] \
+  [expr {$gate_y + $row_height}]
+set group(ready_gate) [odb::dbGroup_create $gate_region ready_gate]
+
+set members [dict create spine 0 pocket 0 hub 0 shared 0 ready_gate 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} continue
-  if {[riu_is_sequential $inst]} {
+  if {[$inst getName] eq "u_hub_ingress.u_ready_gate"} {
+    set region_name ready_gate
+  } elseif {[riu_is_sequential $inst] || [string match u_ctrl.u_core_reset.* [$inst getName]]} {
     set region_name [riu_region_of_name [$inst getName]]
   } else {
     set reached [riu_reach $inst]
@@ -127,4 +148,4 @@ foreach inst [$block getInsts] {
     $group($region_name) addInst $inst
   }
 }
-utl::info FLW 950 "placement regions: [dict get $members spine] cells in the spine, [dict get $members pocket] in the pocket, [dict get $members hub] in the hub, [dict get $members shared] free"
+utl::info FLW 950 "placement regions: [dict get $members spine] cells in the spine, [dict get $members pocket] in the pocket, [dict get $members hub] in the hub, [dict get $members ready_gate] at the smp_ready pin, [dict get $members shared] free"
