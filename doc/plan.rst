@@ -680,10 +680,11 @@ power is taken as 6 mW per 256x256, 4 mW per 256x128 and 3 mW per 128x64, 152 mW
      - straps on a 10.8 um pitch everywhere, over the slices too, joined to the slices' M6 pins
    * - M8
      -
-     - 1.6 um straps on a 5.4 um pitch, 30% of the layer for each rail
+     - 2.0 um straps on a 5.4 um pitch, 37% of the layer for each rail (1.6 um, 30%, before release 2.0)
    * - M9
      -
-     - four 1.6 um straps under each pad column, 4 um apart and centred on the pads
+     - four 2.4 um straps under each pad column, 4 um apart and centred on the pads (1.6 um before
+       release 2.0)
 
 The top is fed at the tile's bump pads, modelled as feed points on the M9 straps under each pad: 16 um square
 pads, ``VDD`` centred at (25 + 50i, 25 + 50j) um and ``VSS`` at (50 + 50i, 50 + 50j) um from the die's
@@ -1068,16 +1069,36 @@ No change alters a port's cycle behaviour. Each is asked for by a path class abo
      - cycles at the ports
    * - constraints
      - Both levels are synthesized, placed, repaired and routed to the 1.2 GHz constraints at every stage,
-       the clock tree's repair and the ECO stage included.
+       the clock tree's repair and the ECO stage included (``LAYOUT_BIN`` 1g2).
      - every class of the slice; the top's hub, spine and prefix-sum classes
      - none
-   * - RTL
-     - Core data reset copies (``riu_reset_copy``): the sampler ingress, the reassembly and the unique
-       list each take a copy of the synchronizer's last stage, which samples its first stage at the same
-       edges. The copies are placed by their logic and pins and stay off the scan chains with the
-       synchronizer's stages.
-     - ``uniq_valid``, ``edge_valid``, ``smp_ready``, the output registers' loads
-     - none: each copy asserts and releases in the same cycle as ``core_rst``
+   * - RTL, link ends
+     - The reassembly and the unique list register the transfer of the last edge beat and the end of the
+       unique list by their pins (``edge_finished``, ``unique_finished``). The sequencer forms the phase,
+       the command and the status that the end sets from that flag, in the cycle after the flag's edge,
+       so every output equals what the direct signal gave.
+     - ``edge_ready`` and ``uniq_ready`` into the sequencer's phase, command and status registers in the
+       hub
+     - none: the phase seen by every unit, the command to the slices and ``STATUS`` change at the same
+       edge as before
+   * - RTL, prefix sum
+     - The three sums of the slices' counts are registered every cycle beside the counts, and the bases
+       are taken from that register in the prefix phase. An assertion holds the counts still from the
+       cycle before the prefix phase.
+     - the spine's status register into ``slice_base``
+     - none: the counts are final once every slice is idle, a cycle before the prefix phase
+   * - RTL, output registers
+     - The local-edge and unique-list data registers, which the specification leaves undefined in reset,
+       take no reset, and their late ready only selects between two words formed in advance.
+     - ``edge_ready`` and ``uniq_ready`` into 64 and 128 data flops, and the core data reset into them
+     - none
+   * - RTL and placement, core data reset
+     - The synchronizer's select and test bypass are instantiated cells, and the synchronizer stands in
+       the spine by the local-edge and unique-list outputs rather than in the pocket. ``smp_ready``'s
+       gate is an instantiated cell too, fenced at the ``smp_ready`` pin for global placement. No copy of
+       the last stage is made, because the first stage must feed the second alone (review G6).
+     - ``uniq_valid``, ``edge_valid``, ``smp_ready``
+     - none
    * - placement and pins
      - Port registers stay by their pins through the port buffers and the regions of the spine and the
        pocket; the ``throttle`` flop stays by its pin on the notch's south face.

@@ -107,3 +107,11 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [power]
 macro_mw.fakeram7_256x256 = 6.0
 macro_mw.riu_sensor = 1.5
+
+# THROTTLE HOLD
+# The 1.0 GHz bin's limits leave out the hold's release figure, which the 1.2 GHz bin's hold to
+# exactly 258 cycles; the same bound is held here, so both bins check it
+[[goal]]
+figure = "bench_throttle_release_cycles"
+min = 258
+max = 258

@@ -6,7 +6,7 @@ RIU_BINS_MK := 1
 # to the functional constraints of LAYOUT_BIN, and the project's checks that depend on the period
 # take CHECK_BIN. Shift mode is the same in both bins.
 BINS       := 1g0 1g2
-LAYOUT_BIN ?= 1g0
+LAYOUT_BIN ?= 1g2
 CHECK_BIN  ?= $(LAYOUT_BIN)
 
 # Sign-off configurations and their runs are named after the level with the bin's suffix
