@@ -201,6 +201,76 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - as release 1.0.1; the ECO's route clean
      - 0 judged markers on each level's draw
      - 114,269 cells, 45 macros
+   * - :doc:`release-2.0-respin`
+     - 32e85ed
+     - both levels, release 1.1's function at 1.0 GHz
+     - GDS, SIGNOFF PASS at the slice and the top under the 1.0 GHz limits
+     - +51.5 (top), +43.2 (slice); at 0.833 ns -123.8 (slice, sign-off), -97.6 (top, sign-off)
+     - 0
+     - +13.5 (top), +7.1 (slice)
+     - as release 1.1
+     - 0 judged markers on each level's draw
+     - 114,612 cells, 45 macros
+   * - :doc:`grade-attempt-1`
+     - 32e85ed, ``LAYOUT_BIN=1g2``
+     - both levels at 0.833 ns
+     - GDS of both levels (router's reports only)
+     - +22.6 (slice), -16.6 (top, 9 endpoints)
+     - -66.9 (top)
+     - +12.7 (FF)
+     - 1 gcell edge at global route, routed
+     - not run
+     - slice 22,566 cells, 54.5% of its core
+   * - :doc:`grade-attempt-2`
+     - not committed (reset copies, wider M7)
+     - ``riu`` at 0.833 ns
+     - detailed routing; the slew stage stopped on 3 pins
+     - -51.5
+     - -332.8
+     - +6.3 (FF)
+     - 6 tracks at global route, routed
+     - not run
+     - 25,727 top cells
+   * - :doc:`grade-attempt-3`
+     - not committed (ca3bf7c's RTL, synchronizer in the spine, wider M7)
+     - ``riu`` at 0.833 ns
+     - global route, stopped
+     - -108.7
+     - -3,403.8
+     - +14.0 (FF)
+     - not recorded
+     - not run
+     - not recorded
+   * - :doc:`grade-attempt-4`
+     - not committed (M7 restored, select instantiated)
+     - ``riu`` at 0.833 ns
+     - GDS (router's reports only)
+     - -38.8
+     - -1,092.1
+     - +11.6 (FF)
+     - routed
+     - not run
+     - 25,707 top cells
+   * - :doc:`grade-attempt-5`
+     - not committed (ready selects)
+     - ``riu`` at 0.833 ns
+     - GDS; flat timing at 0.833 ns
+     - -2.9 (router's timer), -38.5 (flat)
+     - -2.9
+     - +12.2 (FF)
+     - routed
+     - not run
+     - 25,791 top cells
+   * - :doc:`grade-attempt-6`
+     - not committed (ready gate at its pin)
+     - ``riu`` at 0.833 ns
+     - GDS; flat timing at 0.833 ns
+     - +3.6 (router's timer), -7.1 (flat)
+     - 0 (router's timer)
+     - +10.4 (FF), +4.4 (flat, SS)
+     - routed
+     - not run
+     - 24,954 top cells
 
 Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). All
 three levels are signed off at release 1.1: ``make release`` from a clean checkout of commit a9ae1e2 gave
