@@ -680,11 +680,11 @@ power is taken as 6 mW per 256x256, 4 mW per 256x128 and 3 mW per 128x64, 152 mW
      - straps on a 10.8 um pitch everywhere, over the slices too, joined to the slices' M6 pins
    * - M8
      -
-     - 2.0 um straps on a 5.4 um pitch, 37% of the layer for each rail (1.6 um, 30%, before release 2.0)
+     - 1.7 um straps on a 5.4 um pitch at the 1.0 um spacing of long wires, 31% of the layer for each
+       rail (1.6 um, 30%, before release 2.0)
    * - M9
      -
-     - four 2.4 um straps under each pad column, 4 um apart and centred on the pads (1.6 um before
-       release 2.0)
+     - four 1.6 um straps under each pad column, 4 um apart and centred on the pads
 
 The top is fed at the tile's bump pads, modelled as feed points on the M9 straps under each pad: 16 um square
 pads, ``VDD`` centred at (25 + 50i, 25 + 50j) um and ``VSS`` at (50 + 50i, 50 + 50j) um from the die's

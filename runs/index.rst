@@ -271,6 +271,36 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - routed
      - not run
      - 24,954 top cells
+   * - :doc:`grade-attempt-7`
+     - not committed (bases fenced into the spine)
+     - ``riu`` at 0.833 ns
+     - global route, failed on congestion by the sensor
+     - not reached
+     -
+     -
+     - 2 gcell edges at (272.5, 28.5) um, 115%
+     - not run
+     - not recorded
+   * - :doc:`grade-attempt-8`
+     - not committed (bases without reset)
+     - ``riu`` at 0.833 ns
+     - global route, failed on congestion by the sensor
+     - not reached
+     -
+     -
+     - 30 gcell edges on M6 at (271.3, 30.8) um, 119%
+     - not run
+     - not recorded
+   * - :doc:`grade-attempt-9`
+     - not committed (setup rounds in the ECO stage)
+     - ``riu`` at 0.833 ns
+     - the ECO stage, stopped after six rounds without converging
+     - -6.7 to -59.0 over the rounds (sign-off's extraction)
+     -
+     -
+     - routed
+     - not run
+     - not recorded
 
 Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). All
 three levels are signed off at release 1.1: ``make release`` from a clean checkout of commit a9ae1e2 gave

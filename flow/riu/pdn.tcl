@@ -8,20 +8,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2, a fine M5 and M6 mesh for the cells, M7 straps everywhere (over the slices
 # too), and M8 and M9 for the bumps. The tile's bumps are 16 um pads, VDD and VSS alternating,
 # each rail on a 50 um pitch. Each slice draws about 53 mA at 1.2 GHz, nearly all of it through the
-# pads above it, and M7 to M9 have 0.4 ohm a square, so the pads' current must spread on wide metal.
-# The 1.2 GHz bin draws 1.2 times release 1.1's current, which took the top's drop to 1.42% of its
-# 1.5%, so every layer above M6 is wider than it was: M7 straps of 1.088 um (10% of the layer for
-# each rail, from 5%), M8 straps of 2.0 um (37% for each rail, from 30%), and under every pad column
-# four M9 straps of its net, 2.4 um wide (from 1.6) and 4 um apart, centred on the pad.
+# pads above it, and M7 to M9 have 0.4 ohm a square, so the pads' current must spread on wide metal:
+# M8 carries power only and takes 31% of its layer for each rail, in 1.7 um straps at the 1.0 um
+# spacing that its long wires need, and every pad column gets four M9 straps of its net across the
+# pad's width, 4 um apart and centred on the pad. M7 keeps 0.544 um straps, because it also carries the
+# signals and clock trunks that cross the slices: twice their width cost the clock tree about 90 ps of
+# insertion delay. M9 straps of 2.4 um lost two of each pad's four to the router's grid generator.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.15
-foreach offset {18.6 22.6 26.6 30.6} {
-  add_pdn_stripe -grid core -layer M9 -width 2.4 -spacing 22.6 -pitch 50 -offset $offset
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.35
+foreach offset {19 23 27 31} {
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset $offset
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -134,8 +134,10 @@ route-top:
 	cat $(RIU_BUILD)/reports/route.summary
 
 # ECO on the routed database, in rounds: the layout is extracted as sign-off extracts it
-# (flow/common/extract.tcl), then the drivers of nets over a slew of 300 ps (the limit is 320 at
-# SS) or over their load limit are upsized and their nets routed again (eco_slew.tcl). A round
+# (flow/common/extract.tcl), then the drivers of nets over a slew of 270 ps (the limit is 320 at
+# SS) or over their load limit are upsized and their nets routed again (eco_slew.tcl). With 300 ps,
+# sign-off read two pins of the first layout at 0.833 ns at 327 and 329 ps that this stage's last
+# round had under 300 ps. A round
 # that changes nothing ends it, and the stage fails if a pin is still over its limit. It replaces
 # 5_route.odb and keeps the routed database before it as 5_route_routed.odb, so the final stage
 # takes the mended one.
@@ -155,7 +157,7 @@ eco-top:
 		EXTRACT_LEF='$(RIU_LEFS)' EXTRACT_UNITS_LIBERTY=$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
 		EXTRACT_DEF=$(RIU_ECO)/def/round_$$previous.def EXTRACT_SPEF=$(RIU_ECO)/round_$$round.spef \
 			$(OPENROAD_SCRIPT) flow/common/extract.tcl > $(RIU_ECO)/extract_$$round.log 2>&1 || exit 1; \
-		ECO_LIBERTY='$(RIU_LIBS)' ECO_SDC=$(RIU_FUNC_SDC) ECO_SPEF=$(RIU_ECO)/round_$$round.spef ECO_SLEW_TARGET=300 \
+		ECO_LIBERTY='$(RIU_LIBS)' ECO_SDC=$(RIU_FUNC_SDC) ECO_SPEF=$(RIU_ECO)/round_$$round.spef ECO_SLEW_TARGET=270 \
 		ECO_DB_IN=$(RIU_ECO)/round_$$previous.odb ECO_DB_OUT=$(RIU_ECO)/round_$$round.odb \
 		ECO_DEF_OUT=$(RIU_ECO)/def/round_$$round.def ECO_SUMMARY=$(RIU_ECO)/round_$$round.summary \
 		FILL_CELLS='$(RIU_FILL_CELLS)' \
