@@ -301,6 +301,16 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - routed
      - not run
      - not recorded
+   * - :doc:`grade-attempt-10`
+     - 3e8950f
+     - both levels at 0.833 ns, signed off in both bins
+     - GDS; SIGNOFF PASS ``riu_slice``, ``riu_slice_1g2``, ``riu``; ``riu_1g2`` misses ``slack`` and ``ir``
+     - +24.1 (slice, 1.2 GHz), -10.2 (top, 1.2 GHz), +73.5 (top, 1.0 GHz); flat -5.9 at 0.833 ns
+     - -12.9 (top, 1.2 GHz)
+     - +8.3 (slice), +11.6 (top), FF
+     - routed
+     - 0 judged markers on each level's draw
+     - 116,025 cells, 45 macros; IR of the top 1.42% (1.0 GHz), 1.70% (1.2 GHz)
 
 Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). All
 three levels are signed off at release 1.1: ``make release`` from a clean checkout of commit a9ae1e2 gave

@@ -16,20 +16,76 @@ off in two speed bins: under the 1.0 GHz limits (`riu_slice`, `riu`) and under t
 specification](doc/interface.rst), Speed bins). Release 1.1's throttle hold is now in `rtl/` and `tb/`, and
 the ECO stage has left the build; release 1.1 is rebuilt by `make release` at its own commit, a9ae1e2.
 
+**Status: not released, and the 1.2 GHz bin is not signed off.** The layout of attempt 10, closed at
+0.833 ns from commit 3e8950f, gives SIGNOFF PASS in the 1.0 GHz bin at both levels and at the slice in the
+1.2 GHz bin; the top misses two items of the 1.2 GHz bin, which stand in `tb/pending`
+([grade-attempt-10](runs/grade-attempt-10.rst)). These runs were made in the working build, one after the
+other, on 2026-12-26 from 19:15 to 20:15 UTC, not by `make release` from a clean checkout:
+
+    SIGNOFF PASS riu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS riu_slice_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS riu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    riu_1g2: FAIL  slack  setup/func/SS: -0.01016 ns, uniq_ready to u_spine_unique.uniq_data[75]$_DFFE_PP_/D; 2 of 11278 endpoints
+    riu_1g2: FAIL  ir     drop/VDD: 1.6964 % (at most 1.5), 11.9 mV at u_slice0
+
+`record` is not applicable in runs that write the record, which renewed `runs/signoff.csv` for all four
+configurations. The `riu_1g2` run was made before its two misses were listed, so it reads FAIL; with the
+rows of `tb/pending` the same misses read OPEN.
+
+![Routed top of release 2.0 attempt 10: four slices in the south leg, the hub with the edge buffer to the north, the notch at the northeast](runs/grade_attempt10_routed.png)
+
+### Targets and results of attempt 10
+
+| target | specification | 1.0 GHz bin | 1.2 GHz bin |
+|---|---|---|---|
+| setup, slice, SS | slack >= 0 | +191.1 ps at 1.0 ns | +24.1 ps at 0.833 ns |
+| hold, slice, every corner | slack >= 0 | +8.3 ps (FF) | +8.3 ps (FF) |
+| setup, top, `func` and `shift`, every corner | slack >= 0 | +73.5 ps | **-10.2 ps**, 2 endpoints (open) |
+| hold, top | slack >= 0 | +11.6 ps (FF) | +11.6 ps (FF) |
+| flat timing across both levels, every mode and corner | slack >= 0 | setup +77.8 ps, hold +10.8 ps | **setup -5.9 ps** (open), hold +10.8 ps |
+| IR drop, top to the slices' pins, `VDD` / `VSS` | 1.5% | 1.42% / 1.22% | **1.70%** (open) / 1.46% |
+| IR drop, slice | 1.0% | 0.56% | 0.67% |
+| IR drop summed, `VDD` / `VSS` | 2.5% per rail | 1.98% / 1.77% | 2.36% / 2.11% |
+| IR drop at the sensor's pins, `VDD` / `VSS` | 1.5% | 0.49% / 1.10% | 0.49% / 1.14% |
+| power at TT, slice / top | (no limit) | 44.8 / 230.5 mW | 53.4 mW / not read |
+| clock trees: port registers from their mean | 5% of the period | 17.2 ps (50 ps) | 17.2 ps (41.65 ps) |
+| batch, scatter, alarm, release at `HOLD = 255` | 5,400 cycles, 3.5 keys, 3 cycles, 258 cycles | 4,536, 4, 3, 258 | 4,536, 4, 3, 258 (bench at 0.833 ns) |
+| SLVT share | <= 32% | 10.1% of 116,025 cells (slice 9.6%, top 11.8%) | the same layout |
+| slice utilization | 53% | 54.5% of the core by sign-off (54.3% at release 1.1, same core) | the same layout |
+| die area | `riu` <= 189,100 um2, `riu_slice` <= 22,140 um2 | 189,043 / 22,132 um2 | the same layout |
+| scan, keep-out, floorplan, alarm latency | pass | every chain, keep-out, floorplan and the latency (3 and 258 cycles on the routed netlist) pass | the same layout |
+
+Figures rest on the kit's typical-only SRAM models with a 10% derate, so timing through the memories is an
+estimate. The views' checks (`make views`) and the slice-model comparison were not run on attempt 10; the
+power of the top at 1.2 GHz was not read out of its run.
+
 The baseline of the grade is the respin of release 1.1's function at 1.0 GHz with the flow as it stood,
 commit 32e85ed, signed off under the 1.0 GHz limits ([release-2.0-respin](runs/release-2.0-respin.rst)):
 
     SIGNOFF PASS riu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS riu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-| figure | release 1.1 (a9ae1e2) | respin (32e85ed) |
-|---|---|---|
-| setup / hold, slice | +43.2 / +7.1 ps | +43.2 / +7.1 ps |
-| setup / hold, top | +51.3 / +11.5 ps | +51.5 / +13.5 ps |
-| flat timing, setup / hold | +10.2 / +11.6 ps | +43.3 / +12.8 ps |
-| IR drop, slice / top | 0.56% / 1.42% | 0.56% / 1.42% |
-| power at TT, top | 229.4 mW | 229.5 mW |
-| cells | 114,269 | 114,612 |
+| figure | release 1.1 (a9ae1e2) | respin (32e85ed) | attempt 10, 1.0 GHz bin (3e8950f) |
+|---|---|---|---|
+| setup / hold, slice | +43.2 / +7.1 ps | +43.2 / +7.1 ps | +191.1 / +8.3 ps |
+| setup / hold, top | +51.3 / +11.5 ps | +51.5 / +13.5 ps | +73.5 / +11.6 ps |
+| flat timing, setup / hold | +10.2 / +11.6 ps | +43.3 / +12.8 ps | +77.8 / +10.8 ps |
+| IR drop, slice / top | 0.56% / 1.42% | 0.56% / 1.42% | 0.56% / 1.42% |
+| power at TT, top | 229.4 mW | 229.5 mW | 230.5 mW |
+| cells | 114,269 | 114,612 | 116,025 |
+| SLVT share | 4.41% | 4.2% | 10.1% |
+
+### Open in release 2.0
+
+- The top misses the 1.2 GHz bin by 10.2 ps of setup on `uniq_ready` into the unique list's output register
+  and by 0.20 points of IR drop on `VDD` (1.70% against 1.5%); flat timing at 0.833 ns misses by 5.9 ps on
+  the same path. The attempts so far are in the run table ([runs/index.rst](runs/index.rst), attempts 1 to 10).
+  The grid's wider M9 straps were dropped by the grid generator, and the spine's M6 over the sensor is near
+  full, so netlist changes there overfill it (attempts 7 and 8).
+- The release run (`make release` from a clean checkout) has not been made.
+- The bench runs the 1.2 GHz clock ratio but resets with 8 cycles, one below that bin's minimum (review G7).
+- The top counts the edge buffer's memories at the statement of work's figure on top of their Liberty
+  power (review G8).
 
 The sections below describe release 1.1, the last release.
 
@@ -205,12 +261,13 @@ its failing case, before the ECO's sign-off.
 
 ### Hand-off bundle
 
-`make eco1-views` (a late step of `make signoff` and `make release`) writes the bundle to `build/handoff/`
-from the routed databases of the run: for `riu`, from the ECO's top, and `riu_slice` the GDS, abstract LEF, Liberty at SS, TT
-and FF, final netlist, SPEF and the constraints of each mode and corner, the sensor's views as the block was
-built with them, a `MANIFEST` naming the commit and a `SHA256SUMS` file. It then reads every view back and
-fails on any missing cell, pin or arc. Nothing of the bundle is committed: it rebuilds from the release
-commit. The [integration notes](doc/integration.rst) say how to place, power and time `riu` from it.
+`make views` (a late step of `make signoff` and `make release`) writes the bundle to `build/handoff/` from
+the routed databases of the run: for `riu` and `riu_slice` the GDS, abstract LEF, Liberty at SS, TT and FF,
+final netlist, SPEF and the constraints of each mode and corner, in both bins (`func` at 1.0 GHz,
+`func_1g2` at 1.2 GHz, and `shift`), the sensor's views as the block was built with them, a `MANIFEST`
+naming the commit and a `SHA256SUMS` file. It then reads every view back and fails on any missing cell,
+pin or arc. Nothing of the bundle is committed: it rebuilds from the release commit. The [integration
+notes](doc/integration.rst) say how to place, power and time `riu` from it.
 
 ## Testing
 
@@ -219,55 +276,47 @@ The test command, which continuous integration runs, is:
     make test
 
 It runs the reference model's and the project's checks' own tests (with the self-tests of the flat-timing
-judge and of the judge of `make port-compare`),
-the directed tests at the slice's ports (legal traffic, and a command with keys that must fail; the dedup
-cases of review rows M1 to M4, `make slice-dedup`, with `make slice-dedup-selftest` showing each case fail on
-a copy of the RTL with that row's fix reverted), the top-level bench's `route_full` run of review row M6
-(`make route-full`, which fails on any report of the simulator, with `make route-full-selftest` on copies of
-the RTL with a smaller and a larger route store), the slice bench checks of review V7 on one-line broken
-copies of the RTL (`make slice-broken-selftest`), an assertion made to fail after the reset in a four-state
-run of the bench (`make four-state-bench-selftest`, review V4), the cycle tie, the check
-that the integration notes' slice port budget table matches the slice's constraints, the testbench at both
-levels and on the ECO's patched copies (`make eco1-sources`), with coverage and mutants, the slice's flow through placement with its placement gate, the floorplan
-and scan check and the equivalence of the placed slice with the RTL, and the early sign-off of both levels.
-`make model` runs the Murphi models (outside continuous integration). `make cycle-tie` runs the bench's
-nominal batches, the overflow run and the workload in the simulator and fails unless the reference model's
-cycle model gives each batch's `BATCH_CYCLES` exactly; `make cycle-tie-selftest` shows that it fails on a
-model one cycle off and that the bench's `spill_found` test fails on the relabel lanes of commit 1b69520;
-it also fails when the simulator exits non-zero.
+judge and of the judge of `make port-compare`), the directed tests at the slice's ports (legal traffic,
+and a command with keys that must fail; the dedup cases of review rows M1 to M4, `make slice-dedup`, with
+`make slice-dedup-selftest` showing each case fail on a copy of the RTL with that row's fix reverted), the
+top-level bench's `route_full` run of review row M6 (`make route-full`, with `make route-full-selftest` on
+copies of the RTL with a smaller and a larger route store), the slice bench checks of review V7 on one-line
+broken copies of the RTL (`make slice-broken-selftest`), an assertion made to fail after the reset in a
+four-state run of the bench (`make four-state-bench-selftest`, review V4), the alarm latency bench on the
+RTL and on a copy whose `throttle` ignores the hold (`make alarm-latency-selftest`), the cycle tie, the
+check that the integration notes' slice port budget table matches the slice's constraints of both bins,
+the locked bench at both levels in both bins (the 1.2 GHz configurations simulate `clk` at 0.833 ns), with
+coverage and mutants at the top, the slice's flow through placement to the 1.2 GHz constraints with its
+placement gate, the floorplan and scan check and the equivalence of the placed slice with the RTL, and the
+early sign-off of both levels. `make model` runs the Murphi models (outside continuous integration). `make
+cycle-tie` runs the bench's nominal batches, the overflow run and the workload in the simulator and fails
+unless the reference model's cycle model gives each batch's `BATCH_CYCLES` exactly; `make
+cycle-tie-selftest` shows that it fails on a model one cycle off.
 
-`make signoff` (outside continuous integration, about two and a half hours) builds every level from the
-checkout to GDS, the top's slew ECO stage included, runs the sign-off command on the slice and then on the
-top, then synthesizes the patched RTL (`make synth-eco1`), runs release 1.1's ECO stage on the routed top
-(`make eco1-top`, with its pictures) and the sign-off command on the ECO's top. Then come the project's own
-checks: scan shift through every chain of both tops, the four-state reset simulation of the base and the
-patched design, the alarm latency on the ECO's routed netlist (`make alarm-latency`: rise 3, fall 3 and 258
-at `HOLD` 0 and 255; `make alarm-latency-selftest` shows it failing on release 1.0.1's netlist), and on the
-ECO's top the SLVT share, the floorplan, the sensor keep-out, IR drop over both levels and at the sensor, and
-the clock trees (each as `make eco1-CHECK`). Then `make eco1-views` writes the hand-off bundle of the slice
-and the ECO's top in `build/handoff`, holds the top's LEF equal to release 1.0.1's, and runs its checks
-(integration notes, Hand-off views), among them the GDS check, which fails on any shape past the outline or
-in the notch and on any cell defined twice; flat timing across both levels in every mode and corner runs on
-the bundle's SPEFs; and `make port-compare` holds the top's slack at every slice pin, with the slices as
-their Liberty models, within 5 ps of flat timing at SS and FF. It fails unless every step passes and both
-levels give SIGNOFF PASS. `make views-selftest`, run after `make views`, shows each of the bundle's checks
-failing on a damaged copy of its input (`make gds-selftest` the GDS check's alone), and `make
-slice-model-selftest` shows the model session refusing a SPEF that leaves loaded nets without parasitics. `make release` runs the same steps
-with the sign-off command's release bars (`--release`), under which an item of the pending list fails too.
+`make signoff` (outside continuous integration) builds both levels from the checkout to GDS, closed to the
+constraints of `LAYOUT_BIN` (1g2 by default), the top's slew ECO stage included, and runs the sign-off
+command on the same files in each bin, the slice before the top: `riu_slice`, `riu_slice_1g2`, `riu` and
+`riu_1g2`. Then come the project's own checks: scan shift through every chain of both levels, the
+four-state reset simulation, the alarm latency on the top's routed netlist (`make alarm-latency`: rise 3,
+fall 3 and 258 at `HOLD` 0 and 255), the SLVT share, the floorplan of both levels and the sensor keep-out;
+`make views` and its checks; and in each bin (`CHECK_BIN=1g0` or `1g2`) IR drop over both levels and at the
+sensor (`make check-ir`), the clock trees with the port registers' band of 5% of the period (`make
+check-clock-tree`), flat timing across both levels in every mode and corner on the bundle's SPEFs (`make
+flat-timing`) and the comparison of the slice models with flat timing (`make port-compare`). It fails
+unless every step passes. `make release` runs the same steps with the sign-off command's release bars
+(`--release`), under which an item of the pending list fails too; a bin named in `OPEN_BINS`, whose misses
+stand in `tb/pending`, runs without the release bars and is reported as open, never as passed.
 
 `make drc-seeds DRC_SEEDS="11 12 13 14"` runs the sign-off DRC of both levels again on other draws of
-windows, one run for each seed (`DRC_SEED_LEVELS` picks the levels), and writes `build/drc_seeds/summary.md`:
-the windows, judged markers and stock-rule counts of each run, and the share of each die that all draws
-cover together, the sign-off run's own draw included, split between the windows at least half in rows of
-cells and the others. `make drc-seeds-selftest` shows that the table fails
-on a damaged copy of a run.
+windows, one run for each seed (`DRC_SEED_LEVELS` picks the levels), and writes `build/drc_seeds/summary.md`.
+`make drc-seeds-selftest` shows that the table fails on a damaged copy of a run.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS at every level
 is signed off. Synthesis, layout, simulation and equivalence run on the tools named in
 [tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD for pictures and for the extraction
-of the ECO stage, the Liberty models and the hand-off SPEF, KLayout's Python module for the top's GDS merge
+of the slew ECO stage, the Liberty models and the hand-off SPEF, KLayout's Python module for the top's GDS merge
 and the GDS checks, Verilator, Python 3 with pytest, and rumur for the Murphi models.
 
 ## Layout of the repository
@@ -276,12 +325,12 @@ and the GDS checks, Verilator, Python 3 with pytest, and rumur for the Murphi mo
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file, with the memory, clock-gate and synchronizer wrappers |
 | `views/` | the sensor's LEF, Liberty and model; the project's simulation models of the kit's memories |
-| `tb/`, `tests/cases/` | the self-checking testbench and the test inputs that the project writes |
+| `tb/`, `tests/cases/` | the self-checking testbench, the white-box checks, the pending list (`tb/pending`) and the test inputs that the project writes |
 | `model/` | the Python reference model and the Murphi models |
 | `doc/` | the plan (the specification), the interface specification, integration notes and the review table |
 | `sdc/` | constraints by level and mode |
 | `flow/` | the flow's settings and the floorplan, macro, pin, grid, scan and report scripts |
 | `tools/` | everything that names the team's tools |
 | `scripts/` | the project's own checks of the targets that sign-off does not measure |
-| `signoff/`, `designs/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/`, `designs/` | sign-off configurations of both levels in both bins, the locked limits, and the design files of each bin |
 | `runs/` | run records and pictures |
