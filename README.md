@@ -29,8 +29,9 @@ other, on 2026-12-26 from 19:15 to 20:15 UTC, not by `make release` from a clean
     riu_1g2: FAIL  ir     drop/VDD: 1.6964 % (at most 1.5), 11.9 mV at u_slice0
 
 `record` is not applicable in runs that write the record, which renewed `runs/signoff.csv` for all four
-configurations. The `riu_1g2` run was made before its two misses were listed, so it reads FAIL; with the
-rows of `tb/pending` the same misses read OPEN.
+configurations. The `riu_1g2` run was made before its two misses were listed, so it ends
+`SIGNOFF FAIL riu_1g2 (not signed off): 27 passed; failed: ir, slack`; with the rows of `tb/pending` the
+same misses read OPEN.
 
 ![Routed top of release 2.0 attempt 10: four slices in the south leg, the hub with the edge buffer to the north, the notch at the northeast](runs/grade_attempt10_routed.png)
 
@@ -47,7 +48,7 @@ rows of `tb/pending` the same misses read OPEN.
 | IR drop, slice | 1.0% | 0.56% | 0.67% |
 | IR drop summed, `VDD` / `VSS` | 2.5% per rail | 1.98% / 1.77% | 2.36% / 2.11% |
 | IR drop at the sensor's pins, `VDD` / `VSS` | 1.5% | 0.49% / 1.10% | 0.49% / 1.14% |
-| power at TT, slice / top | (no limit) | 44.8 / 230.5 mW | 53.4 mW / not read |
+| power at TT, slice / top | (no limit) | 44.8 / 230.5 mW | 53.4 / 274.6 mW |
 | clock trees: port registers from their mean | 5% of the period | 17.2 ps (50 ps) | 17.2 ps (41.65 ps) |
 | batch, scatter, alarm, release at `HOLD = 255` | 5,400 cycles, 3.5 keys, 3 cycles, 258 cycles | 4,536, 4, 3, 258 | 4,536, 4, 3, 258 (bench at 0.833 ns) |
 | SLVT share | <= 32% | 10.1% of 116,025 cells (slice 9.6%, top 11.8%) | the same layout |
@@ -56,8 +57,8 @@ rows of `tb/pending` the same misses read OPEN.
 | scan, keep-out, floorplan, alarm latency | pass | every chain, keep-out, floorplan and the latency (3 and 258 cycles on the routed netlist) pass | the same layout |
 
 Figures rest on the kit's typical-only SRAM models with a 10% derate, so timing through the memories is an
-estimate. The views' checks (`make views`) and the slice-model comparison were not run on attempt 10; the
-power of the top at 1.2 GHz was not read out of its run.
+estimate. The views' checks (`make views`), the scan shift through the chains and the slice-model comparison
+were not run on attempt 10. The four-state reset simulation ran on the RTL of attempt 10 and passed.
 
 The baseline of the grade is the respin of release 1.1's function at 1.0 GHz with the flow as it stood,
 commit 32e85ed, signed off under the 1.0 GHz limits ([release-2.0-respin](runs/release-2.0-respin.rst)):
