@@ -669,7 +669,10 @@ power, and gave rows G6 to G10. The reset copies were dropped before any layout 
        specification leaves undefined in reset, no longer takes the reset. No copy of the last stage is made
        (G6).
      - Flat timing at 0.833 and 1.0 ns in every mode and corner; sign-off ``slack`` and ``crossings`` of
-       ``riu`` and ``riu_1g2``; the bench in both bins; equivalence (run records Release 2.0 attempts).
+       ``riu`` and ``riu_1g2``; the bench in both bins; equivalence. On attempt 10 (commit 3e8950f) no
+       path from the core data reset fails in either timer; flat timing passes at 1.0 ns (+77.8 ps) and
+       misses at 0.833 ns by 5.9 ps on ``uniq_ready`` into the unique list's data register, which stays
+       open (run records Release 2.0 attempts 1 to 10).
    * - G2
      - ``riu_slice`` and ``riu_slice_1g2`` sign off the same slice, and the top's ``levels`` check and the
        slices' power come from a slice run. Without a named report ``riu_1g2`` could take the 1.0 GHz slice
@@ -677,8 +680,8 @@ power, and gave rows G6 to G10. The reset copies were dropped before any layout 
      - medium
      - Each top configuration names its own bin's slice run by the slice macro's ``report``, and each bin runs
        its slice before its top (``make signoff``).
-     - The ``levels`` and ``ir`` items of ``riu`` and ``riu_1g2``, reading ``build/signoff/riu_slice`` and
-       ``build/signoff/riu_slice_1g2`` (run record Release 2.0).
+     - The ``levels`` and ``ir`` items of ``riu`` and ``riu_1g2``: on attempt 10, ``riu_1g2``'s ``levels``
+       reads "build/signoff/riu_slice_1g2/report.json says PASS" (run record Release 2.0 attempt 10).
    * - G3
      - With 4.8 and 3.6 mW added for each slice memory, the slice would count its memories' 36.2 mW twice,
        since their Liberty views already carry power that follows the clock, and its drop would reach about
@@ -686,7 +689,8 @@ power, and gave rows G6 to G10. The reset copies were dropped before any layout 
      - medium
      - The slice adds no macro power in either bin; the top adds 6.0 mW for each 256x256 macro at 1.0 GHz
        and 7.2 mW at 1.2 GHz, and 1.5 mW for the sensor.
-     - Power and IR of each level in each bin in the run record (Release 2.0).
+     - Power and IR of each level in each bin on attempt 10: slice 44.8 and 53.4 mW, 0.56% and 0.67%;
+       top 230.5 and 274.6 mW, 1.42% and 1.70% (the latter open).
    * - G4
      - Locking all of ``tb/`` would lock the slice dedup test and the route check, which are bound to internal
        signals that the grade may retime.
@@ -711,7 +715,7 @@ power, and gave rows G6 to G10. The reset copies were dropped before any layout 
      - high
      - The copies were dropped. The whole synchronizer moves to the spine instead (G1), so both stages stay
        together and a single ``core_rst`` net serves every unit.
-     - Sign-off ``crossings`` of ``riu`` and ``riu_1g2`` (run record Release 2.0).
+     - Sign-off ``crossings`` of ``riu`` and ``riu_1g2`` pass on attempt 10 (8 of 8 items each).
    * - G7
      - The locked bench holds ``rst_n`` low for 8 cycles in every reset case, below the 1.2 GHz bin's minimum
        of 9. The 1.2 GHz configurations therefore run ``reset_core``, ``reset_both`` and ``reset_sweep``
@@ -727,7 +731,8 @@ power, and gave rows G6 to G10. The reset copies were dropped before any layout 
      - low
      - None: the statement of work's figure is kept as a margin on the top's power and IR, and the plan says
        so. The figure is an inference from the slice's tables, not read from the top's own power report.
-     - The top's power report in each bin (run record Release 2.0).
+     - The top's power report in each bin (attempt 10: 230.5 and 274.6 mW). The per-instance split was not
+       read.
    * - G9
      - The 1.0 GHz bin's limits have no goal for the release at ``HOLD = 255``, and the ECO's configuration
        that checked it has left the build, so the 1.0 GHz sign-off would pass with any figure.
