@@ -311,6 +311,16 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - routed
      - 0 judged markers on each level's draw
      - 116,025 cells, 45 macros; IR of the top 1.42% (1.0 GHz), 1.70% (1.2 GHz)
+   * - :doc:`grade-attempt-11`
+     - not committed (M9 straps of 1.8 um)
+     - ``riu`` at 0.833 ns, IR only
+     - GDS; sign-off ``power`` and ``ir`` under the 1.2 GHz limits
+     - -18.4 (router's timer, as attempt 10)
+     -
+     -
+     - routed
+     - not run
+     - IR of the top 1.66% on ``VDD`` (1.70% at attempt 10)
 
 Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). All
 three levels are signed off at release 1.1: ``make release`` from a clean checkout of commit a9ae1e2 gave

@@ -31,7 +31,7 @@ def describe(path):
     match = re.fullmatch(rf"{re.escape(level)}_(ss|tt|ff)\.lib", name)
     if match:
         return "liberty", CORNERS[match.group(1)]
-    match = re.fullmatch(rf"{re.escape(level)}_(func|shift)_(ss|tt|ff)\.sdc", name)
+    match = re.fullmatch(rf"{re.escape(level)}_(func|shift|func_1g2)_(ss|tt|ff)\.sdc", name)
     if match:
         return "sdc", f"{match.group(1)} {CORNERS[match.group(2)]}"
     if name == f"{level}_model.sv":

@@ -54,11 +54,11 @@ same misses read OPEN.
 | SLVT share | <= 32% | 10.1% of 116,025 cells (slice 9.6%, top 11.8%) | the same layout |
 | slice utilization | 53% | 54.5% of the core by sign-off (54.3% at release 1.1, same core) | the same layout |
 | die area | `riu` <= 189,100 um2, `riu_slice` <= 22,140 um2 | 189,043 / 22,132 um2 | the same layout |
-| scan, keep-out, floorplan, alarm latency | pass | every chain, keep-out, floorplan and the latency (3 and 258 cycles on the routed netlist) pass | the same layout |
+| scan, keep-out, floorplan, alarm latency | pass | scan shift through every chain, keep-out, floorplan of both levels and the latency (3 and 258 cycles on the routed netlist) pass | the same layout |
 
 Figures rest on the kit's typical-only SRAM models with a 10% derate, so timing through the memories is an
-estimate. The views' checks (`make views`), the scan shift through the chains and the slice-model comparison
-were not run on attempt 10. The four-state reset simulation ran on the RTL of attempt 10 and passed.
+estimate. The scan shift passed through every chain of both routed netlists of attempt 10 (2 chains of the
+slice, 9 of the top) and the four-state reset simulation on its RTL.
 
 The baseline of the grade is the respin of release 1.1's function at 1.0 GHz with the flow as it stood,
 commit 32e85ed, signed off under the 1.0 GHz limits ([release-2.0-respin](runs/release-2.0-respin.rst)):
@@ -81,8 +81,9 @@ commit 32e85ed, signed off under the 1.0 GHz limits ([release-2.0-respin](runs/r
 - The top misses the 1.2 GHz bin by 10.2 ps of setup on `uniq_ready` into the unique list's output register
   and by 0.20 points of IR drop on `VDD` (1.70% against 1.5%); flat timing at 0.833 ns misses by 5.9 ps on
   the same path. The attempts so far are in the run table ([runs/index.rst](runs/index.rst), attempts 1 to 10).
-  The grid's wider M9 straps were dropped by the grid generator, and the spine's M6 over the sensor is near
-  full, so netlist changes there overfill it (attempts 7 and 8).
+  M9 straps of 1.8 um took the drop only to 1.66% (attempt 11), so the drop lies between the top's M7
+  straps and the slices' pins, and wider M7 straps cost the clock tree 90 ps (attempts 2 and 3). The spine's
+  M6 over the sensor is near full, so netlist changes there overfill it (attempts 7 and 8).
 - The release run (`make release` from a clean checkout) has not been made.
 - The bench runs the 1.2 GHz clock ratio but resets with 8 cycles, one below that bin's minimum (review G7).
 - The top counts the edge buffer's memories at the statement of work's figure on top of their Liberty
