@@ -44,7 +44,28 @@ Figures
      - 12.3%
      - 11.8%
 
-Its sign-off runs are in the README and the run table (Release 2.0, status).
+Sign-off
+--------
+
+The four configurations were run one after the other on this layout, each with ``--record``, from 19:33
+to 20:18 UTC (the slice runs from 18:38), in the working build:
+
+::
+
+    SIGNOFF PASS riu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS riu_slice_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS riu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL riu_1g2 (not signed off): 27 passed; failed: ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  slack  fail setup/func/SS: -0.01016 ns (at least 0), uniq_ready to u_spine_unique.uniq_data[75]$_DFFE_PP_/D; 2 of 11278 endpoints miss
+    FAIL  ir     fail drop/VDD: 1.6964 % (at most 1.5), 11.9 mV at u_slice0 (62.1, 123.207)
+
+``riu_1g2``'s ``levels`` read ``build/signoff/riu_slice_1g2/report.json says PASS``. Both misses now stand in
+``tb/pending``. The project's own checks on this layout: scan shift through every chain of both routed
+netlists, the alarm latency on the routed top (3 and 258 cycles), SLVT 10.13% of 116,025 cells, the
+floorplan of both levels (14 and 34 items), the sensor keep-out, IR drop in both bins (summed at most
+1.98% at 1.0 GHz and 2.36% at 1.2 GHz, the sensor at most 1.14%) and the clock trees in both bins (port
+registers within 17.2 ps of their mean) passed. Flat timing passed at 1.0 ns (+77.8 / +10.8 ps) and missed
+at 0.833 ns by 5.9 ps on the same ``uniq_ready`` path.
 
 .. image:: grade_attempt10_placed.png
    :width: 100%
