@@ -72,3 +72,12 @@ at 0.833 ns by 5.9 ps on the same ``uniq_ready`` path.
 
 .. image:: grade_attempt10_routed.png
    :width: 100%
+
+``make port-compare`` failed in both bins: four slice output pins (``u_slice3/busy``, ``u_slice2/err_list``,
+``resp_id[5]`` and ``resp_id[14]``) read 5.0 to 7.1 ps optimistic with the slice's Liberty model against
+flat timing at FF setup, on paths with 459 ps or more of slack at 0.833 ns, and the allowance kept for
+``u_slice2/resp_id[1]`` since release 1.0.1 matched no pin::
+
+    func FF: 2400 pin checks compared, 4 beyond 5 ps, 0 allowed; largest setup difference +7.146 ps at u_slice3/busy
+    FAIL allow-list line 4 matches no pin beyond 5 ps: * FF u_slice2 resp_id[1] setup
+

@@ -54,6 +54,7 @@ same misses read OPEN.
 | SLVT share | <= 32% | 10.1% of 116,025 cells (slice 9.6%, top 11.8%) | the same layout |
 | slice utilization | 53% | 54.5% of the core by sign-off (54.3% at release 1.1, same core) | the same layout |
 | die area | `riu` <= 189,100 um2, `riu_slice` <= 22,140 um2 | 189,043 / 22,132 um2 | the same layout |
+| slice models against flat timing | within 5 ps at every slice pin (review V3) | **4 pins 5.0 to 7.1 ps optimistic** at FF setup, each with over 620 ps of slack (open) | the same 4 pins, over 459 ps of slack (open) |
 | scan, keep-out, floorplan, alarm latency | pass | scan shift through every chain, keep-out, floorplan of both levels and the latency (3 and 258 cycles on the routed netlist) pass | the same layout |
 
 Figures rest on the kit's typical-only SRAM models with a 10% derate, so timing through the memories is an
@@ -84,6 +85,9 @@ commit 32e85ed, signed off under the 1.0 GHz limits ([release-2.0-respin](runs/r
   M9 straps of 1.8 um took the drop only to 1.66% (attempt 11), so the drop lies between the top's M7
   straps and the slices' pins, and wider M7 straps cost the clock tree 90 ps (attempts 2 and 3). The spine's
   M6 over the sensor is near full, so netlist changes there overfill it (attempts 7 and 8).
+- The slice models read 4 slice outputs 5.0 to 7.1 ps optimistic against flat timing at FF setup, in both
+  bins, on paths with hundreds of ps of slack; the comparison's 5 ps bound fails, and its allowance of release
+  1.0.1 matches no pin (`tb/pending`).
 - The release run (`make release` from a clean checkout) has not been made.
 - The bench runs the 1.2 GHz clock ratio but resets with 8 cycles, one below that bin's minimum (review G7).
 - The top counts the edge buffer's memories at the statement of work's figure on top of their Liberty
