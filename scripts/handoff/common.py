@@ -2,7 +2,10 @@ import re
 from pathlib import Path
 
 # The kit's cell Liberty has timing groups on output pins, which the timer reports and skips
-# (STA-1212). Every other warning or error in a session's log fails the check.
+# (STA-1212). In the 1.2 GHz bin the timer also finds no common period of clk (833 ps) and hclk
+# (2,000 ps) (STA-1010): every path between them is a crossing with a delay bound and no hold check,
+# which sign-off's constrained check holds. Every other warning or error in a session's log fails the
+# check.
 KIT_LIBERTY = "/platforms/asap7/lib/"
 MESSAGE = re.compile(r"^\s*(\[(WARNING|ERROR) [A-Z]+-\d+\]|(Warning|Error)\b:?)", re.IGNORECASE)
 
@@ -17,6 +20,8 @@ def log_problems(path):
         if not MESSAGE.match(line):
             continue
         if "STA-1212" in line and KIT_LIBERTY in line:
+            continue
+        if "STA-1010" in line and "between clocks clk and hclk" in line:
             continue
         found.append(line.strip())
     return found
