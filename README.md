@@ -20,7 +20,7 @@ the ECO stage has left the build; release 1.1 is rebuilt by `make release` at it
 0.833 ns from commit 3e8950f, gives SIGNOFF PASS in the 1.0 GHz bin at both levels and at the slice in the
 1.2 GHz bin; the top misses two items of the 1.2 GHz bin, which stand in `tb/pending`
 ([grade-attempt-10](runs/grade-attempt-10.rst)). These runs were made in the working build, one after the
-other, on 2026-12-26 from 19:15 to 20:15 UTC, not by `make release` from a clean checkout:
+other, on 2026-12-26 from 18:38 to 20:18 UTC, not by `make release` from a clean checkout:
 
     SIGNOFF PASS riu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS riu_slice_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -85,7 +85,7 @@ commit 32e85ed, signed off under the 1.0 GHz limits ([release-2.0-respin](runs/r
 
 - The top misses the 1.2 GHz bin by 10.2 ps of setup on `uniq_ready` into the unique list's output register
   and by 0.20 points of IR drop on `VDD` (1.70% against 1.5%); flat timing at 0.833 ns misses by 5.9 ps on
-  the same path. The attempts so far are in the run table ([runs/index.rst](runs/index.rst), attempts 1 to 10).
+  the same path. The attempts so far are in the run table ([runs/index.rst](runs/index.rst), attempts 1 to 11).
   M9 straps of 1.8 um took the drop only to 1.66% (attempt 11), so the drop lies between the top's M7
   straps and the slices' pins, and wider M7 straps cost the clock tree 90 ps (attempts 2 and 3). The spine's
   M6 over the sensor is near full, so netlist changes there overfill it (attempts 7 and 8).
