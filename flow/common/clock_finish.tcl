@@ -22,7 +22,9 @@ proc ::net_driver {net} {
   return ""
 }
 
-# The port that buffers and inverters alone lead back to from net; empty for a gated net
+# The port that buffers and inverters alone lead back to from net; empty for a gated net. The
+# tree builder may use the kit's clock inverters (CKINVDC) as well as its buffers; it keeps each
+# register's clock upright, so a register's leaf net has an even number of inverters above it.
 proc ::clock_root {net} {
   while {1} {
     set driver [net_driver $net]
@@ -31,7 +33,7 @@ proc ::clock_root {net} {
       return [[lindex [$net getBTerms] 0] getName]
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return "" }
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} { return "" }
     set net [[$inst findITerm A] getNet]
     if {$net eq "NULL"} { return "" }
   }

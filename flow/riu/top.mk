@@ -140,10 +140,12 @@ route-top:
 # round had under 300 ps. A round
 # that changes nothing ends it, and the stage fails if a pin is still over its limit. It replaces
 # 5_route.odb and keeps the routed database before it as 5_route_routed.odb, so the final stage
-# takes the mended one.
+# takes the mended one. Each round's new routes can push a neighbour's slew up, so the count can
+# rise before it falls: release 2.0 attempt 15 ended at its fifth round, and attempt 14 was still
+# changing at its fourth, so the stage allows eight.
 RIU_FILL_CELLS := FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*
 RIU_ECO := $(RIU_BUILD)/eco
-RIU_ECO_ROUNDS := 1 2 3 4
+RIU_ECO_ROUNDS := 1 2 3 4 5 6 7 8
 
 eco-top:
 	test -f $(RIU_RESULTS)/5_route.odb || $(MAKE) --no-print-directory route-top
