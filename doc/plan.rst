@@ -992,6 +992,12 @@ Release 1.1 measured 1.42% for the top and 0.56% for a slice at 1.0 GHz. At 1.2 
 would reach about 1.7%, so its grid is redesigned for the 1.2 GHz bin's power within the same outline and
 bump pattern. The run record of the grid gives the change with its figures before and after.
 
+Sign-off's drop analysis draws a slice's current from its M6 supply pins at the slice's middle, and the
+sensor's from the middle of its M5 bars, so the distance from those middles to the nearest strap of each
+rail sets most of their drop (run record Release 2.0 attempt 12). The top's M7 straps therefore go in
+VDD/VSS pairs on a twelfth of the slices' pitch (11.34 um), one pair astride every slice's middle, and run
+the full height; the sensor's M6 straps go in pairs astride its middle.
+
 Where the time goes at 0.833 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1098,6 +1104,16 @@ No change alters a port's cycle behaviour. Each is asked for by a path class abo
        gate is an instantiated cell too, fenced at the ``smp_ready`` pin for global placement. No copy of
        the last stage is made, because the first stage must feed the second alone (review G6).
      - ``uniq_valid``, ``edge_valid``, ``smp_ready``
+     - none
+   * - RTL, sampler link count
+     - The ingress's remaining-beat count forms its decrement from the flop alone, and the link's
+       accepted beat only selects it, in place of entering the subtraction as its borrow.
+     - ``smp_valid`` into ``u_hub_ingress.remaining`` (-10.4 ps in OpenSTA on release 2.0 attempt 13)
+     - none: the count takes the same value at every edge
+   * - layout, ready data nets
+     - The data nets of the registers that ``uniq_ready`` and ``edge_ready`` reach are left alone by the
+       repairs, so hold repair delays the words' own paths one gate up, not the ready's path.
+     - ``uniq_ready`` into ``uniq_data`` (-10.2 ps at sign-off on attempt 10, behind two hold buffers)
      - none
    * - placement and pins
      - Port registers stay by their pins through the port buffers and the regions of the spine and the

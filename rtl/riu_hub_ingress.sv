@@ -42,6 +42,7 @@ module riu_hub_ingress (
   logic         accept;
   logic [11:0]  remaining;
   logic [11:0]  remaining_next;
+  logic [11:0]  remaining_less;
   logic [10:0]  accepted;
   logic         ready_next;
   logic         ready_idle;
@@ -70,7 +71,11 @@ module riu_hub_ingress (
     .Y (smp_ready)
   );
 
-  assign remaining_next = batch_load ? batch_beats : (remaining - {11'd0, accept});
+  // The count's decrement is formed from the flop alone, and the link's valid only picks it: with the
+  // valid as the borrow into the subtraction, the sampler link's input crossed the whole 12-bit borrow
+  // chain, and at 0.833 ns it missed its budget by 10 ps.
+  assign remaining_less = remaining - 12'd1;
+  assign remaining_next = batch_load ? batch_beats : (accept ? remaining_less : remaining);
 
   // Ready is taken from a flop, so it leaves room for one more beat than the queue and link register hold.
   // The link's valid arrives late, so it only picks between two outcomes formed in advance.
