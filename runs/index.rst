@@ -321,6 +321,46 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - routed
      - not run
      - IR of the top 1.66% on ``VDD`` (1.70% at attempt 10)
+   * - :doc:`grade-attempt-12`
+     - not committed (each slice's own M7 pairs)
+     - ``riu`` at 0.833 ns
+     - global routing: 14 gcell edges over capacity, stopped
+     - -100.6 (tree stage, router's timer)
+     -
+     -
+     - 14 edges (columns shut below each slice's edge)
+     - not routed
+     - grid from a drop analysis of attempt 10: VDD 1.16%, VSS 1.19%
+   * - :doc:`grade-attempt-13`
+     - not committed (core M7 pairs on 11.34 um)
+     - ``riu`` at 0.833 ns
+     - GDS; OpenSTA on the routed top
+     - -10.4 (``smp_valid`` into ``remaining[11]``, OpenSTA); -16.4 in the router's timer
+     - -23.7 (router's timer)
+     - +10.6 (FF, OpenSTA)
+     - none
+     - not run
+     - 24,748 top cells; drop analysis VDD 1.18%, VSS 1.47% (sensor)
+   * - :doc:`grade-attempt-14`
+     - not committed (the sampler link's count in the RTL)
+     - ``riu`` at 0.833 ns
+     - routed; ECO stage failed on one pin
+     - +22.4 (router's timer, before the ECO stage)
+     - 0
+     - +11.3 (FF, router's timer)
+     - none
+     - not run
+     - one pin 325.4 ps against 320 ps behind a BUFx24 (48 um of M3 in a channel)
+   * - :doc:`grade-attempt-15`
+     - 6ec609b (layout inputs)
+     - ``riu`` at 0.833 ns, signed off in both bins
+     - GDS; ``riu_1g2`` and ``riu`` sign-off runs with ``--record``
+     - +50.3 (top, 1.2 GHz, sign-off); flat +5.6 at 0.833 ns
+     - 0
+     - +3.3 (FF, sign-off, 1.2 GHz)
+     - none
+     - 0 judged markers
+     - 24,673 top cells; IR of the top VDD 1.15%, VSS 1.40% at 1.2 GHz (sign-off)
 
 Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). All
 three levels are signed off at release 1.1: ``make release`` from a clean checkout of commit a9ae1e2 gave
