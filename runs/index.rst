@@ -362,8 +362,11 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - 0 judged markers
      - 24,673 top cells; IR of the top VDD 1.15%, VSS 1.40% at 1.2 GHz (sign-off)
 
-Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). All
-three levels are signed off at release 1.1: ``make release`` from a clean checkout of commit a9ae1e2 gave
+Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). Both
+levels are signed off in both speed bins at release 2.0: ``make release`` from a clean checkout of commit
+83f61e0 gave SIGNOFF PASS for ``riu_slice``, ``riu_slice_1g2``, ``riu`` and ``riu_1g2`` under the release
+bars and passed every own check, the hand-off views, flat timing and the slice-model comparison in both bins
+(:doc:`release-2.0`); its layout is attempt 15's. All three levels were signed off at release 1.1: ``make release`` from a clean checkout of commit a9ae1e2 gave
 SIGNOFF PASS at the slice, the release-1.0.1 top and the ECO's top under the release bars and passed every
 own check and the hand-off views (:doc:`release-1.1`). The release before it, 1.0.1, is commit 9438099
 (:doc:`release-1.0.1`), and 1.0 before that is commit d967582 (:doc:`release-1.0`).

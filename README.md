@@ -8,35 +8,47 @@ and outputs), the AHB-Lite control pocket and a sensor black box. Each `riu_slic
 a four-bank ID buffer, a two-way dedup table with a 16-entry overflow store, two relabel lanes and the
 unique list: 40 SRAM macros in all, about 115,000 cells.
 
-## Release 2.0, in progress: a 1.2 GHz speed grade
+## Release 2.0: a 1.2 GHz speed grade
 
 Release 2.0 closes both levels at a core period of 0.833 ns, in the same outlines, and signs the same files
 off in two speed bins: under the 1.0 GHz limits (`riu_slice`, `riu`) and under the 1.2 GHz limits
 (`riu_slice_1g2`, `riu_1g2`) ([implementation plan](doc/plan.rst), Release 2.0; [interface
-specification](doc/interface.rst), Speed bins). Release 1.1's throttle hold is now in `rtl/` and `tb/`, and
-the ECO stage has left the build; release 1.1 is rebuilt by `make release` at its own commit, a9ae1e2.
+specification](doc/interface.rst), Speed bins). Release 1.1's throttle hold is in `rtl/` and `tb/`, and the
+ECO stage has left the build; release 1.1 is rebuilt by `make release` at its own commit, a9ae1e2.
 
-**Status: closed in both bins in the working build; the release run from a clean checkout is pending.**
-Attempt 15 ([grade-attempt-15](runs/grade-attempt-15.rst)), laid out from commit 6ec609b, passed every check
-of both top configurations but `levels`, which found the slice runs of attempt 10 older than the RTL change
-of attempt 14 (the slice's layout is attempt 10's and unchanged). The runs were made with `--record` in the
-working build on 2026-12-26, the slices from 18:38 to 19:33 UTC and the tops from 22:33 to 23:27 UTC, not by
-`make release`:
+Release 2.0 is commit **83f61e0**, and it is **signed off by the sign-off command at both levels in both
+bins**. `make release` on a clean checkout of that commit, in an empty build folder, built both levels from
+the checkout to GDS, ran the four sign-offs under their release bars (no open item, figures compared with
+`runs/signoff.csv`; each bin's slice before its top), then the project's own checks, the hand-off views, and
+in each bin the IR drop over both levels, the clock trees, flat timing and the comparison of the slice
+models with flat timing, and **passed every step** (2026-12-26 23:29 to 2026-12-27 02:21 UTC,
+[release-2.0](runs/release-2.0.rst)):
 
-    SIGNOFF PASS riu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS riu_slice_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL riu (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
-    SIGNOFF FAIL riu_1g2 (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS riu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS riu_slice_1g2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS riu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS riu_1g2: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    views check: every check passed
+    port comparison: PASS, every slice pin within 5 ps of flat timing   (each bin)
+    flat timing: PASS, 6 sessions                                       (each bin)
+    make release: every step passed
 
-`tb/pending` is empty. The grade's misses of attempt 10 were cured by three changes: the top's M7 straps go
-in VDD/VSS pairs astride every slice's middle, since sign-off's drop analysis draws a slice's current from
-the middle of its M6 pins (VDD 1.70% to 1.15% in the 1.2 GHz bin); hold repair is kept off the data nets
-behind `uniq_ready` and `edge_ready`, where two hold buffers had cost 52 ps; and the sampler link's count
-takes `smp_valid` as a select, not as the borrow of a subtraction (attempts 12 to 15).
+`lock` was not applicable in the clean checkout, which has no lock folder beside it; it passed in the record
+runs before the release, in the working tree. `tb/pending` is empty. The release before it is release 1.1,
+commit a9ae1e2 ([release-1.1](runs/release-1.1.rst)).
 
-![Routed top of release 2.0 attempt 15: four slices in the south leg, the hub with the edge buffer to the north, the notch at the northeast](runs/grade_attempt15_routed.png)
+The layout is that of attempt 15 ([grade-attempt-15](runs/grade-attempt-15.rst)); the attempts before it are
+in the run table ([runs/index.rst](runs/index.rst), attempts 1 to 15). Attempt 10's two misses in the 1.2 GHz
+bin were cured by three changes: the top's M7 straps go in VDD/VSS pairs astride every slice's middle, since
+sign-off's drop analysis draws a slice's current from the middle of its M6 pins (VDD 1.70% to 1.15%); hold
+repair is kept off the data nets behind `uniq_ready` and `edge_ready`, where two hold buffers had cost 52 ps;
+and the sampler link's count takes `smp_valid` as a select, not as the borrow of a subtraction.
 
-### Targets and results of attempt 15
+![Routed top of release 2.0: four slices in the south leg, the hub with the edge buffer to the north, the notch at the northeast](runs/grade_attempt15_routed.png)
+
+### Targets and results of release 2.0
+
+All figures are from the release run of commit 83f61e0.
 
 | target | specification | 1.0 GHz bin | 1.2 GHz bin |
 |---|---|---|---|
@@ -44,38 +56,45 @@ takes `smp_valid` as a select, not as the borrow of a subtraction (attempts 12 t
 | hold, slice, every corner | slack >= 0 | +8.3 ps (FF) | +8.3 ps (FF) |
 | setup, top, `func` and `shift`, every corner | slack >= 0 | +134.0 ps | +50.3 ps |
 | hold, top | slack >= 0 | +3.3 ps (FF) | +3.3 ps (FF) |
-| flat timing across both levels, every mode and corner | slack >= 0 | not run on attempt 15 | setup +5.6 ps, hold +4.3 ps |
-| IR drop, top, `VDD` / `VSS` | 1.5% | 0.96% / 1.35% (sensor) | 1.15% / 1.40% (sensor) |
+| flat timing across both levels, every mode and corner | slack >= 0 | setup +107.0 ps, hold +4.3 ps | setup +5.6 ps, hold +4.3 ps |
+| IR drop, top, `VDD` / `VSS` | 1.5% | 0.96% / 1.35% | 1.15% / 1.40% |
 | IR drop, slice | 1.0% | 0.56% | 0.67% |
+| IR drop summed, `VDD` / `VSS` | 2.5% per rail | 1.52% / 1.42% | 1.82% / 1.70% |
+| IR drop at the sensor's pins, `VDD` / `VSS` | 1.5% | 0.72% / 1.35% | 0.72% / 1.40% |
 | power at TT, slice / top | (no limit) | 44.8 / 230.5 mW | 53.4 / 274.6 mW |
-| clock trees: port registers from their mean | 5% of the period | 12.6 ps (50 ps) | 12.6 ps (41.65 ps) |
+| clock trees: top's port registers from their mean | 5% of the period | 18.1 ps (50 ps) | 18.1 ps (41.7 ps) |
 | batch, scatter, alarm, release at `HOLD = 255` | 5,400 cycles, 3.5 keys, 3 cycles, 258 cycles | 4,536, 4, 3, 258 | 4,536, 4, 3, 258 (bench at 0.833 ns) |
-| SLVT share | <= 32% | 10.21% of the standard cells of both levels | the same layout |
+| SLVT share | <= 32% | 10.21% of 114,937 cells (top 12.3%, slice 9.6%) | the same layout |
+| slice utilization | 53% | 54.5% of the core by sign-off (54.3% at release 1.1) | the same layout |
 | die area | `riu` <= 189,100 um2, `riu_slice` <= 22,140 um2 | 189,043 / 22,132 um2 | the same layout |
-| slice models against flat timing | within 5 ps at every slice pin (review V3) | no pin beyond 5 ps (largest +4.19 ps) | no pin beyond 5 ps (largest +4.19 ps) |
-| scan, keep-out, floorplan, alarm latency | pass | scan shift through the top's 9 chains, keep-out, the top's floorplan and the latency (3 and 258 cycles on the routed netlist) pass | the same layout |
+| slice models against flat timing | within 5 ps at every slice pin (review V3) | every pin, no allowance (largest 4.19 ps) | every pin, no allowance |
+| scan, four-state reset, keep-out, floorplan, alarm latency | pass | scan shift through every chain of both levels, the reset simulation, keep-out, floorplans (14 and 34 items) and the latency (3 and 258 cycles on the routed netlist) pass | the same layout |
 
 Figures rest on the kit's typical-only SRAM models with a 10% derate, so timing through the memories is an
-estimate. The slice's figures are attempt 10's sign-off runs (same slice layout). The release run repeats
-every sign-off, the project's checks, views, flat timing and model comparisons in both bins.
+estimate.
 
-The baseline of the grade is the respin of release 1.1's function at 1.0 GHz with the flow as it stood,
-commit 32e85ed, signed off under the 1.0 GHz limits ([release-2.0-respin](runs/release-2.0-respin.rst)):
-
-    SIGNOFF PASS riu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS riu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+| figure | release 1.1 (a9ae1e2) | release 2.0 (83f61e0), 1.0 GHz | release 2.0, 1.2 GHz |
+|---|---|---|---|
+| setup / hold, slice | +43.2 / +7.1 ps | +191.1 / +8.3 ps | +24.1 / +8.3 ps |
+| setup / hold, top | +51.3 / +11.5 ps | +134.0 / +3.3 ps | +50.3 / +3.3 ps |
+| flat timing, setup / hold | +10.2 / +11.6 ps | +107.0 / +4.3 ps | +5.6 / +4.3 ps |
+| IR drop summed, `VDD` / `VSS` | 1.98% / 1.79% | 1.52% / 1.42% | 1.82% / 1.70% |
+| power at TT, top | 229.4 mW | 230.5 mW | 274.6 mW |
+| cells | 114,269 | 114,937 | the same |
+| SLVT share | 4.41% | 10.21% | the same |
 
 ### Open in release 2.0
 
-- The release run (`make release` from a clean checkout) has not been made yet.
-- The top's hold margin in both bins is 3.3 ps at FF, on `uniq_ready`'s own minimum path into the unique
-  list's output register; the flow's hold repair could not reach its 15 ps margin there without costing
-  the ready's setup path.
+- The top's hold margin in both bins is 3.3 ps at FF (flat timing 4.3 ps), on `uniq_ready`'s own minimum
+  path into the unique list's output register: the ready's data nets are left out of hold repair, and the
+  repair could not reach its 15 ps margin on the ready's fan-out without costing that path's setup.
+- The 1.2 GHz bin's margins are thin: flat setup +5.6 ps in a slice, the top's `VSS` drop 1.40% at the sensor
+  against 1.5%, and the worst slew 0.317 ns against 0.32 ns at SS.
 - The bench runs the 1.2 GHz clock ratio but resets with 8 cycles, one below that bin's minimum (review G7).
 - The top counts the edge buffer's memories at the statement of work's figure on top of their Liberty
   power (review G8).
 
-The sections below describe release 1.1, the last release.
+The sections below describe release 1.1, the release before.
 
 ## Release 1.1
 
