@@ -164,7 +164,8 @@ data reset, so they are low in every ``clk`` cycle in which that reset is assert
 Speed bins
 ~~~~~~~~~~
 
-The design is delivered as one layout in two speed bins. Every cycle count in this document holds in both.
+The design is delivered as one layout in two speed bins. Every cycle count and reset length in this document
+holds in both, with both clocks at the periods of this table.
 Only the core clock and the budgets that follow it differ.
 
 .. list-table::
@@ -415,7 +416,8 @@ Fields
      - 0 from an accepted start, then the keys inserted in slice ``s`` so far. Final once relabel begins, kept
        until the next accepted start.
    * - ``BATCH_CYCLES``
-     - ``clk`` edges from the edge that accepts the start to the edge at which the last unique beat transfers.
+     - ``clk`` edges after the edge that accepts the start, up to and including the edge at which the last
+       unique beat transfers.
        While ``BUSY`` it reads a running count from the last snapshot. Kept until the next accepted start.
    * - ``ENABLE``, ``TRIM``
      - Drive the sensor's ``enable`` and ``trim[5:0]`` pins.
@@ -432,7 +434,7 @@ Bus responses
 
 An access is decided at the ``hclk`` edge that ends its address phase. OKAY responses have no wait state,
 except for the waits in the table, and a read that directly follows a write to the same register returns
-the written value. An ERROR response takes two cycles: ``hreadyout`` low with ``hresp`` high, then both high.
+the register's value after the write: the written bits of a RW field, ``IRQ_STATUS`` after its clear. An ERROR response takes two cycles: ``hreadyout`` low with ``hresp`` high, then both high.
 A transfer whose address phase falls in the second ERROR cycle is handled normally, and one that the master
 turns into IDLE there is ignored. The first row of the table that matches an access applies.
 
@@ -485,8 +487,8 @@ While neither reset is asserted:
 - A snapshot is fresh when it was taken after the last reset of either domain and after the core handled
   every ``START`` whose ``CTRL`` write has reached its data phase by the end of the read's address phase.
   So a ``STATUS`` read right after ``START`` never shows the previous batch's ``DONE``, nor its errors or
-  unique counts. A read waits at most 32 ``hclk`` cycles for a fresh snapshot, and at most 16 ``hclk``
-  cycles after a reset ends. A ``CTRL`` write waits in the same way for the snapshot that holds the outcome
+  unique counts. A read waits at most 32 ``hclk`` cycles for a fresh snapshot, and one with no ``START``
+  written since the last reset ended completes within 16 ``hclk`` cycles after that reset ends. A ``CTRL`` write waits in the same way for the snapshot that holds the outcome
   of the previous ``START``.
 
 Interrupts
@@ -762,8 +764,8 @@ Each case gives the outcome, or says that the order is free and how to tell the 
    * - ``START`` while ``BUSY``
      - refused: ``START_REFUSED`` set, the running batch, ``DONE`` and the errors are untouched, no interrupt
    * - ``START`` before the outcome of an earlier ``START`` is in the status snapshot
-     - the second ``CTRL`` write waits until the snapshot shows the first one's outcome, then is sent; it is
-       refused if the first started a batch
+     - the second ``CTRL`` write waits until the snapshot shows the first one's outcome, then is sent and
+       handled as any ``START``: refused while the first one's batch runs, accepted once it has ended
    * - ``START`` reaching the core at the edge at which its batch ends
      - free order: refused, or accepted as a new batch; ``STATUS`` tells which
    * - ``EDGE_COUNT`` or ``SLICE_SHIFT`` written while a start is in transfer or a batch runs
@@ -774,7 +776,8 @@ Each case gives the outcome, or says that the order is free and how to tell the 
    * - ``SENSOR_CTRL`` then ``THROTTLE_MASK`` back to back
      - both arrive, in that order
    * - read directly after a write to the same register
-     - returns the written value
+     - returns the register's value after the write: the written bits of a RW field, ``IRQ_STATUS`` after its
+       clear
    * - ``STATUS`` read while a snapshot is being loaded
      - the whole old snapshot if the load is at the edge that ends the address phase and the old one is
        fresh, otherwise the whole new one; never a mix
