@@ -16,14 +16,16 @@ include model/model.mk
 include scripts/checks.mk
 include tools/equivalence.mk
 include scripts/verify.mk
+include scripts/reset_pair.mk
 
 # CONTINUOUS INTEGRATION
 # The README's test command: the model and check tests, the directed tests at the slice's ports (port
 # rules, and the dedup cases of the design review's rows M1 to M4, each with its reverts), the
 # top-level bench's full route FIFO test of row M6 with its reverts, an assertion of the bench made
-# to fail after reset, the alarm latency bench on the RTL and on a copy without the hold, the cycle
-# model tied to the bench, the integration notes' slice port budget
-# table against the slice's constraints, the bench at both levels in both bins with coverage and
+# to fail after reset, the alarm latency bench on the RTL and on a copy without the hold, two core
+# data resets in quick succession on the RTL and on two copies without the stale flag or the resend,
+# the cycle model tied to the bench, the integration notes' slice port budget table against the
+# slice's constraints, the bench at both levels in both bins with coverage and
 # mutants at the top, the slice through placement with its gate, floorplan check and equivalence,
 # and the early sign-off of both levels
 CI := build/ci
@@ -42,6 +44,7 @@ test-units:
 	$(MAKE) --no-print-directory slice-broken-selftest
 	$(MAKE) --no-print-directory four-state-bench-selftest
 	$(MAKE) --no-print-directory alarm-latency-selftest
+	$(MAKE) --no-print-directory reset-pair reset-pair-selftest
 	$(MAKE) --no-print-directory cycle-tie cycle-tie-selftest
 	$(call port_budgets,doc/integration.rst) --check
 	$(MAKE) --no-print-directory port-budgets-selftest

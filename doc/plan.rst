@@ -434,7 +434,7 @@ in the core data domain, so a fabric reset leaves a running batch alone. The reg
 interrupts are specified in the Gregale-RIU interface specification.
 
 A status word is fresh for the fabric when it was taken after the last reset of either domain and after the
-core acted on the last ``START``. Two bits of the word tell this:
+core acted on the last ``START``. Two bits of the word and a flag of the fabric's tell this:
 
 - ``start_seen`` flips at the ``clk`` edge at which the sequencer acts on a ``START``, whether it accepts it,
   refuses it or loses it in a core data reset. It enters the status word with the status that this edge
@@ -443,9 +443,13 @@ core acted on the last ``START``. Two bits of the word tell this:
 - The epoch flips when a core data reset starts, and no word is sent until the core's status registers hold
   values taken after the reset. The fabric compares it with the core's epoch bit taken through a two-flop
   synchronizer.
+- One bit cannot tell a word sent before two resets in quick succession from one sent after both, so the
+  fabric also marks its copy stale in every cycle in which it sees the core data reset, until the next word
+  arrives. At the minimum reset length every word launched before a reset arrives while the fabric still
+  sees that reset, and the core sends a word after every core data reset, even an unchanged one.
 
 A read of ``STATUS``, ``UNIQUE_COUNTn`` or ``BATCH_CYCLES`` waits until the fabric's copy is fresh by both
-bits. A ``CTRL`` write waits until the outcome of the previous ``START`` is in the fabric's copy, not only
+bits and not stale. A ``CTRL`` write waits until the outcome of the previous ``START`` is in the fabric's copy, not only
 while that ``START`` is in transfer. At most one ``START`` is then ever unaccounted for, so one bit on each
 side is enough.
 

@@ -174,6 +174,7 @@ module riu_ctrl
     .start_blocked (start_blocked),
     .irq           (irq),
     .link_rst      (link_rst),
+    .core_blocked  (core_blocked),
     .epoch_synced  (epoch_synced),
     .start_send    (start_send),
     .start_data    (start_data),

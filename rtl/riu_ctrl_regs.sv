@@ -19,6 +19,7 @@ module riu_ctrl_regs
 
   // CORE STATE
   input  logic                      link_rst,       // fabric ends of the handshakes in reset
+  input  logic                      core_blocked,   // core data domain in reset
   input  logic                      epoch_synced,
 
   // START HANDSHAKE
@@ -65,6 +66,7 @@ module riu_ctrl_regs
   logic                          status_clk;
   logic [STATUS_LEVEL_WIDTH-1:0] status_copy;
   logic                          status_seen;
+  logic                          status_stale;
   logic                          start_sent;
   logic                          start_settled;
   logic [7:0]                    code_copy;
@@ -168,10 +170,25 @@ module riu_ctrl_regs
     end
   end
 
+  // The copy turns stale while the core data reset is seen and stays so until the next word, because
+  // two resets close together can bring the one-bit epoch back to the value of a word sent before
+  // both. At the minimum reset length a word launched before a reset arrives while that reset is
+  // still seen, so only a word sent after the last reset clears the flag. An arrival takes precedence,
+  // since the first word after the reset can land in the last cycle in which the reset is seen.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      status_stale <= 1'b0;
+    end else if (status_valid) begin
+      status_stale <= 1'b0;
+    end else if (core_blocked) begin
+      status_stale <= 1'b1;
+    end
+  end
+
   // A copy sent before the last core reset carries the previous epoch, and one sent before the core
   // acted on the last start carries the previous start bit. A start in its data phase counts as sent.
   assign start_settled = (status_seen && status_copy[STATUS_START_SEEN]) == start_sent;
-  assign status_ready = status_seen && (status_copy[STATUS_EPOCH] == epoch_synced) && start_settled && !start_send;
+  assign status_ready = status_seen && !status_stale && (status_copy[STATUS_EPOCH] == epoch_synced) && start_settled && !start_send;
 
   // SENSOR CODE COPY, no reset
   always_ff @(posedge hclk) begin

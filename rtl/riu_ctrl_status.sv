@@ -68,7 +68,8 @@ module riu_ctrl_status
 
   // CORE RESET EPOCH
   // The epoch flips when a core reset starts, and no word is sent from then until the input registers
-  // hold values taken after the reset, so the fabric can tell every earlier word from a fresh one.
+  // hold values taken after the reset. A word is sent after every core reset even when nothing
+  // changed, because the fabric keeps its copy stale from the reset until the next word arrives.
   always_ff @(posedge clk) begin
     if (ctl_rst) begin
       epoch <= 1'b0;
@@ -93,7 +94,7 @@ module riu_ctrl_status
     end else begin
       done_pending <= data[STATUS_DONE_EVENT] && !launch;
       error_pending <= data[STATUS_ERROR_EVENT] && !launch;
-      resend <= resend && !launch;
+      resend <= (resend && !launch) || core_rst;
     end
   end
 
