@@ -138,7 +138,7 @@ signoff release:
 	$(call signoff_step,top layout,$(MAKE) --no-print-directory synth-top place-top cts-top grt-top route-top eco-top final-top)
 	$(call signoff_step,top sign-off 1g0,$(call signoff_level,riu,1g0))
 	$(call signoff_step,top sign-off 1g2,$(call signoff_level,riu,1g2))
-	$(call signoff_step,scan shift,$(MAKE) --no-print-directory scan-shift-slice scan-shift-top)
+	$(call signoff_step,scan shift,$(MAKE) --no-print-directory scan-shift-slice scan-shift-top scan-chain-table)
 	$(call signoff_step,four-state reset,$(MAKE) --no-print-directory four-state)
 	$(call signoff_step,alarm latency,$(MAKE) --no-print-directory alarm-latency)
 	$(call signoff_step,slvt share,$(MAKE) --no-print-directory slvt-share)

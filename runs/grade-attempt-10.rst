@@ -60,8 +60,8 @@ to 20:18 UTC (the slice runs from 18:38), in the working build:
     FAIL  ir     fail drop/VDD: 1.6964 % (at most 1.5), 11.9 mV at u_slice0 (62.1, 123.207)
 
 ``riu_1g2``'s ``levels`` read ``build/signoff/riu_slice_1g2/report.json says PASS``. Both misses now stand in
-``tb/pending``. The project's own checks on this layout: scan shift through every chain of both routed
-netlists, the alarm latency on the routed top (3 and 258 cycles), SLVT 10.13% of 116,025 cells, the
+``tb/pending``. The project's own checks on this layout: scan shift through every chain of both placed
+netlists (each level's ``3_place.odb``, before the clock trees, repair and the top's slew ECO), the alarm latency on the routed top (3 and 258 cycles), SLVT 10.13% of 116,025 cells, the
 floorplan of both levels (14 and 34 items), the sensor keep-out, IR drop in both bins (summed at most
 1.98% at 1.0 GHz and 2.36% at 1.2 GHz, the sensor at most 1.14%) and the clock trees in both bins (port
 registers within 17.2 ps of their mean) passed. Flat timing passed at 1.0 ns (+77.8 / +10.8 ps) and missed

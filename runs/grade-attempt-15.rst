@@ -96,7 +96,7 @@ were removed, and that run was stopped before its DRC.
      - 0
 
 The project's own checks on this layout, in the working build: the scan shift through all nine chains of
-the routed top, the alarm latency on its routed netlist (3 and 258 cycles), the SLVT share (10.21% of the
+the placed top (``3_place.odb``, before the clock trees, repair and the slew ECO), the alarm latency on its routed netlist (3 and 258 cycles), the SLVT share (10.21% of the
 standard cells of both levels), the top's floorplan (34 items) and the sensor keep-out passed. Flat timing
 at 0.833 ns on the hand-off SPEFs passed: setup +5.6 ps (a slice endpoint; +6.7 ps in the top's logic),
 hold +4.3 ps. The slice models against flat timing passed in both bins with no pin beyond 5 ps (largest

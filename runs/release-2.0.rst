@@ -87,8 +87,8 @@ checks 01:19:41 to 01:20:19, views 02:17:46, 1.0 GHz IR 02:17:49, clock trees 02
        cycles, ``levels`` reading the 1.2 GHz slice run, record compared
    * - scan shift
      - pass
-     - every chain of the slice (2) and of the top (9); the top's chains shift 2,689 to 2,699 bits, chain 8
-       246
+     - every chain of the slice (2) and of the top (9), on each level's placed netlist (``3_place.odb``); the
+       top's chains shift 2,689 to 2,699 bits, chain 8 246
    * - four-state reset
      - pass
      - 528 ``clk`` and 262 ``hclk`` cycles, no unknown value

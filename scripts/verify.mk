@@ -1,5 +1,5 @@
 # PROJECT'S OWN VERIFICATION
-# A scan shift through every chain of the placed netlists, a four-state simulation of the RTL in
+# A scan shift through every chain of the routed netlists, a four-state simulation of the RTL in
 # which no control output is unknown after reset, and the SLVT share of the layouts. Each target
 # has a self-test on a bad input that must fail. Runs are pinned to cores of their own, away from
 # the layout runs. Include this file after the level fragments and tools/tools.mk.
@@ -13,7 +13,7 @@ VERILATOR      ?= verilator
 YOSYS          ?= yosys
 
 .PHONY: verify verify-selftest scan-shift-slice scan-shift-slice-selftest scan-shift-top \
-  scan-shift-top-selftest four-state four-state-selftest four-state-bench-selftest slice-ports \
+  scan-shift-top-selftest scan-chain-table four-state four-state-selftest four-state-bench-selftest slice-ports \
   slice-dedup slice-dedup-selftest route-full route-full-selftest slice-broken-selftest slvt-share slvt-share-selftest
 
 verify: scan-shift-slice scan-shift-top four-state slvt-share
@@ -21,14 +21,16 @@ verify-selftest: scan-shift-slice-selftest scan-shift-top-selftest four-state-se
   slvt-share-selftest
 
 # SCAN SHIFT
-# The placed netlist, with its chains stitched, shifts a pseudo-random pattern of the chain length
-# and 16 bits more through every chain at 10 ns, with scan_en and test_mode high. The length of each
+# The final routed netlist of each level, the one that the hand-off carries, shifts a pseudo-random
+# pattern of the chain length and 16 bits more through every chain at 10 ns, with scan_en and
+# test_mode high. The stages after placement add clock, hold and slew cells, so the placed netlist
+# would not stand for it. The length of each
 # chain comes from the stitch report and must equal the one traced in the netlist; the scan flops
 # have only QN, so a chain inverts when it has an odd number of flops and inverters. Cells are the
 # kit's Liberty functions at TT, and the memories the project's models.
-SCAN_SLICE_DB    ?= $(SLICE_RESULTS)/3_place.odb
+SCAN_SLICE_DB    ?= $(SLICE_RESULTS)/6_final.odb
 SCAN_SLICE_LOG   ?= $(SLICE_BUILD)/orfs/logs/asap7/riu_slice/base/3_3_place_gp.log
-SCAN_TOP_DB      ?= $(RIU_RESULTS)/3_place.odb
+SCAN_TOP_DB      ?= $(RIU_RESULTS)/6_final.odb
 SCAN_TOP_LOG     ?= $(RIU_ORFS)/logs/asap7/riu/base/3_3_place_gp.log
 SCAN_SLICE_DIR   := $(VERIFY)/scan_slice
 SCAN_TOP_DIR     := $(VERIFY)/scan_top
@@ -78,6 +80,10 @@ scan-shift-top: $(SCAN_TOP_NET) $(SCAN_SLICE_NET)
 scan-shift-top-selftest: $(SCAN_TOP_NET) $(SCAN_SLICE_NET)
 	$(SCAN_SHIFT) selftest --prune --netlist $< --block $(SCAN_SLICE_NET) --top riu \
 	  --report $(SCAN_TOP_LOG) $(SCAN_OPTIONS) --work $(SCAN_TOP_DIR)/selftest_$(notdir $(basename $(SCAN_TOP_DB)))
+
+# The integration notes' chain table, from the last shift of the top's netlist
+scan-chain-table:
+	python3 scripts/scan_shift/chain_table.py $(SCAN_TOP_DIR)/run_$(notdir $(basename $(SCAN_TOP_DB)))/result.json
 
 # FOUR-STATE SIMULATION
 # The whole design's RTL from an unknown state, both clocks running and both resets held for their
