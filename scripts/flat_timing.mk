@@ -26,12 +26,13 @@ flat_liberty = $(call asap7_libs,$(1)) $(RIU_SRAM_LIB) $(ASAP7_MACRO_LIBS) $(FLA
 
 FLAT_JUDGE = python3 scripts/flat_timing.py
 FLAT_JUDGE_OPTIONS = --sessions $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode):$(corner))) \
-  --slices $(FLAT_SLICES)
+  --slices $(FLAT_SLICES) --allow scripts/flat_timing_allow.txt
 
 .PHONY: flat-timing flat-timing-sessions flat-timing-selftest
 
 # The judge fails on negative slack, a session that crashed or did not finish, a missing figure, a
-# driver with loads but no parasitics, or an input that changed since it was timed
+# driver with loads but no parasitics, an input that changed since it was timed, or an unconstrained
+# endpoint that scripts/flat_timing_allow.txt does not list with its reason
 flat-timing: flat-timing-sessions
 	$(FLAT_JUDGE) judge --dir $(FLAT) $(FLAT_JUDGE_OPTIONS) --summary $(FLAT)/summary.txt \
 	  --input top_netlist=$(FLAT_TOP_NETLIST) --input top_spef=$(FLAT_TOP_SPEF) \
@@ -59,6 +60,7 @@ endef
 
 # SELF-TEST
 # The judge must pass the good set of tests/cases/flat_timing and fail each bad case laid over it
-# (negative slack, a missing, crashed or unfinished session, unannotated drivers) for its reason
+# (negative slack, a missing, crashed or unfinished session, unannotated drivers, an unlisted or
+# uncounted unconstrained endpoint, an allowance that matches nothing) for its reason
 flat-timing-selftest:
 	$(FLAT_JUDGE) selftest --cases tests/cases/flat_timing --dir $(FLAT)/selftest $(FLAT_JUDGE_OPTIONS)

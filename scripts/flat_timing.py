@@ -12,6 +12,30 @@ SENSOR_PINS = ("enable", "trim", "alarm", "code")
 ALARM_STAGES = ("capture", "mask", "throttle_flop", "port")
 PATH_HEAD = re.compile(r"^(Startpoint|Endpoint): (.*)$")
 PATH_SLACK = re.compile(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)")
+UNCONSTRAINED_HEAD = re.compile(r"There (?:are|is) (\d+) unconstrained endpoints?\b")
+
+
+def name_matches(name, patterns):
+    """True when the name equals one of the comma-separated patterns, in which only * is a wildcard."""
+    return any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) for pattern in patterns.split(","))
+
+
+def read_allowed(path):
+    """Unconstrained endpoints that may stand: (mode or *, names, reason) from each line."""
+    allowed = []
+    problems = []
+    if path is None:
+        return allowed, problems
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        words = text.split(None, 2)
+        if len(words) < 3 or words[0] not in ("func", "shift", "*"):
+            problems.append(f"{path} line {number} is not 'MODE NAMES REASON': {line!r}")
+            continue
+        allowed.append(tuple(words))
+    return allowed, problems
 
 
 class Session:
@@ -32,6 +56,7 @@ class Session:
         self.alarm = {}
         self.exit_status = None
         self.wall_s = None
+        self.unconstrained = []
         self.problems = []
         self.read()
 
@@ -95,7 +120,41 @@ class Session:
                 self.figures[key] = values[0]
             else:
                 self.fail(f"results line {number} is not understood: {line!r}")
+        self.read_unconstrained()
         self.judge()
+
+    def read_unconstrained(self):
+        """The unconstrained endpoints by name, from the list under check_setup's count."""
+        report = self.folder / "check_setup.rpt"
+        if not report.is_file():
+            self.fail("no check_setup report, so the unconstrained endpoints are unknown")
+            return
+        lines = report.read_text().splitlines()
+        counted = None
+        for index, line in enumerate(lines):
+            head = UNCONSTRAINED_HEAD.search(line)
+            if head is None:
+                continue
+            counted = int(head.group(1))
+            for name in lines[index + 1:]:
+                if not name.strip() or not name[:1].isspace():
+                    break
+                self.unconstrained.append(name.strip())
+        counted = counted or 0
+        if len(self.unconstrained) != counted:
+            self.fail(f"check_setup counts {counted} unconstrained endpoints and lists {len(self.unconstrained)}")
+        recorded = self.figures.get("unconstrained_endpoints")
+        if recorded is not None and recorded != str(counted):
+            self.fail(f"the results give {recorded} unconstrained endpoints and check_setup {counted}")
+
+    def judge_unconstrained(self, allowed):
+        """Every unconstrained endpoint must match an allowed pattern of its mode."""
+        outside = [name for name in self.unconstrained
+                   if not any(mode in (self.mode, "*") and name_matches(name, patterns)
+                              for mode, patterns, reason in allowed)]
+        if outside:
+            self.fail(f"{len(outside)} unconstrained endpoints that no allowance lists: "
+                      + ", ".join(outside[:8]) + (" ..." if len(outside) > 8 else ""))
 
     def number(self, key):
         """A figure as a float; a missing or unreadable one fails and gives None."""
@@ -238,13 +297,23 @@ def figure(value, digits=1):
     return "-" if value is None else f"{value:.{digits}f}"
 
 
-def judge(folder, sessions, slices, inputs, summary):
+def judge(folder, sessions, slices, inputs, summary, allow=None):
     """Reads every session, writes the summary and gives the list of failures."""
+    allowed, problems = read_allowed(allow)
     read = []
     for item in sessions:
         mode, corner = item.split(":")
-        read.append(Session(folder / f"{mode}_{corner}", mode, corner))
-    problems = [problem for session in read for problem in session.problems]
+        session = Session(folder / f"{mode}_{corner}", mode, corner)
+        session.judge_unconstrained(allowed)
+        read.append(session)
+    problems += [problem for session in read for problem in session.problems]
+
+    # An allowance must still match an endpoint of its mode, or it hides nothing and goes
+    for mode, patterns, reason in allowed:
+        for pattern in patterns.split(","):
+            if not any(mode in (session.mode, "*") and name_matches(name, pattern)
+                       for session in read for name in session.unconstrained):
+                problems.append(f"the allowance '{mode} {pattern}' matches no unconstrained endpoint: remove it")
 
     # Each session must have timed the same files, four linked slices and the files as they are now
     seen = {}
@@ -346,7 +415,7 @@ def judge(folder, sessions, slices, inputs, summary):
     return problems
 
 
-def selftest(cases, work, sessions, slices):
+def selftest(cases, work, sessions, slices, allow=None):
     """The judge must pass the good set and fail each bad case for its own reason."""
     good = cases / "good"
     outcomes = []
@@ -368,7 +437,7 @@ def selftest(cases, work, sessions, slices):
                 else:
                     path.unlink()
         print(f"--- case {case.name}")
-        problems = judge(scratch, sessions, slices, [], scratch / "summary.txt")
+        problems = judge(scratch, sessions, slices, [], scratch / "summary.txt", allow)
         if case == good:
             passed = not problems
             outcomes.append((case.name, passed, "passes" if passed else "fails, but it is the good set"))
@@ -397,15 +466,16 @@ def main():
     parser.add_argument("--input", action="append", default=[], metavar="NAME=PATH",
                         help="a file that the sessions timed, which must be unchanged since")
     parser.add_argument("--summary", type=Path)
+    parser.add_argument("--allow", type=Path, help="unconstrained endpoints that may stand, each with its reason")
     parser.add_argument("--cases", type=Path, help="self-test cases: a good set and bad cases laid over it")
     args = parser.parse_args()
 
     if args.command == "selftest":
         if args.cases is None:
             parser.error("selftest needs --cases")
-        return selftest(args.cases, args.dir, args.sessions, args.slices)
+        return selftest(args.cases, args.dir, args.sessions, args.slices, args.allow)
     inputs = [item.split("=", 1) for item in args.input]
-    problems = judge(args.dir, args.sessions, args.slices, inputs, args.summary)
+    problems = judge(args.dir, args.sessions, args.slices, inputs, args.summary, args.allow)
     return 1 if problems else 0
 
 
