@@ -11,6 +11,11 @@ foreach liberty $::env(ECO_LIBERTY) {
 read_db $::env(ECO_DB_IN)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+
+# The functional mode holds scan_en and test_mode constant, and the timer then leaves their trees out
+# of the slew check, while sign-off checks every pin's slew in both modes; the constants are lifted
+# here so that those trees are mended too
+unset_case_analysis [get_ports {scan_en test_mode}]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(ECO_SPEF)
