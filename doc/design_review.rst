@@ -91,7 +91,9 @@ no:cacheprovider model scripts``, no run record).
      - ``hresetn`` acts directly on the fabric logic; ``smp_ready`` is gated with the synchronized core reset.
      - ``reset_core``, ``reset_fabric``: access in the first cycle after each reset, ``rst_n`` falling with
        ``smp_valid`` high. Run record First passes of the top-level bench, commit ca3c165. Run record
-       Release 1.0, commit d967582.
+       Release 1.0, commit d967582. From release 2.0.1, ``make reset-pair``: two core data resets of the
+       minimum length 0.5 to 2 ``clk`` cycles apart, with core register reads from the first ``hclk``
+       cycle after the second release, in both bins (run record Release 2.0.1).
    * - R6
      - A core reset alone held the alarm path in reset: an alarm in a 16-cycle reset reached ``throttle`` 20
        cycles later (plan reasoning, no run).

@@ -361,6 +361,26 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - none
      - 0 judged markers
      - 24,673 top cells; IR of the top VDD 1.15%, VSS 1.40% at 1.2 GHz (sign-off)
+   * - :doc:`release-2.0.1-attempt-1`, first layout
+     - 8e4acf4
+     - ``riu`` with the status fix, 0.833 ns
+     - GDS; ``riu_1g2`` sign-off failed ``electrical`` (slew 0.3237 ns on the scan enable's tree)
+     - +31.4 (top, 1.2 GHz, sign-off); flat +5.6 at 0.833 ns
+     - 0
+     - +12.4 (FF, sign-off)
+     - none
+     - 0 judged markers
+     - 25,480 top cells
+   * - :doc:`release-2.0.1-attempt-1`, second layout
+     - 5a95fde (layout inputs)
+     - ``riu`` and ``riu_slice``, signed off in both bins in the working build
+     - GDS; all four sign-off runs with ``--record``
+     - +31.5 (top, 1.2 GHz, sign-off); flat +5.6 at 0.833 ns
+     - 0
+     - +12.4 (FF, sign-off)
+     - none
+     - 0 judged markers
+     - 25,480 top cells; IR of the top VDD 1.15%, VSS 1.42% at 1.2 GHz (sign-off)
 
 Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). Both
 levels are signed off in both speed bins at release 2.0: ``make release`` from a clean checkout of commit

@@ -290,7 +290,10 @@ top-level bench's `route_full` run of review row M6 (`make route-full`, with `ma
 copies of the RTL with a smaller and a larger route store), the slice bench checks of review V7 on one-line
 broken copies of the RTL (`make slice-broken-selftest`), an assertion made to fail after the reset in a
 four-state run of the bench (`make four-state-bench-selftest`, review V4), the alarm latency bench on the
-RTL and on a copy whose `throttle` ignores the hold (`make alarm-latency-selftest`), the cycle tie, the
+RTL and on a copy whose `throttle` ignores the hold (`make alarm-latency-selftest`), two core data resets
+in quick succession with the core registers read from the second release on, in both bins (`make
+reset-pair`, with `make reset-pair-selftest` on copies of the RTL without the stale flag of the status copy
+or without the resend after a reset), the cycle tie, the
 check that the integration notes' slice port budget table matches the slice's constraints of both bins,
 the locked bench at both levels in both bins (the 1.2 GHz configurations simulate `clk` at 0.833 ns), with
 coverage and mutants at the top, the slice's flow through placement to the 1.2 GHz constraints with its
@@ -303,13 +306,15 @@ cycle-tie-selftest` shows that it fails on a model one cycle off.
 `make signoff` (outside continuous integration) builds both levels from the checkout to GDS, closed to the
 constraints of `LAYOUT_BIN` (1g2 by default), the top's slew ECO stage included, and runs the sign-off
 command on the same files in each bin, the slice before the top: `riu_slice`, `riu_slice_1g2`, `riu` and
-`riu_1g2`. Then come the project's own checks: scan shift through every chain of both levels, the
+`riu_1g2`. Then come the project's own checks: scan shift through every chain of both levels' final routed
+netlists, with the integration notes' chain table from the top's shift (`make scan-chain-table`), the
 four-state reset simulation, the alarm latency on the top's routed netlist (`make alarm-latency`: rise 3,
 fall 3 and 258 at `HOLD` 0 and 255), the SLVT share, the floorplan of both levels and the sensor keep-out;
 `make views` and its checks; and in each bin (`CHECK_BIN=1g0` or `1g2`) IR drop over both levels and at the
 sensor (`make check-ir`), the clock trees with the port registers' band of 5% of the period (`make
 check-clock-tree`), flat timing across both levels in every mode and corner on the bundle's SPEFs (`make
-flat-timing`) and the comparison of the slice models with flat timing (`make port-compare`). It fails
+flat-timing`, which also fails on an unconstrained endpoint that `scripts/flat_timing_allow.txt` does not
+list with its reason) and the comparison of the slice models with flat timing (`make port-compare`). It fails
 unless every step passes. `make release` runs the same steps with the sign-off command's release bars
 (`--release`), under which an item of the pending list fails too; a bin named in `OPEN_BINS`, whose misses
 stand in `tb/pending`, runs without the release bars and is reported as open, never as passed.
