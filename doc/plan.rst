@@ -446,7 +446,12 @@ core acted on the last ``START``. Two bits of the word and a flag of the fabric'
 - One bit cannot tell a word sent before two resets in quick succession from one sent after both, so the
   fabric also marks its copy stale in every cycle in which it sees the core data reset, until the next word
   arrives. At the minimum reset length every word launched before a reset arrives while the fabric still
-  sees that reset, and the core sends a word after every core data reset, even an unchanged one.
+  sees that reset, and the core sends a word after every core data reset, even an unchanged one. A word
+  launched at the last ``clk`` edge before the reset is taken at most 8 ns later (an ``hclk`` edge to
+  reach, two synchronizer flops, one of them metastable, and the capture edge). The fabric sees a reset of
+  the 1.2 GHz bin's minimum, 8 ``clk`` cycles inside (6.67 ns), until more than 2 ns after it ends, so
+  for more than 8.67 ns after it starts, and on the ``hclk`` grid that leaves an edge after the arrival at
+  which the flag is set again. At 1.0 GHz the reset lasts 7 ns inside.
 
 A read of ``STATUS``, ``UNIQUE_COUNTn`` or ``BATCH_CYCLES`` waits until the fabric's copy is fresh by both
 bits and not stale. A ``CTRL`` write waits until the outcome of the previous ``START`` is in the fabric's copy, not only

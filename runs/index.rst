@@ -381,12 +381,33 @@ estimate. Placement-stage timing uses ideal clocks and placement parasitics.
      - none
      - 0 judged markers
      - 25,480 top cells; IR of the top VDD 1.15%, VSS 1.42% at 1.2 GHz (sign-off)
+   * - :doc:`release-2.0.1`, first run
+     - d3b6a09
+     - both levels, both bins, ``make release``
+     - every step but the 1.2 GHz top sign-off, whose ``mutants`` check could not start a bench run
+     - +31.5 (top, 1.2 GHz, sign-off); flat +5.6 at 0.833 ns
+     - 0
+     - +12.4 (FF, sign-off)
+     - none
+     - 0 judged markers
+     - as the second run
+   * - :doc:`release-2.0.1`
+     - d3b6a09
+     - both levels, both bins, ``make release``
+     - every step passed; SIGNOFF PASS for all four configurations under the release bars
+     - +31.5 (top, 1.2 GHz, sign-off); flat +5.6 at 0.833 ns
+     - 0
+     - +12.4 (FF, sign-off)
+     - none
+     - 0 judged markers
+     - 115,744 cells (top 25,480); IR of the top VDD 1.15%, VSS 1.42% at 1.2 GHz (sign-off)
 
 Cells are standard cells without taps and end caps (and, once routed, without fill and decap cells). Both
-levels are signed off in both speed bins at release 2.0: ``make release`` from a clean checkout of commit
-83f61e0 gave SIGNOFF PASS for ``riu_slice``, ``riu_slice_1g2``, ``riu`` and ``riu_1g2`` under the release
+levels are signed off in both speed bins at release 2.0.1: ``make release`` from a clean checkout of commit
+d3b6a09 gave SIGNOFF PASS for ``riu_slice``, ``riu_slice_1g2``, ``riu`` and ``riu_1g2`` under the release
 bars and passed every own check, the hand-off views, flat timing and the slice-model comparison in both bins
-(:doc:`release-2.0`); its layout is attempt 15's. All three levels were signed off at release 1.1: ``make release`` from a clean checkout of commit a9ae1e2 gave
+(:doc:`release-2.0.1`); its layout is the second of :doc:`release-2.0.1-attempt-1`. Release 2.0, commit
+83f61e0, was signed off the same way (:doc:`release-2.0`); its layout is attempt 15's. All three levels were signed off at release 1.1: ``make release`` from a clean checkout of commit a9ae1e2 gave
 SIGNOFF PASS at the slice, the release-1.0.1 top and the ECO's top under the release bars and passed every
 own check and the hand-off views (:doc:`release-1.1`). The release before it, 1.0.1, is commit 9438099
 (:doc:`release-1.0.1`), and 1.0 before that is commit d967582 (:doc:`release-1.0`).
