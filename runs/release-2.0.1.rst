@@ -42,6 +42,26 @@ The clean checkout has no lock folder beside it, so the sign-off command's ``loc
 compare and was not applicable at each level; it passed in the record runs before the release, in the
 working tree, where the lock is present.
 
+The status fault
+----------------
+
+With ``rst_n`` high for 0.5 to 2 ``clk`` cycles between two assertions of the minimum length, release 2.0
+answered reads of ``STATUS``, ``UNIQUE_COUNTn`` and ``BATCH_CYCLES`` OKAY with values from before both
+resets: the one-bit epoch flipped twice, no word was sent between the resets, and the fabric's old copy
+matched the synchronized epoch again. ``make reset-pair`` fails 128 of 384 cases in each bin on release
+2.0's RTL, all with one ``clk`` edge in the gap, the first at 5,415.1 ns (``UNIQUE_COUNT2`` OKAY with
+``0x2d``, 3.9 ``hclk`` cycles after the second release). The fabric now marks its copy stale in every cycle
+in which it sees the core data reset, until the next word arrives, and the core sends a word after every
+core data reset; the test passes all 384 cases in each bin on this commit. Its self-test fails a copy
+without the stale flag and a copy without the resend, whose idle reads never complete.
+
+The other bits that judge freshness or ownership were read for the same fault. The start bits
+(``start_sent`` in the fabric, ``start_seen`` in the core) allow one ``START`` outstanding, and words
+arrive in order, so a copy cannot show a start as handled before it is. The request and acknowledge
+toggles of the four handshakes are not reset by the core data reset, and after ``hresetn`` the fabric's
+ends stay in reset until the core control reset has been seen to rise and fall. The sensor report's copy
+answers only to the fabric reset. None of them can return to an old value unseen.
+
 An earlier run failed
 ---------------------
 
